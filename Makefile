@@ -1,0 +1,23 @@
+# Loei-LVX build
+#
+# make test       sign-off design and bench checks on both levels (what CI runs first)
+# make model      protocol models (not in CI)
+# make synth      synthesis of both levels
+# make place      layout of both levels through placement
+# make signoff    every level from a clean checkout to GDS, then sign-off
+
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 4
+
+.PHONY: all test model synth place signoff clean
+
+all: place
+
+include tools/tools.mk
+-include tools/synth.mk
+-include tools/layout.mk
+-include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,163 @@
+Loei-LVX plan
+=============
+
+Loei-LVX is the list-explode and positional-zip unit of a columnar query
+accelerator. It runs SQL lateral-view explode and posexplode over Arrow list
+columns and zips up to three lists by position, padding the shorter lists with
+nulls. It is built in ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V,
+100 C) as one top level, ``lvx_top``, and four copies of one hardened
+partition, ``lvx_gather`` (``u_gather0`` to ``u_gather3``, lanes 0 to 3 from
+west to east). The top makes every decision. The partitions store column
+tiles and return rows at the indices and times that the top gives them.
+
+What is seen at the ports and registers is in the interface document. This
+plan explains how the unit is built.
+
+Pipeline
+--------
+
+A beat is one decision of eight output slots. It passes these stages, each
+ending in a register:
+
+=====  ==============  =====================================================
+Stage  Where           Work
+=====  ==============  =====================================================
+I0     top             the assigner (or, in a replayed pass, the replay
+                       reader) registers the beat: for each slot its queue
+                       entry and position
+I1a    top             expansion: per lane and slot, the 10-bit index, null
+                       flag and tile step; per lane the first tile and the
+                       bank conflicts
+I1b    top             issue: conflict split, residency wait and
+                       ``row_stop``; the slot bus register next to the lanes
+I2     partition       slot register at the inner edge
+I3     partition       bank select and validity read; the banks sample the
+                       address
+I4     partition       bank read, crossbar, output register at the north
+                       edge
+=====  ==============  =====================================================
+
+The output register loads five edges after the I0 register, so rows reach
+the pins six cycles after issue, one inside the limit of seven. The top's row
+control (``row_valid``, ``row_mask``, ``row_last``, ``row_pass``) follows the
+I1b register through three more registers and leaves with the rows.
+
+Expansion has two stages because the per-slot arithmetic (a 32-bit add and
+compare for every slot, list and lane) and the split decision do not fit one
+cycle together. I1b stalls I0 and I1a while it waits.
+
+Top units
+---------
+
+Reset and register port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` goes through a two-flop reset synchronizer in ``clk``. Its output
+drives a register that is the synchronous reset of every other ``clk`` flop
+of the top and of the partitions (``rst_n`` of ``lvx_gather``). ``reg_rst_n``
+has its own synchronizer in ``reg_clk``.
+
+The bridge holds ``reg_addr``, ``reg_we`` and ``reg_wdata`` in ``reg_clk``
+flops and raises a forwarded request. The core side synchronizes it, performs
+the access once, and raises its acknowledge with the read data held. The
+bridge withdraws the request as soon as it sees the acknowledge, raises
+``reg_ack`` and waits for ``reg_req`` and the core's acknowledge to fall. A
+synchronized copy of the core's "out of reset" flag tells the bridge about a
+core reset, which cancels the transfer as the interface document says.
+
+Offsets, rings and the length unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each list has a staging register that holds one beat. In pass 0 every beat is
+written to its list's ring, two 128-bit words a beat at word ``offset
+index / 4`` (mod 256), while the length unit works through it.
+
+The length unit takes four parents a cycle, half a staging beat, once the
+staging registers of all configured lists hold the same group. For each list
+it has the last offset of the previous half. It checks that no offset falls
+below the previous one; a half that has such an offset is clamped in place,
+one offset a cycle, and sets ``OFFSET_ERR``. In the normal case the lengths
+are plain differences, ``count`` is the largest, parents of count 0 are
+dropped, and up to four entries are pushed into the queue in that cycle.
+
+A queue entry is ``{parent[15:0], count[31:0], start0[31:0], start1[31:0],
+start2[31:0]}``, with starts counted from the list's first offset. The queue
+does not store lengths: a slot of list i is null when its row reaches the
+next entry's start, or, for the last entry, the length unit's current
+offset. This is exact under the longest-list rule because every dropped
+parent has empty lists, and never true under the shortest-list rule because
+every position is then below every length.
+
+In a replayed pass the length unit reads the rings from word 0, one word of
+each list a cycle, into the staging registers, and pushes the same entries
+again.
+
+Slot assigner
+~~~~~~~~~~~~~
+
+The assigner sees the eight entries from the queue head. The head's count is
+replaced by the rows it still owes. Counts are clamped to 8 and summed with
+saturating prefix sums; slot s goes to the first entry whose prefix sum
+exceeds s. Clamped counts are stored with each entry at push time, so the
+loop works on 4-bit values, and the full-width remainder of the head is
+computed beside the loop.
+
+A beat is issued only when the queue holds a row after it, or when the
+length unit has passed the job's last parent. So a beat is short only at the
+end of a pass, and ``row_last`` goes on a beat that carries rows whenever
+the pass has any. The queue holds more entries than the window, so a window
+full of one-row parents still sees the next one.
+
+Replay
+~~~~~~
+
+In pass 0 of a multi-pass job every beat leaving I0 writes a 128-bit record:
+for each slot a valid bit and the parent index (15 bits). Records 0 to 255
+go to replay buffer 0 and 256 to 511 to buffer 1. In later passes the replay
+reader reads the records in order and forms the same I0 beat. Positions come
+from a counter that restarts when the parent changes. The queue is refilled
+from the rings, so starts and nulls are computed as in pass 0.
+
+Expansion and issue
+~~~~~~~~~~~~~~~~~~~
+
+For each lane the expansion stage forms, per slot, the row (parent index or
+child row) and from it the bank, the word and the tile. The lane's buffer for
+tile t of the pass is ``(t + parity) mod 2``, where ``parity`` is the lane's
+tile count, mod 2, at the start of the pass. Rows in a lane never decrease
+along the slots, so the first non-null slot has the lane's first tile T0.
+Each slot gets a tile step of 0, 1 or "far" (2 or more).
+
+The issue stage splits before the first slot that has a far step or needs a
+bank that an earlier slot of the piece reads at another word, in any gather
+lane. It issues a piece only when every row of it is written, and holds
+while ``row_stop`` (registered) is high.
+
+Tile manager
+~~~~~~~~~~~~
+
+Each lane numbers its tiles from reset, across passes and jobs, and tile q
+lives in buffer ``q mod 2``. The manager keeps the number of tiles started
+and released, the rows written into the tile being loaded, and the number of
+the first tile of each pass. A tile is released when no row that a beat not
+yet issued may need lies in it: the lowest tile that the waiting piece at
+I1b needs in that lane, or the tile of the last issued row, or every tile of
+the pass once the pass has issued its last beat. ``ld_want`` is set when the
+next tile is known to exist and fewer than two tiles are held. A beat
+accepted at edge t writes its rows at t+1 and t+2, and the issue stage may
+let slots read them from the I1b register loaded at edge t+1. A buffer is
+released at the edge after the last piece that reads it has entered the I1b
+register; the reads then reach the banks before the first write of the next
+tile.
+
+Partition
+---------
+
+A lane captures the load bus at ``ld_sel`` into a clock-gated register of 16
+rows with their validity bits, buffer and beat number, and writes it as
+eight rows a cycle over the next two cycles, one row into each bank. The
+validity bits are flops, 128 per bank. The slot register at the inner edge
+gives, per bank, the word of the slot that reads it. The banks sample their
+addresses at I3, when the validity bits of the read words are registered
+too. At I4 an 8x8 crossbar of 64-bit rows picks each slot's bank, adds the
+position for position mode, forces nulls to 0 and loads the output register.
