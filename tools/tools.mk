@@ -1,0 +1,7 @@
+# Tool commands used by the Makefile
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
