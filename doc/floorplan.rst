@@ -1,0 +1,216 @@
+Loei-LVX floorplan
+==================
+
+The unit is laid out in two levels. Each partition ``lvx_gather`` is placed
+once and used four times, as a block of fixed outline, by the top
+``lvx_top``. The floorplan follows the data: the load bus comes in at the
+south edge, is written into the banks in the middle of each partition, and
+leaves as rows at the north edge, while the top steers every lane from its
+column in the middle of the die. The layout scripts are in ``flow/`` and the
+settings of each level in ``flow/lvx_gather.cfg.tcl`` and
+``flow/lvx_top.cfg.tcl``.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The outline is worked out by the floorplan stage from the synthesized
+netlist. Each flop is counted at the area of its scan twin, since the swap
+comes after the floorplan, and the eight banks are counted at their full
+outline. The core holds that area at 54%, and the die is twice as high as
+wide, with a 1.08 um margin (four rows) on every side. The width is then
+rounded to 0.054 + 0.144k um. With that width a mirrored copy (MY) at the
+top keeps its M3 pins on the top's M3 tracks when it sits on a 0.144 um
+grid, and its M5 pins come within 6 nm of the M5 tracks. Both layers can't
+be on track at once, because the M3 and M5 pitches (36 and 48 nm) and the
+kit's track offsets don't allow it.
+
+For the netlist of run 05 the sums are:
+
+====================================  ============
+Item                                  Area (um2)
+====================================  ============
+cells of the netlist                  1,626.2
+extra area of the scan twins          207.2
+eight banks, 8.36 x 33.6 um           2,247.2
+total                                 4,080.5
+core at 54%                           7,556
+====================================  ============
+
+The die comes out at 63.126 x 126.240 um, with a core of 60.966 x 123.930
+um, which is 54.0% full.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+The banks stand in four columns of two, in the middle of the height. All
+pins of a kit bank are on its west edge, so the west column of each pair is
+mirrored (MY) and both columns of the pair face one channel. The pairs stand
+back to back in the middle, and their outer columns are flush with the core's
+sides, so no narrow rows are left beside them. The two channels take the rest
+of the width:
+
+.. math::
+
+   w_{channel} = (60.966 - 4 \times 8.36) / 2 = 13.76\ \mathrm{um}
+
+The crossbar and the write wiring run in the channels on M3 and M5, and the
+rows there (11.6 um between the keep-outs) get a tap at each end. Each bank
+has a keep-out of 1.08 um in which no row is made. The north banks are also
+flipped (MX), which brings their read pins up toward the crossbar and the
+output register, while the south banks keep their write pins low, toward the
+load capture. A flipped bank sits 0.024 um higher than the 2.16 um grid
+that the others use, which puts its pins back on the M4 tracks.
+
+Below the banks, about 29 um of the height takes the load capture register
+of 16 rows and its write multiplexers. Above them, about 28 um takes the
+crossbar, the position adders and the output register.
+
+Pins
+~~~~
+
+=====================================================  =====  ======  =====
+Pins                                                   Edge   Layers  Count
+=====================================================  =====  ======  =====
+``ld_tdata``, ``ld_tuser``, ``ld_sel``, ``ld_wbuf``,   south  M3 M5   1,047
+``ld_wbeat``
+``row_data``, ``row_null``                             north  M3 M5   520
+``slot_*``, ``clk``, ``rst_n``, ``scan_*``             east   M4      149
+=====================================================  =====  ======  =====
+
+The east edge is the inner edge in the partition's own frame. Its pins are
+kept above the banks, next to the slot register and the crossbar, because
+the east column of banks is flush with the core there. On the south edge
+the 1,047 pins share 59 um with 2 um clear at each corner, one pin every
+56 nm on average. M3 (36 nm) and M5 (48 nm) at two tracks apart give 1,435
+places there, so the edge is about three quarters full. The 520 row pins on
+the north edge come one every 114 nm.
+
+Power
+~~~~~
+
+The grid uses M1 to M5 only. The rails are on M1 and M2, and M5 straps of
+0.12 um, one pair every 5.4 um, cross the whole partition, banks included.
+The banks' supply pins on M4 are joined to those straps. The M5 straps are
+the partition's supply pins, where the top joins them from M6.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The four partitions stand in a row under the north edge, P0 and P1 west of
+the column and P2 and P3 east of it. P2 and P3 are mirrored (MY), so that
+the inner edges of P1 and P2 face the column and those of P0 and P3 face the
+channel beside them. The slot buses of P0 and P3 cross P1 and P2 on M6 and
+come down in those channels, which are 8.64 um wide as set (8.73 um after
+the 0.144 um grid).
+
+A band runs along the whole south edge. It carries the load bus, whose
+1,050 bits (1,024 data, 16 validity, 4 lane selects, the buffer and 5 beat
+bits) cross every cut between partitions, on M4 and M6. M4 gives 20.8
+tracks per micron of height and M6 15.6, of which the M6 straps (two of
+0.288 um with 0.096 um between them every 5.4 um) take about 14%. That
+leaves about 34 tracks per micron, so the bus alone fills 30.7 um at full
+use and 36 um with 15% of the tracks left for the band's own nets and vias.
+The band is 36 um high, and the partitions' southern part takes any
+overflow on M6. The clock trunk and the reset also run in the band.
+
+The height is the band, a partition and a 1.08 um margin, 163.3 um, rounded
+up to 164.16 um, and the width is 2.5 times that, 410.4 um. The column
+between P1 and P2 takes what the partitions and their channels leave:
+
+.. math::
+
+   w_{column} = 410.4 - 2 \times 1.08 - 4 \times 63.126 - 2 \times 8.73 = 138.2\ \mathrm{um}
+
+Column
+~~~~~~
+
+The five 256x128 memories (16.72 x 84 um) stand in one row at the foot of
+the column, on the band. The first and second, and the third and fourth,
+face each other over 16 um channels, where the address, data and hold
+buffers go. The fifth is mirrored to face the rest of the column. Together
+with the keep-out beside P1 they use 117.8 um of the 138.2. The top's logic
+lies above the memories and in their channels, with the issue registers and
+the row control at the north end, next to the partitions' inner edges and
+the row pins.
+
+Top cells are placed only in the band, the column and the two channels.
+Placement blockages cover every partition and its keep-out.
+
+Pins
+~~~~
+
+===========================================  =====  =========
+Pins                                         Edge   Layers
+===========================================  =====  =========
+``row_*``                                    north  M3 M5
+``ld_*``, ``off_*``, ``rst_n``, ``scan_*``   south  M3 M5
+``clk``                                      south  M5, 3 um from the southwest corner
+``reg_*``                                    west   M4, beside the band
+===========================================  =====  =========
+
+The row pins of each lane stand straight above its partition's north pins.
+
+Power
+~~~~~
+
+The grid uses M1 to M7. The rails are on M1 and M2, with M5 straps over the
+cells, M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every
+10.8 um over everything. The M6 to M7 vias are made at a cut pitch of
+0.078 um, because the kit's default arrays break the V6 spacing. The
+memories are joined from M4 to M5 and M6, and the partitions from their M5
+pins to M6.
+
+Scan
+----
+
+Each level has 12 chains of at most 400 flops. Flops are swapped for their
+scan twins after the floorplan and stitched after global placement, in the
+order of a serpentine over bands 5 um high, and cut into chains whose
+lengths differ by one at most. At the top, the ``reg_clk`` flops form chain
+11 alone and the ``clk`` flops share chains 0 to 10. A chain never ends on
+the first stage of a synchronizer. The scan flops have QN only, so a chain
+inverts once for each flop; the floorplan check prints each chain's
+polarity from the placed netlist.
+
+Pictures
+--------
+
+Both pictures are drawn by ``flow/picture.tcl`` from the DEF after detailed
+placement. The colour is the density of placed cells, and the dark red
+blocks are the banks, memories and partitions.
+
+.. image:: lvx_gather_placed.png
+   :alt: placed partition, run 05
+
+.. image:: lvx_top_placed.png
+   :alt: placed top, run 04
+
+The top picture comes from run 04, whose last stages ran from a scratch copy
+of the settings with the chain limit lifted (see the run).
+
+Figures
+-------
+
+=====================================  ===================  =======
+Figure                                 Value                Run
+=====================================  ===================  =======
+partition die                          63.126 x 126.240 um  05
+partition utilization at floorplan     54.0%                05
+partition utilization after placement  56.3%                05
+bank channels                          13.78, 13.75 um      05
+partition south, north, east pins      1,047, 520, 149      05
+partition WNS at SS after placement    +95.1 ps             05
+partition chains                       12 of 236 to 237     05
+top die                                410.4 x 164.16 um    04
+top column                             138.2 um             04
+top band                               36.8 um              04
+partition channels at the top          8.73 um              04
+top north, south, west pins            2,093, 1,433, 77     04
+top WNS at SS after placement          -364.8 ps            04
+=====================================  ===================  =======

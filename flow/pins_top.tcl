@@ -1,0 +1,76 @@
+# Stage 3: pins of the top
+source [file dirname [info script]]/setup.tcl
+open_stage 2_macros
+
+lassign [box_um [[block] getDieArea]] die_left die_bottom die_right die_top
+set keepout $pins(corner_keepout)
+
+# The register port fits beside the band, under the west partition, and the
+# row control leaves from the column
+set band_top $die_top
+set edges {}
+foreach part [masters_matching $macros(block)] {
+  lassign [box_um [$part getBBox]] left bottom right top
+  set band_top [expr {min($band_top, $bottom)}]
+  lappend edges $left $right
+}
+set edges [lsort -real $edges]
+set column_left [lindex $edges 3]
+set column_right [lindex $edges 4]
+
+set north [ports_matching $pins(north)]
+set south [ports_matching $pins(south)]
+set west [ports_matching $pins(west)]
+set placed [concat $north $south $west $pins(clock)]
+foreach name [ports_matching *] {
+  if {[lsearch -exact $placed $name] < 0} {
+    error "port $name has no edge in the settings"
+  }
+}
+
+# Clock at the southwest corner, fixed before the rest
+place_pin -pin_name $pins(clock) -layer [lindex $pins(vertical_layers) end] \
+  -location [list $pins(clock_offset) $die_bottom] -force_to_die_boundary
+
+# Row pins straight above the partitions' own, on the same layer, so that
+# each row wire runs up without a jog in the strip above the partitions.
+# Their nets are kept from repair, whose buffers would sit in the channels
+# and bring the wires back down.
+set above {}
+foreach part [masters_matching $macros(block)] {
+  set part_top [[$part getBBox] yMax]
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getBBox] yMax] != $part_top} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set name [$bterm getName]
+      if {[lsearch -exact $north $name] < 0} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+      place_pin -pin_name $name -layer $layer \
+        -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] $die_top] -force_to_die_boundary
+      $net setDoNotTouch 1
+      lappend above $name
+    }
+  }
+}
+set control {}
+foreach name $north {
+  if {[lsearch -exact $above $name] < 0} {
+    lappend control $name
+  }
+}
+
+set_io_pin_constraint -pin_names $control -region top:$column_left-$column_right
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$pins(clock_offset) + $keepout}]-[expr {$die_right - $keepout}]
+set_io_pin_constraint -pin_names $west -region left:[expr {$die_bottom + $keepout}]-[expr {$band_top - $keepout}]
+place_pins -hor_layers $pins(horizontal_layers) -ver_layers $pins(vertical_layers) \
+  -corner_avoidance $keepout -min_distance 2 -min_distance_in_tracks
+
+write_pin_report $out/reports/pins.txt
+
+save_stage 3_pins

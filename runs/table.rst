@@ -1,0 +1,23 @@
+Layout runs
+===========
+
+Timing is at SS after detailed placement, with ideal clocks, 5% OCV and
+30 ps of setup uncertainty. Hold is read the same way and means little
+before the clock tree. Overflow counts the places where the trial global
+route of the timing stage overflowed. DRC counts the faults of the
+placement check, since nothing is routed yet. Area is the cell area after
+placement, taps and macros left out.
+
+===  ==========  =============  ========  ========  =========  ========  ===  ==========
+Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)
+===  ==========  =============  ========  ========  =========  ========  ===  ==========
+01   lvx_gather  timing report  +86.0     0         -7.4       0         0    1,928.2
+02   lvx_gather  timing report  +65.0     0         -7.4       0         0    1,924.5
+03   lvx_top     timing report  n/a       n/a       n/a        421       0    2,524.3
+04   lvx_top     scan stitch    -364.8    -247.9    -5.8       0         0    8,581.9
+05   lvx_gather  timing report  +95.1     0         -7.4       0         0    1,960.7
+===  ==========  =============  ========  ========  =========  ========  ===  ==========
+
+Run 03 placed a stand-in netlist, so its timing is left out. Run 04 stopped
+at the scan stitch on the chain limit; its timing comes from the stages run
+by hand after it, with the limit lifted in a scratch copy of the settings.
