@@ -1,0 +1,65 @@
+# lvx_top, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+source [file join [file dirname [info script]] lvx_common.tcl]
+
+# The offset ring and replay views are typical only, so they carry twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Scan is idle in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# The tester drives scan_in only while shifting
+set_case_analysis 0 [get_ports scan_in*]
+
+# Loads
+set_load 3 [get_ports {ld_tready ld_want* off_ready}]
+set_load 5 [get_ports {row_valid row_mask* row_data* row_null* row_last row_pass* reg_ack reg_rdata* scan_out*}]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# Column loads and offsets
+set decoder_in [get_ports {ld_tvalid ld_tdata* ld_tuser* ld_tdest* ld_tlast off_valid off_data* off_list* off_last}]
+set decoder_out [get_ports {ld_tready ld_want* off_ready}]
+set_input_delay {*}$core -max 330 $decoder_in
+set_input_delay {*}$core -min 0 $decoder_in
+set_output_delay {*}$core -max 330 $decoder_out
+set_output_delay {*}$core -min 0 $decoder_out
+
+# Rows, and the chain outputs, which get the same budget
+set rows [get_ports {row_valid row_mask* row_data* row_null* row_last row_pass* scan_out*}]
+set_input_delay {*}$core -max 470 [get_ports row_stop]
+set_input_delay {*}$core -min 0 [get_ports row_stop]
+set_output_delay {*}$core -max 470 $rows
+set_output_delay {*}$core -min 0 $rows
+
+# Register port
+set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register_port -max 5000 $register_in
+set_input_delay {*}$register_port -min 0 $register_in
+set_output_delay {*}$register_port -max 5000 $register_out
+set_output_delay {*}$register_port -min 0 $register_out
+
+# Resets
+# Both resets are asserted asynchronously and reach only the clear pins of
+# their two-flop synchronizers, so the wire to them is bounded instead of
+# timed against a clock.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Register port crossings
+# Requests and acknowledges pass two-flop synchronizers, and address, data
+# and read data are held until the synchronized handshake has sampled them.
+# One core period bounds each path so that held words settle before the
+# handshake arrives. The bound starts at registers only, so that scan_en in
+# shift mode keeps its own timing.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,57 @@
+# lvx_top, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+source [file join [file dirname [info script]] lvx_common.tcl]
+
+# The offset ring and replay views are typical only, so they carry twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Loads
+set_load 5 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# Chain 11 and the register port belong to reg_clk, every other port to clk
+set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[11]}]
+set register_out [get_ports {reg_ack reg_rdata* scan_out[11]}]
+set core_in [all_inputs -no_clocks]
+foreach port [concat $register_in [get_ports {rst_n reg_rst_n}]] {
+  set core_in [delete_from_list $core_in $port]
+}
+set core_out [all_outputs]
+foreach port $register_out {
+  set core_out [delete_from_list $core_out $port]
+}
+set_input_delay {*}$core -max 5000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 5000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+set_input_delay {*}$register_port -max 5000 $register_in
+set_input_delay {*}$register_port -min 0 $register_in
+set_output_delay {*}$register_port -max 5000 $register_out
+set_output_delay {*}$register_port -min 0 $register_out
+
+# scan_en also shifts chain 11, so it is timed against reg_clk as well
+set_input_delay {*}$register_port -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+
+# Resets
+# Both resets are asserted asynchronously and reach only the clear pins of
+# their two-flop synchronizers, so the wire to them is bounded instead of
+# timed against a clock.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Register port crossings
+# The functional crossings stay asynchronous in shift mode, with the same
+# bound as in functional mode.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,75 @@
+# Loei-LVX top level
+
+include = "signoff/lvx_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lvx_top/synth/lvx_top.v"
+def = "build/lvx_top/layout/lvx_top.def"
+gds = "build/lvx_top/layout/lvx_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/lvx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/lvx_top.shift.sdc"]
+
+# Offset rings and replay buffers
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Banks inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# The partition, with the views of its routed layout at each corner
+[[macro]]
+name = "lvx_gather"
+lef = "build/lvx_gather/views/lvx_gather.lef"
+gds = "build/lvx_gather/layout/lvx_gather.gds"
+lib = { slow = "build/lvx_gather/views/lvx_gather_ss.lib", typical = "build/lvx_gather/views/lvx_gather_tt.lib", fast = "build/lvx_gather/views/lvx_gather_ff.lib" }
+
+# Scan ports in functional mode: inputs held at 0, chain outputs timed
+# like the rows they leave beside
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are swapped in and stitched by the layout flow after the floorplan"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, asserted asynchronously and released through its own two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "register port reset pin, asserted asynchronously and released through its own two-flop synchronizer in reg_clk"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_bridge.request", "u_front.u_bridge_core.acknowledge", "u_front.u_bridge_core.active"]
+reason = "request, acknowledge and the core's out-of-reset flag are levels that cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_bridge.request_write", "u_front.u_bridge.request_index", "u_front.u_bridge.request_data", "u_front.u_bridge_core.read_data"]
+reason = "request fields and read data are held stable and sampled only once the synchronized request or acknowledge has arrived"
