@@ -1,4 +1,5 @@
-# Layout through placement (laypnr), pictures (openroad) and the floorplan check
+# Layout (laypnr) from the floorplan to the routed partition and its views, the GDS (KLayout),
+# pictures (openroad), the floorplan check and the scan shift test (poppy)
 #
 # Each stage reads the last stage's database and writes its own. A stage runs
 # again only when the content of one of its inputs changes: every input is
@@ -16,22 +17,32 @@ TOP_TIMING := $(TOP_SDC) sdc/lvx_common.tcl
 GATHER_LAYOUT := $(BUILD)/lvx_gather/layout
 TOP_LAYOUT := $(BUILD)/lvx_top/layout
 BLOCK_DIR := $(GATHER_LAYOUT)/abstract
+GATHER_VIEWS := $(BUILD)/lvx_gather/views
 
 # What CI takes from the partition after global placement
 GATHER_GPL_NETLIST := $(GATHER_LAYOUT)/7_gpl.v
 GATHER_GPL_DEF := $(GATHER_LAYOUT)/7_gpl.def
 
 .PHONY: place place-gather place-gather-gpl place-top pictures picture-gather picture-top \
-  abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
+  cts-gather grt-gather route-gather final-gather layout-gather gds-gather views-gather \
+  scan-gather picture-gather-routed abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
   check-floorplan-selftest layout-force
 
 place: place-gather place-top
 place-gather-gpl: $(GATHER_LAYOUT)/7_gpl.odb
+cts-gather: $(GATHER_LAYOUT)/10_cts.odb
+grt-gather: $(GATHER_LAYOUT)/11_grt.odb
+route-gather: $(GATHER_LAYOUT)/13_fill.odb
+final-gather: $(GATHER_LAYOUT)/reports/final.txt
+layout-gather: gds-gather views-gather picture-gather-routed
+gds-gather: $(GATHER_LAYOUT)/lvx_gather.gds
+views-gather: $(foreach view,lvx_gather.lef lvx_gather.v lvx_gather.sdc $(foreach corner,ss tt ff,lvx_gather_$(corner).lib lvx_gather_$(corner).spef),$(GATHER_VIEWS)/$(view))
 place-gather: $(GATHER_LAYOUT)/reports/figures.txt
 place-top: $(TOP_LAYOUT)/reports/figures.txt
 abstract-gather: $(BLOCK_DIR)/lvx_gather.lef $(foreach corner,ss tt ff,$(BLOCK_DIR)/lvx_gather_$(corner).lib)
 pictures: picture-gather picture-top
 picture-gather: $(GATHER_LAYOUT)/placed.png
+picture-gather-routed: $(GATHER_LAYOUT)/routed.png
 picture-top: $(TOP_LAYOUT)/placed.png
 
 stamp = $(BUILD)/stamps/$(1).md5
@@ -74,7 +85,8 @@ lvx_gather_SDC = $(GATHER_SDC)
 lvx_top_NETLIST = $(TOP_NETLIST)
 lvx_top_SDC = $(TOP_SDC)
 
-ARRAYS := floorplan macros pins taps pdn scan_swap gpl scan_stitch dpl timing abstract picture
+ARRAYS := floorplan macros pins taps pdn scan_swap gpl scan_stitch dpl timing abstract picture \
+  cts grt drt fill final views
 $(foreach level,lvx_gather lvx_top,$(foreach array,$(ARRAYS),$(eval $(call settings_stamp,$(level),$(array)))))
 
 # Partition
@@ -93,6 +105,69 @@ $(eval $(call layout_stage,lvx_gather,abstract/lvx_gather_ss.lib,abstract,abstra
 $(eval $(call layout_stage,lvx_gather,abstract/lvx_gather_ff.lib,abstract,abstract,9_dpl.odb,$(GATHER_TIMING),LVX_CORNER=FF LVX_NO_PORT_DRIVERS=1))
 $(eval $(call layout_stage,lvx_gather,abstract/lvx_gather_tt.lib,abstract,abstract,9_dpl.odb,$(GATHER_TIMING),LVX_CORNER=TT LVX_NO_PORT_DRIVERS=1))
 $(BLOCK_DIR)/lvx_gather.lef: $(BLOCK_DIR)/lvx_gather_ss.lib
+
+# Partition after placement: clock tree, routing, sign-off views
+GATHER_AFTER_TREE := flow/corners.tcl $(GATHER_TIMING)
+$(eval $(call layout_stage,lvx_gather,10_cts.odb,cts,cts,9_dpl.odb,$(GATHER_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_gather,11_grt.odb,grt,grt,10_cts.odb,$(GATHER_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_gather,12_drt.odb,drt,drt,11_grt.odb,$(GATHER_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_gather,13_fill.odb,fill,fill,12_drt.odb,flow/corners.tcl))
+$(eval $(call layout_stage,lvx_gather,reports/final.txt,final,final,13_fill.odb,$(GATHER_AFTER_TREE)))
+$(GATHER_LAYOUT)/14_final.odb $(GATHER_LAYOUT)/lvx_gather.def: $(GATHER_LAYOUT)/reports/final.txt
+
+# GDS: the final DEF with the kit's cell layouts (KLayout). The banks have no
+# layout in the kit and stay as their LEF's pins.
+KLAYOUT ?= klayout
+GATHER_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GATHER_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(GATHER_LAYOUT)/lvx_gather.gds: $(call stamp,$(GATHER_LAYOUT)/lvx_gather.def) $(call stamp,flow/gds.py)
+	@echo "layout lvx_gather: gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(GATHER_LAYOUT)/lvx_gather.def \
+	  -rd lefs="$(GATHER_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd allow_empty='fakeregfile_.*' \
+	  -rd out=$@ > $(GATHER_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(GATHER_LAYOUT)/logs/gds.log; exit 1; }
+
+# Views for the top, each corner in a session of its own and from the SDC
+# without port drivers
+define view_rule
+$(GATHER_VIEWS)/lvx_gather_$(1).lib: $(call stamp,$(GATHER_LAYOUT)/14_final.odb) $(call stamp,flow/views.tcl) \
+  $(call stamp,flow/setup.tcl) $(BUILD)/stamps/settings/lvx_gather/views.md5 $(foreach input,$(GATHER_AFTER_TREE),$(call stamp,$(input)))
+	@mkdir -p $(GATHER_VIEWS)/logs
+	@echo "layout lvx_gather: views $(1)"
+	@$$(call layout_env,lvx_gather,$(GATHER_NETLIST),$(GATHER_SDC),LVX_CORNER=$(2) LVX_NO_PORT_DRIVERS=1 LVX_VIEWS=$(GATHER_VIEWS)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl > $(GATHER_VIEWS)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(GATHER_VIEWS)/logs/$(1).log; exit 1; }
+endef
+$(eval $(call view_rule,ss,SS))
+$(eval $(call view_rule,tt,TT))
+$(eval $(call view_rule,ff,FF))
+$(foreach view,lvx_gather.lef lvx_gather.v lvx_gather.sdc lvx_gather_ss.spef,$(eval $(GATHER_VIEWS)/$(view): $(GATHER_VIEWS)/lvx_gather_ss.lib))
+$(GATHER_VIEWS)/lvx_gather_tt.spef: $(GATHER_VIEWS)/lvx_gather_tt.lib
+$(GATHER_VIEWS)/lvx_gather_ff.spef: $(GATHER_VIEWS)/lvx_gather_ff.lib
+
+# Scan shift through every chain of the routed netlist (poppy), with the kit's
+# cell models copied for each Vt. The copy with chain 5 cut at its 100th flop
+# must fail, on that chain alone.
+GATHER_SCAN := $(BUILD)/lvx_gather/scan
+GATHER_SCAN_CUT := 5
+scan_sim = $(POPPY) sim -f $(1) --top lvx_gather_scan_tb +incdir+$(GATHER_SCAN) -nospecify --seed 1
+
+scan-gather: $(GATHER_VIEWS)/lvx_gather.v
+	@mkdir -p $(GATHER_SCAN)
+	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(GATHER_SCAN)/cells
+	@python3 scripts/scan_chains.py $(GATHER_VIEWS)/lvx_gather.v --stitched $(GATHER_LAYOUT)/reports/scan_chains.txt \
+	  --svh $(GATHER_SCAN)/chains.svh --json $(GATHER_SCAN)/chains.json | tee $(GATHER_SCAN)/chains.txt
+	@(cat $(GATHER_SCAN)/cells/cells.f; echo rtl/models/fakeregfile_128x64.sv; echo $(GATHER_VIEWS)/lvx_gather.v; \
+	  echo tb/lvx_gather_scan_tb.sv) > $(GATHER_SCAN)/files.f
+	@$(call scan_sim,$(GATHER_SCAN)/files.f) > $(GATHER_SCAN)/scan.log 2>&1 || { tail -20 $(GATHER_SCAN)/scan.log; exit 1; }
+	@grep '^chain' $(GATHER_SCAN)/scan.log
+	@python3 scripts/cut_chain.py $(GATHER_VIEWS)/lvx_gather.v $(GATHER_SCAN)/lvx_gather_cut.v --chain $(GATHER_SCAN_CUT) --at 100
+	@sed 's#^$(GATHER_VIEWS)/lvx_gather.v$$#$(GATHER_SCAN)/lvx_gather_cut.v#' $(GATHER_SCAN)/files.f > $(GATHER_SCAN)/files_cut.f
+	@if $(call scan_sim,$(GATHER_SCAN)/files_cut.f) > $(GATHER_SCAN)/scan_cut.log 2>&1; then \
+	  echo "FAIL the cut chain passed"; exit 1; fi
+	@failed=$$(grep -o 'chain [0-9]*: [0-9]* bits wrong' $(GATHER_SCAN)/scan_cut.log | cut -d: -f1 | sort -u | paste -sd,); \
+	  if [ "$$failed" = "chain $(GATHER_SCAN_CUT)" ]; then echo "pass: the copy with chain $(GATHER_SCAN_CUT) cut fails on it alone"; \
+	  else echo "FAIL the cut copy failed on '$$failed'"; exit 1; fi
 
 # Top
 $(eval $(call layout_stage,lvx_top,1_floorplan.odb,floorplan,floorplan,,$(TOP_NETLIST) $(BLOCK_FILES)))
@@ -116,6 +191,13 @@ $(BUILD)/$(1)/layout/placed.png: $(call stamp,$(BUILD)/$(1)/layout/9_dpl.odb) $(
 endef
 $(eval $(call picture_rule,lvx_gather))
 $(eval $(call picture_rule,lvx_top))
+
+# Picture of the routed partition, from its final DEF
+$(GATHER_LAYOUT)/routed.png: $(call stamp,$(GATHER_LAYOUT)/lvx_gather.def) $(call stamp,flow/picture_routed.tcl) \
+  $(BUILD)/stamps/settings/lvx_gather/picture.md5
+	@$(call layout_env,lvx_gather,,,) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture_routed.tcl > $(@D)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(@D)/logs/picture_routed.log; exit 1; }
 
 # Floorplan check of each placed level
 check_env = LVX_LEVEL=$(1) LVX_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$(BLOCK_DIR)
