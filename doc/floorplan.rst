@@ -47,7 +47,7 @@ Banks and channels
 
 The banks stand in four columns of two, in the middle of the height. All
 pins of a kit bank are on its west edge, so the west column of each pair is
-mirrored (MY) and both columns of the pair face one channel. The pairs stand
+mirrored in x and both columns of the pair face one channel. The pairs stand
 back to back in the middle, and their outer columns are flush with the core's
 sides, so no narrow rows are left beside them. The two channels take the rest
 of the width:
@@ -58,15 +58,30 @@ of the width:
 
 The crossbar and the write wiring run in the channels on M3 and M5, and the
 rows there (11.6 um between the keep-outs) get a tap at each end. Each bank
-has a keep-out of 1.08 um in which no row is made. The north banks are also
-flipped (MX), which brings their read pins up toward the crossbar and the
-output register, while the south banks keep their write pins low, toward the
-load capture. A flipped bank sits 0.024 um higher than the 2.16 um grid
-that the others use, which puts its pins back on the M4 tracks.
+has a keep-out of 1.08 um in which no row is made. A kit bank has its read
+data lowest on its pin edge, then its write data, addresses, mask and
+clocks. Every bank is therefore flipped in y as well, which brings the read
+pins of all eight up toward the crossbar and the output register: the west
+column of a pair stands turned (R180) and the east column mirrored (MX). The
+banks sit 0.024 um above the 2.16 um grid, which puts a flipped bank's pins
+back on the M4 tracks. In run 05 the south banks stood unflipped, and their
+read data ran the whole height of the channels, where the global route of
+run 07 overflowed.
 
 Below the banks, about 29 um of the height takes the load capture register
 of 16 rows and its write multiplexers. Above them, about 28 um takes the
 crossbar, the position adders and the output register.
+
+Placement
+~~~~~~~~~
+
+By our count the bank buses take about 300 of the 485 vertical tracks that
+a channel keeps after the router's reserve, so global placement may fill a
+channel to 30% of its area only. The limit is
+held by partial blockages that are removed again before legalization. The
+cells outside the banks fill about 40% of the core, and the placer spreads
+them at a target density of 45%, which uses the whole of the north and south
+regions.
 
 Pins
 ~~~~
@@ -95,6 +110,30 @@ The grid uses M1 to M5 only. The rails are on M1 and M2, and M5 straps of
 0.12 um, one pair every 5.4 um, cross the whole partition, banks included.
 The banks' supply pins on M4 are joined to those straps. The M5 straps are
 the partition's supply pins, where the top joins them from M6.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the east edge, 117 um up, and the tree is built from
+there in SLVT buffers. The load capture's clock gate sits at the south end
+and drives 1,047 flops, which makes its branch the longest, so the gate is
+upsized to ``ICGx4`` before the tree is built. Each bank has a ``BUFx8``
+beside its clock pins in the channel, which puts the 16 bank clock pins on
+the register tree at its leaf level. The tree is balanced to within 30 ps,
+and its wires are priced on M4 and M5, where the trunks are routed. Routed
+and extracted, the registers and bank pins see the clock 154 to 193 ps after
+the pin at SS, 173 ps on average, against the 170 ps that the plan gives the
+partition.
+
+Every input has a minimum delay of 0 from the registers' mean clock
+arrival, and the load capture stands on the latest branch, so each input of
+the load bus needs 30 to 50 ps of delay for hold. The kit's hold buffers
+(``HB1xp67`` to ``HB4xp67``) give it. Hold repair aims 10 ps past 0, because
+hold inside a block can read a few ps worse in flat timing.
+
+Signals are routed on M2 to M5. While the nets are routed, M5 is kept free
+for 0.1 um over each bank's pin edge, so that no via lands next to a bank's
+M4 obstruction (run 07).
 
 Top
 ---
@@ -181,18 +220,25 @@ polarity from the placed netlist.
 Pictures
 --------
 
-Both pictures are drawn by ``flow/picture.tcl`` from the DEF after detailed
-placement. The colour is the density of placed cells, and the dark red
-blocks are the banks, memories and partitions.
+The placed pictures are drawn by ``flow/picture.tcl`` from the DEF after
+detailed placement. The colour is the density of placed cells, and the dark
+red blocks are the banks, memories and partitions.
 
 .. image:: lvx_gather_placed.png
-   :alt: placed partition, run 05
+   :alt: placed partition, run 07
 
 .. image:: lvx_top_placed.png
    :alt: placed top, run 04
 
 The top picture comes from run 04, whose last stages ran from a scratch copy
 of the settings with the chain limit lifted (see the run).
+
+The routed partition is drawn by ``flow/picture_routed.tcl`` from its final
+DEF, with M2 to M5 and the cells, and without fill and supply wires. M5,
+drawn in pink, carries the bank buses along the channels and over the banks.
+
+.. image:: lvx_gather_routed.png
+   :alt: routed partition, run 08
 
 Figures
 -------
@@ -202,11 +248,15 @@ Figure                                 Value                Run
 =====================================  ===================  =======
 partition die                          63.126 x 126.240 um  05
 partition utilization at floorplan     54.0%                05
-partition utilization after placement  56.3%                05
+partition utilization after placement  56.5%                07
 bank channels                          13.78, 13.75 um      05
 partition south, north, east pins      1,047, 520, 149      05
-partition WNS at SS after placement    +95.1 ps             05
+partition WNS at SS after placement    +86.5 ps             07
 partition chains                       12 of 236 to 237     05
+partition cells after routing          14,687, 2,163.1 um2  08
+partition clock insertion at SS, mean  173.0 ps             08
+partition WNS, worst hold at sign-off  +71.2 ps, +4.4 ps    08
+partition wire length                  166,320 um           08
 top die                                410.4 x 164.16 um    04
 top column                             138.2 um             04
 top band                               36.8 um              04

@@ -57,7 +57,8 @@ set taps(halo) 1.08
 set scan_swap(inverter) INVx2_ASAP7_75t_R
 
 # Placement
-set gpl(density) 0.62
+set gpl(density) 0.45
+set gpl(channel_density) 30
 set gpl(options) {-timing_driven -routability_driven}
 set gpl(buffer_outputs) 1
 
@@ -76,3 +77,42 @@ set dpl(setup_margin) 0
 set timing(paths) 20
 set picture(width) 480
 set picture(grid) 2.0
+set picture(routed_width) 320
+
+# Clock tree from the east pin, in SLVT, repaired at SS and FF
+set cts(corners) {SS FF}
+set cts(vt) SL
+set cts(layers) M4-M5
+set cts(wire_layers) {M4 M5}
+set cts(gate) u_load.u_icg.u_cell
+set cts(gate_cell) ICGx4
+set cts(bank_groups) {u_bank0.u_macro u_bank1.u_macro u_bank2.u_macro u_bank3.u_macro u_bank4.u_macro u_bank5.u_macro u_bank6.u_macro u_bank7.u_macro}
+set cts(bank_clock_pins) {rclk wclk}
+set cts(bank_driver) BUFx8
+set cts(bank_driver_offset) 1.5
+set cts(root_cell) BUFx16f
+set cts(tree_cells) {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set cts(max_skew) 30
+set cts(ndr) half
+set cts(options) {-no_gate_clones}
+set cts(setup_margin) 10
+set cts(hold_margin) 10
+set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set cts(port_buffer) BUFx4f_ASAP7_75t_R
+set cts(port_buffer_cells) {^(BUF|HB|INV)}
+
+# Global route, with the first M5 tracks over each bank's pin edge kept free
+set grt(adjustment) 0.25
+set grt(setup_margin) 10
+set grt(bank_edge_layer) M5
+set grt(bank_edge_keepout) 0.1
+
+# Detailed route
+set drt(least_setup_slack) -20
+
+# Fill, decaps first
+set fill(cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Routed partition, timed at every corner
+set final(corners) {SS TT FF}
+set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}

@@ -18,24 +18,26 @@ set core_top [um [$core yMax]]
 
 # Two pairs of columns flush with the core's sides, back to back in the middle.
 # The kit's banks have every pin on their west edge, so the west column of a
-# pair is mirrored (MY) and both face the channel between them. The channels
+# pair is mirrored in x and both face the channel between them. The channels
 # take what is left of the width, which keeps their rows wide enough for taps.
 set site_width 0.054
 set channel [expr {($core_right - $core_left - 4.0 * $bank_width) / 2.0}]
 set second [expr {$core_left + round(($bank_width + $channel) / $site_width) * $site_width}]
 set column_x [list $core_left $second [expr {$second + $bank_width}] [expr {$core_right - $bank_width}]]
 
-# Centred in height, on a grid common to rows and M4 tracks.
-# South banks keep their write pins low, toward the load capture;
-# north banks are flipped (MX) to bring their read pins up, toward the crossbar.
-# A flipped bank sits half an M4 pitch higher, which puts its pins back on the tracks.
+# Centred in height, on a grid common to rows and M4 tracks. A kit bank has
+# its read data lowest on its pin edge, so every bank is flipped (MX) to bring
+# its read pins up toward the crossbar. Unflipped south banks sent all their
+# read data the whole height of the channels, and global routing overflowed
+# at the channels' foot. A flipped bank sits half an M4 pitch higher, which
+# puts its pins back on the tracks.
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-set south_y [expr {round(($middle - $bank_height) / $macros(y_grid)) * $macros(y_grid)}]
-set north_y [expr {$south_y + $bank_height + $macros(flip_shift)}]
+set south_y [expr {round(($middle - $bank_height) / $macros(y_grid)) * $macros(y_grid) + $macros(flip_shift)}]
+set north_y [expr {$south_y + $bank_height}]
 
-set orient(0,0) MY
+set orient(0,0) R180
 set orient(0,1) R180
-set orient(1,0) R0
+set orient(1,0) MX
 set orient(1,1) MX
 
 set index 0

@@ -16,7 +16,16 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 03   lvx_top     timing report  n/a       n/a       n/a        421       0    2,524.3
 04   lvx_top     scan stitch    -364.8    -247.9    -5.8       0         0    8,581.9
 05   lvx_gather  timing report  +95.1     0         -7.4       0         0    1,960.7
+06   lvx_gather  clock tree     +35.2     0         +6.2       n/a       0    2,123.5
+07   lvx_gather  fill           +65.1     0         +9.2       0         0    2,163.1
+08   lvx_gather  sign-off       +71.2     0         +4.4       0         0    2,163.1
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
+
+From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
+and from run 08 in both modes. Run 06 is timed by the placement estimate,
+run 07 on extracted wires after routing, and run 08 by sign-off. Overflow
+counts gcell edges with more wires than tracks, and DRC the router's markers
+(run 07) and those of the kit's deck (run 08).
 
 Run 03 placed a stand-in netlist, so its timing is left out. Run 04 stopped
 at the scan stitch on the chain limit; its timing comes from the stages run

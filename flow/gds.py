@@ -1,0 +1,75 @@
+# GDS of a routed level: its DEF read with the kit's layer map, the cells' own layouts
+# merged in, and the level's pin shapes drawn as metal.
+# Run as: klayout -zz -r flow/gds.py -rd tech=LYT -rd def=DEF -rd lefs="A B" -rd gds="A B"
+#         -rd allow_empty=REGEX -rd out=GDS
+import re
+import sys
+
+import pya
+
+tech_file = globals()["tech"]
+def_file = globals()["def"]
+lef_files = globals()["lefs"].split()
+gds_files = globals()["gds"].split()
+empty_pattern = re.compile(globals().get("allow_empty", "^$"))
+out_file = globals()["out"]
+
+# The technology's reader options, with every LEF named by its full path: the
+# .lyt's own LEF path counts from the DEF's folder, and the vias go missing
+# when it does not resolve.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Masters placed by the DEF, each of which needs a layout of its own
+masters = set()
+with open(def_file) as handle:
+    in_components = False
+    for line in handle:
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+            if match:
+                masters.add(match.group(1))
+
+# Cell layouts
+library = pya.Layout()
+for path in gds_files:
+    library.read(path)
+missing = []
+for cell in list(layout.each_cell()):
+    if cell.name not in masters:
+        continue
+    source = library.cell(cell.name)
+    if source is None:
+        if not empty_pattern.match(cell.name):
+            missing.append(cell.name)
+        continue
+    cell.clear()
+    cell.copy_tree(source)
+if missing:
+    sys.exit(f"no layout for cells: {' '.join(sorted(set(missing)))}")
+
+# Pin shapes of the level as metal, so that the parent's wires end on drawn metal
+drawn = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    metal = layout.layer(info.layer, 0)
+    for shape in top.shapes(index).each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            top.shapes(metal).insert(shape)
+            drawn += 1
+
+layout.write(out_file)
+print(f"wrote {out_file}: {len(list(layout.each_cell()))} cells, {drawn} pin shapes drawn as metal")

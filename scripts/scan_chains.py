@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+"""Traces the scan chains of a flat gate netlist from scan_in[k] to scan_out[k].
+
+Writes each chain's length and polarity as a table and as a SystemVerilog
+include for the scan shift testbench. A chain inverts once for each scan flop
+(ASAP7's SDFH has QN only) and once for each inverter between them.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def tokens(text):
+    """Identifiers (escaped ones without their backslash), bit selects, constants and punctuation."""
+    position = 0
+    length = len(text)
+    while position < length:
+        char = text[position]
+        if char.isspace():
+            position += 1
+        elif char == "\\":
+            end = position + 1
+            while end < length and not text[end].isspace():
+                end += 1
+            yield text[position + 1:end]
+            position = end
+        elif char.isalnum() or char in "_$'":
+            end = position
+            while end < length and (text[end].isalnum() or text[end] in "_$'"):
+                end += 1
+            yield text[position:end]
+            position = end
+        else:
+            yield char
+            position += 1
+
+
+def join_selects(stream):
+    """Glues 'name [ 3 ]' into 'name[3]'."""
+    items = list(stream)
+    result = []
+    index = 0
+    while index < len(items):
+        item = items[index]
+        if (item == "[" and result and index + 2 < len(items) and items[index + 2] == "]"
+                and result[-1] not in "(){},;.=["):
+            result[-1] = f"{result[-1]}[{items[index + 1]}]"
+            index += 3
+            continue
+        result.append(item)
+        index += 1
+    return result
+
+
+class Netlist:
+    def __init__(self, path):
+        text = strip_comments(open(path).read())
+        self.instances = {}
+        self.assigns = []
+        for statement in text.split(";"):
+            words = join_selects(tokens(statement))
+            if not words or words[0] in KEYWORDS and words[0] != "assign":
+                continue
+            if words[0] == "assign":
+                if len(words) == 4 and words[2] == "=":
+                    self.assigns.append((words[1], words[3]))
+                continue
+            if len(words) < 3 or words[2] != "(":
+                continue
+            master, name = words[0], words[1]
+            pins = {}
+            index = 3
+            while index < len(words):
+                if words[index] == "." and index + 2 < len(words) and words[index + 2] == "(":
+                    pin = words[index + 1]
+                    depth = 0
+                    body = []
+                    index += 2
+                    while index < len(words):
+                        word = words[index]
+                        if word == "(":
+                            depth += 1
+                            if depth == 1:
+                                index += 1
+                                continue
+                        elif word == ")":
+                            depth -= 1
+                            if depth == 0:
+                                break
+                        body.append(word)
+                        index += 1
+                    if len(body) == 1:
+                        pins[pin] = body[0]
+                index += 1
+            self.instances[name] = (master, pins)
+        self.loads = {}
+        for name, (master, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if self.is_input(master, pin):
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    @staticmethod
+    def is_input(master, pin):
+        if FLOP.match(master):
+            return pin in ("D", "SE", "SI", "CLK")
+        if BUFFER.match(master) or INVERTER.match(master):
+            return pin == "A"
+        return pin not in ("Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rdata_out")
+
+    def aliases(self, net):
+        """Nets that an assign joins to this one, the net itself first."""
+        found = [net]
+        for left, right in self.assigns:
+            if right == net:
+                found.append(left)
+        return found
+
+
+def next_step(netlist, net, port):
+    """From a net, through buffers and inverters, to the one scan input or the output port.
+
+    Returns (kind, name, inverters) with kind 'flop' or 'port'; raises if the way is not unique.
+    """
+    found = []
+
+    def walk(current, inverters, depth):
+        if depth > 64:
+            raise ValueError(f"buffers beyond a depth of 64 behind {net}")
+        for alias in netlist.aliases(current):
+            if alias == port:
+                found.append(("port", port, inverters))
+            for instance, pin in netlist.loads.get(alias, []):
+                master, pins = netlist.instances[instance]
+                if FLOP.match(master) and pin == "SI":
+                    found.append(("flop", instance, inverters))
+                elif BUFFER.match(master) and "Y" in pins:
+                    walk(pins["Y"], inverters, depth + 1)
+                elif INVERTER.match(master) and "Y" in pins:
+                    walk(pins["Y"], inverters + 1, depth + 1)
+
+    walk(net, 0, 0)
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} scan inputs or ports follow net {net}: {found[:4]}")
+    return found[0]
+
+
+def trace(netlist, chain, scan_in, scan_out):
+    net = f"{scan_in}[{chain}]"
+    port = f"{scan_out}[{chain}]"
+    flops = []
+    inverters = 0
+    while True:
+        kind, name, passed = next_step(netlist, net, port)
+        inverters += passed
+        if kind == "port":
+            break
+        if name in flops:
+            raise ValueError(f"chain {chain} loops at {name}")
+        flops.append(name)
+        net = netlist.instances[name][1].get("QN")
+        if net is None:
+            raise ValueError(f"chain {chain}: {name} has no QN net")
+    return {"chain": chain, "length": len(flops), "inverters": inverters,
+            "inverts": (len(flops) + inverters) % 2 == 1, "flops": flops}
+
+
+def stitched_lengths(path):
+    lengths = {}
+    for line in open(path):
+        match = re.match(r"chain (\d+) length (\d+)", line)
+        if match:
+            lengths[int(match.group(1))] = int(match.group(2))
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", type=int, default=12)
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--stitched", help="the stitch stage's chain report, whose lengths must agree")
+    parser.add_argument("--json", help="chains with their flops")
+    parser.add_argument("--svh", help="lengths and polarities for the testbench")
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist)
+    try:
+        chains = [trace(netlist, chain, arguments.scan_in, arguments.scan_out) for chain in range(arguments.chains)]
+    except ValueError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    failed = 0
+    if arguments.stitched:
+        stitched = stitched_lengths(arguments.stitched)
+        for chain in chains:
+            if stitched.get(chain["chain"]) != chain["length"]:
+                print(f"FAIL chain {chain['chain']}: {chain['length']} flops, the stitch gave {stitched.get(chain['chain'])}")
+                failed += 1
+
+    print(f"{'chain':>5} {'flops':>6} {'inverters':>9} {'polarity':>9}")
+    for chain in chains:
+        print(f"{chain['chain']:>5} {chain['length']:>6} {chain['inverters']:>9} "
+              f"{'inverted' if chain['inverts'] else 'true':>9}")
+
+    if arguments.json:
+        with open(arguments.json, "w") as handle:
+            json.dump(chains, handle, indent=1)
+    if arguments.svh:
+        count = len(chains)
+        lengths = ", ".join(str(chain["length"]) for chain in chains)
+        inverts = ", ".join("1'b1" if chain["inverts"] else "1'b0" for chain in chains)
+        with open(arguments.svh, "w") as handle:
+            handle.write(f"// Written by scripts/scan_chains.py from {arguments.netlist}\n")
+            handle.write(f"localparam int CHAINS = {count};\n")
+            handle.write(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
+            handle.write(f"localparam bit INVERTS [CHAINS] = '{{{inverts}}};\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
