@@ -63,7 +63,7 @@ if has_target place-gather-gpl; then
     echo "FAIL place-gather: the layout flow names no GATHER_GPL_NETLIST or GATHER_GPL_DEF" | tee -a "$out/verdicts"
   fi
 else
-  echo "SKIP place-gather: the layout flow has no target place-gather-gpl, so the partition's synthesized netlist stands in below"
+  echo "FAIL place-gather: the layout flow has no target place-gather-gpl" | tee -a "$out/verdicts"
 fi
 step eqcheck-gather make eqcheck-gather THREADS="$threads" EQ_GATHER_NETLIST="$gather_netlist"
 
@@ -73,9 +73,7 @@ step early-lvx_gather signoff run signoff/lvx_gather.toml -j "$threads" --early 
 step early-lvx_top signoff run signoff/lvx_top.toml -j "$threads" --early build/lvx_top/synth/lvx_top.v --out "$out/early/lvx_top"
 
 # Floorplan and scan targets of the placed partition
-if has_target place-gather-gpl; then
-  step floorplan env LVX_LEVEL=lvx_gather LVX_DEF="$gather_early" scripts/check_floorplan
-fi
+step floorplan env LVX_LEVEL=lvx_gather LVX_DEF="$gather_early" scripts/check_floorplan
 
 passed=$(grep -c '^PASS' "$out/verdicts")
 failed=$(grep -c '^FAIL' "$out/verdicts")
