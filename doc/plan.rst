@@ -111,7 +111,9 @@ full of one-row parents still sees the next one.
 Replay
 ~~~~~~
 
-In pass 0 of a multi-pass job every beat leaving I0 writes a 128-bit record:
+In pass 0 of a multi-pass job every beat writes a 128-bit record as it moves
+from I0 to I1a, so that the write never meets a replay read on the single
+port:
 for each slot a valid bit and the parent index (15 bits). Records 0 to 255
 go to replay buffer 0 and 256 to 511 to buffer 1. In later passes the replay
 reader reads the records in order and forms the same I0 beat. Positions come
@@ -123,8 +125,8 @@ Expansion and issue
 
 For each lane the expansion stage forms, per slot, the row (parent index or
 child row) and from it the bank, the word and the tile. The lane's buffer for
-tile t of the pass is ``(t + parity) mod 2``, where ``parity`` is the lane's
-tile count, mod 2, at the start of the pass. Rows in a lane never decrease
+tile t of the pass is ``(t + parity) mod 2``, where ``parity`` is the parity
+of the lane's number for the pass's first tile (see the tile manager). Rows in a lane never decrease
 along the slots, so the first non-null slot has the lane's first tile T0.
 Each slot gets a tile step of 0, 1 or "far" (2 or more).
 
