@@ -1,0 +1,47 @@
+`timescale 1ns / 1ps
+
+// Core clock from +period_ns, register clock at 10 ns with its own phase
+module lvx_clock_gen (
+  output logic clk,
+  output logic reg_clk
+);
+
+  real period_ns;
+  real reg_phase_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  // A real-valued delay is unknown to lint, hence the waivers
+  /* verilator lint_off ZERODLY */
+  initial begin
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns)) reg_phase_ns = 3.217;
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    $display("NOTE clk period %0.3f ns, reg_clk 10 ns from %0.3f ns", period_ns, reg_phase_ns);
+    fork
+      begin
+        #(1.0ns);
+        forever begin
+          clk = 1'b1;
+          #(clk_high_ns * 1.0ns);
+          clk = 1'b0;
+          #(clk_low_ns * 1.0ns);
+        end
+      end
+      begin
+        #(reg_phase_ns * 1.0ns);
+        forever begin
+          reg_clk = 1'b1;
+          #(5.0ns);
+          reg_clk = 1'b0;
+          #(5.0ns);
+        end
+      end
+    join
+  end
+  /* verilator lint_on ZERODLY */
+
+endmodule

@@ -1,0 +1,1282 @@
+`timescale 1ns / 1ps
+
+// Loei-LVX top-level testbench
+module lvx_tb;
+  import lvx_ref_pkg::*;
+  import lvx_tb_pkg::*;
+
+  logic          clk;
+  logic          reg_clk;
+  logic          rst_n;
+  logic          reg_rst_n;
+  logic          scan_en;
+  logic          reg_req;
+  logic          reg_we;
+  logic [7:0]    reg_addr;
+  logic [31:0]   reg_wdata;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+  logic          off_valid;
+  logic          off_ready;
+  logic [255:0]  off_data;
+  logic [1:0]    off_list;
+  logic          off_last;
+  logic          ld_tvalid;
+  logic          ld_tready;
+  logic [1023:0] ld_tdata;
+  logic [15:0]   ld_tuser;
+  logic [1:0]    ld_tdest;
+  logic          ld_tlast;
+  logic [3:0]    ld_want;
+  logic          row_valid;
+  logic [7:0]    row_mask;
+  logic [2047:0] row_data;
+  logic [31:0]   row_null;
+  logic          row_last;
+  logic [1:0]    row_pass;
+  logic          row_stop;
+
+  lvx_clock_gen u_clocks (
+    .clk     (clk),
+    .reg_clk (reg_clk)
+  );
+
+  lvx_top dut (
+    .clk       (clk),
+    .reg_clk   (reg_clk),
+    .rst_n     (rst_n),
+    .reg_rst_n (reg_rst_n),
+    .scan_en   (scan_en),
+    .scan_in   ('0),
+    .scan_out  (),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .off_valid (off_valid),
+    .off_ready (off_ready),
+    .off_data  (off_data),
+    .off_list  (off_list),
+    .off_last  (off_last),
+    .ld_tvalid (ld_tvalid),
+    .ld_tready (ld_tready),
+    .ld_tdata  (ld_tdata),
+    .ld_tuser  (ld_tuser),
+    .ld_tdest  (ld_tdest),
+    .ld_tlast  (ld_tlast),
+    .ld_want   (ld_want),
+    .row_valid (row_valid),
+    .row_mask  (row_mask),
+    .row_data  (row_data),
+    .row_null  (row_null),
+    .row_last  (row_last),
+    .row_pass  (row_pass),
+    .row_stop  (row_stop)
+  );
+
+  lvx_reg_host u_host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rst_n     (rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  lvx_offset_sender u_offsets (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .off_valid (off_valid),
+    .off_ready (off_ready),
+    .off_data  (off_data),
+    .off_list  (off_list),
+    .off_last  (off_last)
+  );
+
+  lvx_column_decoder u_decoder (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ld_tvalid (ld_tvalid),
+    .ld_tready (ld_tready),
+    .ld_tdata  (ld_tdata),
+    .ld_tuser  (ld_tuser),
+    .ld_tdest  (ld_tdest),
+    .ld_tlast  (ld_tlast),
+    .ld_want   (ld_want)
+  );
+
+  lvx_row_writer u_writer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .row_valid (row_valid),
+    .off_valid (off_valid),
+    .off_ready (off_ready),
+    .row_stop  (row_stop)
+  );
+
+  lvx_row_checker u_checker (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .row_valid (row_valid),
+    .row_mask  (row_mask),
+    .row_data  (row_data),
+    .row_null  (row_null),
+    .row_last  (row_last),
+    .row_pass  (row_pass)
+  );
+
+  // Run control
+  string test;
+  int unsigned seed;
+  lvx_random random;
+  bit checks_on;
+
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    checks_on = 0;
+    if (!$value$plusargs("test=%s", test)) test = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
+    random = new(64'(seed));
+  end
+
+  // Outputs held low through a core reset
+  int unsigned core_low_edges;
+  int unsigned core_high_edges;
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+  end
+
+  // The synchronizer and the reset register take up to three edges to reach the
+  // outputs, and the core leaves reset two edges after the pin rises
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+    end
+    if (checks_on && core_low_edges >= 3 && core_high_edges <= 2) begin
+      if (off_ready !== 1'b0) fail($sformatf("off_ready is %b in core reset", off_ready));
+      if (ld_tready !== 1'b0) fail($sformatf("ld_tready is %b in core reset", ld_tready));
+      if (ld_want !== 4'b0) fail($sformatf("ld_want is %b in core reset", ld_want));
+      if (row_valid !== 1'b0) fail($sformatf("row_valid is %b in core reset", row_valid));
+    end
+    if (core_high_edges > 2) core_low_edges = 0;
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    #(1.0ns);
+    if (!$value$plusargs("time_limit_us=%f", limit_us)) limit_us = 200.0;
+    #(limit_us * 1.0us);
+    $display("ERROR at %0.3f ns: watchdog, test %s has run %0.1f us", $realtime, test, limit_us);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  function automatic void set_checks(bit on);
+    checks_on = on;
+    u_host.checks_on = on;
+    u_offsets.checks_on = on;
+    u_decoder.checks_on = on;
+    u_writer.checks_on = on;
+    u_checker.checks_on = on;
+  endfunction
+
+  // Register shadow: what the registers hold after the writes made so far
+  logic [31:0] shadow[9];
+
+  function automatic void shadow_reset();
+    foreach (shadow[i]) shadow[i] = '0;
+    shadow[ADDR_JOB >> 2] = 32'h1;
+  endfunction
+
+  task automatic set_register(logic [7:0] address, logic [31:0] value);
+    if (shadow[address >> 2] !== value) begin
+      u_host.write(address, value);
+      shadow[address >> 2] = value;
+    end
+  endtask
+
+  task automatic configure(lvx_job job);
+    set_register(ADDR_PARENTS, job.parents);
+    set_register(ADDR_JOB, 32'(((job.passes - 1) << 4) | job.list_field));
+    for (int unsigned p = 0; p < job.passes; p++) set_register(ADDR_MODE0 + 8'(4 * p), 32'(job.modes[p]));
+  endtask
+
+  task automatic reset_core(real length_ns);
+    rst_n = 1'b0;
+    #(length_ns * 1.0ns);
+    rst_n = 1'b1;
+    shadow_reset();
+  endtask
+
+  task automatic reset_register_port(real length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns * 1.0ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_clk(int unsigned cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_reg_clk(int unsigned cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  // A job on its way through the bench
+  class lvx_launch;
+    lvx_job job;
+    lvx_expect expected;
+    int unsigned index;
+  endclass
+
+  int unsigned job_count;
+
+  initial job_count = 0;
+
+  function automatic lvx_launch queue_job(lvx_job job, const ref lvx_order_fault_t faults[$]);
+    lvx_launch launch;
+    launch = new();
+    job.order_fault = faults.size() > 0;
+    launch.job = job;
+    launch.expected = predict(job);
+    launch.index = job_count++;
+    u_checker.add(launch.expected, launch.index, job.name);
+    u_offsets.add(job, launch.index, faults);
+    u_decoder.add(job, launch.index);
+    return launch;
+  endfunction
+
+  function automatic lvx_launch queue_plain(lvx_job job);
+    lvx_order_fault_t none[$];
+    return queue_job(job, none);
+  endfunction
+
+  task automatic start_job(lvx_launch launch);
+    u_checker.job_started(launch.index);
+    u_decoder.job_started(launch.index);
+    u_offsets.job_started(launch.index, !launch.expected.refused);
+    u_host.write(ADDR_CTRL, 32'h1);
+  endtask
+
+  // Poll STATUS until the job is done, then check STATUS and BEATS
+  task automatic wait_job(lvx_launch launch);
+    logic [31:0] status;
+    logic [31:0] beats;
+    logic [31:0] error_bits;
+    real started_ns;
+    real limit_ns;
+    string where;
+
+    where = $sformatf("job %0d (%s)", launch.index, launch.job.name);
+    error_bits = launch.expected.status & 32'h1C;
+    started_ns = $realtime;
+    limit_ns = 20000.0 + 2.0 * real'(launch.expected.job_rows);
+    forever begin
+      u_host.read(ADDR_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1) break;
+      if (status[STATUS_DONE] !== 1'b0)
+        fail($sformatf("%s: STATUS 0x%08h has BUSY and DONE", where, status));
+      if ((status & ~32'h1 & ~error_bits) !== 32'h0)
+        fail($sformatf("%s: STATUS 0x%08h while busy, expected error bits 0x%08h at most", where, status, error_bits));
+      if ($realtime - started_ns > limit_ns) begin
+        fail($sformatf("%s: still BUSY after %0.0f ns (rows done %0d, offsets done %0d, tiles done %0d)", where,
+                       $realtime - started_ns, u_checker.done(launch.index), u_offsets.done(launch.index),
+                       u_decoder.done(launch.index)));
+        return;
+      end
+    end
+
+    // DONE may be read a few cycles before the last rows reach the pins
+    if (!u_offsets.done(launch.index))
+      fail($sformatf("%s: DONE before all offsets were taken", where));
+    if (!u_decoder.done(launch.index))
+      fail($sformatf("%s: DONE before all tiles were taken", where));
+    for (int unsigned i = 0; i < 32 && !u_checker.done(launch.index); i++) @(posedge clk);
+    if (!u_checker.done(launch.index))
+      fail($sformatf("%s: DONE before the last beat", where));
+    if (status !== launch.expected.status)
+      fail($sformatf("%s: STATUS is 0x%08h, expected 0x%08h", where, status, launch.expected.status));
+    u_host.read(ADDR_BEATS, beats);
+    if (beats !== launch.expected.beats_register)
+      fail($sformatf("%s: BEATS is %0d, expected %0d (%0d pieces in pass 0)", where, beats,
+                     launch.expected.beats_register, launch.expected.pieces));
+  endtask
+
+  task automatic run_job(lvx_job job);
+    lvx_launch launch;
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    wait_job(launch);
+  endtask
+
+  // Each job is programmed while the one before it runs
+  task automatic run_back_to_back(lvx_job jobs[$]);
+    lvx_launch previous;
+    lvx_launch launch;
+    previous = null;
+    foreach (jobs[i]) begin
+      launch = queue_plain(jobs[i]);
+      configure(jobs[i]);
+      if (previous != null) wait_job(previous);
+      start_job(launch);
+      previous = launch;
+    end
+    if (previous != null) wait_job(previous);
+  endtask
+
+  function automatic void summary(lvx_job job);
+    int unsigned rows;
+    rows = job.job_rows();
+    note($sformatf("job %s: %0d parents, %0d lists, %0d passes, %0d rows, %0d beats", job.name, job.parents,
+                   job.lists(), job.passes, rows, (rows + SLOTS - 1) / SLOTS));
+  endfunction
+
+  // Jobs
+
+  function automatic lvx_job job_from_lengths(string name, int unsigned list_field, int unsigned passes,
+                                              input int unsigned lengths[$], int unsigned base);
+    lvx_job job;
+    job = new_job(name, lengths.size(), list_field, passes);
+    for (int unsigned i = 0; i < job.lists(); i++) set_lengths(job, i, base + 100 * i, lengths);
+    return job;
+  endfunction
+
+  function automatic lvx_job random_shape(string name, int unsigned parents, int unsigned list_field, int unsigned passes,
+                                          int unsigned low, int unsigned high, int unsigned empty_percent);
+    lvx_job job;
+    job = new_job(name, parents, list_field, passes);
+    random_lengths(job, random, low, high, empty_percent);
+    return job;
+  endfunction
+
+  // Register file
+
+  task automatic check_reset_values(string what);
+    u_host.read_expect(ADDR_CTRL, 32'h0, what);
+    u_host.read_expect(ADDR_STATUS, 32'h0, what);
+    u_host.read_expect(ADDR_PARENTS, 32'h0, what);
+    u_host.read_expect(ADDR_JOB, 32'h1, what);
+    for (int unsigned p = 0; p < PASSES; p++) u_host.read_expect(ADDR_MODE0 + 8'(4 * p), 32'h0, what);
+    u_host.read_expect(ADDR_BEATS, 32'h0, what);
+  endtask
+
+  task automatic check_register_fields();
+    u_host.write(ADDR_PARENTS, 32'hFFFF_FFFF);
+    u_host.write(ADDR_JOB, 32'hFFFF_FFFF);
+    for (int unsigned p = 0; p < PASSES; p++) u_host.write(ADDR_MODE0 + 8'(4 * p), 32'hFFFF_FFFF ^ 32'(p << 8));
+    u_host.write(ADDR_CTRL, 32'hFFFF_FFFE);
+    u_host.write(ADDR_STATUS, 32'hFFFF_FFFF);
+    u_host.write(ADDR_BEATS, 32'hFFFF_FFFF);
+    u_host.write(8'h24, 32'hFFFF_FFFF);
+    u_host.write(8'hFC, 32'hFFFF_FFFF);
+    u_host.read_expect(ADDR_PARENTS, 32'h0000_FFFF, "PARENTS field");
+    u_host.read_expect(ADDR_JOB, 32'h0000_0033, "JOB fields");
+    for (int unsigned p = 0; p < PASSES; p++)
+      u_host.read_expect(ADDR_MODE0 + 8'(4 * p), 32'h0000_FFFF ^ 32'(p << 8), "MODE field");
+    u_host.read_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
+    u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS is read-only");
+    u_host.read_expect(ADDR_BEATS, 32'h0, "BEATS is read-only");
+    u_host.read_expect(8'h24, 32'h0, "unlisted address");
+    u_host.read_expect(8'h40, 32'h0, "unlisted address");
+    u_host.read_expect(8'hFC, 32'h0, "unlisted address");
+    u_host.write(ADDR_PARENTS, 32'h0000_5A5A);
+    u_host.write(ADDR_JOB, 32'h0000_0022);
+    u_host.read_expect(ADDR_PARENTS, 32'h0000_5A5A, "PARENTS");
+    u_host.read_expect(ADDR_JOB, 32'h0000_0022, "JOB");
+    shadow[ADDR_PARENTS >> 2] = 32'h5A5A;
+    shadow[ADDR_JOB >> 2] = 32'h22;
+    for (int unsigned p = 0; p < PASSES; p++) shadow[(ADDR_MODE0 >> 2) + p] = 32'h0000_FFFF ^ 32'(p << 8);
+    u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS before any job");
+  endtask
+
+  // basic: every lane mode, one to three lists, DR-01 back to back
+
+  task automatic test_basic();
+    lvx_job jobs[$];
+    lvx_job job;
+    int unsigned lengths[$];
+    int unsigned lengths1[$];
+    int unsigned lengths2[$];
+
+    check_reset_values("reset value");
+    check_register_fields();
+
+    // DR-01: 0, 1, 8 and 16 parents back to back, 8 parents of lengths 1 to 8
+    lengths = {};
+    job = job_from_lengths("dr01-n0", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_NONE);
+    jobs.push_back(job);
+    lengths = {3};
+    job = job_from_lengths("dr01-n1", 1, 1, lengths, 7);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_CHILD0);
+    jobs.push_back(job);
+    lengths = {1, 2, 3, 4, 5, 6, 7, 8};
+    job = job_from_lengths("dr01-n8", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_POSITION, MODE_PARENT);
+    jobs.push_back(job);
+    lengths = {2, 0, 1, 9, 3, 0, 0, 4, 8, 1, 1, 2, 6, 0, 5, 3};
+    job = job_from_lengths("dr01-n16", 1, 1, lengths, 40);
+    job.modes[0] = modes(MODE_POSITION, MODE_CHILD0, MODE_PARENT, MODE_CHILD0);
+    jobs.push_back(job);
+    foreach (jobs[i]) fill_columns(jobs[i], random, 70);
+    run_back_to_back(jobs);
+
+    // Three lists zipped, shorter lists padded with nulls
+    jobs = {};
+    job = new_job("zip3", 60, 3, 1);
+    lengths = {};
+    lengths1 = {};
+    lengths2 = {};
+    for (int unsigned p = 0; p < 60; p++) begin
+      lengths.push_back(random.range(0, 5));
+      lengths1.push_back(random.chance(20) ? 0 : random.range(0, 11));
+      lengths2.push_back(random.range(0, 3));
+    end
+    set_lengths(job, 0, 12, lengths);
+    set_lengths(job, 1, 0, lengths1);
+    set_lengths(job, 2, 1000, lengths2);
+    job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_CHILD2, MODE_POSITION);
+    jobs.push_back(job);
+
+    job = new_job("zip2-parent", 45, 2, 1);
+    set_lengths(job, 0, 3, lengths1[0:44]);
+    set_lengths(job, 1, 77, lengths[0:44]);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD1, MODE_CHILD0, MODE_NONE);
+    jobs.push_back(job);
+
+    // Codes 6 to 15 and a CHILD of an unconfigured list act as NONE
+    job = new_job("none-codes", 30, 2, 1);
+    set_lengths(job, 0, 0, lengths[10:39]);
+    set_lengths(job, 1, 5, lengths2[10:39]);
+    job.modes[0] = modes(7, MODE_CHILD0, 15, MODE_CHILD2);
+    jobs.push_back(job);
+
+    // A list count of 0 acts as 1
+    job = new_job("lists-0", 25, 0, 1);
+    set_lengths(job, 0, 9, lengths[20:44]);
+    job.modes[0] = modes(MODE_CHILD1, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+
+    job = new_job("one-list", 33, 1, 1);
+    set_lengths(job, 0, 0, lengths1[0:32]);
+    job.modes[0] = modes(MODE_PARENT, MODE_PARENT, MODE_CHILD0, MODE_PARENT);
+    jobs.push_back(job);
+
+    job = new_job("two-pass-modes", 20, 3, 2);
+    set_lengths(job, 0, 0, lengths[0:19]);
+    set_lengths(job, 1, 2, lengths1[0:19]);
+    set_lengths(job, 2, 4, lengths2[0:19]);
+    job.modes[0] = modes(MODE_CHILD2, MODE_POSITION, MODE_PARENT, MODE_CHILD1);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD0, 6, MODE_POSITION);
+    jobs.push_back(job);
+
+    foreach (jobs[i]) begin
+      fill_columns(jobs[i], random, 70);
+      summary(jobs[i]);
+    end
+    run_back_to_back(jobs);
+
+    test_start_while_busy();
+  endtask
+
+  // A START while BUSY is ignored, and writes while BUSY change the next job only
+  task automatic test_start_while_busy();
+    lvx_job job;
+    lvx_launch launch;
+    logic [31:0] status;
+
+    job = random_shape("busy-start", 50, 1, 1, 1, 4, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    fill_columns(job, random, 80);
+    launch = queue_plain(job);
+    configure(job);
+    u_decoder.paused = 1;
+    start_job(launch);
+    u_host.write(ADDR_CTRL, 32'h1);
+    u_host.read(ADDR_STATUS, status);
+    if (status !== 32'h1) fail($sformatf("busy-start: STATUS is 0x%08h while the decoder waits, expected 0x1", status));
+    set_register(ADDR_PARENTS, 32'd7);
+    set_register(ADDR_MODE0, 32'(modes(MODE_POSITION, MODE_NONE, MODE_NONE, MODE_NONE)));
+    u_decoder.paused = 0;
+    wait_job(launch);
+    wait_clk(300);
+    u_host.read_expect(ADDR_STATUS, 32'h2, "busy-start: a second job after the ignored START");
+  endtask
+
+  // workload: the sustained rate
+
+  task automatic test_workload();
+    lvx_job job;
+    int unsigned lengths[$];
+    int unsigned rows;
+    real rate;
+
+    rows = 0;
+    while (rows < 2048 * SLOTS + 64) begin
+      lengths.push_back(random.range(1, 7));
+      rows += lengths[$];
+    end
+    job = new_job("workload", lengths.size(), 1, 1);
+    set_lengths(job, 0, 0, lengths);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
+    fill_columns(job, random, 90);
+    summary(job);
+    u_decoder.set_priority(1, 0, 2, 3);
+    u_writer.set_off();
+    run_job(job);
+
+    if (u_checker.last_beats < 2048) fail($sformatf("workload: only %0d beats", u_checker.last_beats));
+    rate = real'(u_checker.last_rows) / real'(u_checker.last_cycles);
+    note($sformatf("workload: %0d rows in %0d beats over %0d cycles", u_checker.last_rows, u_checker.last_beats,
+                   u_checker.last_cycles));
+    $display("FIGURE rows_per_cycle %0.3f", rate);
+    if (rate < 7.8) note($sformatf("workload: %0.3f rows a cycle is below the goal of 7.8", rate));
+  endtask
+
+  // rates: DR-07 run pattern and the DR-08 whole-tile decoder
+
+  task automatic test_rates();
+    lvx_job job;
+    int unsigned lengths[$];
+    real rate;
+
+    for (int unsigned run = 0; run < 36; run++)
+      for (int unsigned p = 0; p < 32; p++) lengths.push_back(run % 2 == 0 ? 1 : 7);
+    job = new_job("dr07-runs", lengths.size(), 1, 1);
+    set_lengths(job, 0, 0, lengths);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
+    fill_columns(job, random, 90);
+    summary(job);
+    u_decoder.set_priority(1, 0, 2, 3);
+    run_job(job);
+    rate = real'(u_checker.last_rows) / real'(u_checker.last_cycles);
+    note($sformatf("dr07-runs: %0d rows over %0d cycles", u_checker.last_rows, u_checker.last_cycles));
+    $display("FIGURE runs_rows_per_cycle %0.3f", rate);
+
+    lengths = {};
+    for (int unsigned p = 0; p < 1100; p++) lengths.push_back(random.range(1, 7));
+    job = new_job("dr08-whole-tile", lengths.size(), 1, 1);
+    set_lengths(job, 0, 0, lengths);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
+    fill_columns(job, random, 90);
+    summary(job);
+    u_decoder.whole_tile = 1;
+    u_decoder.eager = 1;
+    run_job(job);
+    u_decoder.whole_tile = 0;
+    u_decoder.eager = 0;
+    rate = real'(u_checker.last_rows) / real'(u_checker.last_cycles);
+    note($sformatf("dr08-whole-tile: %0d rows over %0d cycles", u_checker.last_rows, u_checker.last_cycles));
+    $display("FIGURE whole_tile_rows_per_cycle %0.3f", rate);
+  endtask
+
+  // sparse: empty parents, split beats, skipped tiles, DR-04
+
+  task automatic test_sparse();
+    lvx_job jobs[$];
+    lvx_job job;
+    int unsigned lengths[$];
+    int unsigned lengths1[$];
+
+    // Runs of empty parents make PARENT lanes meet in one bank
+    job = random_shape("empty-runs", 400, 1, 1, 1, 3, 65);
+    job.modes[0] = modes(MODE_PARENT, MODE_PARENT, MODE_CHILD0, MODE_PARENT);
+    jobs.push_back(job);
+
+    job = random_shape("empty-runs-2", 300, 2, 1, 1, 2, 80);
+    job.modes[0] = modes(MODE_CHILD1, MODE_PARENT, MODE_POSITION, MODE_CHILD0);
+    jobs.push_back(job);
+
+    // Parent tiles 1 and 2 are never read
+    lengths = {};
+    for (int unsigned p = 0; p < 2000; p++)
+      lengths.push_back(p < 100 ? random.range(1, 4) : p < 1600 ? 0 : random.range(1, 2));
+    job = job_from_lengths("skip-tiles", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+
+    // One beat over three tiles of lane 0
+    lengths = {};
+    for (int unsigned p = 0; p < 1203; p++) lengths.push_back(p == 0 || p == 601 ? 1 : p == 1202 ? 6 : 0);
+    job = job_from_lengths("three-tiles", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    jobs.push_back(job);
+
+    // Rows 0 and 1,024 of one lane in one beat
+    lengths = {};
+    for (int unsigned p = 0; p < 1100; p++) lengths.push_back(p == 0 ? 1 : p == 1024 ? 7 : 0);
+    job = job_from_lengths("rows-0-1024", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_PARENT, MODE_CHILD0, MODE_NONE);
+    jobs.push_back(job);
+
+    // DR-04: list 0 shorter than list 1, lengths (2, 12) then 4
+    job = new_job("dr04-short-list0", 6, 2, 1);
+    lengths = {2, 4, 1, 0, 3, 2};
+    lengths1 = {12, 4, 0, 5, 3, 9};
+    set_lengths(job, 0, 0, lengths);
+    set_lengths(job, 1, 0, lengths1);
+    job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+
+    // DR-04: a list-0 column of exactly 512 rows, then trailing nulls
+    job = new_job("dr04-512-rows", 100, 2, 1);
+    lengths = {};
+    lengths1 = {};
+    for (int unsigned p = 0; p < 100; p++) begin
+      lengths.push_back(p < 64 ? 8 : 0);
+      lengths1.push_back(random.range(1, 9));
+    end
+    set_lengths(job, 0, 0, lengths);
+    set_lengths(job, 1, 0, lengths1);
+    job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_PARENT, MODE_CHILD0);
+    jobs.push_back(job);
+
+    foreach (jobs[i]) begin
+      fill_columns(jobs[i], random, 75);
+      summary(jobs[i]);
+    end
+    run_back_to_back(jobs);
+  endtask
+
+  // stop: row_stop at every cycle offset of a job
+
+  task automatic stop_sweep(lvx_job job, int unsigned widths[$]);
+    int unsigned span;
+
+    u_writer.set_window(0, 0);
+    run_job(job);
+    span = u_checker.job_last_cycle - u_writer.anchor_cycle + 2;
+    note($sformatf("stop sweep of %s: %0d cycle offsets", job.name, span + 1));
+    for (int unsigned offset = 0; offset <= span; offset++) begin
+      u_writer.set_window(offset, widths[offset % widths.size()]);
+      run_job(job);
+    end
+    u_writer.set_off();
+  endtask
+
+  task automatic test_stop();
+    lvx_job job;
+    int unsigned lengths[$];
+    int unsigned widths[$];
+
+    job = random_shape("stop-plain", 30, 2, 1, 1, 6, 5);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD1, MODE_POSITION);
+    fill_columns(job, random, 80);
+    summary(job);
+    widths = {1, 2, 3, 5, 8, 1, 4, 13, 2};
+    stop_sweep(job, widths);
+
+    // Every beat splits into eight pieces
+    lengths = {};
+    for (int unsigned p = 0; p < 128; p++) lengths.push_back(p % 8 == 0 ? 1 : 0);
+    job = job_from_lengths("stop-split8", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_POSITION, MODE_PARENT, MODE_NONE);
+    fill_columns(job, random, 80);
+    summary(job);
+    widths = {2, 1, 3, 1, 6, 2, 9};
+    stop_sweep(job, widths);
+
+    // Random stops and a slow writer on a larger job
+    job = random_shape("stop-random", 500, 1, 1, 0, 6, 20);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_PARENT, MODE_POSITION);
+    fill_columns(job, random, 80);
+    u_writer.set_random(25, 6);
+    run_job(job);
+    u_writer.set_slow(3);
+    run_job(job);
+    u_writer.set_slow(2);
+    run_job(job);
+    u_writer.set_off();
+  endtask
+
+  // multipass: replay, buffer parity across passes and jobs
+
+  task automatic test_multipass();
+    lvx_job jobs[$];
+    lvx_job job;
+    int unsigned lengths[$];
+
+    // DR-02: two passes of 300 parents, a PARENT lane in both
+    job = random_shape("dr02-two-pass", 300, 1, 2, 0, 5, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    job.modes[1] = modes(MODE_PARENT, MODE_PARENT, MODE_CHILD0, MODE_NONE);
+    jobs.push_back(job);
+
+    // DR-02: odd tile counts back to back
+    job = random_shape("odd-tiles-1", 300, 1, 1, 0, 3, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
+    jobs.push_back(job);
+    job = random_shape("odd-tiles-3", 1100, 1, 1, 1, 1, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+    job = random_shape("odd-tiles-1b", 200, 2, 1, 0, 4, 10);
+    job.modes[0] = modes(MODE_CHILD1, MODE_PARENT, MODE_CHILD0, MODE_PARENT);
+    jobs.push_back(job);
+
+    // DR-09: 10 parents, 3 passes, one-beat tiles
+    job = random_shape("dr09-short-tiles", 10, 2, 3, 0, 1, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_PARENT, MODE_CHILD0, MODE_PARENT);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD1, MODE_PARENT, MODE_PARENT);
+    job.modes[2] = modes(MODE_CHILD0, MODE_PARENT, MODE_PARENT, MODE_CHILD1);
+    jobs.push_back(job);
+
+    // 1,000 parents, parent 0 with eight rows and the rest empty
+    lengths = {};
+    for (int unsigned p = 0; p < 1000; p++) lengths.push_back(p == 0 ? 8 : 0);
+    job = job_from_lengths("last-beat-rows", 1, 2, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    job.modes[1] = modes(MODE_CHILD0, MODE_PARENT, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+
+    // Four passes with other modes in each
+    job = random_shape("four-pass", 150, 3, 4, 0, 6, 15);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD1, MODE_CHILD2);
+    job.modes[1] = modes(MODE_POSITION, MODE_PARENT, MODE_CHILD2, MODE_CHILD0);
+    job.modes[2] = modes(MODE_CHILD1, MODE_NONE, MODE_PARENT, MODE_PARENT);
+    job.modes[3] = modes(MODE_CHILD2, MODE_CHILD2, MODE_POSITION, 9);
+    jobs.push_back(job);
+
+    // The limits exactly: 1,023 parents, and 512 beats in pass 0
+    job = random_shape("max-parents", 1023, 1, 2, 0, 2, 50);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    job.modes[1] = modes(MODE_CHILD0, MODE_PARENT, MODE_NONE, MODE_PARENT);
+    jobs.push_back(job);
+    lengths = {};
+    for (int unsigned p = 0; p < 512; p++) lengths.push_back(8);
+    job = job_from_lengths("max-beats", 1, 2, lengths, 0);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_POSITION, MODE_PARENT);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+
+    foreach (jobs[i]) begin
+      fill_columns(jobs[i], random, 80);
+      summary(jobs[i]);
+    end
+    u_decoder.set_priority(0, 1, 2, 3);
+    run_back_to_back(jobs);
+  endtask
+
+  // errors: order errors, decreasing offsets, overflow, refused jobs
+
+  task automatic run_faulty(lvx_job job, const ref lvx_order_fault_t faults[$]);
+    lvx_launch launch;
+    fill_columns(job, random, 80);
+    summary(job);
+    launch = queue_job(job, faults);
+    configure(job);
+    start_job(launch);
+    wait_job(launch);
+  endtask
+
+  task automatic test_errors();
+    lvx_job job;
+    lvx_job jobs[$];
+    lvx_order_fault_t faults[$];
+    lvx_order_fault_t fault;
+    lvx_offsets offsets;
+    int unsigned lengths[$];
+
+    // Wrong list
+    job = random_shape("wrong-list", 40, 2, 1, 0, 4, 10);
+    job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_PARENT, MODE_POSITION);
+    fault.position = 2;
+    fault.wrong_list = 1;
+    faults = {fault};
+    run_faulty(job, faults);
+
+    job = random_shape("wrong-list-l1", 20, 1, 1, 0, 4, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_NONE, MODE_POSITION);
+    fault.position = 0;
+    fault.wrong_list = 1;
+    faults = {fault};
+    run_faulty(job, faults);
+
+    // Wrong off_last, early and on the last group
+    job = random_shape("wrong-last", 20, 1, 2, 0, 4, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    job.modes[1] = modes(MODE_CHILD0, MODE_PARENT, MODE_NONE, MODE_PARENT);
+    fault.position = 0;
+    fault.wrong_list = 0;
+    faults = {fault};
+    fault.position = 2;
+    faults.push_back(fault);
+    run_faulty(job, faults);
+
+    job = random_shape("wrong-last-3", 30, 3, 1, 0, 4, 10);
+    job.modes[0] = modes(MODE_CHILD2, MODE_CHILD0, MODE_CHILD1, MODE_PARENT);
+    fault.position = 9;
+    fault.wrong_list = 0;
+    faults = {fault};
+    fault.position = 11;
+    fault.wrong_list = 1;
+    faults.push_back(fault);
+    run_faulty(job, faults);
+
+    // DR-11: offsets 0, 600, 100, 700 in a two-pass job
+    faults = {};
+    job = new_job("dr11-decrease", 3, 1, 2);
+    lengths = {600, 0, 100};
+    set_lengths(job, 0, 0, lengths);
+    offsets = job.offsets[0];
+    offsets.values[2] = 100;
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_POSITION, MODE_CHILD0);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD0, MODE_POSITION);
+    run_faulty(job, faults);
+
+    job = random_shape("decrease-list1", 50, 3, 1, 0, 5, 10);
+    offsets = job.offsets[1];
+    offsets.values[20] = offsets.values[20] - 3;
+    offsets.values[21] = 0;
+    job.modes[0] = modes(MODE_CHILD1, MODE_CHILD0, MODE_PARENT, MODE_CHILD2);
+    run_faulty(job, faults);
+
+    // DR-10, DR-12: 1,000 parents of 8 rows in 2 passes stop at beat 512, then a good job
+    lengths = {};
+    for (int unsigned p = 0; p < 1000; p++) lengths.push_back(8);
+    job = job_from_lengths("dr10-overflow", 1, 2, lengths, 0);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_POSITION, MODE_PARENT);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_CHILD0);
+    jobs.push_back(job);
+    job = random_shape("after-overflow", 200, 1, 2, 0, 6, 10);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_POSITION, MODE_PARENT);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_CHILD0);
+    jobs.push_back(job);
+
+    // A multi-pass job over 1,023 parents is refused, then a good job
+    job = random_shape("refused", 1024, 1, 2, 0, 2, 10);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    job.modes[1] = modes(MODE_CHILD0, MODE_PARENT, MODE_PARENT, MODE_NONE);
+    jobs.push_back(job);
+    job = random_shape("after-refused", 120, 2, 1, 0, 6, 10);
+    job.modes[0] = modes(MODE_CHILD1, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
+    jobs.push_back(job);
+
+    foreach (jobs[i]) begin
+      fill_columns(jobs[i], random, 80);
+      summary(jobs[i]);
+    end
+    run_back_to_back(jobs);
+  endtask
+
+  // resets
+
+  // Wait up to span_ns in 1 ps steps, so that a reset lands at any phase of the clocks
+  task automatic random_delay(int unsigned span_ns);
+    #(real'(random.below(1000 * span_ns)) * 1.0ps);
+  endtask
+
+  task automatic test_resets();
+    lvx_job job;
+    lvx_launch launch;
+    logic [31:0] data;
+
+    // Core reset alone in mid-tile, then a new job (DR-10)
+    note("resets: core reset in mid-tile");
+    job = random_shape("reset-core-victim", 700, 1, 1, 2, 6, 5);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    fill_columns(job, random, 80);
+    launch = queue_plain(job);
+    configure(job);
+    u_decoder.idle_percent = 20;
+    start_job(launch);
+    while (!(u_checker.job_beats_seen > 20 && u_decoder.lane_busy(1) && u_decoder.next_beat[1] > 4)) @(posedge clk);
+    random_delay(10);
+    reset_core(80.0);
+    u_host.read_expect(ADDR_JOB, 32'h1, "first access after a core reset");
+    check_reset_values("after a core reset");
+    u_decoder.idle_percent = 0;
+    job = random_shape("after-core-reset", 150, 2, 1, 0, 5, 10);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_CHILD1, MODE_PARENT);
+    fill_columns(job, random, 80);
+    run_job(job);
+
+    // Register reset alone while the job runs: the job and the registers stay
+    note("resets: register reset while a job runs");
+    job = random_shape("reset-register", 400, 1, 1, 1, 6, 5);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    fill_columns(job, random, 80);
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    while (u_checker.job_beats_seen <= 20) @(posedge clk);
+    random_delay(10);
+    reset_register_port(40.0);
+    u_host.read_expect(ADDR_PARENTS, 32'(job.parents), "first access after a register reset");
+    u_host.read_expect(ADDR_MODE0, 32'(job.modes[0]), "MODE0 after a register reset");
+    wait_job(launch);
+
+    // Register reset while the host polls
+    note("resets: register reset in a transfer");
+    job = random_shape("reset-register-poll", 300, 1, 1, 1, 6, 5);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_PARENT, MODE_PARENT);
+    fill_columns(job, random, 80);
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    fork
+      begin
+        bit done;
+        bit core_reset;
+        bit after;
+        u_host.access(0, ADDR_STATUS, '0, data, done, core_reset, after);
+      end
+      begin
+        wait_reg_clk(2);
+        random_delay(10);
+        reset_register_port(40.0);
+      end
+    join
+    u_host.read_expect(ADDR_JOB, 32'h1, "first access after a register reset in a transfer");
+    wait_job(launch);
+
+    // Both resets at their minimum lengths together, in mid-traffic
+    note("resets: both resets in mid-traffic");
+    job = random_shape("reset-both-victim", 400, 1, 1, 1, 6, 5);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    fill_columns(job, random, 80);
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    while (u_checker.job_beats_seen <= 10) @(posedge clk);
+    random_delay(10);
+    fork
+      reset_core(80.0);
+      begin
+        #(13.0ns);
+        reset_register_port(40.0);
+      end
+    join
+    u_host.read_expect(ADDR_JOB, 32'h1, "first access after both resets");
+    check_reset_values("after both resets");
+    job = random_shape("after-both", 100, 1, 1, 0, 5, 10);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_PARENT, MODE_POSITION);
+    fill_columns(job, random, 80);
+    run_job(job);
+
+    // The register reset first, the core reset inside it
+    note("resets: register reset around a core reset");
+    random_delay(10);
+    fork
+      reset_register_port(40.0);
+      begin
+        #(7.0ns);
+        reset_core(80.0);
+      end
+    join
+    u_host.read_expect(ADDR_STATUS, 32'h0, "first access after both resets, register port first");
+
+    // Each reset alone at its minimum length with no traffic
+    note("resets: each reset alone");
+    reset_register_port(40.0);
+    u_host.read_expect(ADDR_JOB, 32'h1, "first access after a register reset");
+    reset_core(80.0);
+    u_host.read_expect(ADDR_BEATS, 32'h0, "first access after a core reset");
+
+    note("resets: register reset in each cycle of a transfer");
+    register_reset_sweep();
+    note("resets: core reset in each cycle of a transfer");
+    core_reset_sweep();
+
+    job = random_shape("after-sweeps", 200, 3, 2, 0, 5, 10);
+    job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD1, MODE_CHILD0);
+    job.modes[1] = modes(MODE_PARENT, MODE_POSITION, MODE_CHILD0, MODE_PARENT);
+    fill_columns(job, random, 80);
+    run_job(job);
+  endtask
+
+  // DR-15: reg_rst_n in each cycle of a transfer, then an access in the first cycle after it
+  task automatic register_reset_sweep();
+    logic [31:0] held;
+    logic [31:0] parents;
+
+    parents = 32'h0000_0321;
+    set_register(ADDR_PARENTS, parents);
+    held = 32'h0000_1111;
+    set_register(ADDR_MODE3, held);
+    for (int unsigned kind = 0; kind < 2; kind++)
+      for (int unsigned cycle = 0; cycle < 12; cycle++) begin
+        logic [31:0] data;
+        logic [31:0] next;
+        next = 32'h0000_2000 + 32'(16 * cycle + kind);
+        fork
+          begin
+            bit done;
+            bit core_reset;
+            bit after;
+            if (kind == 0) u_host.access(1, ADDR_MODE3, 32'h0000_7000 + 32'(cycle), data, done, core_reset, after);
+            else u_host.access(0, ADDR_PARENTS, '0, data, done, core_reset, after);
+            if (done && kind == 1 && data !== parents)
+              fail($sformatf("register reset sweep %0d: the read of PARENTS gave 0x%08h", cycle, data));
+          end
+          begin
+            @(posedge reg_req);
+            wait_reg_clk(cycle);
+            random_delay(10);
+            reset_register_port(40.0);
+          end
+        join
+        if (kind == 0) begin
+          u_host.write(ADDR_MODE3, next);
+          u_host.read_expect(ADDR_MODE3, next, $sformatf("register reset in cycle %0d of a write", cycle));
+          held = next;
+        end else begin
+          u_host.read_expect(ADDR_MODE3, held, $sformatf("register reset in cycle %0d of a read", cycle));
+        end
+        u_host.read_expect(ADDR_PARENTS, parents, "PARENTS after a register reset");
+      end
+    shadow[ADDR_MODE3 >> 2] = held;
+  endtask
+
+  // rst_n in each cycle of a START write or a read: no job may run after the reset
+  task automatic core_reset_sweep();
+    for (int unsigned kind = 0; kind < 2; kind++)
+      for (int unsigned cycle = 0; cycle < 12; cycle++) begin
+        lvx_job job;
+        lvx_launch launch;
+        logic [31:0] data;
+        bit done;
+        bit core_reset;
+        bit after;
+
+        job = random_shape($sformatf("core-reset-sweep-%0d-%0d", kind, cycle), 5, 1, 1, 1, 3, 0);
+        job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_NONE);
+        fill_columns(job, random, 80);
+        configure(job);
+        launch = queue_plain(job);
+        u_checker.job_started(launch.index);
+        u_decoder.job_started(launch.index);
+        u_offsets.job_started(launch.index, 1);
+        fork
+          begin
+            if (kind == 0) u_host.access(1, ADDR_CTRL, 32'h1, data, done, core_reset, after);
+            else u_host.access(0, ADDR_PARENTS, '0, data, done, core_reset, after);
+          end
+          begin
+            @(posedge reg_req);
+            wait_reg_clk(cycle);
+            random_delay(10);
+            reset_core(80.0);
+          end
+        join
+        if (!done) fail($sformatf("core reset sweep %0d: the transfer got no acknowledge", cycle));
+        if (kind == 1 && after && data !== 32'h0)
+          fail($sformatf("core reset sweep %0d: the cancelled read gave 0x%08h, expected 0", cycle, data));
+        if (kind == 1 && !after && data !== 32'h5 && data !== 32'h0)
+          fail($sformatf("core reset sweep %0d: the read of PARENTS gave 0x%08h", cycle, data));
+        u_host.read_expect(ADDR_STATUS, 32'h0, $sformatf("first access after a core reset in cycle %0d", cycle));
+        wait_clk(150);
+        u_host.read_expect(ADDR_STATUS, 32'h0, $sformatf("STATUS after a core reset in cycle %0d", cycle));
+      end
+  endtask
+
+  // random: jobs within the limits, random pacing everywhere
+
+  function automatic logic [15:0] random_modes();
+    logic [15:0] value;
+    for (int unsigned k = 0; k < LANES; k++)
+      value[4*k +: 4] = random.chance(90) ? 4'(random.range(0, 5)) : 4'(random.range(6, 15));
+    return value;
+  endfunction
+
+  function automatic lvx_job random_job(int unsigned number);
+    lvx_job job;
+    int unsigned parents;
+    int unsigned passes;
+    int unsigned shape;
+
+    forever begin
+      passes = random.chance(60) ? 1 : random.range(2, 4);
+      case (random.below(10))
+        0: parents = random.range(0, 2);
+        1, 2, 3, 4, 5: parents = random.range(1, 120);
+        6, 7, 8: parents = random.range(120, 600);
+        default: parents = random.range(600, 1100);
+      endcase
+      job = new_job($sformatf("random-%0d", number), parents, random.chance(5) ? 0 : random.range(1, 3), passes);
+      shape = random.below(4);
+      case (shape)
+        0: random_lengths(job, random, 0, 7, 10);
+        1: random_lengths(job, random, 1, 4, 70);
+        2: random_lengths(job, random, 0, 30, 40);
+        default: random_lengths(job, random, 1, 7, 0);
+      endcase
+      if (random.chance(5) && parents > 4) begin
+        lvx_offsets offsets;
+        int unsigned index;
+        offsets = job.offsets[0];
+        index = random.range(1, parents);
+        offsets.values[index] = offsets.values[index] / 2;
+      end
+      for (int unsigned p = 0; p < passes; p++) job.modes[p] = random_modes();
+      if (passes == 1 || (!job.refused() && job.job_rows() <= RECORDS * SLOTS)) break;
+    end
+    fill_columns(job, random, random.range(40, 100));
+    return job;
+  endfunction
+
+  task automatic test_random();
+    int unsigned jobs_wanted;
+    int unsigned number;
+
+    if (!$value$plusargs("jobs=%d", jobs_wanted)) jobs_wanted = 24;
+    u_offsets.seed(64'(seed));
+    u_decoder.seed(64'(seed));
+    u_writer.seed(64'(seed));
+    number = 0;
+    while (number < jobs_wanted) begin
+      lvx_job jobs[$];
+      int unsigned group;
+      u_offsets.gap_percent = random.chance(50) ? 0 : random.range(5, 60);
+      u_decoder.policy = random.below(3);
+      u_decoder.whole_tile = random.chance(10);
+      u_decoder.eager = random.chance(30);
+      u_decoder.idle_percent = random.chance(50) ? 0 : random.range(5, 50);
+      case (random.below(4))
+        0: u_writer.set_off();
+        1: u_writer.set_random(random.range(5, 40), random.range(1, 10));
+        2: u_writer.set_slow(random.range(2, 4));
+        default: u_writer.set_random(random.range(50, 90), random.range(1, 3));
+      endcase
+      group = random.range(1, 4);
+      for (int unsigned i = 0; i < group; i++) begin
+        jobs.push_back(random_job(number));
+        summary(jobs[$]);
+        number++;
+      end
+      run_back_to_back(jobs);
+    end
+    u_writer.set_off();
+  endtask
+
+  // Each test runs in a process of its own, which keeps the generated code in small functions
+  bit test_go;
+  bit test_done;
+
+  initial begin
+    test_go = 0;
+    test_done = 0;
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "basic") begin
+      test_basic();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "rates") begin
+      test_rates();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "sparse") begin
+      test_sparse();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "stop") begin
+      test_stop();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "multipass") begin
+      test_multipass();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "errors") begin
+      test_errors();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "resets") begin
+      test_resets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "random") begin
+      test_random();
+      test_done = 1;
+    end
+  end
+
+  // Main sequence
+  initial begin
+    shadow_reset();
+    #(1.0ns);
+    u_decoder.seed(64'(seed));
+    u_offsets.seed(64'(seed));
+    u_writer.seed(64'(seed));
+    #(40.0ns);
+    reg_rst_n = 1'b1;
+    #(60.0ns);
+    rst_n = 1'b1;
+    wait_reg_clk(1);
+    set_checks(1);
+    note($sformatf("test %s, seed %0d", test, seed));
+    lvx_model_check_pkg::run();
+
+    if (!(test inside {"basic", "workload", "rates", "sparse", "stop", "multipass", "errors", "resets", "random"})) begin
+      fail($sformatf("unknown test %s", test));
+      test_done = 1;
+    end
+    test_go = 1;
+    wait (test_done);
+
+    wait_clk(20);
+    note($sformatf("%0d jobs, %0d beats, %0d rows, %0d register accesses", job_count, u_checker.beats_total,
+                   u_checker.rows_total, u_host.accesses));
+    if (errors == 0 && u_checker.beats_total > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (u_checker.beats_total == 0) $display("ERROR: no beat was checked");
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
