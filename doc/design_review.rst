@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan went through two rounds of review before the RTL was written. The
+reviewers had only the requirements and the plan, and every finding below came
+with a case that fails on the plan as it stood. The table gives each case, its
+severity, what we changed and the bench run (``+test=NAME``) or flow run that
+covers it. The runs are listed in the testbench README.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Eight parents of lengths 1 to 8 need offset 8, which one beat per eight
+       parents never sends, so the job hangs or eats the next job's offset.
+     - high
+     - A job sends N+1 offsets in ceil((N+1)/8) beats, with ``off_last`` on
+       the beat that holds offset N.
+     - ``basic`` (jobs of 8, 16 and 1 parents back to back)
+   * - DR-02
+     - A two-pass job of 300 parents with a parent lane in both passes puts
+       tile 0 of pass 1 into buffer 1 while reads go to buffer 0.
+     - high
+     - Each lane numbers its tiles from reset and alternates buffers across
+       passes and jobs. Expansion adds the pass's starting parity, and
+       ``ld_want`` offers only the buffer of the lane's next tile.
+     - ``multipass``
+   * - DR-03
+     - Under the shortest-list rule child rows skip, tiles go unread and
+       replayed child rows drift (lengths (8, 8) then (1, 1); (0, 1500)).
+     - high
+     - Child rows come from each parent's start offset, in replay too. Tiles
+       that no beat reads are released. Beats that need one bank at two
+       words are split. The change stays one comparison. We drop parents of
+       count 0 in both revisions, which under the longest-list rule are the
+       parents whose lists are all empty.
+     - ``sparse``; the zip-rule change's own bench
+   * - DR-04
+     - A null slot drove a bank (lengths (2, 12) then 4 on a CHILD0 lane), and
+       a 512-row list-0 column with trailing nulls waited for a tile that
+       never comes.
+     - high
+     - A null slot reads no bank and takes no part in residency or release.
+     - ``sparse``
+   * - DR-05
+     - The top's flops (load register, two slot registers, a wide 16-entry
+       queue) exceeded the 4,400 that 11 chains of 400 hold.
+     - high
+     - No load register in the top, one slot register per lane with 10-bit
+       indices and a shared position base, a 10-entry queue without lengths,
+       and a flop count per level at every synthesis.
+     - synthesis record; chain lengths after stitching
+   * - DR-06
+     - A 24 um band has 875 raw tracks on M4 and M6 for 1,050 load bits.
+     - high
+     - A band of about 36 um, with M6 over the partitions' southern 40 um as
+       overflow.
+     - the top's global route congestion map; floorplan document
+   * - DR-07
+     - With one offset input register the three ring writes serialize and
+       runs of 32 short then 32 long parents reach 7.5 rows a cycle.
+     - medium
+     - A staging register per list. The length unit reads the staging
+       registers in the first pass and the rings only in replayed passes.
+     - ``workload``
+   * - DR-08
+     - A decoder that sends each tile whole reaches 4.6 rows a cycle, and
+       ``ld_tready`` is a pin-to-pin path of about 250 ps.
+     - medium
+     - The interface requires an interleaving decoder and states the lower
+       rate of the other kind. ``ld_tready`` is a 4:1 mux of flops.
+     - ``workload``; ``random`` (whole-tile decoder)
+   * - DR-09
+     - Ten parents in three passes with one-beat tiles: ``ld_want`` still high
+       from before the second tile was counted.
+     - medium
+     - ``ld_want`` is registered and counts every beat accepted before its
+       cycle.
+     - ``multipass``
+   * - DR-10
+     - A job that stops at beat 512 leaves tiles in the stream that the next
+       pass would take as its own.
+     - medium
+     - ``ld_tlast`` ends every tile, an overflowed job takes in and drops its
+       remaining offsets and tiles before ``DONE``, and the decoder and
+       writer reset with ``rst_n``.
+     - ``errors`` (overflow then a good job); ``resets`` (core reset mid-tile)
+   * - DR-11
+     - Offsets 0, 600, 100, 700 in a two-pass job move child rows back after
+       tile 0 was released.
+     - medium
+     - Offsets are clamped to their list's running maximum and set
+       ``OFFSET_ERR``.
+     - ``errors``
+   * - DR-12
+     - A two-pass table of 4,800 rows does not fit the records or the rings.
+     - medium
+     - None in hardware. The limits (1,023 parents, 512 beats) are stated,
+       the host sizes jobs, and an overflow is reported with ``BEATS``.
+     - ``errors``
+   * - DR-13
+     - The partition's south edge carries about 1,075 pins on 67 um.
+     - low
+     - Load pins on M3 and M5; slot, clock, reset and scan pins on the inner
+       edge.
+     - the partition's pin placement and global route
+   * - DR-14
+     - P0 and P3 do not face the column.
+     - low
+     - Their slot buses cross P1 and P2 on M6 and come down in the channels,
+       counted with the band's overflow.
+     - the top's global route
+   * - DR-15
+     - After a register reset the acknowledge synchronizer reads 0 while the
+       core still holds its acknowledge, so a new request could complete on
+       the old one.
+     - medium
+     - After a register reset the bridge forwards nothing until it has seen
+       the core's acknowledge low.
+     - ``resets``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A PARENT lane with parents 0 and 601 of one element and parent 1,202
+       of six (all others empty) packs rows in tiles 0, 1 and 2 into one beat
+       without a bank conflict. Tile 2 needs tile 0's buffer, which is held
+       by this beat, so the job hangs. Rows 0 and 1,024 share bank, buffer
+       and word and look like one row.
+     - high
+     - The conflict test compares tiles as well as words, and a beat is also
+       split before the first slot whose tile is neither the lane's first
+       tile in the beat nor the one after.
+     - ``sparse``
+   * - R2-2
+     - With one-element parents every eighth parent, each beat splits into
+       eight pieces. ``row_stop`` held only issue at I0, so the pieces of a
+       beat already past I0 still left and more than eight beats arrived.
+     - high
+     - ``row_stop`` is registered and holds the issue stage I1b, which is
+       where pieces leave. At most four beats follow the first edge at which
+       it is seen high.
+     - ``stop``
+   * - R2-3
+     - A core reset of 16 cycles right after a start write: the bridge's
+       acknowledge synchronizer rises during the reset, and the core, out of
+       reset before the host drops its request, performs the start again on
+       default registers.
+     - high
+     - The minimum core reset is 80 ns (8 ``reg_clk`` cycles). The bridge
+       withdraws its request when it sees the acknowledge, and a core reset
+       cancels the transfer, which is then acknowledged once the core is up.
+     - ``resets``
+   * - R2-4
+     - A job of 1,000 parents where only parent 0 has rows issues its full
+       beat at once, and the beat that should carry ``row_last`` is gone
+       when the empty parents have been dropped. An overflowed pass had the
+       same gap.
+     - medium
+     - A beat is issued only when a row after it is known or the length unit
+       has passed the last parent, so ``row_last`` rides on a beat with rows.
+       When pass 0 overflows, beat 512 carries ``row_last``.
+     - ``multipass``; ``errors``
+   * - R2-5
+     - At full widths the top's queue, the parents and first rows kept for
+       expansion, and the 32-bit slot indices put about 5,500 flops in the
+       top, more than its chains hold.
+     - high
+     - The slot bus carries 10-bit indices with a shared 32-bit position
+       base, the queue stores starts but no lengths, and the top's flops are
+       counted at every synthesis against 4,400.
+     - synthesis record
