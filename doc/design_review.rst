@@ -71,14 +71,14 @@ First round
      - medium
      - A staging register per list. The length unit reads the staging
        registers in the first pass and the rings only in replayed passes.
-     - ``workload``
+     - ``workload``; ``rates`` (runs of 32 short then 32 long parents)
    * - DR-08
      - A decoder that sends each tile whole reaches 4.6 rows a cycle, and
        ``ld_tready`` is a pin-to-pin path of about 250 ps.
      - medium
      - The interface requires an interleaving decoder and states the lower
        rate of the other kind. ``ld_tready`` is a 4:1 mux of flops.
-     - ``workload``; ``random`` (whole-tile decoder)
+     - ``workload``; ``rates`` (whole-tile decoder)
    * - DR-09
      - Ten parents in three passes with one-beat tiles: ``ld_want`` still high
        from before the second tile was counted.
