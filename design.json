@@ -79,7 +79,8 @@
       "+test=multipass",
       "+test=errors",
       "+test=resets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

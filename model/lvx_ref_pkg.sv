@@ -85,7 +85,7 @@ package lvx_ref_pkg;
     // Lane mode of a pass with the codes that act as NONE folded in
     function int unsigned lane_mode(int unsigned pass, int unsigned lane);
       int unsigned code;
-      code = modes[pass][4*lane +: 4];
+      code = 32'(modes[pass][4*lane +: 4]);
       if (code > MODE_POSITION) return MODE_NONE;
       if (code >= MODE_CHILD0 && code <= MODE_CHILD2 && code - MODE_CHILD0 >= lists()) return MODE_NONE;
       return code;

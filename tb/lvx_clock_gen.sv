@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Core clock from +period_ns, register clock at 10 ns with its own phase
 module lvx_clock_gen (
   output logic clk,
@@ -23,7 +21,16 @@ module lvx_clock_gen (
     $display("NOTE clk period %0.3f ns, reg_clk 10 ns from %0.3f ns", period_ns, reg_phase_ns);
     fork
       begin
+        realtime start;
         #(1.0ns);
+
+        // A time precision coarser than 1 ps rounds the half period to nothing
+        start = $realtime;
+        #(clk_high_ns * 1.0ns);
+        if ($realtime == start) begin
+          $display("BENCH FAIL: the time precision cannot hold a %0.3f ns clock, build with 1ns/1ps", period_ns);
+          $finish;
+        end
         forever begin
           clk = 1'b1;
           #(clk_high_ns * 1.0ns);

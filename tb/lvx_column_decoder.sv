@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Column decoder: each lane's tiles in job, pass and tile order, started only on ld_want
 module lvx_column_decoder
   import lvx_ref_pkg::*;
@@ -221,7 +219,7 @@ module lvx_column_decoder
     bit accepted;
 
     if (rst_n) begin
-      dest = ld_tdest;
+      dest = 32'(ld_tdest);
       expected_ready = (in_progress[dest] || want_seen[dest]) && !accepted_before[dest];
       if (checks_on) begin
         if (ld_want !== want_seen)

@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Hand-worked cases for the reference model, run before any job
 package lvx_model_check_pkg;
   import lvx_ref_pkg::*;
@@ -21,7 +19,9 @@ package lvx_model_check_pkg;
         lvx_column column;
         column = job.columns[pass][lane];
         for (int unsigned r = 0; r < job.column_rows(pass, lane); r++) begin
-          column.data.push_back(64'(1000 * (lane + 1) + r));
+          int unsigned value;
+          value = 1000 * (lane + 1) + r;
+          column.data.push_back(64'(value));
           column.valid.push_back(1'b1);
         end
       end

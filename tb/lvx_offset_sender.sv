@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Offset sender: the job's offset beats in order, with optional gaps
 module lvx_offset_sender
   import lvx_ref_pkg::*;

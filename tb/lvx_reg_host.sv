@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Register host: four-phase request and acknowledge on reg_clk
 module lvx_reg_host
   import lvx_tb_pkg::*;

@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Row checker: every beat against the reference model, in order
 module lvx_row_checker
   import lvx_ref_pkg::*;

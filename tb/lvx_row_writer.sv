@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Column writer: row_stop patterns and an eight-place buffer
 module lvx_row_writer
   import lvx_tb_pkg::*;

@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Loei-LVX top-level testbench
 module lvx_tb;
   import lvx_ref_pkg::*;
@@ -179,8 +177,10 @@ module lvx_tb;
     real limit_us;
     #(1.0ns);
     if (!$value$plusargs("time_limit_us=%f", limit_us)) limit_us = 200.0;
+    /* verilator lint_off ZERODLY */
     #(limit_us * 1.0us);
-    $display("ERROR at %0.3f ns: watchdog, test %s has run %0.1f us", $realtime, test, limit_us);
+    /* verilator lint_on ZERODLY */
+    $display("ERROR at %0.3f ns: watchdog, test %s has run %0.1f us", $realtime / 1.0ns, test, limit_us);
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -195,17 +195,17 @@ module lvx_tb;
   endfunction
 
   // Register shadow: what the registers hold after the writes made so far
-  logic [31:0] shadow[9];
+  logic [31:0] shadow[64];
 
   function automatic void shadow_reset();
     foreach (shadow[i]) shadow[i] = '0;
-    shadow[ADDR_JOB >> 2] = 32'h1;
+    shadow[ADDR_JOB[7:2]] = 32'h1;
   endfunction
 
   task automatic set_register(logic [7:0] address, logic [31:0] value);
-    if (shadow[address >> 2] !== value) begin
+    if (shadow[address[7:2]] !== value) begin
       u_host.write(address, value);
-      shadow[address >> 2] = value;
+      shadow[address[7:2]] = value;
     end
   endtask
 
@@ -217,14 +217,18 @@ module lvx_tb;
 
   task automatic reset_core(real length_ns);
     rst_n = 1'b0;
+    /* verilator lint_off ZERODLY */
     #(length_ns * 1.0ns);
+    /* verilator lint_on ZERODLY */
     rst_n = 1'b1;
     shadow_reset();
   endtask
 
   task automatic reset_register_port(real length_ns);
     reg_rst_n = 1'b0;
+    /* verilator lint_off ZERODLY */
     #(length_ns * 1.0ns);
+    /* verilator lint_on ZERODLY */
     reg_rst_n = 1'b1;
   endtask
 
@@ -283,7 +287,7 @@ module lvx_tb;
 
     where = $sformatf("job %0d (%s)", launch.index, launch.job.name);
     error_bits = launch.expected.status & 32'h1C;
-    started_ns = $realtime;
+    started_ns = $realtime / 1.0ns;
     limit_ns = 20000.0 + 2.0 * real'(launch.expected.job_rows);
     forever begin
       u_host.read(ADDR_STATUS, status);
@@ -292,9 +296,9 @@ module lvx_tb;
         fail($sformatf("%s: STATUS 0x%08h has BUSY and DONE", where, status));
       if ((status & ~32'h1 & ~error_bits) !== 32'h0)
         fail($sformatf("%s: STATUS 0x%08h while busy, expected error bits 0x%08h at most", where, status, error_bits));
-      if ($realtime - started_ns > limit_ns) begin
+      if ($realtime / 1.0ns - started_ns > limit_ns) begin
         fail($sformatf("%s: still BUSY after %0.0f ns (rows done %0d, offsets done %0d, tiles done %0d)", where,
-                       $realtime - started_ns, u_checker.done(launch.index), u_offsets.done(launch.index),
+                       $realtime / 1.0ns - started_ns, u_checker.done(launch.index), u_offsets.done(launch.index),
                        u_decoder.done(launch.index)));
         return;
       end
@@ -398,9 +402,9 @@ module lvx_tb;
     u_host.write(ADDR_JOB, 32'h0000_0022);
     u_host.read_expect(ADDR_PARENTS, 32'h0000_5A5A, "PARENTS");
     u_host.read_expect(ADDR_JOB, 32'h0000_0022, "JOB");
-    shadow[ADDR_PARENTS >> 2] = 32'h5A5A;
-    shadow[ADDR_JOB >> 2] = 32'h22;
-    for (int unsigned p = 0; p < PASSES; p++) shadow[(ADDR_MODE0 >> 2) + p] = 32'h0000_FFFF ^ 32'(p << 8);
+    shadow[ADDR_PARENTS[7:2]] = 32'h5A5A;
+    shadow[ADDR_JOB[7:2]] = 32'h22;
+    for (int unsigned p = 0; p < PASSES; p++) shadow[6'(ADDR_MODE0 >> 2) + 6'(p)] = 32'h0000_FFFF ^ 32'(p << 8);
     u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS before any job");
   endtask
 
@@ -553,9 +557,10 @@ module lvx_tb;
   task automatic test_rates();
     lvx_job job;
     int unsigned lengths[$];
+    int unsigned rows;
     real rate;
 
-    for (int unsigned run = 0; run < 36; run++)
+    for (int unsigned run = 0; run < 128; run++)
       for (int unsigned p = 0; p < 32; p++) lengths.push_back(run % 2 == 0 ? 1 : 7);
     job = new_job("dr07-runs", lengths.size(), 1, 1);
     set_lengths(job, 0, 0, lengths);
@@ -569,7 +574,11 @@ module lvx_tb;
     $display("FIGURE runs_rows_per_cycle %0.3f", rate);
 
     lengths = {};
-    for (int unsigned p = 0; p < 1100; p++) lengths.push_back(random.range(1, 7));
+    rows = 0;
+    while (rows < 2048 * SLOTS + 64) begin
+      lengths.push_back(random.range(1, 7));
+      rows += lengths[$];
+    end
     job = new_job("dr08-whole-tile", lengths.size(), 1, 1);
     set_lengths(job, 0, 0, lengths);
     job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
@@ -877,7 +886,9 @@ module lvx_tb;
 
   // Wait up to span_ns in 1 ps steps, so that a reset lands at any phase of the clocks
   task automatic random_delay(int unsigned span_ns);
+    /* verilator lint_off ZERODLY */
     #(real'(random.below(1000 * span_ns)) * 1.0ps);
+    /* verilator lint_on ZERODLY */
   endtask
 
   task automatic test_resets();
@@ -1039,7 +1050,7 @@ module lvx_tb;
         end
         u_host.read_expect(ADDR_PARENTS, parents, "PARENTS after a register reset");
       end
-    shadow[ADDR_MODE3 >> 2] = held;
+    shadow[ADDR_MODE3[7:2]] = held;
   endtask
 
   // rst_n in each cycle of a START write or a read: no job may run after the reset
@@ -1133,7 +1144,7 @@ module lvx_tb;
     int unsigned jobs_wanted;
     int unsigned number;
 
-    if (!$value$plusargs("jobs=%d", jobs_wanted)) jobs_wanted = 24;
+    if (!$value$plusargs("jobs=%d", jobs_wanted)) jobs_wanted = 32;
     u_offsets.seed(64'(seed));
     u_decoder.seed(64'(seed));
     u_writer.seed(64'(seed));

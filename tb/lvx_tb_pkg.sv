@@ -1,5 +1,3 @@
-`timescale 1ns / 1ps
-
 // Loei-LVX testbench: shared types, error count and job builders
 package lvx_tb_pkg;
   import lvx_ref_pkg::*;
@@ -18,7 +16,7 @@ package lvx_tb_pkg;
   function automatic void fail(string message);
     errors++;
     if (errors > error_limit) return;
-    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    $display("ERROR at %0.3f ns: %s", $realtime / 1.0ns, message);
     if (errors == error_limit) begin
       $display("BENCH FAIL: %0d errors, stopped", errors);
       $finish;
@@ -26,7 +24,7 @@ package lvx_tb_pkg;
   endfunction
 
   function automatic void note(string message);
-    $display("NOTE at %0.3f ns: %s", $realtime, message);
+    $display("NOTE at %0.3f ns: %s", $realtime / 1.0ns, message);
   endfunction
 
   // Xorshift generator, so a seed gives the same jobs in every simulator
@@ -161,7 +159,7 @@ package lvx_tb_pkg;
         column.valid.delete();
         // The low bits name the pass, lane and row, which makes traces readable
         for (int unsigned r = 0; r < job.column_rows(pass, lane); r++) begin
-          column.data.push_back({random.next() >> 16, 2'(pass), 2'(lane), 12'(r)});
+          column.data.push_back({48'(random.next() >> 16), 2'(pass), 2'(lane), 12'(r)});
           column.valid.push_back(random.chance(valid_percent));
         end
       end
