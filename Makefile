@@ -18,6 +18,7 @@ include tools/tools.mk
 -include tools/synth.mk
 -include tools/layout.mk
 -include model/model.mk
+-include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

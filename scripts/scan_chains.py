@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Traces the scan chains of a flat gate netlist from scan_in[k] to scan_out[k].
 
-Writes each chain's length and polarity as a table and as a SystemVerilog
-include for the scan shift testbench. A chain inverts once for each scan flop
-(ASAP7's SDFH has QN only) and once for each inverter between them.
+Writes each chain's length, polarity and clocks as a table, and lengths and
+polarities as a SystemVerilog include for the scan shift testbench. A chain
+inverts once for each scan flop (ASAP7's SDFH has QN only) and once for each
+inverter between them. Fails on a chain that is empty or too long, on one
+whose flops take another clock than --clock names, and on scan flops that
+no chain reaches.
 """
 
 import argparse
@@ -14,6 +17,7 @@ import sys
 FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
@@ -106,10 +110,13 @@ class Netlist:
                 index += 1
             self.instances[name] = (master, pins)
         self.loads = {}
+        self.drivers = {}
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
                 if self.is_input(master, pin):
                     self.loads.setdefault(net, []).append((name, pin))
+                else:
+                    self.drivers[net] = (name, pin)
 
     @staticmethod
     def is_input(master, pin):
@@ -118,6 +125,27 @@ class Netlist:
         if BUFFER.match(master) or INVERTER.match(master):
             return pin == "A"
         return pin not in ("Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rdata_out")
+
+    def clock_source(self, net):
+        """The port or undriven net behind a clock net, through buffers, inverters and clock gates."""
+        for depth in range(64):
+            for left, right in self.assigns:
+                if left == net:
+                    net = right
+                    break
+            if net not in self.drivers:
+                return net
+            instance, _ = self.drivers[net]
+            master, pins = self.instances[instance]
+            if BUFFER.match(master) or INVERTER.match(master):
+                net = pins.get("A")
+            elif CLOCK_GATE.match(master):
+                net = pins.get("CLK")
+            else:
+                return f"{instance} ({master})"
+            if net is None:
+                return f"{instance} ({master}) with no input"
+        raise ValueError(f"clock buffers beyond a depth of 64 behind {net}")
 
     def aliases(self, net):
         """Nets that an assign joins to this one, the net itself first."""
@@ -172,8 +200,9 @@ def trace(netlist, chain, scan_in, scan_out):
         net = netlist.instances[name][1].get("QN")
         if net is None:
             raise ValueError(f"chain {chain}: {name} has no QN net")
+    clocks = sorted({netlist.clock_source(netlist.instances[flop][1].get("CLK")) for flop in flops})
     return {"chain": chain, "length": len(flops), "inverters": inverters,
-            "inverts": (len(flops) + inverters) % 2 == 1, "flops": flops}
+            "inverts": (len(flops) + inverters) % 2 == 1, "clocks": clocks, "flops": flops}
 
 
 def stitched_lengths(path):
@@ -191,12 +220,19 @@ def main():
     parser.add_argument("--chains", type=int, default=12)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--max-length", type=int, default=400)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT[=CHAIN,...]",
+                        help="the clock of the chains named, or of all others without a list")
     parser.add_argument("--stitched", help="the stitch stage's chain report, whose lengths must agree")
     parser.add_argument("--json", help="chains with their flops")
     parser.add_argument("--svh", help="lengths and polarities for the testbench")
     arguments = parser.parse_args()
 
-    netlist = Netlist(arguments.netlist)
+    try:
+        netlist = Netlist(arguments.netlist)
+    except OSError as error:
+        print(f"FAIL {error}")
+        return 1
     try:
         chains = [trace(netlist, chain, arguments.scan_in, arguments.scan_out) for chain in range(arguments.chains)]
     except ValueError as error:
@@ -211,10 +247,36 @@ def main():
                 print(f"FAIL chain {chain['chain']}: {chain['length']} flops, the stitch gave {stitched.get(chain['chain'])}")
                 failed += 1
 
-    print(f"{'chain':>5} {'flops':>6} {'inverters':>9} {'polarity':>9}")
+    # The clock each chain must hold alone
+    wanted = {}
+    default = None
+    for entry in arguments.clock:
+        port, _, numbers = entry.partition("=")
+        if numbers:
+            for number in numbers.split(","):
+                wanted[int(number)] = port
+        else:
+            default = port
+
+    print(f"{'chain':>5} {'flops':>6} {'inverters':>9} {'polarity':>9}  clocks")
     for chain in chains:
         print(f"{chain['chain']:>5} {chain['length']:>6} {chain['inverters']:>9} "
-              f"{'inverted' if chain['inverts'] else 'true':>9}")
+              f"{'inverted' if chain['inverts'] else 'true':>9}  {','.join(chain['clocks'])}")
+    for chain in chains:
+        if chain["length"] == 0 or chain["length"] > arguments.max_length:
+            print(f"FAIL chain {chain['chain']}: {chain['length']} flops, 1 to {arguments.max_length} allowed")
+            failed += 1
+        clock = wanted.get(chain["chain"], default)
+        if clock and chain["clocks"] != [clock]:
+            print(f"FAIL chain {chain['chain']}: clocks {', '.join(chain['clocks'])}, {clock} alone wanted")
+            failed += 1
+    scan_flops = sum(1 for master, _ in netlist.instances.values() if FLOP.match(master))
+    off_chain = scan_flops - sum(chain["length"] for chain in chains)
+    if off_chain:
+        print(f"FAIL {off_chain} of {scan_flops} scan flops are on no chain")
+        failed += 1
+    print(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
+          f"longest {max(chain['length'] for chain in chains)}: {'FAIL' if failed else 'pass'}")
 
     if arguments.json:
         with open(arguments.json, "w") as handle:
