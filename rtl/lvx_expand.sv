@@ -141,9 +141,15 @@ module lvx_expand
   logic [SOURCES-1:0][TILE_WIDTH-1:0] tile0;
   logic [SOURCES-1:0][7:0]            first;
 
+  // The first live slot is known from registers alone, so its entry is
+  // picked before the queue is read, and its row is found with one read and
+  // one add instead of from all eight slots' rows.
   for (genvar c = 0; c < SOURCES; c++) begin : g_source
-    logic [TILE_WIDTH-1:0] first_base;
-    logic                  first_carry;
+    logic [3:0]          first_entry;
+    logic                first_head;
+    logic [2:0]          first_offset;
+    logic [ROW_BITS-1:0] first_base;
+    logic                first_carry;
 
     always_comb begin
       for (int s = 0; s < 8; s++) begin
@@ -155,17 +161,46 @@ module lvx_expand
     end
 
     always_comb begin
-      first_base = '0;
-      first_carry = 1'b0;
+      first_entry = '0;
+      first_head = 1'b0;
+      first_offset = '0;
       for (int s = 0; s < 8; s++) begin
         if (first[c][s]) begin
-          first_base = first_base | base_tile[c][s];
-          first_carry = first_carry | carry[c][s];
+          first_entry = first_entry | i0_entry[s];
+          first_head = first_head | i0_pos_head[s];
+          first_offset = first_offset | (i0_pos_head[s] ? 3'(s) : i0_pos_small[s]);
         end
       end
     end
 
-    assign tile0[c] = first_base + TILE_WIDTH'(first_carry);
+    if (c == 0) begin : g_parent
+      always_comb begin
+        first_base = '0;
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (first_entry == 4'(j)) begin
+            first_base = first_base | ROW_BITS'(q_parent[j]);
+          end
+        end
+      end
+
+      assign first_carry = 1'b0;
+    end else begin : g_list
+      always_comb begin
+        first_base = '0;
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (first_entry == 4'(j)) begin
+            first_base = first_base | q_start[j][c-1];
+          end
+        end
+        if (first_head) begin
+          first_base = i0_head_row[c-1];
+        end
+      end
+
+      assign first_carry = ({1'b0, first_base[TILE_BITS-1:0]} + (TILE_BITS+1)'(first_offset)) > (TILE_BITS+1)'(TILE_ROWS - 1);
+    end
+
+    assign tile0[c] = first_carry ? first_base[ROW_BITS-1:TILE_BITS] + TILE_WIDTH'(1) : first_base[ROW_BITS-1:TILE_BITS];
   end
 
   // lane modes of the beat's pass
@@ -187,14 +222,16 @@ module lvx_expand
   // same test on a source's first row tells the issue stage how a new
   // beat's first tile stands to the one before, so that it need not compare
   // full tile numbers in the cycle the beat arrives. A source without live
-  // rows keeps its old first tile. A beat of another pass, or the first beat
-  // after reset, gets neither flag.
+  // rows keeps its old first tile.
   logic [SOURCES-1:0][TILE_WIDTH-1:0] tile0_q;
   logic [SOURCES-1:0][7:0]            source_far;
   logic [SOURCES-1:0]                 source_same;
   logic [SOURCES-1:0]                 source_next;
   logic [SOURCES-1:0]                 used;
   logic                               tile0_known;
+  logic [3:0][1:0]                    lane_source;
+  logic [3:0][1:0]                    source_q;
+  logic [3:0]                         kept;
   logic [7:0]                         far_slot;
 
   for (genvar c = 0; c < SOURCES; c++) begin : g_near
@@ -223,14 +260,24 @@ module lvx_expand
     assign source_next[c] = |(first[c] & at_next);
   end
 
+  // The flags hold only where the lane kept its source and pass, since the
+  // issue stage compares with the lane's old first tile, and a new pass
+  // counts its tiles afresh.
   always_comb begin
     used = '0;
     for (int k = 0; k < 4; k++) begin
       used = used | source[k];
+      lane_source[k] = '0;
+      for (int c = 0; c < SOURCES; c++) begin
+        if (source[k][c]) begin
+          lane_source[k] = lane_source[k] | 2'(c);
+        end
+      end
+      kept[k] = tile0_known && i0_pass == x_pass && lane_source[k] == source_q[k];
     end
     for (int k = 0; k < 4; k++) begin
-      x_same[k] = tile0_known && i0_pass == x_pass && |(source[k] & source_same);
-      x_next[k] = tile0_known && i0_pass == x_pass && |(source[k] & source_next);
+      x_same[k] = kept[k] && |(source[k] & source_same);
+      x_next[k] = kept[k] && |(source[k] & source_next);
     end
   end
 
@@ -336,6 +383,7 @@ module lvx_expand
     x_mask <= piece;
     x_base <= head_pos;
     change_q <= i0_change;
+    source_q <= lane_source;
     for (int c = 0; c < SOURCES; c++) begin
       if (|live[c]) begin
         tile0_q[c] <= tile0[c];
@@ -346,17 +394,8 @@ module lvx_expand
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [7:0][9:0]       lane_index;
     logic [7:0]            lane_null;
-    logic [1:0]            lane_source;
     logic [1:0]            lane_mode;
 
-    always_comb begin
-      lane_source = '0;
-      for (int c = 0; c < SOURCES; c++) begin
-        if (source[k][c]) begin
-          lane_source = lane_source | 2'(c);
-        end
-      end
-    end
 
     always_comb begin
       for (int s = 0; s < 8; s++) begin
@@ -390,13 +429,11 @@ module lvx_expand
     logic [1:0]            mode_q;
     logic [7:0][9:0]       index_q;
     logic [7:0]            null_q;
-    logic [1:0]            source_q;
 
     always_ff @(posedge lane_clk) begin
       mode_q <= lane_mode;
       index_q <= lane_index;
       null_q <= lane_null;
-      source_q <= lane_source;
     end
 
     assign x_mode[k] = mode_q;
@@ -435,7 +472,7 @@ module lvx_expand
       end
     end
 
-    assign x_tile0[k] = 32'(tile0_q[source_q]);
+    assign x_tile0[k] = 32'(tile0_q[source_q[k]]);
   end
 
 endmodule

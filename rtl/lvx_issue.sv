@@ -168,6 +168,12 @@ module lvx_issue
     end
   end
 
+  // The relation may lag behind the tiles but never runs ahead of them
+  for (genvar k = 0; k < 4; k++) begin : g_relation_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     x_valid |-> relation[k] == BELOW || relation[k] == relation_of(mark_tile[k] - base_tile[k]));
+  end
+
   always_comb begin
     logic [BEAT_BITS:0]              mark_beat;
     logic                            base_done;
