@@ -294,7 +294,15 @@ module lvx_issue
     slot_mode <= x_mode;
     slot_index <= x_index;
     slot_base <= x_base;
-    piece_pass <= x_pass;
+  end
+
+  // Pass of the last piece issued, known from reset on for row_pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piece_pass <= '0;
+    end else if (fire) begin
+      piece_pass <= x_pass;
+    end
   end
 
   always_ff @(posedge clk) begin
