@@ -80,7 +80,9 @@
       "+test=errors",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=protocol",
+      "+test=wide"
     ]
   },
   "spec": "doc/interface.rst",

@@ -281,7 +281,9 @@ Signal         Dir    Meaning
 Rows go in slot order, and the first row of a beat follows the last row of
 the beat before. ``row_mask`` may have holes where a beat was split. A slot
 whose mask bit is 0, and every slot while ``row_valid`` is 0, has
-``row_data`` 0 and ``row_null`` set. There is no ready signal: the writer
+``row_data`` 0 and ``row_null`` set. ``row_mask``, ``row_last`` and
+``row_pass`` carry no meaning while ``row_valid`` is 0, but they are never
+unknown after reset. There is no ready signal: the writer
 must take every beat with ``row_valid`` set.
 
 ``row_stop`` is sampled on each ``clk`` edge. After the first edge at which it

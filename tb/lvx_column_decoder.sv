@@ -30,6 +30,10 @@ module lvx_column_decoder
   bit eager;
   int unsigned idle_percent;
   bit paused;
+  bit eager_start;
+  bit hold_tile_end;
+  int unsigned quiet_cycles;
+  int unsigned tile_end_holds;
   bit checks_on;
 
   // Lane state as seen from the pins
@@ -39,6 +43,7 @@ module lvx_column_decoder
   bit presenting;
   int unsigned last_lane;
   logic [3:0] want_seen;
+  bit start_taken[LANES];
   int unsigned beats_accepted;
   int unsigned tiles_accepted;
 
@@ -57,6 +62,10 @@ module lvx_column_decoder
     eager = 0;
     idle_percent = 0;
     paused = 0;
+    eager_start = 0;
+    hold_tile_end = 0;
+    quiet_cycles = 0;
+    tile_end_holds = 0;
     checks_on = 0;
     presenting = 0;
     last_lane = 0;
@@ -66,6 +75,7 @@ module lvx_column_decoder
     foreach (in_progress[k]) begin
       in_progress[k] = 0;
       accepted_before[k] = 0;
+      start_taken[k] = 0;
       next_beat[k] = 0;
     end
   end
@@ -117,6 +127,15 @@ module lvx_column_decoder
     return queue.tiles.size() > position && queue.tiles[position].job_index < started_limit;
   endfunction
 
+  // The last beat of lane 0's first tile of a job
+  function automatic bit holds_tile_end();
+    lvx_tile_queue queue;
+    lvx_tile tile;
+    queue = lanes[0];
+    tile = queue.tiles[0];
+    return tile.number == 0 && tile.pass == 0 && next_beat[0] == tile.beats - 1;
+  endfunction
+
   function automatic void drive_beat(int unsigned lane);
     lvx_tile_queue queue;
     lvx_tile tile;
@@ -161,15 +180,20 @@ module lvx_column_decoder
     bit any_eligible;
     int lane_in_tile;
     int chosen;
+    logic [3:0] want_before;
 
+    want_before = want_seen;
     want_seen = ld_want;
     if (!rst_n) begin
       ld_tvalid = 1'b0;
     end else begin
       if (checks_on)
-        for (int unsigned k = 0; k < LANES; k++)
+        for (int unsigned k = 0; k < LANES; k++) begin
           if (ld_want[k] === 1'b1 && !tile_ready(k, in_progress[k] ? 1 : 0))
             fail($sformatf("ld_want[%0d] is high but lane %0d has no next tile of a started job", k, k));
+          if (want_before[k] === 1'b1 && ld_want[k] === 1'b0 && !start_taken[k])
+            fail($sformatf("ld_want[%0d] fell without a tile start accepted on lane %0d", k, k));
+        end
 
       if (!presenting) begin
         lane_in_tile = -1;
@@ -178,6 +202,11 @@ module lvx_column_decoder
         for (int unsigned k = 0; k < LANES; k++) begin
           eligible[k] = !accepted_before[k] && (in_progress[k] || (ld_want[k] === 1'b1 && tile_ready(k, 0)));
           if (eager && in_progress[k]) eligible[k] = 1;
+          if (eager_start && !in_progress[k] && ld_want[k] === 1'b1 && tile_ready(k, 0)) eligible[k] = 1;
+          if (hold_tile_end && k == 0 && in_progress[k] && holds_tile_end() && quiet_cycles < 10) begin
+            tile_end_holds++;
+            eligible[k] = 0;
+          end
           if (in_progress[k]) lane_in_tile = k;
         end
         if (whole_tile && lane_in_tile >= 0)
@@ -231,6 +260,7 @@ module lvx_column_decoder
 
       accepted = ld_tvalid && ld_tready === 1'b1;
       foreach (accepted_before[k]) accepted_before[k] = accepted && dest == k;
+      foreach (start_taken[k]) start_taken[k] = accepted && dest == k && !in_progress[k];
       if (accepted) begin
         lvx_tile_queue queue;
         lvx_tile tile;

@@ -96,6 +96,9 @@ module lvx_tb;
     .off_last  (off_last)
   );
 
+  // Cycles since the last beat, for a decoder that holds back a tile end
+  always @(posedge clk) u_decoder.quiet_cycles = row_valid === 1'b1 ? 0 : u_decoder.quiet_cycles + 1;
+
   lvx_column_decoder u_decoder (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -1174,6 +1177,262 @@ module lvx_tb;
     u_writer.set_off();
   endtask
 
+  // Protocol model stimuli, each after a core reset so that lane 0 starts in buffer 0
+
+  task automatic fresh_core();
+    reset_core(80.0);
+    wait_clk(4);
+  endtask
+
+  function automatic lvx_job lane0_job(string name, int unsigned passes, int unsigned lane0_modes[$],
+                                       int unsigned lengths[$]);
+    lvx_job job;
+    job = job_from_lengths(name, 1, passes, lengths, 0);
+    foreach (lane0_modes[pass]) job.modes[pass] = modes(lane0_modes[pass], MODE_NONE, MODE_NONE, MODE_NONE);
+    fill_columns(job, random, 80);
+    summary(job);
+    return job;
+  endfunction
+
+  // The decoder keeps ld_tvalid low for 20 cycles after START
+  task automatic run_late_tiles(lvx_job job);
+    lvx_launch launch;
+    launch = queue_plain(job);
+    configure(job);
+    u_decoder.paused = 1;
+    start_job(launch);
+    wait_clk(20);
+    u_decoder.paused = 0;
+    wait_job(launch);
+  endtask
+
+  task automatic test_protocol();
+    lvx_job job;
+    lvx_launch launch;
+    int unsigned lengths[$];
+
+    note("protocol: far split");
+    fresh_core();
+    lengths = {};
+    for (int unsigned p = 0; p < 1101; p++) lengths.push_back(p == 0 || p == 1100 ? 1 : 0);
+    job = lane0_job("far-split", 1, '{MODE_PARENT}, lengths);
+    run_job(job);
+
+    note("protocol: unread tile");
+    fresh_core();
+    lengths = {};
+    for (int unsigned p = 0; p < 1032; p++) lengths.push_back(p < 8 || p >= 1024 ? 1 : 0);
+    job = lane0_job("unread-tile", 1, '{MODE_PARENT}, lengths);
+    run_job(job);
+
+    note("protocol: pass parity, early pass");
+    fresh_core();
+    lengths = {1, 1, 1, 1};
+    job = lane0_job("parity-early", 2, '{MODE_PARENT, MODE_CHILD0}, lengths);
+    run_late_tiles(job);
+
+    note("protocol: pass parity, preloaded pass");
+    fresh_core();
+    lengths = {};
+    for (int unsigned p = 0; p < 300; p++) lengths.push_back(1);
+    job = lane0_job("parity-preloaded", 2, '{MODE_PARENT, MODE_CHILD0}, lengths);
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    while (u_checker.job_beats_seen < 2) @(posedge clk);
+
+    // Stop from the next edge on, without waiting for an offset beat
+    u_writer.set_window(0, 200);
+    u_writer.window_armed = 0;
+    u_writer.window_anchored = 1;
+    u_writer.anchor_cycle = u_writer.cycle + 1;
+    wait_job(launch);
+    u_writer.set_off();
+
+    note("protocol: release margin");
+    fresh_core();
+    lengths = {};
+    for (int unsigned p = 0; p < 1100; p++) lengths.push_back(p == 0 ? 5 : 1);
+    job = lane0_job("release-margin", 1, '{MODE_PARENT}, lengths);
+    run_job(job);
+
+    note("protocol: watermark");
+    fresh_core();
+    lengths = {};
+    for (int unsigned p = 0; p < 600; p++) lengths.push_back(1);
+    job = lane0_job("watermark", 1, '{MODE_PARENT}, lengths);
+    u_decoder.hold_tile_end = 1;
+    u_decoder.tile_end_holds = 0;
+    run_job(job);
+    u_decoder.hold_tile_end = 0;
+    if (u_decoder.tile_end_holds == 0) fail("watermark: the end of tile 0 was never held back");
+
+    note("protocol: one-beat tiles");
+    fresh_core();
+    lengths = {};
+    for (int unsigned p = 0; p < 10; p++) lengths.push_back(1);
+    job = lane0_job("one-beat-tiles", 3, '{MODE_PARENT, MODE_PARENT, MODE_PARENT}, lengths);
+    u_decoder.eager_start = 1;
+    run_job(job);
+    u_decoder.eager_start = 0;
+
+    note("protocol: record port");
+    fresh_core();
+    lengths = {1, 1, 1, 1};
+    job = lane0_job("record-port", 2, '{MODE_PARENT, MODE_POSITION}, lengths);
+    run_late_tiles(job);
+  endtask
+
+  // Parents wider than a beat, in two and three lists
+
+  function automatic lvx_job wide_job(string name, int unsigned parents, int unsigned list_field, int unsigned passes,
+                                      int unsigned low[3], int unsigned high[3]);
+    lvx_job job;
+    job = new_job(name, parents, list_field, passes);
+    for (int unsigned i = 0; i < list_field; i++) begin
+      int unsigned lengths[$];
+      for (int unsigned p = 0; p < parents; p++) lengths.push_back(random.range(low[i], high[i]));
+      set_lengths(job, i, random.range(0, 3000), lengths);
+    end
+    return job;
+  endfunction
+
+  task automatic test_wide();
+    lvx_job jobs[$];
+    lvx_job job;
+    int unsigned lengths[$];
+
+    job = wide_job("wide-list2", 120, 3, 1, '{0, 0, 9}, '{3, 6, 40});
+    job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD2, MODE_CHILD0);
+    jobs.push_back(job);
+
+    job = wide_job("wide-list1-lane2", 200, 2, 1, '{0, 4, 0}, '{2, 20, 0});
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD1, MODE_POSITION);
+    jobs.push_back(job);
+
+    job = wide_job("wide-list2-lane2", 200, 3, 1, '{0, 0, 4}, '{2, 3, 20});
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_CHILD2, MODE_CHILD1);
+    jobs.push_back(job);
+
+    job = wide_job("mid-counts", 600, 2, 2, '{0, 0, 0}, '{7, 12, 0});
+    job.modes[0] = modes(MODE_CHILD1, MODE_CHILD0, MODE_PARENT, MODE_POSITION);
+    job.modes[1] = modes(MODE_POSITION, MODE_PARENT, MODE_CHILD1, MODE_CHILD0);
+    jobs.push_back(job);
+
+    job = wide_job("wide-replay", 60, 3, 3, '{1, 0, 5}, '{16, 9, 24});
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD1, MODE_CHILD2, MODE_POSITION);
+    job.modes[1] = modes(MODE_POSITION, MODE_CHILD0, MODE_PARENT, MODE_CHILD2);
+    job.modes[2] = modes(MODE_CHILD2, MODE_POSITION, MODE_CHILD1, MODE_PARENT);
+    jobs.push_back(job);
+
+    // Counts of 4 to 7 between single rows, and runs of counts at 9 and above
+    lengths = {};
+    for (int unsigned p = 0; p < 800; p++) lengths.push_back(p % 3 == 0 ? random.range(4, 7) : p % 7 == 0 ? random.range(9, 30) : 1);
+    job = job_from_lengths("counts-4-7", 2, 2, lengths, 7);
+    job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_PARENT, MODE_POSITION);
+    job.modes[1] = modes(MODE_PARENT, MODE_POSITION, MODE_CHILD1, MODE_CHILD0);
+    jobs.push_back(job);
+
+    // A beat that ends on a parent boundary after one to eight parents, then a parent of count 6 or 7
+    lengths = {};
+    for (int unsigned group = 0; group < 400; group++) begin
+      int unsigned span;
+      int unsigned wide_count;
+      span = 1 + group % 8;
+      for (int unsigned p = 1; p < span; p++) lengths.push_back(1);
+      lengths.push_back(9 - span);
+      wide_count = 6 + (group / 8) % 2;
+      lengths.push_back(wide_count);
+      lengths.push_back(8 - wide_count);
+      if (random.chance(40)) lengths.push_back(8);
+    end
+    job = job_from_lengths("boundary-counts", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    jobs.push_back(job);
+
+    // Replays of one-row parents whose list 1 is empty or longer
+    for (int unsigned copy = 0; copy < 2; copy++) begin
+      int unsigned lengths1[$];
+      lengths = {};
+      lengths1 = {};
+      for (int unsigned p = 0; p < 400; p++) begin
+        bit wide;
+        wide = random.chance(15);
+        lengths.push_back(wide ? random.range(1, 8) : 1);
+        lengths1.push_back(random.chance(50) ? 0 : wide ? random.range(0, 8) : 1);
+      end
+      job = new_job($sformatf("replay-list1-%0d", copy), 400, 2, 3);
+      set_lengths(job, 0, 0, lengths);
+      set_lengths(job, 1, 11, lengths1);
+      job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD1, MODE_POSITION);
+      job.modes[1] = modes(MODE_CHILD1, MODE_CHILD1, MODE_CHILD0, MODE_POSITION);
+      job.modes[2] = modes(MODE_CHILD0, MODE_POSITION, MODE_CHILD1, MODE_CHILD1);
+      jobs.push_back(job);
+    end
+
+    // Replays of list 2 across its tiles, with and without empty list-2 parents
+    job = wide_job("replay-list2", 300, 3, 2, '{0, 0, 1}, '{3, 3, 12});
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD1, MODE_CHILD2);
+    job.modes[1] = modes(MODE_CHILD2, MODE_CHILD2, MODE_POSITION, MODE_CHILD1);
+    jobs.push_back(job);
+    job = wide_job("replay-list2-gaps", 400, 3, 2, '{1, 0, 0}, '{3, 2, 14});
+    job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD2, MODE_CHILD0);
+    job.modes[1] = modes(MODE_CHILD1, MODE_CHILD2, MODE_CHILD0, MODE_CHILD2);
+    jobs.push_back(job);
+
+    // A job that ends deep in list 2, then one whose first parents have no list-2 rows
+    for (int unsigned empty = 0; empty < 4; empty++) begin
+      int unsigned lengths1[$];
+      int unsigned lengths2[$];
+      job = wide_job($sformatf("list2-deep-%0d", empty), 100, 3, 1, '{0, 0, 10}, '{2, 2, 20});
+      job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD0, MODE_CHILD1);
+      jobs.push_back(job);
+      lengths = {};
+      lengths1 = {};
+      lengths2 = {};
+      for (int unsigned p = 0; p < 40; p++) begin
+        lengths.push_back(1);
+        lengths1.push_back(random.range(0, 1));
+        lengths2.push_back(p < empty ? 0 : random.range(1, 5));
+      end
+      job = new_job($sformatf("list2-late-%0d", empty), 40, 3, 1 + empty % 2);
+      set_lengths(job, 0, 0, lengths);
+      set_lengths(job, 1, 0, lengths1);
+      set_lengths(job, 2, empty * 300, lengths2);
+      job.modes[0] = modes(MODE_CHILD2, MODE_CHILD2, MODE_PARENT, MODE_POSITION);
+      job.modes[1] = modes(MODE_POSITION, MODE_CHILD2, MODE_CHILD1, MODE_CHILD2);
+      jobs.push_back(job);
+    end
+
+    // Parents of more than two tiles, in list 2 and in list 0 beside a short list 2
+    job = new_job("long-parents", 6, 3, 1);
+    set_lengths(job, 0, 0, '{1, 1100, 3, 2, 1, 4});
+    set_lengths(job, 1, 40, '{0, 2, 600, 1, 0, 3});
+    set_lengths(job, 2, 7, '{1500, 2, 0, 1300, 1, 0});
+    job.modes[0] = modes(MODE_CHILD2, MODE_CHILD0, MODE_PARENT, MODE_CHILD1);
+    jobs.push_back(job);
+
+    // Every parent two tiles past the one before, so that each queue entry holds a far step
+    lengths = {};
+    for (int unsigned p = 0; p < 26000; p++) lengths.push_back(p % 1030 == 0 ? random.range(1, 3) : 0);
+    job = job_from_lengths("far-steps", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_POSITION, MODE_PARENT, MODE_PARENT);
+    jobs.push_back(job);
+
+    foreach (jobs[i]) begin
+      fill_columns(jobs[i], random, 80);
+      summary(jobs[i]);
+    end
+    run_back_to_back(jobs);
+
+    // The same jobs with a stopping writer and a random decoder
+    u_writer.set_random(30, 8);
+    u_decoder.idle_percent = 20;
+    run_back_to_back(jobs);
+    u_writer.set_off();
+    u_decoder.idle_percent = 0;
+  endtask
+
   // Each test runs in a process of its own, which keeps the generated code in small functions
   bit test_go;
   bit test_done;
@@ -1249,6 +1508,22 @@ module lvx_tb;
 
   initial begin
     wait (test_go);
+    if (test == "protocol") begin
+      test_protocol();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test == "wide") begin
+      test_wide();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (test == "random") begin
       test_random();
       test_done = 1;
@@ -1271,7 +1546,7 @@ module lvx_tb;
     note($sformatf("test %s, seed %0d", test, seed));
     lvx_model_check_pkg::run();
 
-    if (!(test inside {"basic", "workload", "rates", "sparse", "stop", "multipass", "errors", "resets", "random"})) begin
+    if (!(test inside {"basic", "workload", "rates", "sparse", "stop", "multipass", "errors", "resets", "random", "protocol", "wide"})) begin
       fail($sformatf("unknown test %s", test));
       test_done = 1;
     end
