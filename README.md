@@ -25,8 +25,9 @@ levels. Open items are in `signoff/pending` and in the table below.
 | Partition SLVT share | at most 28% | 1.95% | runs/checks_first |
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
 | Partition DRC, LVS, equivalence | clean | clean | runs/08 |
-| Top clk flops (chains) | at most 4,400 | 4,363 after synthesis | integration synthesis of commit faad8f6 |
-| Top setup at SS | 0 ps or more | -40.7 ps, ideal clocks at synthesis | same run; not yet placed on this RTL |
+| Top clk flops (chains) | at most 4,400 | 4,363 after synthesis | `make synth-top`, commit 5a33751 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 49,833, SLVT 18.7% | same run |
+| Top setup at SS | 0 ps or more | -184 ps by ideal clocks before repair (replay record to the assigner's live slots) | same run; not yet placed on this RTL |
 | Top outline and channels | 5:2, at most 10 um | 410.4 x 164.2 um, 8.73 um | runs/04 (earlier netlist) |
 | Flat clock insertion and skew | 595 ps, 100 ps | 353 ps, 80 ps on a stand-in after the top's tree | runs/checks_first (earlier netlist) |
 | Top SLVT share | at most 28% | 31.3% on the same stand-in (missed) | runs/checks_first |
