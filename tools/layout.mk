@@ -26,7 +26,8 @@ GATHER_GPL_DEF := $(GATHER_LAYOUT)/7_gpl.def
 .PHONY: place place-gather place-gather-gpl place-top pictures picture-gather picture-top \
   cts-gather grt-gather route-gather final-gather layout-gather gds-gather views-gather \
   scan-gather picture-gather-routed abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
-  check-floorplan-selftest layout-force
+  check-floorplan-selftest layout-force cts-top grt-top route-top final-top flat-top gds-top layout-top \
+  picture-top-routed signoff
 
 place: place-gather place-top
 place-gather-gpl: $(GATHER_LAYOUT)/7_gpl.odb
@@ -44,6 +45,14 @@ pictures: picture-gather picture-top
 picture-gather: $(GATHER_LAYOUT)/placed.png
 picture-gather-routed: $(GATHER_LAYOUT)/routed.png
 picture-top: $(TOP_LAYOUT)/placed.png
+cts-top: $(TOP_LAYOUT)/10_cts.odb
+grt-top: $(TOP_LAYOUT)/11_grt.odb
+route-top: $(TOP_LAYOUT)/13_fill.odb
+final-top: $(TOP_LAYOUT)/reports/final.txt
+flat-top: $(TOP_LAYOUT)/reports/flat_ss.txt $(TOP_LAYOUT)/reports/flat_ff.txt
+gds-top: $(TOP_LAYOUT)/lvx_top.gds
+picture-top-routed: $(TOP_LAYOUT)/routed.png
+layout-top: gds-top flat-top picture-top-routed
 
 stamp = $(BUILD)/stamps/$(1).md5
 
@@ -63,7 +72,7 @@ endef
 
 # $(1) level, $(2) netlist, $(3) SDC, $(4) extra environment
 layout_env = LVX_LEVEL=$(1) LVX_OUT=$(BUILD)/$(1)/layout LVX_NETLIST=$(2) LVX_SDC=$(3) \
-  PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$(BLOCK_DIR) $(4)
+  PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$($(1)_BLOCK_DIR) LVX_HOOKS=$(CURDIR)/tools/hooks $(4)
 
 stage_log = $(BUILD)/$(1)/layout/logs/$(basename $(notdir $(2))).log
 
@@ -84,9 +93,11 @@ lvx_gather_NETLIST = $(GATHER_NETLIST)
 lvx_gather_SDC = $(GATHER_SDC)
 lvx_top_NETLIST = $(TOP_NETLIST)
 lvx_top_SDC = $(TOP_SDC)
+lvx_gather_BLOCK_DIR = $(BLOCK_DIR)
+lvx_top_BLOCK_DIR = $(GATHER_VIEWS)
 
 ARRAYS := floorplan macros pins taps pdn scan_swap gpl scan_stitch dpl timing abstract picture \
-  cts grt drt fill final views
+  cts grt drt fill final views flat
 $(foreach level,lvx_gather lvx_top,$(foreach array,$(ARRAYS),$(eval $(call settings_stamp,$(level),$(array)))))
 
 # Partition
@@ -169,17 +180,50 @@ scan-gather: $(GATHER_VIEWS)/lvx_gather.v
 	  if [ "$$failed" = "chain $(GATHER_SCAN_CUT)" ]; then echo "pass: the copy with chain $(GATHER_SCAN_CUT) cut fails on it alone"; \
 	  else echo "FAIL the cut copy failed on '$$failed'"; exit 1; fi
 
-# Top
-$(eval $(call layout_stage,lvx_top,1_floorplan.odb,floorplan,floorplan,,$(TOP_NETLIST) $(BLOCK_FILES)))
+# Top, on the views of the routed partition
+TOP_BLOCK_FILES := $(GATHER_VIEWS)/lvx_gather.lef $(GATHER_VIEWS)/lvx_gather_ss.lib
+$(eval $(call layout_stage,lvx_top,1_floorplan.odb,floorplan,floorplan,,$(TOP_NETLIST) $(TOP_BLOCK_FILES)))
 $(eval $(call layout_stage,lvx_top,2_macros.odb,macros_top,macros,1_floorplan.odb))
-$(eval $(call layout_stage,lvx_top,3_pins.odb,pins_top,pins,2_macros.odb,$(TOP_TIMING) $(BLOCK_FILES)))
+$(eval $(call layout_stage,lvx_top,3_pins.odb,pins_top,pins,2_macros.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
 $(eval $(call layout_stage,lvx_top,4_taps.odb,taps,taps,3_pins.odb))
 $(eval $(call layout_stage,lvx_top,5_pdn.odb,pdn,pdn,4_taps.odb))
 $(eval $(call layout_stage,lvx_top,6_scan_swap.odb,scan_swap,scan_swap,5_pdn.odb))
-$(eval $(call layout_stage,lvx_top,7_gpl.odb,gpl,gpl,6_scan_swap.odb,$(TOP_TIMING) $(BLOCK_FILES)))
+$(eval $(call layout_stage,lvx_top,7_gpl.odb,gpl_top,gpl,6_scan_swap.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
 $(eval $(call layout_stage,lvx_top,8_scan_stitch.odb,scan_stitch,scan_stitch,7_gpl.odb))
-$(eval $(call layout_stage,lvx_top,9_dpl.odb,dpl,dpl,8_scan_stitch.odb,$(TOP_TIMING) $(BLOCK_FILES)))
-$(eval $(call layout_stage,lvx_top,reports/figures.txt,timing,timing,9_dpl.odb,$(TOP_TIMING) $(BLOCK_FILES)))
+$(eval $(call layout_stage,lvx_top,9_dpl.odb,dpl,dpl,8_scan_stitch.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
+$(eval $(call layout_stage,lvx_top,reports/figures.txt,timing,timing,9_dpl.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
+
+# Top after placement: clock tree, routing, fill, extracted and flat timing
+TOP_AFTER_TREE := flow/corners.tcl flow/corners_top.tcl tools/hooks/lvx_top.tcl $(TOP_TIMING) \
+  $(GATHER_VIEWS)/lvx_gather.lef $(foreach corner,ss tt ff,$(GATHER_VIEWS)/lvx_gather_$(corner).lib)
+$(eval $(call layout_stage,lvx_top,10_cts.odb,cts_top,cts,9_dpl.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,11_grt.odb,grt_top,grt,10_cts.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,12_drt.odb,drt_top,drt,11_grt.odb,$(TOP_AFTER_TREE) $(TOP_LAYOUT)/reports/grt_short.txt))
+$(eval $(call layout_stage,lvx_top,13_fill.odb,fill,fill,12_drt.odb,flow/corners.tcl))
+$(eval $(call layout_stage,lvx_top,reports/final.txt,final_top,final,13_fill.odb,$(TOP_AFTER_TREE)))
+$(TOP_LAYOUT)/14_final.odb $(TOP_LAYOUT)/lvx_top.def $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef: $(TOP_LAYOUT)/reports/final.txt
+TOP_FLAT_INPUTS := $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.v
+$(eval $(call layout_stage,lvx_top,reports/flat_ss.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ss.spef,LVX_CORNER=SS))
+$(eval $(call layout_stage,lvx_top,reports/flat_ff.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ff.spef,LVX_CORNER=FF))
+
+# The global route's own count of gcell edges with more wires than tracks,
+# from its last message of that kind (GRT-9012), for the gate before
+# detailed routing
+$(TOP_LAYOUT)/reports/grt_short.txt: $(TOP_LAYOUT)/11_grt.odb
+	@short=$$(grep -o '[0-9]* gcell edges short of free tracks' $(TOP_LAYOUT)/logs/11_grt.log | tail -1 | cut -d' ' -f1); \
+	  if [ -z "$$short" ]; then echo "no count of short gcell edges in $(TOP_LAYOUT)/logs/11_grt.log"; exit 1; fi; \
+	  printf 'short_edges %s\n' $$short > $@
+
+# GDS of the top with the routed partition's own GDS. The memories and banks
+# have no layout in the kit and stay as their LEF's pins.
+TOP_CELL_LEFS = $(GATHER_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(GATHER_VIEWS)/lvx_gather.lef
+$(TOP_LAYOUT)/lvx_top.gds: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/gds_top.py) \
+  $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
+	@echo "layout lvx_top: gds"
+	@$(KLAYOUT) -zz -r flow/gds_top.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(TOP_LAYOUT)/lvx_top.def \
+	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$@ > $(TOP_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_LAYOUT)/logs/gds.log; exit 1; }
 
 # Pictures from the placed DEF, written by the detailed placement stage
 define picture_rule
@@ -199,8 +243,28 @@ $(GATHER_LAYOUT)/routed.png: $(call stamp,$(GATHER_LAYOUT)/lvx_gather.def) $(cal
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture_routed.tcl > $(@D)/logs/picture_routed.log 2>&1 \
 	  || { tail -20 $(@D)/logs/picture_routed.log; exit 1; }
 
+# Picture of the routed top, from its final DEF
+$(TOP_LAYOUT)/routed.png: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/picture_routed_top.tcl) \
+  $(BUILD)/stamps/settings/lvx_top/picture.md5
+	@$(call layout_env,lvx_top,,,) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture_routed_top.tcl > $(@D)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(@D)/logs/picture_routed.log; exit 1; }
+
+# Every level from a clean checkout to GDS, each signed off as it stands,
+# the partition first, since the top is built on its views. The project's
+# own checks follow where their target is defined.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff:
+	$(MAKE) synth THREADS=$(THREADS)
+	$(MAKE) layout-gather scan-gather
+	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvx_gather_full
+	$(MAKE) layout-top
+	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvx_top_full
+	@if $(MAKE) -n signoff-scripts > /dev/null 2>&1; then $(MAKE) signoff-scripts; \
+	  else echo "no target signoff-scripts: the project's own sign-off scripts did not run"; fi
+
 # Floorplan check of each placed level
-check_env = LVX_LEVEL=$(1) LVX_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$(BLOCK_DIR)
+check_env = LVX_LEVEL=$(1) LVX_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$($(1)_BLOCK_DIR)
 
 check-floorplan: check-floorplan-gather check-floorplan-top
 
