@@ -33,6 +33,7 @@ set macros(block) lvx_gather
 set macros(channel) 8.64
 set macros(memory) fakeram_256x128
 set macros(memory_channel) 16.0
+set macros(memory_gap) 0.054
 set macros(halo) 1.08
 set macros(x_grid) 0.144
 set macros(y_grid) 0.048
@@ -40,6 +41,8 @@ set macros(y_grid) 0.048
 # Pins by edge; clk alone at the southwest corner
 set pins(north) {row_*}
 set pins(south) {ld_* off_* rst_n scan_*}
+set pins(bus) {ld_tdata* ld_tuser*}
+set pins(tracks) {M3 {0.009 0.036} M5 {0.012 0.048}}
 set pins(west) {reg_*}
 set pins(clock) clk
 set pins(clock_offset) 3.0
@@ -66,6 +69,7 @@ set scan_swap(inverter) INVx2_ASAP7_75t_R
 set gpl(density) 0.62
 set gpl(options) {-timing_driven -routability_driven}
 set gpl(buffer_outputs) 0
+set gpl(band_density) 20
 
 # Chains stitched in bands of 5 um
 set scan_stitch(chains) 12
@@ -83,3 +87,49 @@ set timing(paths) 20
 
 set picture(width) 900
 set picture(grid) 4.0
+
+# Clock tree: a trunk of SLVT buffers from the southwest corner along the band
+# and up the memory channel nearest the column's middle, drivers at the
+# partitions' and memories' clock pins, and trees below the trunk's hub
+set cts(corners) {SS FF}
+set cts(vt) SL
+set cts(layers) M2-M7
+set cts(wire_layers) {M4 M5}
+set cts(tree_layers) M4-M7
+set cts(trunk_cell) BUFx16f
+set cts(trunk_step) 70.0
+set cts(trunk_margin) 2.0
+set cts(trunk_layers) M6-M7
+set cts(block_driver) BUFx16f
+set cts(memory_driver) BUFx8
+set cts(driver_offset) 1.5
+set cts(bank_clock_pins) {clk}
+set cts(other_clocks) {reg_clk}
+set cts(root_cell) BUFx16f
+set cts(tree_cells) {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set cts(max_skew) 30
+set cts(ndr) half
+set cts(options) {-no_gate_clones}
+set cts(setup_margin) 10
+set cts(hold_margin) 10
+set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set cts(port_buffer) BUFx4f_ASAP7_75t_R
+set cts(port_buffer_cells) {^(BUF|HB|INV)}
+
+# Global route, with a smaller reserve on the load bus's layers and the upper ones
+set grt(adjustment) 0.25
+set grt(layer_adjustments) {M4 0.15 M6 0.15 M7 0.15}
+set grt(setup_margin) 10
+
+# Detailed route
+set drt(least_setup_slack) -50
+set drt(pin_track_layer) M5
+
+# Fill, decaps first
+set fill(cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Routed top, timed at every corner, and flat with the partitions' netlists
+set final(corners) {SS TT FF}
+set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+set flat(macro_clock_pins) {fakeram_* {clk} fakeregfile_* {rclk wclk}}
+set picture(routed_width) 900

@@ -39,6 +39,8 @@ set column_right $x2
 
 # Memories in one row at the foot of the column, next to the band. Pairs are
 # mirrored so that their pins face a shared channel; the fifth faces the logic.
+# Memories that stand back to back keep a gap between their M4 obstructions,
+# which the router otherwise finds 20 nm apart after the snap to the sites.
 set memories [masters_matching $macros(memory)]
 set master [[lindex $memories 0] getMaster]
 set memory_width [um [$master getWidth]]
@@ -52,7 +54,7 @@ foreach memory $memories {
   if {$index % 2 == 0} {
     set x [expr {$x + $memory_width + $macros(memory_channel)}]
   } else {
-    set x [expr {$x + $memory_width}]
+    set x [expr {$x + $memory_width + $macros(memory_gap)}]
   }
   set x [snap_up $x $site_width]
 }

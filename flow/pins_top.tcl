@@ -58,6 +58,26 @@ foreach part [masters_matching $macros(block)] {
     }
   }
 }
+# Load bus pins spread evenly under the column, in the order of the bits,
+# M3 and M5 in turn. Left to the placer of pins, the 1,040 bits crowd into
+# 44 um of the south edge, and their wires up into the band fill every
+# vertical track there. Each bit's wire runs from its pin to both ends of
+# the band, so the pins stay near the middle.
+set bus [ports_matching $pins(bus)]
+set bus_left [expr {$column_left + $keepout}]
+set bus_right [expr {$column_right - $keepout}]
+set step [expr {($bus_right - $bus_left) / [llength $bus]}]
+set index 0
+foreach name $bus {
+  set layer [lindex $pins(vertical_layers) [expr {$index % [llength $pins(vertical_layers)]}]]
+  lassign [dict get $pins(tracks) $layer] offset pitch
+  set x [expr {$bus_left + ($index + 0.5) * $step}]
+  set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+  place_pin -pin_name $name -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
+  incr index
+}
+set south [lsearch -all -inline -not -regexp $south [join [lmap pattern $pins(bus) {string map {* .*} "^$pattern\$"}] |]]
+
 set control {}
 foreach name $north {
   if {[lsearch -exact $above $name] < 0} {

@@ -40,7 +40,9 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Congestion from a trial global route, which is not saved
+# Congestion from a trial global route, which is not saved. A route without
+# congestion writes no report, so the last run's is removed first.
+file delete -force $reports/congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 set overflow_markers 0
 if {[file exists $reports/congestion.rpt]} {
