@@ -37,6 +37,28 @@ levels. Open items are in `signoff/pending` and in the table below.
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
+## Open items
+
+- The top has not been placed through timing on the current RTL, and has
+  had no whole sign-off run. The partition's whole run is SIGNOFF OPEN, with
+  its remaining rows (coverage, gate-level simulation, power, IR) waiting on a
+  new whole run now that the bench passes.
+- The rate with runs of 32 one-element parents then 32 of seven elements is
+  5.46 rows a cycle (bench `rates`), below what the length unit's four parents
+  a cycle would allow. The whole-tile decoder gives 4.97.
+- The queue keeps parent counts only up to 32. That is exact under the
+  longest-list rule but gives wrong rows for counts above 8 under the
+  shortest-list zip rule, so the planned zip-rule change needs a wider count
+  field first (about 260 flops, against 37 flops of headroom under the
+  chain limit).
+- Three top mutants survive (bench README): a start bit that needs 32 M
+  child rows, a clock-gate pin that zero-delay simulation cannot see, and a
+  replay span bit that only costs cycles.
+- The register reset sweep cannot expose a stale acknowledge (DR-15) at
+  these clock rates; the bridge's guard is there but not shown by a test.
+- The top's later layout stages repeat much of the partition's scripts and
+  should share them.
+
 ## Using it
 
 | Command | What it does |
