@@ -92,13 +92,13 @@ RTL by several points, so every run counts it (``figures.txt``).
 Equivalence
 -----------
 
-``make eqcheck-gather`` passed (exit 0) on the synthesized partition, on
+The equivalence check of the partition passed (exit 0) on the synthesized partition, on
 the layout's globally placed netlist ``7_gpl.v``, on the stitched and
-placed ``9_dpl.v`` and on the routed ``lvx_gather.v``. ``make eqcheck-top`` passed on the synthesized top of
+placed ``9_dpl.v`` and on the routed ``lvx_gather.v``. The top's check passed on the synthesized top of
 both runs, with the partitions and memories compared at their pins and
 with the x that the reference holds (``x Const`` in the findings) taken as
 don't care. To see the check fail, one ``AND2x2`` of the synthesized
-partition was made an ``OR2x2``, and eqcheck found the difference at
+partition was made an ``OR2x2``, and the check found the difference at
 ``u_bank7.u_macro.ren_in`` and exited 1.
 
 Constraints
