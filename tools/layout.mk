@@ -1,5 +1,6 @@
-# Layout (laypnr) from the floorplan to the routed partition and its views, the GDS (KLayout),
-# pictures (openroad), the floorplan check and the scan shift test (poppy)
+# Layout (laypnr) from the floorplan to the routed partition and its views and to the
+# routed top, the GDS of both (KLayout), pictures (openroad), the floorplan check, the
+# scan shift test (poppy) and the whole sign-off of both levels
 #
 # Each stage reads the last stage's database and writes its own. A stage runs
 # again only when the content of one of its inputs changes: every input is
@@ -215,13 +216,15 @@ $(TOP_LAYOUT)/reports/grt_short.txt: $(TOP_LAYOUT)/11_grt.odb
 	  printf 'short_edges %s\n' $$short > $@
 
 # GDS of the top with the routed partition's own GDS. The memories and banks
-# have no layout in the kit and stay as their LEF's pins.
-TOP_CELL_LEFS = $(GATHER_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(GATHER_VIEWS)/lvx_gather.lef
+# have no layout in the kit and stay as their LEF's pins. KLayout finds a
+# relative LEF path from the DEF's folder, so the partition's LEF is named by
+# its full path.
+TOP_CELL_LEFS = $(GATHER_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(GATHER_VIEWS)/lvx_gather.lef)
 $(TOP_LAYOUT)/lvx_top.gds: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/gds_top.py) \
   $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
 	@echo "layout lvx_top: gds"
 	@$(KLAYOUT) -zz -r flow/gds_top.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(TOP_LAYOUT)/lvx_top.def \
-	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" \
+	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" -rd block_cells="lvx_gather" \
 	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$@ > $(TOP_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_LAYOUT)/logs/gds.log; exit 1; }
 
@@ -253,14 +256,14 @@ $(TOP_LAYOUT)/routed.png: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,f
 # Every level from a clean checkout to GDS, each signed off as it stands,
 # the partition first, since the top is built on its views. The project's
 # own checks follow where their target is defined.
-SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 signoff:
 	$(MAKE) synth THREADS=$(THREADS)
 	$(MAKE) layout-gather scan-gather
 	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvx_gather_full
 	$(MAKE) layout-top
 	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvx_top_full
-	@if $(MAKE) -n signoff-scripts > /dev/null 2>&1; then $(MAKE) signoff-scripts; \
+	@if $(MAKE) -pq --no-print-directory all 2> /dev/null | grep -q '^signoff-scripts:'; then $(MAKE) signoff-scripts; \
 	  else echo "no target signoff-scripts: the project's own sign-off scripts did not run"; fi
 
 # Floorplan check of each placed level
