@@ -173,13 +173,24 @@ The five 256x128 memories (16.72 x 84 um) stand in one row at the foot of
 the column, on the band. The first and second, and the third and fourth,
 face each other over 16 um channels, where the address, data and hold
 buffers go. The fifth is mirrored to face the rest of the column. Together
-with the keep-out beside P1 they use 117.8 um of the 138.2. The top's logic
-lies above the memories and in their channels, with the issue registers and
-the row control at the north end, next to the partitions' inner edges and
+with the keep-out beside P1 they use 117.8 um of the 138.2. The memories
+that stand back to back are 20 nm apart after the snap to the sites, and
+the router flags their M4 obstructions as too close there (run 09). A gap
+of 74 nm cleared that, but the placement that followed from it did not
+route clean, so the gap is still open.
+
+The top's logic lies above the memories and in their channels, with the
+issue registers and the row control at the north end, next to the partitions' inner edges and
 the row pins.
 
 Top cells are placed only in the band, the column and the two channels.
-Placement blockages cover every partition and its keep-out.
+Placement blockages cover every partition and its keep-out. Global
+placement may fill the band under the partitions to 20% of its area only,
+because every bit of the load bus crosses it there. Left free, the placer
+spread the column's logic along the whole band, and in the first global
+route of run 09 the band west of the column needed about one and a half
+times its tracks. The limit is held by partial blockages that are removed
+before legalization.
 
 Pins
 ~~~~
@@ -194,6 +205,17 @@ Pins                                         Edge   Layers
 ===========================================  =====  =========
 
 The row pins of each lane stand straight above its partition's north pins.
+The 1,040 pins of ``ld_tdata`` and ``ld_tuser`` are spread evenly under the
+column, in bit order and on M3 and M5 in turn, one every 129 nm. The pin
+placer had put them into 44 um at the middle of the edge, where their wires
+up into the band took every vertical track. Each bit runs from its pin to
+both ends of the band, so the pins stay near the middle, where the longest
+run is about 270 um.
+
+The M5 pins of the mirrored partitions (P2, P3) stand off the top's M5
+tracks, as the partition's outline allows (see above). The detailed route
+adds one M5 track pattern over each mirrored partition's width, in step
+with its south pins, without which the router finds no way into them.
 
 Power
 ~~~~~
@@ -204,6 +226,28 @@ cells, M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every
 0.078 um, because the kit's default arrays break the V6 spacing. The
 memories are joined from M4 to M5 and M6, and the partitions from their M5
 pins to M6.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters 3 um from the southwest corner. A trunk of six SLVT
+``BUFx16f``, one every 70 um on M6 and M7, runs along the middle of the band
+to the memory channel nearest the column's middle, and up that channel to
+a hub at the mean height of the clock's sinks. Below the hub the tree
+builder balances the top's registers, the clock gates' trees, a ``BUFx8``
+beside each memory's clock pin and a ``BUFx16f`` beside each partition's
+clock pin on its inner edge. It counts each partition's own insertion from
+its timing view, so the partition pins are reached about 170 ps before the
+top's registers, and flat the registers of the whole unit see the clock
+together. The tree is priced on M4 and M5 and its nets are kept to M4 to M7.
+In run 09 the flat insertion at SS was 505 ps at most and the flat arrivals
+lay within 52 ps, 116 ps with the derates. ``reg_clk`` has its own tree
+from its pin on the west edge.
+
+Signals are routed on M2 to M7. The global route keeps a reserve of 25% on
+M2, M3 and M5 and of 15% on M4, M6 and M7, which carry the load bus, the
+slot buses over P1 and P2, and the trunk. The detailed route adds one M5
+track pattern over each mirrored partition (see Pins).
 
 Scan
 ----
@@ -240,6 +284,13 @@ drawn in pink, carries the bank buses along the channels and over the banks.
 .. image:: lvx_gather_routed.png
    :alt: routed partition, run 08
 
+The routed top is drawn by ``flow/picture_routed_top.tcl`` with M4 and M6
+alone. The band carries the load bus along the whole south edge, and M6 over
+P1 and P2 carries the slot buses of P0 and P3 to their channels.
+
+.. image:: lvx_top_routed.png
+   :alt: routed top, run 09
+
 Figures
 -------
 
@@ -263,4 +314,8 @@ top band                               36.8 um              04
 partition channels at the top          8.73 um              04
 top north, south, west pins            2,093, 1,433, 77     04
 top WNS at SS after placement          -364.8 ps            04
+top WNS at SS, routed and extracted    -264.1 ps            09
+top flat clock insertion at SS         505 ps               09
+top flat clock spread at SS, derated   52 ps, 116 ps        09
+top cells after routing                78,030, 8,877.5 um2  09
 =====================================  ===================  =======

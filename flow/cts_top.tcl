@@ -170,8 +170,8 @@ clock_tree_synthesis -clk_nets [get_nets $tree_nets] {*}$tree_options
 report_cts -out_file $out/reports/cts.rpt
 
 # The trees were priced on M4 and M5, so every clock net is kept to those
-# layers and above. On M2 and M3 the routed trees of the clock gates came
-# out up to 80 ps later than built.
+# layers and above. On M2 and M3 the global route put the trees of the clock
+# gates up to 100 ps later than built.
 set tree_nets {}
 foreach net [clock_network_nets [concat clk $cts(other_clocks)]] {
   if {[lsearch -exact $trunk_nets $net] < 0} {

@@ -1,6 +1,7 @@
 # Clock insertion and skew of the whole unit at one corner, timed flat: the
 # routed top with each partition's netlist and extracted wires in its place
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners.tcl
 set corner $::env(LVX_CORNER)
 set views $::env(LVX_BLOCK_DIR)
 
@@ -14,20 +15,30 @@ foreach block $blocks {
   read_verilog $views/$block.v
 }
 link_design -hier $level
+set ::clock_tree_built 1
 read_constraints
-read_constraints_after_tree
 
 read_spef $out/$level.spef
-foreach inst [get_cells -filter "ref_name == [join $blocks { || ref_name == }]"] {
-  read_spef -path [get_full_name $inst] $views/[get_property $inst ref_name]_[string tolower $corner].spef
+# The linked copies of a partition take the names of their own modules
+# (lvx_gather, lvx_gather_1 and so on), so they are found by that prefix
+set copies 0
+foreach block $blocks {
+  foreach inst [get_cells -filter "ref_name =~ ${block}*"] {
+    if {[string first / [get_full_name $inst]] >= 0} {
+      continue
+    }
+    read_spef -path [get_full_name $inst] $views/${block}_[string tolower $corner].spef
+    incr copies
+  }
 }
+puts "partition copies annotated: $copies"
 report_parasitic_annotation > $out/reports/flat_annotation_[string tolower $corner].rpt
 
 # Sinks: every register and every memory or bank clock pin, in the partitions too
 set sinks [all_registers -clock_pins]
-foreach {pattern pins} $flat(macro_clock_pins) {
+foreach {pattern clock_pins} $flat(macro_clock_pins) {
   foreach inst [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
-    foreach pin $pins {
+    foreach pin $clock_pins {
       lappend sinks [get_pins [get_full_name $inst]/$pin]
     }
   }

@@ -33,7 +33,7 @@ set macros(block) lvx_gather
 set macros(channel) 8.64
 set macros(memory) fakeram_256x128
 set macros(memory_channel) 16.0
-set macros(memory_gap) 0.054
+set macros(memory_gap) 0
 set macros(halo) 1.08
 set macros(x_grid) 0.144
 set macros(y_grid) 0.048
@@ -132,4 +132,5 @@ set fill(cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DE
 set final(corners) {SS TT FF}
 set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set flat(macro_clock_pins) {fakeram_* {clk} fakeregfile_* {rclk wclk}}
-set picture(routed_width) 900
+set picture(routed_width) 640
+set picture(routed_layers) {M4 M6}

@@ -39,8 +39,8 @@ set column_right $x2
 
 # Memories in one row at the foot of the column, next to the band. Pairs are
 # mirrored so that their pins face a shared channel; the fifth faces the logic.
-# Memories that stand back to back keep a gap between their M4 obstructions,
-# which the router otherwise finds 20 nm apart after the snap to the sites.
+# Memories that stand back to back are kept memory_gap apart before the snap
+# to the sites.
 set memories [masters_matching $macros(memory)]
 set master [[lindex $memories 0] getMaster]
 set memory_width [um [$master getWidth]]
