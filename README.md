@@ -27,11 +27,11 @@ levels. Open items are in `signoff/pending` and in the table below.
 | Partition DRC, LVS, equivalence | clean | clean | runs/08 |
 | Top clk flops (chains) | at most 4,400 | 4,363 after synthesis | `make synth-top`, commit 5a33751 |
 | Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 49,833, SLVT 18.7% | same run |
-| Top setup at SS | 0 ps or more | -184 ps by ideal clocks before repair (replay record to the assigner's live slots) | same run; not yet placed on this RTL |
+| Top setup at SS | 0 ps or more | -64.5 ps placed, -240 ps at sign-off (load bus repeaters, assigner) | runs/09, runs/10 |
 | Top outline and channels | 5:2, at most 10 um | 410.4 x 164.2 um, 8.73 um | runs/04 (earlier netlist) |
-| Flat clock insertion and skew | 595 ps, 100 ps | 353 ps, 80 ps on a stand-in after the top's tree | runs/checks_first (earlier netlist) |
-| Top SLVT share | at most 28% | 31.3% on the same stand-in (missed) | runs/checks_first |
-| Static IR drop, partition and top | 1.2% and 0.8% | no figure yet | none |
+| Flat clock insertion and skew | 595 ps, 100 ps | 505 ps, 52 ps spread at SS | runs/09 (the layout's flat run) |
+| Top SLVT share | at most 28% | 30.7% (missed) | runs/10 |
+| Static IR drop, partition and top | 1.2% and 0.8% | no partition figure yet; top 0.849% (missed) | runs/10 |
 | Four-state reset check | no unknown control output | 0 unknown in 200 samples | `make xcheck` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
@@ -39,8 +39,9 @@ estimates.
 
 ## Open items
 
-- The top has not been placed through timing on the current RTL, and has
-  had no whole sign-off run. The partition's whole run is SIGNOFF OPEN, with
+- The top's one whole sign-off run (runs/10) ends SIGNOFF FAIL: setup by
+  240 ps at SS, IR 0.849%, unbuffered row outputs, two RTL register-port
+  items. The partition's whole run is SIGNOFF OPEN, with
   its remaining rows (coverage, gate-level simulation, power, IR) waiting on a
   new whole run now that the bench passes.
 - The rate with runs of 32 one-element parents then 32 of seven elements is
