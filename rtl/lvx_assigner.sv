@@ -29,6 +29,8 @@ module lvx_assigner
   input  logic [3:0]             push_valid,
   input  logic [35:0]            push_code,
   input  logic [95:0]            tail_start,
+  input  logic [95:0]            tail_lower,
+  input  logic [95:0]            tail_base,
   input  logic [9:0][5:0]        q_count,
   input  logic [9:0][2:0][30:0]  q_start,
   input  logic [9:0][2:0][4:0]   q_length,
@@ -301,6 +303,7 @@ module lvx_assigner
   // are exact.
   logic [2:0][30:0]       head_start;
   logic [2:0][30:0]       head_end;
+  logic [2:0][30:0]       queued_end;
   logic [2:0][30:0]       head_row;
   logic [2:0]             configured;
   logic [2:0][4:0]        list_left;
@@ -329,9 +332,32 @@ module lvx_assigner
     end
   endfunction
 
+  // The same for the newest entry, whose end is the length unit's tail,
+  // (lower - base) cut to 31 bits. We take the four terms in one sum, so
+  // that the tail's subtraction is not followed by a second one, and put
+  // back the part that the cut to 31 bits removes, which only needs the top
+  // bits of lower - base.
+  function automatic logic [4:0] tail_rows(input logic [31:0] lower, input logic [31:0] base,
+                                           input logic [30:0] list_start, input logic [30:0] pos);
+    logic [32:0]        difference;
+    logic signed [35:0] wrap;
+    logic signed [35:0] rows;
+    difference = {1'b0, lower} - {1'b0, base};
+    wrap = {{3{difference[32]}}, difference[32:31], 31'd0};
+    rows = $signed({4'b0000, lower}) - $signed({4'b0000, base}) - $signed({5'b00000, list_start})
+      - $signed({5'b00000, pos}) - wrap;
+    if (rows < 0) begin
+      return 5'd0;
+    end else if (rows > 36'sd25) begin
+      return 5'd25;
+    end else begin
+      return rows[4:0];
+    end
+  endfunction
+
   always_comb begin
     head_start = '0;
-    head_end = '0;
+    queued_end = '0;
     head_count32 = '0;
     for (int j = 0; j < ENTRIES; j++) begin
       if (head[j]) begin
@@ -339,11 +365,12 @@ module lvx_assigner
         head_start = head_start | q_start[j];
       end
       if (position[1][j]) begin
-        head_end = head_end | q_start[j];
+        queued_end = queued_end | q_start[j];
       end
     end
     // The newest entry ends at the length unit's tail, which moves at the
     // edge where the entries behind it are pushed.
+    head_end = queued_end;
     if (ahead == 4'd1) begin
       for (int l = 0; l < LISTS; l++) begin
         head_end[l] = tail_start[32*l +: 31];
@@ -355,7 +382,11 @@ module lvx_assigner
     for (int l = 0; l < LISTS; l++) begin
       configured[l] = (2'(l) < job_lists) || (l == 0);
       head_row[l] = head_start[l] + head_pos;
-      list_left[l] = list_rows(head_end[l], head_start[l], head_pos);
+      if (ahead == 4'd1) begin
+        list_left[l] = tail_rows(tail_lower[32*l +: 32], tail_base[32*l +: 32], head_start[l], head_pos);
+      end else begin
+        list_left[l] = list_rows(queued_end[l], head_start[l], head_pos);
+      end
     end
   end
 

@@ -168,11 +168,23 @@ module lvx_issue
     end
   end
 
-  // The relation may lag behind the tiles but never runs ahead of them
+  // The relation may lag behind the tiles but never runs ahead of them.
+  // The check starts at the first core reset, because the state before it
+  // is arbitrary and the reset reaches this stage through a register.
+`ifndef SYNTHESIS
+  bit checked_since_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checked_since_reset <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_relation_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checked_since_reset)
                      x_valid |-> relation[k] == BELOW || relation[k] == relation_of(mark_tile[k] - base_tile[k]));
   end
+`endif
 
   always_comb begin
     logic [BEAT_BITS:0]              mark_beat;

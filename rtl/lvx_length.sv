@@ -24,6 +24,8 @@ module lvx_length (
   output logic [3:0][2:0][31:0]  push_start,
   output logic [3:0][2:0][4:0]   push_length,
   output logic [2:0][31:0]       tail_start,
+  output logic [2:0][31:0]       tail_lower,
+  output logic [2:0][31:0]       tail_base,
   output logic                   parents_done,
   output logic [2:0]             rows_final,
   output logic                   consume,
@@ -288,7 +290,12 @@ module lvx_length (
       end
     end
     for (int list = 0; list < 3; list++) begin
-      tail_start[list] = (started && configured[list] && !job_start) ? start[list][first_open] : '0;
+      logic open;
+
+      open = started && configured[list] && !job_start;
+      tail_start[list] = open ? start[list][first_open] : '0;
+      tail_lower[list] = open ? lower[list][first_open] : '0;
+      tail_base[list] = open ? base[list] : '0;
     end
   end
 

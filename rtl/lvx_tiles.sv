@@ -106,20 +106,15 @@ module lvx_tiles
     endcase
   endfunction
 
-  function automatic logic column_final(input logic [3:0] mode, input logic [2:0] lists);
-    case (mode)
-      MODE_CHILD0: column_final = lists[0];
-      MODE_CHILD1: column_final = lists[1];
-      MODE_CHILD2: column_final = lists[2];
-      default: column_final = 1'b1;
-    endcase
-  endfunction
-
   // Load handshake
   // ld_tready is a 4:1 mux of flops, because ld_tdest arrives late. The
   // ready and want flops also take core_up, the reset synchronizer's output,
-  // so that they fall at the first edge of a core reset.
-  assign ld_tready = ready[ld_tdest];
+  // so that they fall at the first edge of a core reset. The mux reads its
+  // own copy of the ready flops, which can be placed beside the load pins,
+  // while the lanes' copy is placed near the partitions it serves.
+  logic [3:0] ready_port;
+
+  assign ld_tready = ready_port[ld_tdest];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -132,7 +127,6 @@ module lvx_tiles
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [3:0]                      load_mode;
-    logic [COUNT_BITS-1:0]           load_tiles;
     logic [COUNT_BITS:0]             load_counted;
     logic                            exists_now;
     logic                            exists_after_start;
@@ -157,14 +151,56 @@ module lvx_tiles
     logic [BEAT_BITS-1:0]            beat_step;
 
     // Load side
-    // The column's tile count is compared with the tiles started, which are
-    // summed from registers beside the mode selection.
+    // Each of the four tile counts is compared with the tiles started, and
+    // the load pass's mode then selects the results, so that the mode
+    // selection runs beside the compares. Any other mode has no tiles.
+    logic [3:0] more_now;
+    logic [3:0] more_after_start;
+    logic [3:0] same_now;
+
     assign load_mode = job_modes[16*load_pass[k] + 4*k +: 4];
-    assign load_tiles = column_tiles(load_mode, parent_tiles, list_tiles);
     assign load_counted = {1'b0, load_index[k]} + (COUNT_BITS+1)'(counted[k]);
-    assign exists_now = {1'b0, load_tiles} > load_counted;
-    assign exists_after_start = {1'b0, load_tiles} > {1'b0, load_index[k]} + (COUNT_BITS+1)'(1);
-    assign load_exhausted = column_final(load_mode, list_final) && {1'b0, load_tiles} == load_counted;
+
+    always_comb begin
+      logic [COUNT_BITS-1:0] counts [4];
+
+      counts[0] = parent_tiles;
+      for (int i = 0; i < 3; i++) begin
+        counts[i + 1] = list_tiles[i];
+      end
+      for (int i = 0; i < 4; i++) begin
+        more_now[i] = {1'b0, counts[i]} > load_counted;
+        more_after_start[i] = {1'b0, counts[i]} > {1'b0, load_index[k]} + (COUNT_BITS+1)'(1);
+        same_now[i] = {1'b0, counts[i]} == load_counted;
+      end
+      case (load_mode)
+        MODE_PARENT: begin
+          exists_now = more_now[0];
+          exists_after_start = more_after_start[0];
+          load_exhausted = same_now[0];
+        end
+        MODE_CHILD0: begin
+          exists_now = more_now[1];
+          exists_after_start = more_after_start[1];
+          load_exhausted = list_final[0] && same_now[1];
+        end
+        MODE_CHILD1: begin
+          exists_now = more_now[2];
+          exists_after_start = more_after_start[2];
+          load_exhausted = list_final[1] && same_now[2];
+        end
+        MODE_CHILD2: begin
+          exists_now = more_now[3];
+          exists_after_start = more_after_start[3];
+          load_exhausted = list_final[2] && same_now[3];
+        end
+        default: begin
+          exists_now = 1'b0;
+          exists_after_start = 1'b0;
+          load_exhausted = load_counted == '0;
+        end
+      endcase
+    end
     assign load_advance = !load_end[k] && load_exhausted;
     assign last_pass = 3'(load_pass[k]) == job_passes - 3'd1;
 
@@ -192,7 +228,26 @@ module lvx_tiles
     // Issue pass
     assign issue_tiles = TILE_NUM_BITS'(column_tiles(job_modes[16*issue_pass + 4*k +: 4], parent_tiles, list_tiles));
     assign tile_kept = tile_rel[k] + TILE_NUM_BITS'(full);
-    assign tile_rebased = tile_rel[k] + TILE_NUM_BITS'(full) - issue_tiles;
+    // The rebased number is formed against each of the four counts and then
+    // selected by the issue pass's mode, so that the mode selection runs
+    // beside the subtraction instead of ahead of it. Any other mode counts 0
+    // tiles, which keeps tile_kept.
+    always_comb begin
+      logic signed [TILE_NUM_BITS-1:0] by_parents;
+      logic signed [TILE_NUM_BITS-1:0] by_list [3];
+
+      by_parents = tile_kept - TILE_NUM_BITS'(parent_tiles);
+      for (int i = 0; i < 3; i++) begin
+        by_list[i] = tile_kept - TILE_NUM_BITS'(list_tiles[i]);
+      end
+      case (job_modes[16*issue_pass + 4*k +: 4])
+        MODE_PARENT: tile_rebased = by_parents;
+        MODE_CHILD0: tile_rebased = by_list[0];
+        MODE_CHILD1: tile_rebased = by_list[1];
+        MODE_CHILD2: tile_rebased = by_list[2];
+        default: tile_rebased = tile_kept;
+      endcase
+    end
     assign index_step = load_index[k] + COUNT_BITS'(1);
     assign beat_step = beat[k][BEAT_BITS-1:0] + BEAT_BITS'(1);
     assign lane_parity[k] = parity[k] ^ (form_pass != issue_pass && issue_tiles[0]);
@@ -202,6 +257,7 @@ module lvx_tiles
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready[k] <= 1'b0;
+        ready_port[k] <= 1'b0;
         want[k] <= 1'b0;
         beat[k] <= '0;
         counted[k] <= 1'b0;
@@ -209,6 +265,7 @@ module lvx_tiles
         held[k] <= '0;
       end else begin
         ready[k] <= core_up && !accept[k] && (open || want_idle);
+        ready_port[k] <= core_up && !accept[k] && (open || want_idle);
         want[k] <= core_up && want_next;
         if (accept[k]) begin
           beat[k] <= finish ? {1'b1, BEAT_BITS'(0)} : {1'b0, beat_step};

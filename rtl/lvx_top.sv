@@ -85,6 +85,8 @@ module lvx_top
   logic [383:0]  push_start;
   logic [59:0]   push_length;
   logic [95:0]   tail_start;
+  logic [95:0]   tail_lower;
+  logic [95:0]   tail_base;
   logic          parents_done;
   logic [3:0]    queue_space;
   logic          pass_begin;
@@ -126,6 +128,8 @@ module lvx_top
     .push_start  (push_start),
     .push_length (push_length),
     .tail_start  (tail_start),
+    .tail_lower  (tail_lower),
+    .tail_base   (tail_base),
     .parents_done(parents_done),
     .queue_space (queue_space),
     .pass_begin  (pass_begin),
@@ -203,6 +207,8 @@ module lvx_top
     .push_valid    (push_valid),
     .push_code     (push_code),
     .tail_start    (tail_start),
+    .tail_lower    (tail_lower),
+    .tail_base     (tail_base),
     .q_count       (q_count),
     .q_start       (q_start),
     .q_length      (q_length),

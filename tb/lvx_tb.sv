@@ -137,15 +137,20 @@ module lvx_tb;
   lvx_random random;
   bit checks_on;
 
+  // Both resets fall shortly after time 0, so that the synchronizers'
+  // asynchronous clear sees an edge whatever state the flops start in
   initial begin
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     scan_en = 1'b0;
     checks_on = 0;
     if (!$value$plusargs("test=%s", test)) test = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
     random = new(64'(seed));
+    #(0.1ns);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
   end
 
   // Outputs held low through a core reset
