@@ -70,6 +70,9 @@ set gpl(density) 0.62
 set gpl(options) {-timing_driven -routability_driven}
 set gpl(buffer_outputs) 0
 set gpl(band_density) 20
+set gpl(channel_density) 10
+set gpl(handshake_width) 8.0
+set gpl(handshake_height) 4.0
 
 # Chains stitched in bands of 5 um
 set scan_stitch(chains) 12
@@ -77,10 +80,11 @@ set scan_stitch(max_length) 400
 set scan_stitch(band) 5.0
 set scan_stitch(reg_clock) {reg_clk 11}
 
-# Repair before and after legalization
+# Repair before and after legalization, aiming 20 ps past the clock for
+# what the tree and the routes take later
 set dpl(repair_design) 1
 set dpl(repair_timing) 1
-set dpl(setup_margin) 0
+set dpl(setup_margin) 20
 
 # Reports
 set timing(paths) 20

@@ -21,6 +21,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 08   lvx_gather  sign-off       +71.2     0         +4.4       0         0    2,163.1
 09   lvx_top     fill           -264.1    -81.9     -2.6       0         2    8,877.5
 10   lvx_top     sign-off       -267.6    -54.9     -1.5       n/a       0    8,877.5
+11   lvx_top     timing report  -42.1     -0.6      -5.4       1         0    10,084.4
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
