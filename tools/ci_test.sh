@@ -44,10 +44,10 @@ CHECK
 }
 step design-files files_match design.json
 
-# Sources, testbench and the lock. Both levels run the same bench, so
-# they run side by side.
+# Sources, testbench, coverage and the lock. Both levels run the same
+# bench, so they run side by side.
 for level in lvx_gather lvx_top; do
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,mutants --out "$out/signoff/$level" &
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,mutants,coverage --out "$out/signoff/$level" &
 done
 wait
 

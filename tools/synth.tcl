@@ -76,6 +76,13 @@ read_sdc -read_dir /opt/signoff sdc/$top.func.sdc
 set_clock_latency 0 [all_clocks]
 set_layout_estimate -figures {derate 0.05}
 
+# The top's core clock gets 50 ps more setup uncertainty than the SDC's,
+# because its long wires to the partitions cost more after placement than
+# the estimate foresees
+if {$top eq "lvx_top"} {
+  set_clock_uncertainty -setup 80 [get_clocks clk]
+}
+
 synthesize -stages $out/stages
 
 # Results
