@@ -31,16 +31,17 @@ set_input_delay {*}$core -min 0 $decoder_in
 set_output_delay {*}$core -max 330 $decoder_out
 set_output_delay {*}$core -min 0 $decoder_out
 
-# Rows, and the chain outputs, which get the same budget
+# Rows, and the chain outputs of clk, which get the same budget
 set rows [get_ports {row_valid row_mask* row_data* row_null* row_last row_pass* scan_out*}]
+set rows [delete_from_list $rows [get_ports {scan_out[11]}]]
 set_input_delay {*}$core -max 470 [get_ports row_stop]
 set_input_delay {*}$core -min 0 [get_ports row_stop]
 set_output_delay {*}$core -max 470 $rows
 set_output_delay {*}$core -min 0 $rows
 
-# Register port
+# Register port, with chain 11, whose flops are all in reg_clk
 set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set register_out [get_ports {reg_ack reg_rdata*}]
+set register_out [get_ports {reg_ack reg_rdata* scan_out[11]}]
 set_input_delay {*}$register_port -max 5000 $register_in
 set_input_delay {*}$register_port -min 0 $register_in
 set_output_delay {*}$register_port -max 5000 $register_out

@@ -52,6 +52,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are swapped in and stitched by the layout flow after the floorplan"
 
+# Register port: no register has a field above bit 15, and bits not listed
+# read 0 and ignore writes
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "bits 31 to 16 of every register read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "writes to bits 31 to 16 of every register are ignored"
+
 # Resets
 [[crossing]]
 scheme = "reset"
