@@ -85,13 +85,17 @@ if {[llength $partitions] != 4} {
 }
 
 # Parasitics
+# The top's SPEF must be read first. read_spef starts a top net's network
+# afresh, which drops the part that a partition's SPEF had hung on it, so
+# every net across a partition pin lost its load pins inside the partition.
+# Read afterwards, each copy's port nets join the top's networks.
+if {$top_spef ne "none" && ![read_spef $top_spef]} {
+  give_up "$top_spef not read"
+}
 foreach partition $partitions {
   if {![read_spef -path $partition $gather_spef]} {
     give_up "$gather_spef not read for $partition"
   }
-}
-if {$top_spef ne "none" && ![read_spef $top_spef]} {
-  give_up "$top_spef not read"
 }
 
 # Constraints, with the tree built
@@ -99,13 +103,75 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Nets without parasitics. With no top SPEF, the drivers of the partitions'
-# output ports read as partially annotated, since their nets go on in the top.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
+# Nets without parasitics
+# A driver with no load has no wire to extract, so it is listed apart and
+# passes: an unused input port, or an adder's carry or a memory's read bit
+# left open. Without a top SPEF every top net reads as unannotated and the
+# partitions' nets across their pins as partial, so only the counts are shown.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
+  $annotation -> unannotated unannotated_list partial partial_list]} {
   give_up "report_parasitic_annotation not understood"
 }
-puts "without SPEF     $unannotated drivers, $partial partially"
-if {$top_spef ne "none" && $unannotated > 0} {
-  give_up "$unannotated drivers have no parasitics"
+set unannotated_pins [lmap line [split [string trimright $unannotated_list \n] \n] {string range $line 1 end}]
+set partial_pins {}
+foreach line [split [string trimright $partial_list \n] \n] {
+  if {[regexp {^ \S} $line]} {
+    lappend partial_pins [string range $line 1 end]
+  }
+}
+if {[llength $unannotated_pins] != $unannotated || [llength $partial_pins] != $partial} {
+  give_up "report_parasitic_annotation lists [llength $unannotated_pins] and [llength $partial_pins] drivers for $unannotated and $partial"
+}
+
+# Any other pin on the driver's net counts as a load, a partition's own pin
+# too. A port's net carries the port's name in a Verilog netlist.
+proc load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    give_up "driver $name not found"
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads 0
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $other] ne $name} {
+      incr loads
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] in {output bidirect}} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+if {$top_spef eq "none"} {
+  puts "without SPEF     $unannotated drivers, $partial partially"
+  return
+}
+set loaded {}
+foreach name $unannotated_pins {
+  if {[load_count $name] > 0} {
+    lappend loaded $name
+  }
+}
+puts "without SPEF     [llength $loaded] drivers with loads, [expr {$unannotated - [llength $loaded]}] without, $partial partially"
+foreach name [lrange $loaded 0 9] {
+  puts "  no parasitics  $name"
+}
+foreach name [lrange $partial_pins 0 9] {
+  puts "  some loads off $name"
+}
+if {[llength $loaded] > 0} {
+  give_up "[llength $loaded] drivers have no parasitics"
+}
+if {$partial > 0} {
+  give_up "$partial drivers have parasitics that miss some of their loads"
 }

@@ -20,7 +20,8 @@ COMMITTED = [
     "ir_report_open.json", "ir_report_high.json", "ir_report_low.json",
     "floorplan_top_bad.def", "xcheck_bad.patch",
 ]
-BUILT = ["standin_top.v", "standin_top_late.v", "slvt_bad.v", "scan_top_mixed.v", "scan_top_good.v"]
+BUILT = ["standin_top.v", "standin_top_late.v", "standin_top.spef", "standin_top_missing.spef",
+         "standin_top_partial.spef", "slvt_bad.v", "scan_top_mixed.v", "scan_top_good.v"]
 
 
 def header(name):
@@ -123,6 +124,82 @@ def standin_top(late_delays):
         connections = ", ".join(f".{pin}({net})" for pin, net in pins)
         lines.append(f"  lvx_gather u_gather{lane} ({connections});")
     lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+# Parasitics of the stand-in top, a star of one resistor a load on every net
+# that has a load, as extraction gives a routed top. The bad copies leave out
+# the net of the off_ready register, or the third lane's clock buffer from
+# the trunk. A top net into the partitions would not serve for the first,
+# since their SPEFs hang their own part of it on the top net, which then
+# reads as partially annotated.
+
+GATHER_OUTPUTS = {"scan_out", "row_data", "row_null"}
+CELL_OUTPUTS = {"Y", "QN"}
+SPEF_DROPPED_NET = "off_ready"
+SPEF_DROPPED_LOAD = ("clock_trunk", "clock_lane2:A")
+
+
+def standin_nets(netlist):
+    """Each net of the stand-in netlist with its driver first, then its loads."""
+    widths = {name: width for _, name, width in TOP_PORTS}
+    widths.update({f"slot_bus_{name}": width for name, width in SLOT_BUS})
+    nets = {}
+
+    def connect(net, node, drives):
+        pins = nets.setdefault(net, [None, []])
+        if drives:
+            pins[0] = node
+        else:
+            pins[1].append(node)
+
+    for direction, name, width in TOP_PORTS:
+        for bit in bits(name, width):
+            connect(bit, bit, direction == "input")
+    for line in netlist.splitlines():
+        match = re.match(r"\s+(\S+) (\S+) \((.*)\);$", line)
+        if not match:
+            continue
+        master, instance, connections = match.groups()
+        for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", connections):
+            if master != "lvx_gather":
+                connect(net, f"{instance}:{pin}", pin in CELL_OUTPUTS)
+                continue
+            drives = pin in GATHER_OUTPUTS
+            part = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", net)
+            if part:
+                base, high, low = part.group(1), int(part.group(2)), int(part.group(3))
+                for index in range(high - low + 1):
+                    connect(f"{base}[{low + index}]", f"{instance}:{pin}[{index}]", drives)
+            elif widths.get(net, 1) > 1:
+                for index in range(widths[net]):
+                    connect(f"{net}[{index}]", f"{instance}:{pin}[{index}]", drives)
+            else:
+                connect(net, f"{instance}:{pin}", drives)
+    return nets
+
+
+def standin_spef(netlist, dropped_net=None, dropped_load=None):
+    nets = standin_nets(netlist)
+    lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "lvx_top"', f'*DATE "{header("stand-in top parasitics")}"',
+             '*VENDOR ""', '*PROGRAM "make_check_cases.py"', '*VERSION ""',
+             '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :",
+             "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    for net, (driver, loads) in nets.items():
+        if driver is None or not loads or net == dropped_net:
+            continue
+        if dropped_load and net == dropped_load[0]:
+            loads = [load for load in loads if load != dropped_load[1]]
+        lines.append(f"*D_NET {net} {0.0002 * len(loads):.4f}")
+        lines.append("*CONN")
+        for node, direction in [(driver, "I" if ":" not in driver else "O")] + [
+                (load, "O" if ":" not in load else "I") for load in loads]:
+            lines.append(f"*{'I' if ':' in node else 'P'} {node} {direction}")
+        lines.append("*CAP")
+        lines += [f"{index + 1} {load} 0.0002" for index, load in enumerate(loads)]
+        lines.append("*RES")
+        lines += [f"{index + 1} {driver} {load} 10.0" for index, load in enumerate(loads)]
+        lines += ["*END", ""]
     return "\n".join(lines) + "\n"
 
 
@@ -244,6 +321,9 @@ def cases():
     return {
         "standin_top.v": standin_top(0),
         "standin_top_late.v": standin_top(8),
+        "standin_top.spef": standin_spef(standin_top(0)),
+        "standin_top_missing.spef": standin_spef(standin_top(0), dropped_net=SPEF_DROPPED_NET),
+        "standin_top_partial.spef": standin_spef(standin_top(0), dropped_load=SPEF_DROPPED_LOAD),
         "slvt_bad.v": slvt_bad(),
         "scan_top_good.v": scan_top(False),
         "scan_top_mixed.v": scan_top(True),
