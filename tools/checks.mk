@@ -163,9 +163,18 @@ signoff-scripts-selftest:
 	    echo "pass $$(basename $$log .log): failed on '$$(grep -m1 -- "$$pattern" $$log | tr -s ' ')'"; \
 	  else echo "FAIL $$(basename $$log .log): exit $$status, wanted $$wanted ($$pattern)"; tail -5 $$log; failed=$$((failed + 1)); fi; \
 	}; \
-	standin() { env LVX_CHECKS_OUT=$(CHECK_CASES) LVX_TOP_NETLIST=$(CHECK_CASES)/$$1 LVX_TOP_SPEF=none LVX_MODE=func \
+	standin() { env LVX_CHECKS_OUT=$(CHECK_CASES) LVX_TOP_NETLIST=$(CHECK_CASES)/$$1 \
+	  LVX_TOP_SPEF=$$([ -n "$$4" ] && echo $(CHECK_CASES)/$$4 || echo none) LVX_MODE=func \
 	  LVX_CORNER=$$2 $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/$$3; }; \
 	expect pass "" flat_good standin standin_top.v FF flat_timing; \
+	expect pass "" flat_spef_good standin standin_top.v FF flat_timing standin_top.spef; \
+	grep -q "^without SPEF *0 drivers with loads, [1-9][0-9]* without, 0 partially" $(CHECK_CASES)/flat_spef_good.log \
+	  || { echo "FAIL flat_spef_good: no drivers without loads counted apart"; failed=$$((failed + 1)); }; \
+	expect fail "1 drivers have no parasitics" flat_spef_missing standin standin_top.v FF flat_timing standin_top_missing.spef; \
+	grep -q "no parasitics  out_reg_off_ready_0/QN" $(CHECK_CASES)/flat_spef_missing.log \
+	  || { echo "FAIL flat_spef_missing: out_reg_off_ready_0/QN not named"; failed=$$((failed + 1)); }; \
+	expect fail "1 drivers have parasitics that miss" flat_spef_partial standin standin_top.v FF flat_timing standin_top_partial.spef; \
+	expect fail "1 drivers have no parasitics" clock_spef_missing standin standin_top.v SS clock_flat standin_top_missing.spef; \
 	expect fail "hold .*MISS" flat_late standin standin_top_late.v FF flat_timing; \
 	expect pass "" clock_good standin standin_top.v SS clock_flat; \
 	expect fail "clk skew ps .*MISS" clock_late standin standin_top_late.v SS clock_flat; \

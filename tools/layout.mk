@@ -157,6 +157,30 @@ $(foreach view,lvx_gather.lef lvx_gather.v lvx_gather.sdc lvx_gather_ss.spef,$(e
 $(GATHER_VIEWS)/lvx_gather_tt.spef: $(GATHER_VIEWS)/lvx_gather_tt.lib
 $(GATHER_VIEWS)/lvx_gather_ff.spef: $(GATHER_VIEWS)/lvx_gather_ff.lib
 
+# Views of the routed top on the partition's views, in the same way, into
+# TOP_VIEWS
+TOP_VIEWS ?= $(BUILD)/lvx_top/views
+TOP_VIEW_INPUTS := flow/corners.tcl $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.lef \
+  $(foreach corner,ss tt ff,$(GATHER_VIEWS)/lvx_gather_$(corner).lib)
+.PHONY: views-top
+views-top: $(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc $(foreach corner,ss tt ff,lvx_top_$(corner).lib lvx_top_$(corner).spef),$(TOP_VIEWS)/$(view))
+
+define top_view_rule
+$(TOP_VIEWS)/lvx_top_$(1).lib: $(call stamp,$(TOP_LAYOUT)/14_final.odb) $(call stamp,flow/views.tcl) \
+  $(call stamp,flow/setup.tcl) $(BUILD)/stamps/settings/lvx_top/views.md5 $(foreach input,$(TOP_VIEW_INPUTS),$(call stamp,$(input)))
+	@mkdir -p $(TOP_VIEWS)/logs
+	@echo "layout lvx_top: views $(1)"
+	@$$(call layout_env,lvx_top,$(TOP_NETLIST),$(TOP_SDC),LVX_CORNER=$(2) LVX_NO_PORT_DRIVERS=1 LVX_VIEWS=$(TOP_VIEWS)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl > $(TOP_VIEWS)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/logs/$(1).log; exit 1; }
+endef
+$(eval $(call top_view_rule,ss,SS))
+$(eval $(call top_view_rule,tt,TT))
+$(eval $(call top_view_rule,ff,FF))
+$(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc lvx_top_ss.spef,$(eval $(TOP_VIEWS)/$(view): $(TOP_VIEWS)/lvx_top_ss.lib))
+$(TOP_VIEWS)/lvx_top_tt.spef: $(TOP_VIEWS)/lvx_top_tt.lib
+$(TOP_VIEWS)/lvx_top_ff.spef: $(TOP_VIEWS)/lvx_top_ff.lib
+
 # Scan shift through every chain of the routed netlist (poppy), with the kit's
 # cell models copied for each Vt. The copy with chain 5 cut at its 100th flop
 # must fail, on that chain alone.
@@ -208,10 +232,16 @@ $(eval $(call layout_stage,lvx_top,reports/flat_ss.txt,flat_top,flat,14_final.od
 $(eval $(call layout_stage,lvx_top,reports/flat_ff.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ff.spef,LVX_CORNER=FF))
 
 # The global route's own count of gcell edges with more wires than tracks,
-# from its last message of that kind (GRT-9012), for the gate before
-# detailed routing
+# from its last message of that kind, for the gate before detailed
+# routing. GRT-9012 gives the count, and GRT-9010 says that every crowded
+# edge still has free tracks, which counts as none.
 $(TOP_LAYOUT)/reports/grt_short.txt: $(TOP_LAYOUT)/11_grt.odb
-	@short=$$(grep -o '[0-9]* gcell edges short of free tracks' $(TOP_LAYOUT)/logs/11_grt.log | tail -1 | cut -d' ' -f1); \
+	@last=$$(grep -E 'GRT-90(10|12)' $(TOP_LAYOUT)/logs/11_grt.log | tail -1); \
+	  case "$$last" in \
+	    *GRT-9012*) short=$$(printf '%s' "$$last" | grep -o '[0-9]* gcell edges short of free tracks' | cut -d' ' -f1) ;; \
+	    *GRT-9010*'all have free tracks'*) short=0 ;; \
+	    *) short= ;; \
+	  esac; \
 	  if [ -z "$$short" ]; then echo "no count of short gcell edges in $(TOP_LAYOUT)/logs/11_grt.log"; exit 1; fi; \
 	  printf 'short_edges %s\n' $$short > $@
 
