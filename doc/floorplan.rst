@@ -158,13 +158,16 @@ use and 36 um with 15% of the tracks left for the band's own nets and vias.
 The band is 36 um high, and the partitions' southern part takes any
 overflow on M6. The clock trunk and the reset also run in the band.
 
-The height is the band, a partition and a 1.08 um margin, 163.3 um, rounded
-up to 164.16 um, and the width is 2.5 times that, 410.4 um. The column
+The height is the band, a partition and a strip of four rows above the
+partitions, 165.5 um, rounded up to 166.32 um. The strip holds the row
+outputs' port buffers (see Pins). It is the keep-out of 1.08 um, the four
+rows of 0.27 um and the core margin, so the partitions stand 3.26 um below
+the north edge. The width is 2.5 times the height, 415.87 um. The column
 between P1 and P2 takes what the partitions and their channels leave:
 
 .. math::
 
-   w_{column} = 410.4 - 2 \times 1.08 - 4 \times 63.126 - 2 \times 8.73 = 138.2\ \mathrm{um}
+   w_{column} = 415.87 - 2 \times 1.08 - 4 \times 63.126 - 2 \times 8.73 = 143.7\ \mathrm{um}
 
 Column
 ~~~~~~
@@ -173,7 +176,7 @@ The five 256x128 memories (16.72 x 84 um) stand in one row at the foot of
 the column, on the band. The first and second, and the third and fourth,
 face each other over 16 um channels, where the address, data and hold
 buffers go. The fifth is mirrored to face the rest of the column. Together
-with the keep-out beside P1 they use 117.8 um of the 138.2. The memories
+with the keep-out beside P1 they use 117.8 um of the 143.7. The memories
 that stand back to back are 20 nm apart after the snap to the sites, and
 the router flags their M4 obstructions as too close there (run 09). A gap
 of 74 nm cleared that, but the placement that followed from it did not
@@ -183,14 +186,24 @@ The top's logic lies above the memories and in their channels, with the
 issue registers and the row control at the north end, next to the partitions' inner edges and
 the row pins.
 
-Top cells are placed only in the band, the column and the two channels.
+Top cells are placed only in the band, the column, the two channels and,
+for the row outputs' buffers, the strip above the partitions.
 Placement blockages cover every partition and its keep-out. Global
 placement may fill the band under the partitions to 20% of its area only,
 because every bit of the load bus crosses it there. Left free, the placer
 spread the column's logic along the whole band, and in the first global
 route of run 09 the band west of the column needed about one and a half
 times its tracks. The limit is held by partial blockages that are removed
-before legalization.
+before legalization. The channels between P0 and P1 and between P2 and P3
+are held to 10% in the same way. Left free, they drew the load lanes of the
+tile manager beside the partitions' load pins, 80 um from the issue stage
+that reads their beats (run 11).
+
+Two regions keep cells in place. The row outputs' buffers have the strip
+above the partitions to themselves, so no other cell is placed there. The
+copy of the lane busy flops that ``ld_tready`` selects, and the selection
+itself, stand in an 8 x 4 um region at the ``ld_tready`` pin, because the
+path from ``ld_tdest`` to ``ld_tready`` has about 250 ps from pin to pin.
 
 Pins
 ~~~~
@@ -217,12 +230,56 @@ tracks, as the partition's outline allows (see above). The detailed route
 adds one M5 track pattern over each mirrored partition's width, in step
 with its south pins, without which the router finds no way into them.
 
+Every port but the clocks has a buffer of its own, and the net between the
+port and its buffer is kept from repair. The 2,080 row outputs run from the
+partitions' north pins straight up to the top's, so their ``BUFx2`` stand
+in the four rows above the partitions, each above its own pin and the rows
+taken in turn. Each row then takes a buffer every 0.49 um, so the strip is
+a little over half full. Each bit of the load bus has its root repeater as its buffer
+(see Load bus). The other ports get a ``BUFx4f`` beside their pin before
+global placement, and the scan ports get theirs at the clock tree stage,
+after the chains are stitched. The clock tree stage and the global route
+stage buffer any port that still reaches logic directly.
+
+Load bus
+~~~~~~~~
+
+Each bit of ``ld_tdata`` and ``ld_tuser`` runs from its pin under the
+column to the south pins of all four partitions, up to 270 um away. The
+inputs have 330 ps outside the block, and the partitions' pins are clocked
+about 200 ps before the top's registers, so a bit has about 390 ps from its
+pin to the far partition at SS.
+
+In run 09 the repeaters were left to repair. They stood along the top edge
+of the band, on the straight line between the partitions' pins, but the
+tracks there were taken, and the router took each stage down into the band
+to a free track and back up. Two-pin nets in the band's upper half came out
+1.61 times their placed length, at 0.38 fF per placed um against the
+estimate's 0.17. A 31 um stage of ``ld_tdata[13]`` was routed in 71 um and
+loaded an ``INVx1`` with 17.6 fF, and the bit took 0.63 ns to P3.
+
+The repeaters are now put in by the global placement stage, before the
+placer runs, and kept from repair. Each bit gets one of 24 lanes, 1.39 um
+apart from 2.4 um to 34.4 um above the die's south edge, in bit order, so
+that its trunk finds a free track near its own height. A ``BUFx16f`` root
+stands above the pin on the lane. Each side then has ``BUFx12f`` repeaters
+on the lane, evenly spaced and at most 90 um apart, up to the farthest
+partition pin, and each partition pin hangs on the last repeater before it.
+For example, a bit whose farthest pin on the east side is 270 um away gets
+two repeaters there, 90 and 180 um from its root. All are RVT. Run 12 has
+4,138 of them for the 1,040 bits. The placer keeps them where they were
+put, and legalization moves them onto the rows.
+
 Power
 ~~~~~
 
-The grid uses M1 to M7. The rails are on M1 and M2, with M5 straps over the
-cells, M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every
-10.8 um over everything. The M6 to M7 vias are made at a cut pitch of
+The grid uses M1 to M7. The rails are on M1 and M2, with M5 straps of
+0.12 um every 2.7 um over the cells, M6 straps of 0.288 um every 5.4 um and
+M7 straps of 0.544 um every 10.8 um over everything. The M5 straps stood
+5.4 um apart in run 09, whose worst static drop lay in the band's top rows
+(0.849% on VDD at 236.5, 35.4 um), next to the load bus repeaters of that
+run. A cell between two straps draws its current along at most 1.35 um of
+the 18 nm rails instead of 2.7 um. The M6 to M7 vias are made at a cut pitch of
 0.078 um, because the kit's default arrays break the V6 spacing. The
 memories are joined from M4 to M5 and M6, and the partitions from their M5
 pins to M6.
@@ -230,7 +287,7 @@ pins to M6.
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The clock enters 3 um from the southwest corner. A trunk of six SLVT
+The clock enters 3 um from the southwest corner. A trunk of six LVT
 ``BUFx16f``, one every 70 um on M6 and M7, runs along the middle of the band
 to the memory channel nearest the column's middle, and up that channel to
 a hub at the mean height of the clock's sinks. Below the hub the tree
@@ -240,9 +297,18 @@ clock pin on its inner edge. It counts each partition's own insertion from
 its timing view, so the partition pins are reached about 170 ps before the
 top's registers, and flat the registers of the whole unit see the clock
 together. The tree is priced on M4 and M5 and its nets are kept to M4 to M7.
-In run 09 the flat insertion at SS was 505 ps at most and the flat arrivals
-lay within 52 ps, 116 ps with the derates. ``reg_clk`` has its own tree
-from its pin on the west edge.
+The tree and its drivers are LVT. In run 09 they were SLVT, with a flat
+insertion at SS of 505 ps at most. In run 12 that is 550 ps, against the
+plan's 595, and the flat arrivals lie within 35 ps, 108 ps with the
+derates. ``reg_clk`` has its own tree from its pin on the west edge.
+
+Repairs may use RVT and LVT buffers, inverters and hold cells only. In run
+09 they chose SLVT for about 11,500 buffers and inverters, which took the
+top to 30.7% SLVT cells.
+
+After the tree, repairs price a signal wire at 0.22 fF/um instead of the
+platform's 0.17. Run 09's extracted wires had 0.21 fF per um of routed
+length, about 1.2 times their placed length.
 
 Signals are routed on M2 to M7. The global route keeps a reserve of 25% on
 M2, M3 and M5 and of 15% on M4, M6 and M7, which carry the load bus, the
@@ -308,14 +374,19 @@ partition cells after routing          14,687, 2,163.1 um2  08
 partition clock insertion at SS, mean  173.0 ps             08
 partition WNS, worst hold at sign-off  +71.2 ps, +4.4 ps    08
 partition wire length                  166,320 um           08
-top die                                410.4 x 164.16 um    04
-top column                             138.2 um             04
-top band                               36.8 um              04
-partition channels at the top          8.73 um              04
-top north, south, west pins            2,093, 1,433, 77     04
-top WNS at SS after placement          -364.8 ps            04
-top WNS at SS, routed and extracted    -264.1 ps            09
-top flat clock insertion at SS         505 ps               09
-top flat clock spread at SS, derated   52 ps, 116 ps        09
-top cells after routing                78,030, 8,877.5 um2  09
+top die                                415.87 x 166.32 um   11
+top column                             143.7 um             11
+top band                               36.8 um              11
+partition channels at the top          8.73 um              11
+top north, south, west pins            2,093, 1,433, 77     11
+top WNS at SS after placement          +17.4 ps             11
+top WNS at SS after the tree           -6.8 ps              11
+top WNS at SS on the global route      -1.2 ps              11
+top WNS at SS, routed and extracted    +5.9 ps              11
+top worst hold at SS, FF, extracted    +22.5 ps, +10.3 ps   11
+top flat clock insertion at SS         550 ps               11
+top flat clock spread at SS, derated   35 ps, 108 ps        11
+top cells after routing                77,257, 9,552.0 um2  11
+top SLVT share after routing           14.5%                11
+load bus repeaters                     4,138                11
 =====================================  ===================  =======

@@ -19,7 +19,16 @@ proc open_top_corners {name corners {timed 1}} {
   }
   if {$timed} {
     read_constraints
+    top_wire_rc
   }
+}
+
+# The platform's estimate gives a signal wire about 0.17 fF/um. The routed
+# top of run 09 had 0.21 fF/um on its routed length, and about 1.2 times the
+# placed length, so repair after the tree prices wires at the top's own value.
+proc top_wire_rc {} {
+  lassign $::cts(signal_wire_rc) resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
 }
 
 # Clock arrival at the partition pins beside that at the top's registers and
@@ -120,4 +129,51 @@ proc clock_network_nets {ports} {
     }
   }
   return $nets
+}
+
+# Port nets that still reach logic without a buffer between. Clock ports,
+# nets kept from repair, tied outputs and unread inputs are left out.
+proc bare_ports {pattern} {
+  set bare {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set others 0
+    set logic 0
+    foreach iterm [$net getITerms] {
+      incr others
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match TIE* $master]} {
+        set others 0
+        break
+      }
+      if {[$iterm isOutputSignal] != $input && ![regexp $pattern $master]} {
+        set logic 1
+      }
+    }
+    if {$others > 0 && $logic} {
+      lappend bare $bterm
+    }
+  }
+  return $bare
+}
+
+# A buffer of its own at a port, kept from later repairs together with the
+# port's net
+proc port_buffer {bterm cell {location {}}} {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  set options [expr {$location eq "" ? {} : [list -location $location]}]
+  $net setDoNotTouch 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net {*}$options]
+  } else {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net {*}$options]
+  }
+  set_dont_touch $buffer
+  [$bterm getNet] setDoNotTouch 1
+  return $buffer
 }

@@ -157,6 +157,20 @@ foreach inst [[block] getInsts] {
     }
   }
 }
+
+# Tree cells that repairs may not use are freed for the tree builder alone
+set barred {}
+foreach cell [lsort -unique [concat [clock_cell $cts(root_cell)] [lmap cell $cts(tree_cells) {clock_cell $cell}]]] {
+  foreach pattern $all(dont_use) {
+    if {[string match $pattern $cell]} {
+      lappend barred $cell
+      break
+    }
+  }
+}
+if {[llength $barred] > 0} {
+  unset_dont_use $barred
+}
 set tree_options [list -root_buf [clock_cell $cts(root_cell)] -buf_list [lmap cell $cts(tree_cells) {clock_cell $cell}] \
   -max_skew $cts(max_skew) -apply_ndr $cts(ndr) {*}$cts(options)]
 if {[llength $gated_nets] > 0} {
@@ -168,6 +182,9 @@ foreach port $cts(other_clocks) {
 }
 clock_tree_synthesis -clk_nets [get_nets $tree_nets] {*}$tree_options
 report_cts -out_file $out/reports/cts.rpt
+if {[llength $barred] > 0} {
+  set_dont_use $barred
+}
 
 # The trees were priced on M4 and M5, so every clock net is kept to those
 # layers and above. On M2 and M3 the global route put the trees of the clock
@@ -202,28 +219,8 @@ repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(setup_marg
 
 # A port that still meets logic gets a buffer of its own, kept from later repairs
 set port_buffers 0
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] != $input && ![regexp $cts(port_buffer_cells) [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set name [$bterm getName]
-  if {$input} {
-    set buffer [insert_buffer -buffer_cell $cts(port_buffer) -net [$net getName] -buffer_name port_buffer -net_name port_net]
-  } else {
-    set buffer [insert_buffer -buffer_cell $cts(port_buffer) -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net]
-  }
-  set_dont_touch $buffer
+foreach bterm [bare_ports $cts(port_buffer_cells)] {
+  port_buffer $bterm $cts(port_buffer)
   incr port_buffers
 }
 puts "buffered $port_buffers ports"

@@ -34,6 +34,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $grt(setup_margin)
+foreach bterm [bare_ports $cts(port_buffer_cells)] {
+  puts "[$bterm getName] lost its buffer in repair"
+  port_buffer $bterm $cts(port_buffer)
+}
 detailed_placement
 global_connect
 file delete -force $reports/congestion.rpt

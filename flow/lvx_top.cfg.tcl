@@ -10,7 +10,9 @@ set all(blocks) {lvx_gather}
 set all(signal_layers) M2-M7
 set all(clock_layers) M2-M7
 set all(track_layers) {M1 M3 M4 M5 M6 M7}
-set all(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Repairs buffer in RVT and LVT only, since SLVT buffers took the top past
+# its share of SLVT cells (run 09)
+set all(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 set all(scan_in) scan_in
 set all(scan_out) scan_out
 set all(scan_enable) scan_en
@@ -22,7 +24,7 @@ set all(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDF
 set floorplan(aspect) 2.5
 set floorplan(block) lvx_gather
 set floorplan(band) 36.0
-set floorplan(north_margin) 1.08
+set floorplan(north_margin) 3.24
 set floorplan(margin) 1.08
 set floorplan(height_step) 2.16
 set floorplan(width_step) 0.144
@@ -37,6 +39,7 @@ set macros(memory_gap) 0
 set macros(halo) 1.08
 set macros(x_grid) 0.144
 set macros(y_grid) 0.048
+set macros(north_rows) 4
 
 # Pins by edge; clk alone at the southwest corner
 set pins(north) {row_*}
@@ -53,7 +56,7 @@ set pins(corner_keepout) 2.0
 # Rails, M5 over the cells, M6 and M7 over all; partitions join at M5-M6
 set pdn(pin_layers) {M7}
 set pdn(rails) {M1 M2}
-set pdn(straps) {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.32 10.8 1.0}}
+set pdn(straps) {{M5 0.12 0.072 2.7 0.3} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.32 10.8 1.0}}
 set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 0.078}}
 set pdn(macro_grids) {{memories fakeram_256x128 {{M4 M5 {}} {M5 M6 {}}}} {partitions lvx_gather {{M5 M6 {}}}}}
 set pdn(macro_halo) 1.0
@@ -73,6 +76,17 @@ set gpl(band_density) 20
 set gpl(channel_density) 10
 set gpl(handshake_width) 8.0
 set gpl(handshake_height) 4.0
+
+# Load bus repeaters, put in by script before global placement
+set gpl(bus_buffer) BUFx12f_ASAP7_75t_R
+set gpl(bus_root) BUFx16f_ASAP7_75t_R
+set gpl(bus_step) 90.0
+set gpl(bus_lanes) 24
+set gpl(bus_margin) 1.35
+
+# Port buffers: row outputs in the rows above the partitions, the rest beside their pins
+set gpl(port_buffer) BUFx4f_ASAP7_75t_R
+set gpl(row_buffer) BUFx2_ASAP7_75t_R
 
 # Chains stitched in bands of 5 um
 set scan_stitch(chains) 12
@@ -96,7 +110,7 @@ set picture(grid) 4.0
 # and up the memory channel nearest the column's middle, drivers at the
 # partitions' and memories' clock pins, and trees below the trunk's hub
 set cts(corners) {SS FF}
-set cts(vt) SL
+set cts(vt) L
 set cts(layers) M2-M7
 set cts(wire_layers) {M4 M5}
 set cts(tree_layers) M4-M7
@@ -119,6 +133,9 @@ set cts(hold_margin) 10
 set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set cts(port_buffer) BUFx4f_ASAP7_75t_R
 set cts(port_buffer_cells) {^(BUF|HB|INV)}
+
+# Wire estimate after placement, fitted to the extracted top of run 09
+set cts(signal_wire_rc) {0.032 0.22}
 
 # Global route, with a smaller reserve on the load bus's layers and the upper ones
 set grt(adjustment) 0.25

@@ -22,7 +22,10 @@ if {[llength $parts] != 4} {
 set master [[lindex $parts 0] getMaster]
 set part_width [um [$master getWidth]]
 set part_height [um [$master getHeight]]
-set part_y [snap_down [expr {$core_top - $part_height}] $macros(y_grid)]
+# Rows above the partitions take the row outputs' port buffers
+set row_height 0.27
+set north_strip [expr {$halo + $macros(north_rows) * $row_height}]
+set part_y [snap_down [expr {$core_top - $part_height - $north_strip}] $macros(y_grid)]
 set grid $macros(x_grid)
 set x0 [snap_up $core_left $grid]
 set x1 [snap_up [expr {$x0 + $part_width + $macros(channel)}] $grid]
