@@ -155,3 +155,14 @@ set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set flat(macro_clock_pins) {fakeram_* {clk} fakeregfile_* {rclk wclk}}
 set picture(routed_width) 640
 set picture(routed_layers) {M4 M6}
+
+# ECO on the routed top: the last setup misses, on extracted wires
+set eco(corners) {SS FF}
+set eco(setup_margin) 5
+set eco(hold_margin) 5
+set eco(opt_config) {-area_per_period 20}
+# Late clocks for the assigner's left_before and the load lanes' want, whose
+# inputs miss by up to 30 ps while their outputs keep 64 ps and more
+set eco(late_clock) {u_assigner.left_before* u_tiles.want*}
+set eco(skew_buffer) BUFx2_ASAP7_75t_L
+set eco(skew_stages) 2

@@ -1,0 +1,99 @@
+# Stage 13e: ECO on the routed top, on extracted wires. A few late registers
+# get a later clock, repair sizes and buffers what still misses setup and
+# pads hold, and only the nets that changed are routed again.
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners_top.tcl
+open_top_corners 13_fill $eco(corners)
+read_constraints_after_tree
+
+set reports $out/reports
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_before.spef
+read_spef $out/eco_before.spef
+
+proc eco_figures {file} {
+  set figures {}
+  foreach corner $::eco(corners) {
+    set scene [string tolower $corner]
+    foreach {name value} [slack_figures $scene] {
+      lappend figures ${scene}_$name $value
+    }
+  }
+  write_figures $file $figures
+}
+eco_figures $reports/eco_before.txt
+
+# Every cell as it stands, to find what the repair changes
+foreach inst [[block] getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Useful skew. A few registers whose inputs come late and whose outputs
+# have slack to spare get their clock later, through a chain of buffers on
+# their own branch of the leaf net.
+foreach pattern $eco(late_clock) {
+  set branches {}
+  foreach pin [get_pins $pattern/CLK] {
+    dict lappend branches [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net clock_pins} $branches {
+    set loads $clock_pins
+    for {set stage 0} {$stage < $eco(skew_stages)} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $eco(skew_buffer) -load_pins $loads -buffer_name eco_skew \
+        -net_name eco_skew]
+      set loads [get_pins [get_full_name $buffer]/A]
+    }
+    puts "eco: [llength $clock_pins] clock pins of $pattern on $net $eco(skew_stages) buffers later"
+  }
+}
+
+# Repair with moves that keep every net's pins where a changed cell can name
+# them: no pin swaps, removed buffers, copied gates or rebuilt logic
+global_route -start_incremental
+set_opt_config {*}$eco(opt_config)
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning -skip_remap
+repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+detailed_placement
+
+# The wires of every net on a new, resized or moved cell are taken up, and
+# the router lays those nets again
+set touched {}
+set changed 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells changed, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 0
+set markers [detailed_route_num_drvs]
+
+filler_placement $fill(cells)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
+eco_figures $reports/eco.txt
+write_figures $reports/eco_route.txt [list changed_cells $changed rerouted_nets [dict size $touched] \
+  router_markers $markers]
+
+save_stage 13_eco
