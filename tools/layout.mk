@@ -24,7 +24,7 @@ GATHER_VIEWS := $(BUILD)/lvx_gather/views
 GATHER_GPL_NETLIST := $(GATHER_LAYOUT)/7_gpl.v
 GATHER_GPL_DEF := $(GATHER_LAYOUT)/7_gpl.def
 
-.PHONY: place place-gather place-gather-gpl place-top pictures picture-gather picture-top \
+.PHONY: place place-gather place-gather-gpl place-top pictures picture-gather picture-top eco-top \
   cts-gather grt-gather route-gather final-gather layout-gather gds-gather views-gather \
   scan-gather picture-gather-routed abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
   check-floorplan-selftest layout-force cts-top grt-top route-top final-top flat-top gds-top layout-top \
@@ -49,6 +49,7 @@ picture-top: $(TOP_LAYOUT)/placed.png
 cts-top: $(TOP_LAYOUT)/10_cts.odb
 grt-top: $(TOP_LAYOUT)/11_grt.odb
 route-top: $(TOP_LAYOUT)/13_fill.odb
+eco-top: $(TOP_LAYOUT)/13_eco.odb
 final-top: $(TOP_LAYOUT)/reports/final.txt
 flat-top: $(TOP_LAYOUT)/reports/flat_ss.txt $(TOP_LAYOUT)/reports/flat_ff.txt
 gds-top: $(TOP_LAYOUT)/lvx_top.gds
@@ -98,7 +99,7 @@ lvx_gather_BLOCK_DIR = $(BLOCK_DIR)
 lvx_top_BLOCK_DIR = $(GATHER_VIEWS)
 
 ARRAYS := floorplan macros pins taps pdn scan_swap gpl scan_stitch dpl timing abstract picture \
-  cts grt drt fill final views flat
+  cts grt drt fill eco final views flat
 $(foreach level,lvx_gather lvx_top,$(foreach array,$(ARRAYS),$(eval $(call settings_stamp,$(level),$(array)))))
 
 # Partition
@@ -225,7 +226,8 @@ $(eval $(call layout_stage,lvx_top,10_cts.odb,cts_top,cts,9_dpl.odb,$(TOP_AFTER_
 $(eval $(call layout_stage,lvx_top,11_grt.odb,grt_top,grt,10_cts.odb,$(TOP_AFTER_TREE)))
 $(eval $(call layout_stage,lvx_top,12_drt.odb,drt_top,drt,11_grt.odb,$(TOP_AFTER_TREE) $(TOP_LAYOUT)/reports/grt_short.txt))
 $(eval $(call layout_stage,lvx_top,13_fill.odb,fill,fill,12_drt.odb,flow/corners.tcl))
-$(eval $(call layout_stage,lvx_top,reports/final.txt,final_top,final,13_fill.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,13_eco.odb,eco_top,eco,13_fill.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,reports/final.txt,final_top,final,13_eco.odb,$(TOP_AFTER_TREE)))
 $(TOP_LAYOUT)/14_final.odb $(TOP_LAYOUT)/lvx_top.def $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef: $(TOP_LAYOUT)/reports/final.txt
 TOP_FLAT_INPUTS := $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.v
 $(eval $(call layout_stage,lvx_top,reports/flat_ss.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ss.spef,LVX_CORNER=SS))
