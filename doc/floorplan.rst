@@ -298,9 +298,13 @@ its timing view, so the partition pins are reached about 170 ps before the
 top's registers, and flat the registers of the whole unit see the clock
 together. The tree is priced on M4 and M5 and its nets are kept to M4 to M7.
 The tree and its drivers are LVT. In run 09 they were SLVT, with a flat
-insertion at SS of 505 ps at most. In run 12 that is 550 ps, against the
-plan's 595, and the flat arrivals lie within 35 ps, 108 ps with the
-derates. ``reg_clk`` has its own tree from its pin on the west edge.
+insertion at SS of 505 ps at most. In run 12 the latest flat arrival at
+SS is 568 ps, against the plan's 595. ``reg_clk`` has its own tree from its
+pin on the west edge.
+
+The ECO stage on the routed top gives the 15 ``left_before`` flops of the
+assigner and the four ``want`` flops of the load lanes a clock two ``BUFx2``
+later than the rest, which their outputs' slack allows (run 12).
 
 Repairs may use RVT and LVT buffers, inverters and hold cells only. In run
 09 they chose SLVT for about 11,500 buffers and inverters, which took the
@@ -374,19 +378,18 @@ partition cells after routing          14,687, 2,163.1 um2  08
 partition clock insertion at SS, mean  173.0 ps             08
 partition WNS, worst hold at sign-off  +71.2 ps, +4.4 ps    08
 partition wire length                  166,320 um           08
-top die                                415.87 x 166.32 um   11
-top column                             143.7 um             11
-top band                               36.8 um              11
-partition channels at the top          8.73 um              11
-top north, south, west pins            2,093, 1,433, 77     11
-top WNS at SS after placement          +17.4 ps             11
-top WNS at SS after the tree           -6.8 ps              11
-top WNS at SS on the global route      -1.2 ps              11
-top WNS at SS, routed and extracted    +5.9 ps              11
-top worst hold at SS, FF, extracted    +22.5 ps, +10.3 ps   11
-top flat clock insertion at SS         550 ps               11
-top flat clock spread at SS, derated   35 ps, 108 ps        11
-top cells after routing                77,257, 9,552.0 um2  11
-top SLVT share after routing           14.5%                11
-load bus repeaters                     4,138                11
+top die                                415.87 x 166.32 um   12
+top column                             143.7 um             12
+top band                               36.8 um              12
+partition channels at the top          8.73 um              12
+top north, south, west pins            2,093, 1,433, 77     12
+top WNS at SS after placement          +11.5 ps             12
+top WNS at SS after the tree           -30.6 ps             12
+top WNS at SS on the global route      -36.3 ps             12
+top WNS at SS, routed and extracted    -28.5 ps             12
+top WNS at SS after the ECO            +4.7 ps              12
+top worst hold at SS, FF after it      +23.1 ps, +0.7 ps    12
+top flat clock latest arrival at SS    568 ps               12
+top cells after routing                82,302, 10,226 um2   12
+load bus repeaters                     4,138                12
 =====================================  ===================  =======
