@@ -14,29 +14,30 @@ that must fail, and on a good one where there is one.
 Checks
 ------
 
-============================  ====================================  ===================  =======================  ==============================
-Check                         Measures                              Limit                Target                   Self-test case
-============================  ====================================  ===================  =======================  ==============================
-``scripts/flat_timing``       setup and hold, WNS and TNS, of the   no negative slack    ``flat-timing``          stand-in top with one
-                              whole unit flat, func and shift at                                                  partition clocked late
-                              SS and FF
-``scripts/clock_flat``        clock insertion and skew at every     595 ps insertion,    ``clock-flat``           the same stand-in
-                              register and macro clock pin of the   100 ps skew
-                              unit, flat, at SS
-``scripts/slvt_share``        SLVT cells over all kit cells of      28% at each level    ``slvt-share``           ten cells, three of them SLVT
-                              each level's netlist
-``scripts/ir_split``          static IR drop of each level from     1.2% partition,      ``ir-split``             reports with no figure, and
-                              its sign-off report                   0.8% top, 2% in all                           with 1.35% in the partition
-``scripts/floorplan_figures`` outline ratio, partition              1:2 and 5:2 within   ``floorplan-figures``    top DEF 3% too wide, with a
-                              utilization, partition channels and   1%, 54% to 62%,                               12 um channel and a register
-                              pin edges of both levels' DEFs        10 um channels                                pin on the south edge
-``scripts/scan_chains.py``    count, length, clock and polarity of  12 chains of 1 to    ``scan-chains``          top chain 11 with a ``clk``
-                              each level's chains                   400 flops; top                                flop
-                                                                    chain 11 in
-                                                                    ``reg_clk`` alone
-``tb/lvx_xcheck_tb.sv``       control outputs of ``lvx_top`` after  no unknown bit       ``xcheck``               ``tests/cases/xcheck_bad.patch``
-                              reset, in four states
-============================  ====================================  ===================  =======================  ==============================
+==============================  ====================================  ===================  =======================  ==============================
+Check                           Measures                              Limit                Target                   Self-test case
+==============================  ====================================  ===================  =======================  ==============================
+``scripts/flat_timing``         setup and hold, WNS and TNS, of the   no negative slack    ``flat-timing``          stand-in top with one
+                                whole unit flat, func and shift at                                                  partition clocked late;
+                                SS and FF                                                                           its SPEF with a net or
+                                                                                                                    a load left out
+``scripts/clock_flat``          clock insertion and skew at every     595 ps insertion,    ``clock-flat``           the same stand-in
+                                register and macro clock pin of the   100 ps skew
+                                unit, flat, at SS
+``scripts/slvt_share``          SLVT cells over all kit cells of      28% at each level    ``slvt-share``           ten cells, three of them SLVT
+                                each level's netlist
+``scripts/ir_split``            static IR drop of each level from     1.2% partition,      ``ir-split``             reports with no figure, and
+                                its sign-off report                   0.8% top, 2% in all                           with 1.35% in the partition
+``scripts/floorplan_figures``   outline ratio, partition              1:2 and 5:2 within   ``floorplan-figures``    top DEF 3% too wide, with a
+                                utilization, partition channels and   1%, 54% to 62%,                               12 um channel and a register
+                                pin edges of both levels' DEFs        10 um channels                                pin on the south edge
+``scripts/scan_chains.py``      count, length, clock and polarity of  12 chains of 1 to    ``scan-chains``          top chain 11 with a ``clk``
+                                each level's chains                   400 flops; top                                flop
+                                                                      chain 11 in
+                                                                      ``reg_clk`` alone
+``tb/lvx_xcheck_tb.sv``         control outputs of ``lvx_top`` after  no unknown bit       ``xcheck``               ``tests/cases/xcheck_bad.patch``
+                                reset, in four states
+==============================  ====================================  ===================  =======================  ==============================
 
 The cases are written by ``tests/cases/make_check_cases.py``. The reports,
 the DEF and the patch are committed beside it, and the self-test fails when
@@ -48,9 +49,15 @@ Flat timing and clock
 
 Both scripts run in OpenSTA. One session reads the kit's Liberty of one
 corner, the partition's final netlist and the top's, links ``lvx_top``,
-reads the partition's SPEF once for each of ``u_gather0`` to ``u_gather3``
-(``read_spef -path``) and the top's SPEF, and then the top's SDC of one mode
-with the clock tree taken as built. The partition's timing views are never
+reads the top's SPEF and then the partition's SPEF once for each of
+``u_gather0`` to ``u_gather3`` (``read_spef -path``), and then the top's SDC
+of one mode with the clock tree taken as built. The top's SPEF must come
+first: read after the copies, it starts each top net afresh and drops the
+part inside the partition, which left 6,100 drivers half annotated on run
+10's layout. A driver with no load (an unused input, an adder output or a
+memory read bit left open) has no wire to extract, so it is counted apart
+and passes; any other driver without parasitics, or with some of its loads
+unannotated, fails the check. The partition's timing views are never
 read, so the clock port's driving cell that a timing model counts into
 every arc plays no part. A session takes about one minute on the
 self-test's stand-in and two on the top after its clock tree. A top without

@@ -54,16 +54,16 @@ polarity of each chain.
 Register port
 -------------
 
-============  =====  ==========================================
-Signal        Dir    Meaning
-============  =====  ==========================================
-``reg_req``   in     request, held high until ``reg_ack`` rises
-``reg_we``    in     1 for a write
-``reg_addr``  in     byte address [7:0], word aligned
-``reg_wdata`` in     write data [31:0]
-``reg_ack``   out    acknowledge
-``reg_rdata`` out    read data [31:0], valid while ``reg_ack`` is high
-============  =====  ==========================================
+=============  =====  ==========================================
+Signal         Dir    Meaning
+=============  =====  ==========================================
+``reg_req``    in     request, held high until ``reg_ack`` rises
+``reg_we``     in     1 for a write
+``reg_addr``   in     byte address [7:0], word aligned
+``reg_wdata``  in     write data [31:0]
+``reg_ack``    out    acknowledge
+``reg_rdata``  out    read data [31:0], valid while ``reg_ack`` is high
+=============  =====  ==========================================
 
 The handshake is four-phase on ``reg_clk``. The host raises ``reg_req`` with
 address, direction and data stable, the unit raises ``reg_ack`` once the
@@ -94,25 +94,25 @@ Registers
 Registers are 32 bits. Bits not listed read 0 and ignore writes, and so do
 addresses not listed.
 
-=======  ==========  ====  ==============================================
-Address  Name        Kind  Fields
-=======  ==========  ====  ==============================================
-0x00     ``CTRL``    RW    bit 0 ``START`` (write 1 to start a job, reads
-                           0); bit 1 reserved for the zip rule, reads 0
-0x04     ``STATUS``  RO    bit 0 ``BUSY``, bit 1 ``DONE``, bit 2
-                           ``ORDER_ERR``, bit 3 ``OFFSET_ERR``, bit 4
-                           ``OVERFLOW``
-0x08     ``PARENTS`` RW    [15:0] parent count N of the job
-0x0C     ``JOB``     RW    [1:0] list count L (1 to 3), [5:4] pass count
-                           minus 1 (1 to 4 passes)
-0x10     ``MODE0``   RW    lane modes of pass 0, 4 bits a lane: [3:0] lane
-                           0, [7:4] lane 1, [11:8] lane 2, [15:12] lane 3
-0x14     ``MODE1``   RW    lane modes of pass 1
-0x18     ``MODE2``   RW    lane modes of pass 2
-0x1C     ``MODE3``   RW    lane modes of pass 3
-0x20     ``BEATS``   RO    [15:0] beats issued in pass 0 of the last job,
-                           saturating at 65,535
-=======  ==========  ====  ==============================================
+=======  ===========  ====  ==============================================
+Address  Name         Kind  Fields
+=======  ===========  ====  ==============================================
+0x00     ``CTRL``     RW    bit 0 ``START`` (write 1 to start a job, reads
+                            0); bit 1 reserved for the zip rule, reads 0
+0x04     ``STATUS``   RO    bit 0 ``BUSY``, bit 1 ``DONE``, bit 2
+                            ``ORDER_ERR``, bit 3 ``OFFSET_ERR``, bit 4
+                            ``OVERFLOW``
+0x08     ``PARENTS``  RW    [15:0] parent count N of the job
+0x0C     ``JOB``      RW    [1:0] list count L (1 to 3), [5:4] pass count
+                            minus 1 (1 to 4 passes)
+0x10     ``MODE0``    RW    lane modes of pass 0, 4 bits a lane: [3:0] lane
+                            0, [7:4] lane 1, [11:8] lane 2, [15:12] lane 3
+0x14     ``MODE1``    RW    lane modes of pass 1
+0x18     ``MODE2``    RW    lane modes of pass 2
+0x1C     ``MODE3``    RW    lane modes of pass 3
+0x20     ``BEATS``    RO    [15:0] beats issued in pass 0 of the last job,
+                            saturating at 65,535
+=======  ===========  ====  ==============================================
 
 Lane modes: 0 ``NONE``, 1 ``PARENT``, 2 ``CHILD0``, 3 ``CHILD1``, 4
 ``CHILD2``, 5 ``POSITION``. Codes 6 to 15 act as ``NONE``. A ``CHILD`` mode
@@ -136,16 +136,16 @@ cycle in which the core performs it.
 Offsets
 -------
 
-============  =====  ===================================================
-Signal        Dir    Meaning
-============  =====  ===================================================
-``off_valid`` in     beat valid
-``off_ready`` out    beat accepted when both are high
-``off_data``  in     [255:0], eight 32-bit offsets, offset j in
-                     [32j+31:32j]
-``off_list``  in     [1:0], the list of the beat
-``off_last``  in     the beat holds offset N of its list
-============  =====  ===================================================
+=============  =====  ===================================================
+Signal         Dir    Meaning
+=============  =====  ===================================================
+``off_valid``  in     beat valid
+``off_ready``  out    beat accepted when both are high
+``off_data``   in     [255:0], eight 32-bit offsets, offset j in
+                      [32j+31:32j]
+``off_list``   in     [1:0], the list of the beat
+``off_last``   in     the beat holds offset N of its list
+=============  =====  ===================================================
 
 A job of N parents sends offsets 0 to N of each configured list, eight a
 beat, in G = ceil((N+1)/8) groups. Group g holds offsets 8g to 8g+7, and the

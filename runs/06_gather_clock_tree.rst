@@ -52,14 +52,14 @@ Three changes were made from the floorplan:
 The skew limit is 30 ps, which the tool splits between the tree and a reserve
 for routing (CTS-0911).
 
-==================================  ===============  ===============
-Figure                              Stock tree       As built
-==================================  ===============  ===============
-insertion at SS, earliest to latest 195.3 - 243.2    155.7 - 190.3
-skew at SS, derates included (ps)   47.9             34.7
-insertion at FF                     115.2 - 148.5    101.0 - 125.4
-tree buffers                        127              78
-==================================  ===============  ===============
+===================================  ===============  ===============
+Figure                               Stock tree       As built
+===================================  ===============  ===============
+insertion at SS, earliest to latest  195.3 - 243.2    155.7 - 190.3
+skew at SS, derates included (ps)    47.9             34.7
+insertion at FF                      115.2 - 148.5    101.0 - 125.4
+tree buffers                         127              78
+===================================  ===============  ===============
 
 Hold
 ----

@@ -69,7 +69,7 @@ hold WNS, func FF              -30.6 ps (185)      0                    missed
 setup WNS, shift SS            -128.1 ps (1)       0                    missed
 hold WNS, shift FF             -30.6 ps (210)      0                    missed
 ``clk`` insertion, SS          353.4 ps            595 ps               met
-``clk`` skew, SS               80.2 ps            100 ps               met
+``clk`` skew, SS               80.2 ps             100 ps               met
 SLVT share                     31.27%              28%                  missed
 outline width/height           2.5000              2.5 within 1%        met
 channels P0-P1, P2-P3          8.73, 8.73 um       10 um                met
