@@ -28,10 +28,10 @@ TOP_CHECK_SPEF :=
 TOP_CHECK_INPUTS :=
 endif
 
-.PHONY: signoff-scripts signoff-scripts-selftest flat-timing clock-flat slvt-share ir-split \
+.PHONY: signoff-scripts signoff-scripts-selftest flat-timing clock-flat slvt-share ir-top ir-split \
   floorplan-figures scan-chains xcheck xcheck-selftest
 
-SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-split floorplan-figures scan-chains xcheck
+SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split floorplan-figures scan-chains xcheck
 
 # Every check runs, and the target fails if any one failed
 signoff-scripts: $(TOP_CHECK_INPUTS)
@@ -84,9 +84,23 @@ clock-flat: $(TOP_CHECK_INPUTS)
 slvt-share: $(TOP_CHECK_INPUTS)
 	@python3 scripts/slvt_share lvx_gather=$(GATHER_FINAL_NETLIST) lvx_top=$(TOP_CHECK_NETLIST)
 
-ir-split:
+# The top's drop with each partition's current at its own pins, which
+# sign-off's analysis puts on one node, at an input activity that gives the
+# top's cells more power than the workload does
+IR_TOP_ACTIVITY ?= 0.15
+ir_top_run = LVX_DEF=$(TOP_CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$(GATHER_VIEWS) \
+  LVX_SDC=sdc/lvx_top.func.sdc LVX_ACTIVITY=$(IR_TOP_ACTIVITY) LVX_LIMIT_PCT=0.8 LVX_OUT=$(CHECKS)/$(1) \
+  LVX_PARTITION_MW=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/ir_top
+partition_mw = $$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/lvx_gather_full/report.json'))['figures']['power_mw'])")
+
+ir-top: $(TOP_CHECK_INPUTS)
+	@mkdir -p $(CHECKS)/ir_top
+	@$(call ir_top_run,ir_top,$(partition_mw)) > $(CHECKS)/ir_top/ir_top.log 2>&1; status=$$?; \
+	  grep -E "power|drop|pins|FAIL|ir_top:" $(CHECKS)/ir_top/ir_top.log | grep -v '^\[\|Worstcase\|Average\|Percentage'; exit $$status
+
+ir-split: ir-top
 	@python3 scripts/ir_split lvx_gather=$(SIGNOFF_OUT)/lvx_gather_full/report.json \
-	  lvx_top=$(SIGNOFF_OUT)/lvx_top_full/report.json
+	  lvx_top=$(CHECKS)/ir_top/ir_top.txt
 
 figures_run = LVX_LEVEL=$(1) LVX_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LVX_GATHER_LEF=$(GATHER_VIEWS)/lvx_gather.lef \
   $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_figures
@@ -184,6 +198,7 @@ signoff-scripts-selftest:
 	expect pass "" ir_low python3 scripts/ir_split lvx_gather=$(CHECK_CASES)/ir_report_low.json; \
 	expect fail "lvx_gather .*MISS" ir_high python3 scripts/ir_split lvx_gather=$(CHECK_CASES)/ir_report_high.json; \
 	expect fail "no ir_drop_pct figure" ir_open python3 scripts/ir_split lvx_gather=$(CHECK_CASES)/ir_report_open.json; \
+	expect fail "partition pins .*MISS" ir_top_heavy env $(call ir_top_run,cases/ir_top_heavy,200); \
 	expect fail "MISS" floorplan_top_bad env $(call figures_run,lvx_top,$(CHECK_CASES)/floorplan_top_bad.def); \
 	missed=$$(grep ' MISS$$' $(CHECK_CASES)/floorplan_top_bad.log | cut -c1-34 | sed 's/ *$$//' | paste -sd'|'); \
 	[ "$$missed" = "$(FLOOR_BAD_MISSES)" ] || { echo "FAIL floorplan_top_bad missed '$$missed'"; failed=$$((failed + 1)); }; \
