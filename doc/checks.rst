@@ -26,8 +26,13 @@ Check                           Measures                              Limit     
                                 unit, flat, at SS
 ``scripts/slvt_share``          SLVT cells over all kit cells of      28% at each level    ``slvt-share``           ten cells, three of them SLVT
                                 each level's netlist
+``scripts/ir_top``              static IR drop of the top's own       0.8% each            ``ir-top``               a partition of 200 mW
+                                cells, partitions drawing nothing,
+                                and across the vias into each
+                                partition's pins
 ``scripts/ir_split``            static IR drop of each level from     1.2% partition,      ``ir-split``             reports with no figure, and
-                                its sign-off report                   0.8% top, 2% in all                           with 1.35% in the partition
+                                its sign-off report, the top's from   0.8% top, 2% in all                           with 1.35% in the partition
+                                ``scripts/ir_top``
 ``scripts/floorplan_figures``   outline ratio, partition              1:2 and 5:2 within   ``floorplan-figures``    top DEF 3% too wide, with a
                                 utilization, partition channels and   1%, 54% to 62%,                               12 um channel and a register
                                 pin edges of both levels' DEFs        10 um channels                                pin on the south edge
@@ -126,3 +131,18 @@ and a buffer for each of the top's chains. Its registers are clocked about
 170 ps after the partitions' pins, as the partitions' port budgets assume.
 In ``standin_top_late.v`` the clock of ``u_gather3`` passes eight more
 delay cells, which must fail insertion, skew and flat hold.
+
+Top IR drop
+-----------
+
+Sign-off's drop analysis of the top gives each partition's power, 77.36 mW
+from the partition's own run, to one node at the partition's centre, so
+110 mA enters the top's grid at a point and the worst drop lies there.
+``scripts/ir_top`` judges the top's share in two parts. OpenROAD's solver
+gives the drop of the top's own cells, with the partitions drawing nothing,
+the top's M7 straps as the sources and every input toggling at 15% of the
+clock, which gives the cells more power than the workload does. The
+current of each partition is then shared over the M5-M6 and M6-M7 cuts over
+its outline and half an M6 strap pitch, at the platform's resistances. The
+partition's drop inside its outline is its own sign-off figure, which
+``scripts/ir_split`` adds.

@@ -342,10 +342,11 @@ red blocks are the banks, memories and partitions.
    :alt: placed partition, run 07
 
 .. image:: lvx_top_placed.png
-   :alt: placed top, run 04
+   :alt: placed top, run 12
 
-The top picture comes from run 04, whose last stages ran from a scratch copy
-of the settings with the chain limit lifted (see the run).
+The top picture comes from run 12. The strip of row buffers runs along the
+north edge above the partitions, and the channels between the outer
+partitions stay nearly empty.
 
 The routed partition is drawn by ``flow/picture_routed.tcl`` from its final
 DEF, with M2 to M5 and the cells, and without fill and supply wires. M5,
@@ -359,7 +360,7 @@ alone. The band carries the load bus along the whole south edge, and M6 over
 P1 and P2 carries the slot buses of P0 and P3 to their channels.
 
 .. image:: lvx_top_routed.png
-   :alt: routed top, run 09
+   :alt: routed top, run 12
 
 Figures
 -------

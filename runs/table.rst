@@ -22,6 +22,8 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 09   lvx_top     fill           -264.1    -81.9     -2.6       0         2    8,877.5
 10   lvx_top     sign-off       -267.6    -54.9     -1.5       n/a       0    8,877.5
 11   lvx_top     timing report  -42.1     -0.6      -5.4       1         0    10,084.4
+12   lvx_top     ECO, final     +4.7      0         +0.7       0         2    10,225.8
+13   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    10,225.8
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -43,3 +45,8 @@ windows it ran on.
 Run 03 placed a stand-in netlist, so its timing is left out. Run 04 stopped
 at the scan stitch on the chain limit; its timing comes from the stages run
 by hand after it, with the limit lifted in a scratch copy of the settings.
+
+Run 11 is the committed placement of that run's trials. Run 12's figures
+are the final report's after the ECO stage, on extracted wires, and run 13's
+the functional mode's at sign-off (the shift mode's pin-to-pin miss is left
+out, see the run).

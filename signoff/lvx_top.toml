@@ -3,6 +3,10 @@
 include = "signoff/lvx_top.limits.toml"
 design = "design.json"
 
+# The constraint audit of the routed top traces the port buses bit by bit
+# and took over an hour at the default patience (run 13)
+patience = 9
+
 [files]
 synth = "build/lvx_top/synth/lvx_top.v"
 def = "build/lvx_top/layout/lvx_top.def"

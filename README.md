@@ -9,66 +9,87 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_placed.png" width="480" alt="lvx_top after placement">
 
-**Status: not signed off.** The design is at the trial-netlist stage: the
-RTL, testbench, constraints and the flow through placement exist at both
-levels. Open items are in `signoff/pending` and in the table below.
+**Status: not signed off.** Both levels are routed, streamed to GDS and run
+through sign-off. The partition is SIGNOFF PASS (run 13). The top's whole run
+(run 13) ended SIGNOFF FAIL: its static drop check, which hangs each
+partition's current on one node, has a `tool:` row in `signoff/pending` that
+was written after the run began, its constraint audit did not finish within
+its time-out, and the shift-mode path from `ld_tdest` to `ld_tready` has no
+time under the specification's shift budget. Every other check passed.
+The RTL is frozen at commit 3d5c1ac: a later RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload` |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/08 (sign-off) |
-| Partition hold, SS and FF | 0 ps or more | +4.4 ps | runs/08 (sign-off) |
-| Partition clock insertion and skew (its own share) | about 170 ps | 173 ps mean, 10.5 ps skew | runs/08 |
+| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/13 (sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/13 |
+| Partition clock insertion and skew (its own share) | about 170 ps | 173 ps, 10.5 ps skew | runs/13 |
 | Partition outline and utilization | 1:2, 54% | 63.1 x 126.2 um, 54.0% at floorplan | runs/05 |
-| Partition SLVT share | at most 28% | 1.95% | runs/checks_first |
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
-| Partition DRC, LVS, equivalence | clean | clean | runs/08 |
-| Top clk flops (chains) | at most 4,400 | 4,363 after synthesis | `make synth-top`, commit 5a33751 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 49,833, SLVT 18.7% | same run |
-| Top setup at SS | 0 ps or more | -64.5 ps placed, -240 ps at sign-off (load bus repeaters, assigner) | runs/09, runs/10 |
-| Top outline and channels | 5:2, at most 10 um | 410.4 x 164.2 um, 8.73 um | runs/04 (earlier netlist) |
-| Flat clock insertion and skew | 595 ps, 100 ps | 505 ps, 52 ps spread at SS | runs/09 (the layout's flat run) |
-| Top SLVT share | at most 28% | 30.7% (missed) | runs/10 |
-| Static IR drop, partition and top | 1.2% and 0.8% | no partition figure yet; top 0.849% (missed) | runs/10 |
-| Four-state reset check | no unknown control output | 0 unknown in 200 samples | `make xcheck` |
+| Partition coverage | 90% of lines and branches | 100%, 100% | runs/13 |
+| Partition static IR drop | at most 1.2% | 0.487% | runs/13 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean, 18 of 18 runs | runs/13 |
+| Top clk flops (chains) | at most 4,400 | 4,369 after synthesis | runs/11 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 53,012, SLVT 14.8% | runs/11 |
+| Top setup at SS after placement | -47 ps or better | +11.5 ps | runs/12 |
+| Top setup at SS, routed | 0 ps or more | +15.4 ps (func); shift `ld_tdest` to `ld_tready` -213.5 ps (pending) | runs/13 (sign-off) |
+| Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/13 (sign-off) |
+| Top outline and channels | 5:2, at most 10 um | 415.9 x 166.3 um, 8.73 um | runs/12 |
+| Flat clock insertion and skew | 595 ps, 100 ps | 571.3 ps, 70.1 ps at SS | runs/13, `make clock-flat` |
+| Flat timing across the hierarchy | 0 ps or more | func +15.4/+28.0 ps (SS), +162.8/+8.9 ps (FF); shift misses on `ld_tready` alone | runs/13, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.95%, 16.40% | runs/13, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.573%, split 1.060% | runs/13, `make ir-split` |
+| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/13, `make xcheck` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The top's one whole sign-off run (runs/10) ends SIGNOFF FAIL: setup by
-  240 ps at SS, IR 0.849%, unbuffered row outputs, two RTL register-port
-  items. The partition's whole run is SIGNOFF OPEN, with
-  its remaining rows (coverage, gate-level simulation, power, IR) waiting on a
-  new whole run now that the bench passes.
+- The top's whole sign-off ends SIGNOFF FAIL (run 13). Sign-off's drop
+  analysis puts each partition's 77.36 mW on one node at its centre and reads
+  6.51%; `scripts/ir_top` stands in and gives 0.573% for the top's share. The
+  constraint audit (checks sdc, exceptions, clocks, constrained) had not
+  finished after 60 minutes; patience is now 9 and a run of those checks
+  alone was started but not seen to end. A whole run with the present
+  pending list has not been made.
+- The specification gives every port 5 ns each way of the 10 ns shift period,
+  which leaves no time for the pin-to-pin path from `ld_tdest` to `ld_tready`
+  that the interface defines. Sign-off's shift-mode output check misses by
+  the path's own delay (pending row, runs/13).
 - The rate with runs of 32 one-element parents then 32 of seven elements is
   5.46 rows a cycle (bench `rates`), below what the length unit's four parents
   a cycle would allow. The whole-tile decoder gives 4.97.
 - The queue keeps parent counts only up to 32. That is exact under the
   longest-list rule but gives wrong rows for counts above 8 under the
   shortest-list zip rule, so the planned zip-rule change needs a wider count
-  field first (about 260 flops, against 37 flops of headroom under the
-  chain limit).
-- Three top mutants survive (bench README): a start bit that needs 32 M
-  child rows, a clock-gate pin that zero-delay simulation cannot see, and a
-  replay span bit that only costs cycles.
+  field first (about 260 flops, against 31 flops of headroom under the
+  limit of 4,400).
+- Eight top mutants of the sign-off draw survive, three of them over all
+  modules and five in control logic (bench README); the check passes with
+  27 of 30 and 15 of 20.
 - The register reset sweep cannot expose a stale acknowledge (DR-15) at
   these clock rates; the bridge's guard is there but not shown by a test.
-- The top's later layout stages repeat much of the partition's scripts and
-  should share them.
+- The top's layout stages after placement repeat much of the partition's
+  scripts (clock tree, global route, final report, GDS) and should share them.
+- The top's ECO gives 19 registers a later clock on purpose, so the flat
+  clock spread includes that useful skew.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design and bench checks at both levels, the partition's flow through global placement, its equivalence check, early sign-off at both levels, the floorplan check |
+| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through global placement, its equivalence check, early sign-off at both levels, the floorplan check |
 | `make model` | the two protocol models (not in CI) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off |
+| `make layout-top` | the routed top with its ECO, GDS, flat timing and picture |
+| `make views-top` | the routed top's LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
+| `make signoff-scripts` | the project's own checks on what the last whole sign-off runs left |
 
 `build/` holds every result and can be a link to a scratch disk. The tools
 that run each step, with their versions, are listed in `tools/README.rst`.
