@@ -3,9 +3,11 @@
 include = "signoff/lvx_top.limits.toml"
 design = "design.json"
 
-# The constraint audit of the routed top traces the port buses bit by bit
-# and took over an hour at the default patience (run 13)
-patience = 9
+# The constraint audit of the routed top traces every port bit on its own:
+# 3,494 rows before the exceptions and as many after, at about 42 rows a
+# minute in each mode (run 14), nearly three hours against a default
+# time-out of 20 minutes
+patience = 15
 
 [files]
 synth = "build/lvx_top/synth/lvx_top.v"
