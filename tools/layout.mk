@@ -287,14 +287,15 @@ $(TOP_LAYOUT)/routed.png: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,f
 
 # Every level from a clean checkout to GDS, each signed off as it stands,
 # the partition first, since the top is built on its views. The project's
-# own checks follow where their target is defined.
+# own checks follow where their target is defined. Both runs write their
+# figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 signoff:
 	$(MAKE) synth THREADS=$(THREADS)
 	$(MAKE) layout-gather scan-gather
-	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvx_gather_full
-	$(MAKE) layout-top
-	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvx_top_full
+	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_gather_full
+	$(MAKE) layout-top views-top
+	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_top_full
 	@if $(MAKE) -pq --no-print-directory all 2> /dev/null | grep -q '^signoff-scripts:'; then $(MAKE) signoff-scripts; \
 	  else echo "no target signoff-scripts: the project's own sign-off scripts did not run"; fi
 
