@@ -41,6 +41,12 @@ module lvx_row_checker
   int unsigned beats_total;
   int unsigned rows_total;
 
+  // First and last beat of each pass, of the job in progress and of the last finished job
+  int unsigned pass_first_cycle[PASSES];
+  int unsigned pass_last_cycle[PASSES];
+  int unsigned last_pass_first[PASSES];
+  int unsigned last_pass_last[PASSES];
+
   initial begin
     started_limit = 0;
     checks_on = 0;
@@ -111,8 +117,8 @@ module lvx_row_checker
     where = $sformatf("job %0d (%s) pass %0d beat %0d", entry.job_index, entry.name, pass, beat);
     if (trace) begin
       string line;
-      line = $sformatf("TRACE %s: mask %b last %b pass %0d, expected mask %b last %b decision %0d:", where, row_mask, row_last,
-                       row_pass, expected_beat.mask, expected_beat.last, expected_beat.decision);
+      line = $sformatf("TRACE %s at cycle %0d: mask %b last %b pass %0d, expected mask %b last %b decision %0d:", where,
+                       cycle, row_mask, row_last, row_pass, expected_beat.mask, expected_beat.last, expected_beat.decision);
       for (int unsigned s = 0; s < SLOTS; s++) begin
         line = {line, $sformatf(" |")};
         for (int unsigned c = 0; c < LANES; c++)
@@ -123,6 +129,8 @@ module lvx_row_checker
 
     if (job_beats_seen == 0) job_first_cycle = cycle;
     job_last_cycle = cycle;
+    if (beat == 0) pass_first_cycle[pass] = cycle;
+    pass_last_cycle[pass] = cycle;
     job_beats_seen++;
     beats_total++;
 
@@ -163,6 +171,8 @@ module lvx_row_checker
         last_rows = job_rows_seen;
         last_beats = job_beats_seen;
         last_cycles = job_last_cycle - job_first_cycle + 1;
+        last_pass_first = pass_first_cycle;
+        last_pass_last = pass_last_cycle;
         job_rows_seen = 0;
         job_beats_seen = 0;
         void'(pending.pop_front());

@@ -358,6 +358,11 @@ module lvx_tb;
                    job.lists(), job.passes, rows, (rows + SLOTS - 1) / SLOTS));
   endfunction
 
+  // Cycles from the first to the last beat of one pass of the last finished job
+  function automatic int unsigned pass_cycles(int unsigned pass);
+    return u_checker.last_pass_last[pass] - u_checker.last_pass_first[pass] + 1;
+  endfunction
+
   // Jobs
 
   function automatic lvx_job job_from_lengths(string name, int unsigned list_field, int unsigned passes,
@@ -600,6 +605,43 @@ module lvx_tb;
     rate = real'(u_checker.last_rows) / real'(u_checker.last_cycles);
     note($sformatf("dr08-whole-tile: %0d rows over %0d cycles", u_checker.last_rows, u_checker.last_cycles));
     $display("FIGURE whole_tile_rows_per_cycle %0.3f", rate);
+
+    test_rate_floor();
+  endtask
+
+  // The floor of 7.8 rows a cycle in section The rate of the Loei-LVX
+  // interface, judged on a job that meets each of its conditions
+  task automatic test_rate_floor();
+    lvx_job job;
+    lvx_launch launch;
+    int unsigned lengths[$];
+    real rate;
+
+    // Parent 0 has six rows, so that every later parent starts inside a beat
+    // and most beats reach into a third queue entry
+    for (int unsigned p = 0; p < 4096; p++) lengths.push_back(p == 0 ? 6 : 4);
+    job = new_job("rate-floor", lengths.size(), 1, 1);
+    set_lengths(job, 0, 0, lengths);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_PARENT, MODE_PARENT);
+    fill_columns(job, random, 90);
+    summary(job);
+    u_decoder.set_priority(1, 0, 2, 3);
+    u_writer.set_off();
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    wait_job(launch);
+
+    // Conditions of the rate section
+    if (launch.expected.pieces != launch.expected.decisions)
+      fail($sformatf("rate-floor: the model splits %0d beats into %0d pieces, so the rate does not apply",
+                     launch.expected.decisions, launch.expected.pieces));
+    if (u_checker.last_beats < 2048) fail($sformatf("rate-floor: only %0d beats", u_checker.last_beats));
+
+    rate = real'(u_checker.last_rows) / real'(u_checker.last_cycles);
+    note($sformatf("rate-floor: %0d rows in %0d beats over %0d cycles, %0.3f rows a cycle", u_checker.last_rows,
+                   u_checker.last_beats, u_checker.last_cycles, rate));
+    if (rate < 7.8) fail($sformatf("rate-floor: %0.3f rows a cycle, the interface guarantees 7.8", rate));
   endtask
 
   // sparse: empty parents, split beats, skipped tiles, DR-04
@@ -661,6 +703,20 @@ module lvx_tb;
     set_lengths(job, 0, 0, lengths);
     set_lengths(job, 1, 0, lengths1);
     job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_PARENT, MODE_CHILD0);
+    jobs.push_back(job);
+
+    // A far parent that waits in the queue while a long parent issues, once
+    // at every queue entry. Each long parent ends in slot 5 of a beat, so the
+    // far parent shares that beat.
+    lengths = {};
+    for (int unsigned group = 0; group < 10; group++) begin
+      lengths.push_back(4094);
+      for (int unsigned p = 0; p < 1030; p++) lengths.push_back(0);
+      lengths.push_back(1);
+      lengths.push_back(1);
+    end
+    job = job_from_lengths("far-after-wait", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_POSITION, MODE_PARENT, MODE_NONE);
     jobs.push_back(job);
 
     foreach (jobs[i]) begin
@@ -786,6 +842,45 @@ module lvx_tb;
     end
     u_decoder.set_priority(0, 1, 2, 3);
     run_back_to_back(jobs);
+
+    test_replay_pace();
+  endtask
+
+  // A replayed pass against the pace the documents give
+  task automatic test_replay_pace();
+    lvx_job job;
+    lvx_launch launch;
+    int unsigned lengths[$];
+    int unsigned beats;
+    int unsigned limit;
+    int unsigned cycles;
+
+    // Parents of 256 rows, 74 apart, so that no beat crosses a parent and
+    // every parent lies far beyond the one before it
+    for (int unsigned p = 0; p < 889; p++) lengths.push_back(p % 74 == 0 ? 256 : 0);
+    job = job_from_lengths("replay-pace", 1, 2, lengths, 0);
+    job.modes[0] = modes(MODE_POSITION, MODE_NONE, MODE_NONE, MODE_NONE);
+    job.modes[1] = modes(MODE_PARENT, MODE_POSITION, MODE_NONE, MODE_NONE);
+    fill_columns(job, random, 80);
+    summary(job);
+    u_writer.set_off();
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    wait_job(launch);
+
+    // Pass 1 needs no split, row_stop stays low and lane 0 loads both of its
+    // tiles during pass 0. It may take one cycle a beat, the peak in section
+    // The rate of the Loei-LVX interface, plus one cycle for every four
+    // parents that the length unit reads from the rings (Loei-LVX plan,
+    // Offsets, rings and the length unit), as if the two never overlapped.
+    beats = launch.expected.passes[1].beats.size();
+    if (beats != launch.expected.decisions)
+      fail($sformatf("replay-pace: the model splits pass 1 into %0d pieces", beats));
+    limit = beats + (job.parents + 3) / 4;
+    cycles = pass_cycles(1);
+    note($sformatf("replay-pace: pass 1 gave %0d beats in %0d cycles, limit %0d", beats, cycles, limit));
+    if (cycles > limit) fail($sformatf("replay-pace: pass 1 took %0d cycles for %0d beats, limit %0d", cycles, beats, limit));
   endtask
 
   // errors: order errors, decreasing offsets, overflow, refused jobs
