@@ -20,9 +20,13 @@ lvx_top,bench_whole_tile_rows_per_cycle,4.968
 lvx_top,cell_area_um2,10225.8
 lvx_top,core_area_um2,67912
 lvx_top,die_area_um2,69167.8
+lvx_top,excepted_endpoints,4621
+lvx_top,exceptions,14
 lvx_top,hold_slack_ns,0.010584
+lvx_top,max_delays_ns,0.943
 lvx_top,period_ns,0.943
 lvx_top,power_mw,375.406
 lvx_top,setup_slack_ns,-0.213486
 lvx_top,synth_cells,53003
+lvx_top,timed_endpoints,37223
 lvx_top,wire_length_um,1.24664e+06

@@ -24,6 +24,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 11   lvx_top     timing report  -42.1     -0.6      -5.4       1         0    10,084.4
 12   lvx_top     ECO, final     +4.7      0         +0.7       0         2    10,225.8
 13   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    10,225.8
+14   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    10,225.8
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -47,6 +48,6 @@ at the scan stitch on the chain limit; its timing comes from the stages run
 by hand after it, with the limit lifted in a scratch copy of the settings.
 
 Run 11 is the committed placement of that run's trials. Run 12's figures
-are the final report's after the ECO stage, on extracted wires, and run 13's
-the functional mode's at sign-off (the shift mode's pin-to-pin miss is left
+are the final report's after the ECO stage, on extracted wires, and those of
+runs 13 and 14 the functional mode's at sign-off (the shift mode's pin-to-pin miss is left
 out, see the run).

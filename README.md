@@ -7,70 +7,76 @@ eight rows of four columns a cycle. It is built in ASAP7 for 1.06 GHz at the
 slow corner as one top level, `lvx_top`, and four copies of one hardened
 gather partition, `lvx_gather`, with 37 SRAMs.
 
-<img src="doc/lvx_top_placed.png" width="480" alt="lvx_top after placement">
+<img src="doc/lvx_top_routed.png" width="480" alt="lvx_top after routing">
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and run
-through sign-off. The partition is SIGNOFF PASS (run 13). The top's whole run
-(run 13) ended SIGNOFF FAIL: its static drop check, which hangs each
-partition's current on one node, has a `tool:` row in `signoff/pending` that
-was written after the run began, its constraint audit did not finish within
-its time-out, and the shift-mode path from `ld_tdest` to `ld_tready` has no
-time under the specification's shift budget. Every other check passed.
-The RTL is frozen at commit 3d5c1ac: a later RTL change needs a reason from a report, a review or a failing test, named in its
-commit.
+**Status: not signed off.** `make signoff` builds both levels from a clean
+checkout to GDS and signs them off (run 14, 138 minutes on 4 threads). The
+partition is SIGNOFF PASS. The top is SIGNOFF OPEN, with two items open:
+sign-off's static drop check, which hangs each partition's current on one
+node (a `tool:` row, with the project's own check standing in), and the
+shift-mode path from `ld_tdest` to `ld_tready`, which has no time under the
+specification's shift budget (a `limit:` row). Every other check passed.
+The RTL is frozen at commit 3d5c1ac: a later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload` |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/13 (sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/13 |
+| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/14 (sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/14 |
 | Partition clock insertion and skew (its own share) | about 170 ps | 173 ps, 10.5 ps skew | runs/13 |
 | Partition outline and utilization | 1:2, 54% | 63.1 x 126.2 um, 54.0% at floorplan | runs/05 |
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
-| Partition coverage | 90% of lines and branches | 100%, 100% | runs/13 |
-| Partition static IR drop | at most 1.2% | 0.487% | runs/13 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean, 18 of 18 runs | runs/13 |
+| Partition coverage | 90% of lines and branches | 100%, 100% | runs/14 |
+| Partition static IR drop | at most 1.2% | 0.487% | runs/14 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean, 18 of 18 runs | runs/14 |
 | Top clk flops (chains) | at most 4,400 | 4,369 after synthesis | runs/11 |
 | Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 53,012, SLVT 14.8% | runs/11 |
 | Top setup at SS after placement | -47 ps or better | +11.5 ps | runs/12 |
-| Top setup at SS, routed | 0 ps or more | +15.4 ps (func); shift `ld_tdest` to `ld_tready` -213.5 ps (pending) | runs/13 (sign-off) |
-| Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/13 (sign-off) |
+| Top setup at SS, routed | 0 ps or more | +15.4 ps (func); shift `ld_tdest` to `ld_tready` -213.5 ps (pending) | runs/14 (sign-off) |
+| Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/14 (sign-off) |
 | Top outline and channels | 5:2, at most 10 um | 415.9 x 166.3 um, 8.73 um | runs/12 |
-| Flat clock insertion and skew | 595 ps, 100 ps | 571.3 ps, 70.1 ps at SS | runs/13, `make clock-flat` |
-| Flat timing across the hierarchy | 0 ps or more | func +15.4/+28.0 ps (SS), +162.8/+8.9 ps (FF); shift misses on `ld_tready` alone | runs/13, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.95%, 16.40% | runs/13, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.573%, split 1.060% | runs/13, `make ir-split` |
-| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/13, `make xcheck` |
+| Flat clock insertion and skew | 595 ps, 100 ps | 571.3 ps, 70.1 ps at SS | runs/14, `make clock-flat` |
+| Flat timing across the hierarchy | 0 ps or more | func +15.4/+28.0 ps (SS), +162.8/+8.9 ps (FF); shift misses on `ld_tready` alone | runs/14, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.95%, 16.40% | runs/14, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.573%, split 1.060% | runs/14, `make ir-split` |
+| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/14, `make xcheck` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The top's whole sign-off ends SIGNOFF FAIL (run 13). Sign-off's drop
-  analysis puts each partition's 77.36 mW on one node at its centre and reads
-  6.51%; `scripts/ir_top` stands in and gives 0.573% for the top's share. The
-  constraint audit (checks sdc, exceptions, clocks, constrained) had not
-  finished after 60 minutes; patience is now 9 and a run of those checks
-  alone was started but not seen to end. A whole run with the present
-  pending list has not been made.
+- Sign-off's drop analysis puts each partition's 77.36 mW on one node at
+  its centre and reads 6.51% at the top (runs 13 and 14, the second with
+  sign-off 1.6d). `scripts/ir_top` stands in and gives 0.573% for the top's
+  share and 0.473% across the vias into each partition (`make ir-top`).
 - The specification gives every port 5 ns each way of the 10 ns shift period,
   which leaves no time for the pin-to-pin path from `ld_tdest` to `ld_tready`
-  that the interface defines. Sign-off's shift-mode output check misses by
-  the path's own delay (pending row, runs/13).
-- The rate with runs of 32 one-element parents then 32 of seven elements is
-  5.46 rows a cycle (bench `rates`), below what the length unit's four parents
-  a cycle would allow. The whole-tile decoder gives 4.97.
+  that the interface defines. Sign-off's shift-mode output check and the
+  flat timing check miss by the path's own delay (pending rows, runs/14), so
+  `make signoff` ends with an error after all its checks have run.
+- The top's constraint audit traces every port bit on its own and takes
+  about 75 minutes of the top's 89-minute sign-off run (patience 15).
+- The interface's rate section promises 7.8 rows a cycle for lists that
+  average four or more elements. Runs of 32 one-element parents then 32 of
+  seven meet its conditions and give 5.46 rows a cycle (bench `rates`,
+  printed, not judged); the length unit takes about 1.6 one-row parents a
+  cycle where the plan gives it four. The sustained workload of the plan
+  gives 7.892, and a job of four-row parents is judged against the floor
+  (7.997). The whole-tile decoder gives 4.97.
 - The queue keeps parent counts only up to 32. That is exact under the
   longest-list rule but gives wrong rows for counts above 8 under the
   shortest-list zip rule, so the planned zip-rule change needs a wider count
   field first (about 260 flops, against 31 flops of headroom under the
   limit of 4,400).
-- Eight top mutants of the sign-off draw survive, three of them over all
-  modules and five in control logic (bench README); the check passes with
-  27 of 30 and 15 of 20.
+- Six top mutants of the sign-off draw survive, two over all modules and
+  four in control logic; the check passes with 28 of 30 and 16 of 20. For
+  five of them the bench README gives a reading of the RTL, with equal
+  traces, that they change no output, and the sixth needs a job of 4 M
+  cycles. No proof was run.
 - The register reset sweep cannot expose a stale acknowledge (DR-15) at
   these clock rates; the bridge's guard is there but not shown by a test.
 - The top's layout stages after placement repeat much of the partition's
