@@ -16,12 +16,13 @@ Changes since run 13
 
 * The four pending rows of the constraint audit were dropped, and the top's
   patience went from 9 to 15 (commit 1db4a08). Run 13's audit had not
-  finished after 60 minutes. A run of the four audit checks alone, made
-  earlier this day on the same layout, showed why: in a whole run the
-  audit traces every one of the 3,494 port bits on its own, before the
-  exceptions and again after them, at about 42 to 60 bits a minute in each
-  mode. That is close to three hours against the default time-out of 20
-  minutes, and patience 9 would have ended it near its end.
+  finished after 60 minutes. A run of the four audit checks alone on the
+  same layout, stopped after 20 minutes, showed why: in a whole run the
+  audit traces every port bit on its own, 3,494 rows of paths before the
+  exceptions and as many after them in each mode, and it wrote about 42
+  rows a minute while other checks shared the machine. That pointed to up
+  to three hours against the default time-out of 20 minutes. In this run
+  the audit took about 75 minutes.
 * ``make signoff`` now records both runs' figures and also writes the top's
   hand-off views (commit 9b35575).
 

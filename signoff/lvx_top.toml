@@ -3,10 +3,9 @@
 include = "signoff/lvx_top.limits.toml"
 design = "design.json"
 
-# The constraint audit of the routed top traces every port bit on its own:
-# 3,494 rows before the exceptions and as many after, at about 42 rows a
-# minute in each mode (run 14), nearly three hours against a default
-# time-out of 20 minutes
+# The constraint audit of the routed top traces every port bit on its own,
+# 3,494 rows of paths before the exceptions and as many after in each mode.
+# It took about 75 minutes in run 14, against a default time-out of 20 minutes
 patience = 15
 
 [files]
