@@ -119,9 +119,22 @@ not written, since its audit had not finished: 14 exceptions, 4,621
 excepted endpoints of 37,223 timed, and a longest set_max_delay of
 0.943 ns.
 
-Not run
--------
+After the run
+-------------
 
-The gate-level runs and the whole sign-off were not repeated after the
-bench gained its cycle-count checks (commit e0753a0). CI runs the bench,
-mutants and coverage on every landing, and passed on that commit.
+The bench gained its cycle-count checks after this run (commit e0753a0).
+Sign-off's bench and gate-level checks were then run alone on the same
+layouts with the new bench::
+
+  signoff run signoff/lvx_gather.toml -j 3 --only gatesim,bench --out build/signoff/gather_gatesim
+  signoff run signoff/lvx_top.toml -j 4 --only gatesim,bench --out build/signoff/top_gatesim
+
+::
+
+  lvx_gather  PASS  bench        12 of 12 items passed
+              PASS  gatesim      18 of 18 items passed
+  lvx_top     PASS  bench        16 of 16 items passed
+              PASS  gatesim      24 of 24 items passed
+
+CI runs the bench, mutants and coverage at both levels on every landing.
+The whole sign-off was not repeated with the new bench.
