@@ -10,22 +10,32 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Loads
-set_load 5 [all_outputs]
+set_load 3 [get_ports {ld_tready ld_want* off_ready}]
+set_load 5 [get_ports {row_valid row_mask* row_data* row_null* row_last row_pass* reg_ack reg_rdata* scan_out*}]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
+# Column loads and offsets keep their functional share of the period, so
+# that the pin-to-pin path from ld_tdest to ld_tready has the other 3 ns
+set decoder_in [get_ports {ld_tvalid ld_tdata* ld_tuser* ld_tdest* ld_tlast off_valid off_data* off_list* off_last}]
+set decoder_out [get_ports {ld_tready ld_want* off_ready}]
+set_input_delay {*}$core -max 3500 $decoder_in
+set_input_delay {*}$core -min 0 $decoder_in
+set_output_delay {*}$core -max 3500 $decoder_out
+set_output_delay {*}$core -min 0 $decoder_out
+
 # Chain 11 and the register port belong to reg_clk, every other port to clk
 set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[11]}]
 set register_out [get_ports {reg_ack reg_rdata* scan_out[11]}]
 set core_in [all_inputs -no_clocks]
-foreach port [concat $register_in [get_ports {rst_n reg_rst_n}]] {
+foreach port [concat $register_in $decoder_in [get_ports {rst_n reg_rst_n}]] {
   set core_in [delete_from_list $core_in $port]
 }
 set core_out [all_outputs]
-foreach port $register_out {
+foreach port [concat $register_out $decoder_out] {
   set core_out [delete_from_list $core_out $port]
 }
 set_input_delay {*}$core -max 5000 $core_in
