@@ -77,16 +77,38 @@ staging registers of all configured lists hold the same group. For each list
 it has the last offset of the previous half. It checks that no offset falls
 below the previous one; a half that has such an offset is clamped in place,
 one offset a cycle, and sets ``OFFSET_ERR``. In the normal case the lengths
-are plain differences, ``count`` is the largest, parents of count 0 are
-dropped, and up to four entries are pushed into the queue in that cycle.
+are plain differences, parents of count 0 are dropped, and up to four entries
+are pushed into the queue in that cycle.
 
-A queue entry is ``{parent[15:0], count[31:0], start0[31:0], start1[31:0],
-start2[31:0]}``, with starts counted from the list's first offset. The queue
-does not store lengths: a slot of list i is null when its row reaches the
-next entry's start, or, for the last entry, the length unit's current
-offset. This is exact under the longest-list rule because every dropped
-parent has empty lists, and never true under the shortest-list rule because
-every position is then below every length.
+The count rule lives in one place, the comparison right after the lengths.
+For each parent it compares the configured lists' lengths at full width and
+selects the largest as ``count``. The same comparison gives the drop test
+(no configured list has an element) and the 1-to-9 thermometer code that the
+assigner loads (bit t-1 set when some list has t or more elements). The
+shortest-list rule of the planned zip change selects the smallest instead,
+drops a parent when any configured list is empty, and needs every list to
+have t or more elements for bit t-1. It adds a control bit and its job copy
+and touches nothing after this comparison.
+
+A queue entry is ``{parent[15:0], count[4:0], start0[30:0], start1[30:0],
+start2[30:0], length0[4:0], length1[4:0], length2[4:0]}``. Starts count from
+the list's first offset, and lengths are clamped to 16. The 5-bit count holds
+1 to 30 as they are, and 31 for any count of 31 or more. Such a long entry
+has its full 31-bit count in one of two long-count registers, taken in push
+order. The length unit pushes at most one long parent a cycle, and only when
+a long-count register is free, and a register is freed when the head moves
+past its entry. Two are enough for back-to-back long parents, because a long
+parent stays the head for at least four cycles while the next one is pushed.
+
+A slot of list i is null when its row reaches the next entry's start, or,
+for the newest entry, the length unit's current offset. Under the
+longest-list rule every dropped parent has empty lists, so that bound is the
+list's own end. Under the shortest-list rule no row is ever null, because
+every position is below the count and so below every length, and dropped
+parents only move the next start further out. The bound therefore holds
+under both rules. The rows that the head still owes are taken from its count
+alone, never from the list ends, since those overstate it under the
+shortest-list rule.
 
 In a replayed pass the length unit reads the rings from word 0, one word of
 each list a cycle, into the staging registers, and pushes the same entries
@@ -99,14 +121,45 @@ The assigner sees the eight entries from the queue head. The head's count is
 replaced by the rows it still owes. Counts are clamped to 8 and summed with
 saturating prefix sums; slot s goes to the first entry whose prefix sum
 exceeds s. Clamped counts are stored with each entry at push time, so the
-loop works on 4-bit values, and the full-width remainder of the head is
-computed beside the loop.
+loop works on 4-bit values. The head's full count (its 5-bit count, or its
+long-count register) less the head's position is formed a cycle ahead,
+clamped and registered beside the loop, as are the per-list rows left that
+give the head's nulls.
 
 A beat is issued only when the queue holds a row after it, or when the
 length unit has passed the job's last parent. So a beat is short only at the
 end of a pass, and ``row_last`` goes on a beat that carries rows whenever
 the pass has any. The queue holds more entries than the window, so a window
 full of one-row parents still sees the next one.
+
+Queue depth and short parents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue has ten entries. A beat holds its entries in place until it
+leaves I0, because expansion reads their starts and parents there. With
+one-row parents a beat takes eight entries and needs a ninth to know that a
+row follows, so while it sits in I0 only one entry is free. The space it
+frees reaches the length unit a cycle after it leaves I0, the pushed entries
+reach the assigner a cycle after the push, and a half that does not fit is
+pushed in two parts. A cycle trace of the ``rates`` run (runs of 32 one-row
+parents then 32 seven-row parents) shows one beat every five cycles through
+the one-row runs, 1.6 parents a cycle, and 5.46 rows a cycle overall.
+
+The length unit's width is not the limit. Eight one-row parents a cycle
+would need about 21 entries (eight held by I0, nine in the window, four
+being pushed), and at 160 flops an entry that is about 1,700 flops more
+than the top's chains hold. The changes tried against this limit, and their
+figures, are in the design review under DR-18.
+
+Flop budget
+~~~~~~~~~~~
+
+The top's chains 0 to 10 hold at most 4,400 ``clk`` flops. The first
+synthesis of this revision had 4,369. The long counts add 62, their
+pointers and occupancy 4, and the registered rows the head still owes 5,
+while the 5-bit count saves 10 against the former 6 bits, a net 61. The
+flops recovered elsewhere in the top to make room are listed under DR-17.
+The zip change adds two (the control bit and its job copy).
 
 Replay
 ~~~~~~

@@ -31,7 +31,9 @@ module lvx_assigner
   input  logic [95:0]            tail_start,
   input  logic [95:0]            tail_lower,
   input  logic [95:0]            tail_base,
-  input  logic [9:0][5:0]        q_count,
+  input  logic [9:0][4:0]        q_count,
+  input  logic [30:0]            long_head_count,
+  output logic                   long_release,
   input  logic [9:0][2:0][30:0]  q_start,
   input  logic [9:0][2:0][4:0]   q_length,
   input  logic [9:0]             q_wide,
@@ -307,14 +309,16 @@ module lvx_assigner
   logic [2:0][30:0]       head_row;
   logic [2:0]             configured;
   logic [2:0][4:0]        list_left;
-  logic [5:0]             head_count32;
+  logic [4:0]             head_count;
+  logic [30:0]            head_full;
+  logic [4:0]             owed;
+  logic [4:0]             owed_before;
   logic [3:0]             head_given;
   logic                   head_kept;
   logic                   left_ready;
   logic [2:0][4:0]        left_before;
   logic [3:0]             given_before;
   logic [2:0][4:0]        list_rem;
-  logic [2:0][3:0]        list_stay;
   logic [2:0][3:0]        rows_continue;
   logic [3:0]             stay_clamp;
   logic [30:0]            head_pos_step;
@@ -358,10 +362,10 @@ module lvx_assigner
   always_comb begin
     head_start = '0;
     queued_end = '0;
-    head_count32 = '0;
+    head_count = '0;
     for (int j = 0; j < ENTRIES; j++) begin
       if (head[j]) begin
-        head_count32 = head_count32 | q_count[j];
+        head_count = head_count | q_count[j];
         head_start = head_start | q_start[j];
       end
       if (position[1][j]) begin
@@ -375,6 +379,24 @@ module lvx_assigner
       for (int l = 0; l < LISTS; l++) begin
         head_end[l] = tail_start[32*l +: 31];
       end
+    end
+  end
+
+  // The head's rows still owed come from its count alone. A count of 31
+  // stands for 31 or more, whose full value is in the queue's long-count
+  // register at its head.
+  assign head_full = (head_count == 5'd31) ? long_head_count : 31'(head_count);
+
+  always_comb begin
+    logic signed [32:0] rows;
+
+    rows = $signed({2'b00, head_full}) - $signed({2'b00, head_pos});
+    if (rows < 0) begin
+      owed = 5'd0;
+    end else if (rows > 33'sd25) begin
+      owed = 5'd25;
+    end else begin
+      owed = rows[4:0];
     end
   end
 
@@ -400,6 +422,7 @@ module lvx_assigner
 
   always_ff @(posedge clk) begin
     left_before <= list_left;
+    owed_before <= owed;
     given_before <= head_given;
   end
 
@@ -412,17 +435,11 @@ module lvx_assigner
         list_rem[l] = bounded(signed_count(6'(window_length[0][l])) - signed_count(6'(head_pos[3:0])), 5'd16);
       end
       rows_continue[l] = clamp(6'(list_rem[l]), 4'd8);
-      list_stay[l] = configured[l] ? 4'(bounded(signed_count(6'(list_rem[l])) - 7'sd8, 5'd9)) : 4'd0;
     end
     if (left_ready) begin
-      stay_clamp = list_stay[0];
-      for (int l = 1; l < LISTS; l++) begin
-        if (list_stay[l] > stay_clamp) begin
-          stay_clamp = list_stay[l];
-        end
-      end
+      stay_clamp = 4'(bounded(signed_count(6'(owed_before)) - signed_count(6'(given_before)) - 7'sd8, 5'd9));
     end else begin
-      stay_clamp = 4'(bounded(signed_count(head_count32) - signed_count(6'(head_pos[3:0])) - 7'sd8, 5'd9));
+      stay_clamp = 4'(bounded(signed_count(6'(head_count)) - signed_count(6'(head_pos[3:0])) - 7'sd8, 5'd9));
     end
   end
 
@@ -482,9 +499,9 @@ module lvx_assigner
       ring_count16[m] = '0;
       for (int j = 0; j < ENTRIES; j++) begin
         if (head[(j - m + ENTRIES) % ENTRIES]) begin
-          ring_code[m] = ring_code[m] | thermometer(clamp(q_count[j], 4'd8));
-          ring_code9[m] = ring_code9[m] | thermometer(clamp(q_count[j], 4'd9));
-          ring_count16[m] = ring_count16[m] | ((q_count[j] > 6'd16) ? 5'd16 : q_count[j][4:0]);
+          ring_code[m] = ring_code[m] | thermometer(clamp(6'(q_count[j]), 4'd8));
+          ring_code9[m] = ring_code9[m] | thermometer(clamp(6'(q_count[j]), 4'd9));
+          ring_count16[m] = ring_count16[m] | ((q_count[j] > 5'd16) ? 5'd16 : q_count[j]);
         end
       end
     end
@@ -630,6 +647,11 @@ module lvx_assigner
   assign last_assign = !row_after || (record_pass && overflow_beat);
 
   assign record_take = issue_replay;
+
+  // A long entry can only be left behind as the head, since no beat covers
+  // its 31 rows or more from any other place.
+  assign long_release = (head_count == 5'd31)
+                        && ((issue_assign && !jump[0]) || (issue_replay && record_jump != 4'd0));
 
   // rows the head gives in this cycle, while it stays the head
   assign head_kept = !flush && !(issue_assign && !jump[0]) && !(issue_replay && record_jump != 4'd0);

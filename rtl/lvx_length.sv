@@ -2,8 +2,9 @@
 // A parent's length in a list is the difference of two offsets, one
 // subtract, whose borrow also tells that an offset fell below the one
 // before. Such a half is clamped in place, one offset a cycle, before it is
-// used. Parents with a count of 0 are dropped and the others are pushed into
-// the queue in order, as many as it has room for, and the rest of a half waits.
+// used. The count rule is the one comparison of the lengths below. Parents
+// with a count of 0 are dropped and the others are pushed into the queue in
+// order, as many as it has room for, and the rest of a half waits.
 module lvx_length (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -17,9 +18,12 @@ module lvx_length (
   input  logic [2:0]             head_valid,
   input  logic [2:0][31:0]       base,
   input  logic [3:0]             queue_space,
+  input  logic [1:0]             long_free,
   output logic [3:0]             push_valid,
   output logic [3:0][15:0]       push_parent,
-  output logic [3:0][5:0]        push_count,
+  output logic [3:0][4:0]        push_count,
+  output logic [3:0]             push_long,
+  output logic [3:0][30:0]       push_full,
   output logic [3:0][8:0]        push_code,
   output logic [3:0][2:0][31:0]  push_start,
   output logic [3:0][2:0][4:0]   push_length,
@@ -55,11 +59,15 @@ module lvx_length (
   logic [2:0][3:0]        below;
   logic [2:0][3:0]        same;
   logic [2:0][3:0][31:0]  start;
-  logic [2:0][3:0][5:0]   short_count;
   logic [2:0][3:0][4:0]   short_length;
-  logic [3:0][5:0]        count;
+  logic [3:0][31:0]       count;
   logic [3:0][8:0]        code;
   logic [3:0]             candidate;
+  logic [3:0]             long;
+  logic [2:0]             long_rank;
+  logic [2:0]             long_second;
+  logic                   long_seen;
+  logic [2:0]             allowed;
   logic [3:0][2:0]        rank;
   logic [2:0]             total;
   logic                   clamping;
@@ -111,29 +119,29 @@ module lvx_length (
         same[list][position] = stage_head[list][position] == lower[list][position];
         start[list][position] = lower[list][position] - base[list];
         if (!configured[list]) begin
-          short_count[list][position] = 6'd0;
-        end else if (length[list][position] > 32'd32) begin
-          short_count[list][position] = 6'd32;
-        end else begin
-          short_count[list][position] = length[list][position][5:0];
-        end
-        if (short_count[list][position] > 6'd16) begin
+          short_length[list][position] = 5'd0;
+        end else if (length[list][position] > 32'd16) begin
           short_length[list][position] = 5'd16;
         end else begin
-          short_length[list][position] = short_count[list][position][4:0];
+          short_length[list][position] = length[list][position][4:0];
         end
       end
     end
   end
 
-  // Count is the longest configured list. The queue keeps counts only up
-  // to 32, so the lists' lengths are compared after clamping to 32, which
-  // needs six-bit compares instead of full-width ones. The assigner takes
-  // the count as a thermometer code up to 9 (bit t-1 set for a count of t
-  // or more), which is found from each list's length beside the compares.
+  // Count rule: the longest configured list, compared at full width. The
+  // same comparison gives the thermometer code up to 9 that the assigner
+  // takes (bit t-1 set for a count of t or more) and the drop test, both
+  // from each list's length beside the compares. A list that is not
+  // configured takes no part.
   always_comb begin
     for (int position = 0; position < 4; position++) begin
-      logic [5:0] longer01;
+      logic [2:0][31:0] taking;
+      logic [31:0]      longer01;
+
+      for (int list = 0; list < 3; list++) begin
+        taking[list] = configured[list] ? length[list][position] : 32'd0;
+      end
 
       for (int t = 1; t <= 9; t++) begin
         code[position][t-1] = 1'b0;
@@ -142,13 +150,17 @@ module lvx_length (
         end
       end
 
-      longer01 = (short_count[1][position] > short_count[0][position]) ? short_count[1][position]
-                                                                       : short_count[0][position];
-      count[position] = (short_count[2][position] > longer01) ? short_count[2][position] : longer01;
+      longer01 = (taking[1] > taking[0]) ? taking[1] : taking[0];
+      count[position] = (taking[2] > longer01) ? taking[2] : longer01;
       candidate[position] = has_parent[position] && pending[position]
                             && (!same[0][position]
                                 || (!same[1][position] && configured[1])
                                 || (!same[2][position] && configured[2]));
+      long[position] = 1'b0;
+      for (int list = 0; list < 3; list++) begin
+        long[position] = long[position] || (configured[list] && length[list][position] >= 32'd31);
+      end
+      long[position] = long[position] && candidate[position];
     end
   end
 
@@ -190,12 +202,37 @@ module lvx_length (
     end
   end
 
-  assign fits = drain || {1'b0, positions_left} <= queue_space;
+  // A long parent needs a free long-count register, and at most one is
+  // pushed a cycle. The pushes stop at the first long parent that can't
+  // have one, as they stop where the queue is full.
+  always_comb begin
+    long_rank = 3'd4;
+    long_second = 3'd4;
+    long_seen = 1'b0;
+    for (int position = 0; position < 4; position++) begin
+      if (long[position]) begin
+        if (!long_seen) begin
+          long_rank = rank[position];
+        end else if (long_second == 3'd4) begin
+          long_second = rank[position];
+        end
+        long_seen = 1'b1;
+      end
+    end
+    allowed = (long_free == 2'd0) ? long_rank : long_second;
+  end
+
+  assign fits = drain || ({1'b0, positions_left} <= queue_space && allowed == 3'd4);
   assign pushing = work && !clamping && !drain;
   assign consume = work && !clamping && fits;
   assign partial = pushing && !fits;
   assign release_all = consume && last_half;
-  assign room = ({1'b0, total} <= queue_space) ? total : queue_space[2:0];
+  always_comb begin
+    room = ({1'b0, total} <= queue_space) ? total : queue_space[2:0];
+    if (allowed < room) begin
+      room = allowed;
+    end
+  end
   assign push_number = pushing ? room : 3'd0;
 
   always_comb begin
@@ -203,13 +240,17 @@ module lvx_length (
       push_valid[entry] = 3'(entry) < push_number;
       push_parent[entry] = '0;
       push_count[entry] = '0;
+      push_long[entry] = 1'b0;
+      push_full[entry] = '0;
       push_code[entry] = '0;
       push_start[entry] = '0;
       push_length[entry] = '0;
       for (int position = entry; position < 4; position++) begin
         if (candidate[position] && rank[position] == 3'(entry)) begin
           push_parent[entry] = parent[position];
-          push_count[entry] = count[position];
+          push_count[entry] = long[position] ? 5'd31 : count[position][4:0];
+          push_long[entry] = long[position];
+          push_full[entry] = count[position][30:0];
           push_code[entry] = code[position];
           for (int list = 0; list < 3; list++) begin
             push_start[entry][list] = start[list][position];

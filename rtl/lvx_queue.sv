@@ -1,8 +1,10 @@
 // Parent queue between the length unit and the slot assigner.
 // Ten entries form a ring written at the tail, up to four a cycle, and the
 // assigner and the expansion stage read them in place by absolute index.
-// Counts are kept up to 32 and lengths up to 16, which is all the assigner
-// needs of an entry before it has been the head for a cycle.
+// Counts are kept up to 31 and lengths up to 16, which is all the assigner
+// needs of an entry before it has been the head for a cycle. A count of 31
+// stands for 31 or more, and such a long entry has its full count in one of
+// two long-count registers, taken and freed in queue order.
 module lvx_queue
   import lvx_pkg::*;
 (
@@ -18,17 +20,24 @@ module lvx_queue
   // length unit
   input  logic [3:0]             push_valid,
   input  logic [63:0]            push_parent,
-  input  logic [23:0]            push_count,
+  input  logic [19:0]            push_count,
+  input  logic [3:0]             push_long,
+  input  logic [123:0]           push_full,
   input  logic [383:0]           push_start,
   input  logic [59:0]            push_length,
   output logic [3:0]             queue_space,
+  output logic [1:0]             long_free,
+
+  // the head has left a long entry behind, from the assigner
+  input  logic                   long_release,
+  output logic [30:0]            long_head_count,
 
   // free entries after this edge, from the assigner
   input  logic [3:0]             space_next,
 
   // entries
   output logic [9:0][15:0]       q_parent,
-  output logic [9:0][5:0]        q_count,
+  output logic [9:0][4:0]        q_count,
   output logic [9:0][2:0][30:0]  q_start,
   output logic [9:0][2:0][4:0]   q_length,
   output logic [9:0]             q_wide
@@ -83,6 +92,51 @@ module lvx_queue
       queue_space <= space_next;
     end
   end
+
+  // Long counts. The length unit pushes at most one long entry a cycle, and
+  // only while long_free is above 0.
+  logic [1:0][30:0] long_count;
+  logic             long_tail;
+  logic             long_head;
+  logic [1:0]       long_used;
+  logic             long_push;
+  logic [30:0]      long_value;
+
+  always_comb begin
+    long_push = 1'b0;
+    long_value = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (push_valid[i] && push_long[i]) begin
+        long_push = 1'b1;
+        long_value = long_value | push_full[31*i +: 31];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      long_tail <= 1'b0;
+      long_head <= 1'b0;
+      long_used <= 2'd0;
+    end else begin
+      if (long_push) begin
+        long_tail <= !long_tail;
+      end
+      if (long_release) begin
+        long_head <= !long_head;
+      end
+      long_used <= long_used + 2'(long_push) - 2'(long_release);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (long_push) begin
+      long_count[long_tail] <= long_value;
+    end
+  end
+
+  assign long_free = 2'd2 - long_used;
+  assign long_head_count = long_count[long_head];
 
   // entries pushed in the previous cycle
   logic [ENTRIES-1:0] pushed;
@@ -166,7 +220,7 @@ module lvx_queue
     logic [3:0]       port_place;
     logic             write;
     logic [15:0]      parent_in;
-    logic [5:0]       count_in;
+    logic [4:0]       count_in;
     logic [2:0][30:0] start_in;
     logic [2:0][4:0]  length_in;
 
@@ -187,7 +241,7 @@ module lvx_queue
       for (int i = 0; i < 4; i++) begin
         if (port_place[i]) begin
           parent_in = parent_in | push_parent[16*i +: 16];
-          count_in = count_in | push_count[6*i +: 6];
+          count_in = count_in | push_count[5*i +: 5];
           for (int l = 0; l < LISTS; l++) begin
             start_in[l] = start_in[l] | push_start[96*i + 32*l +: 31];
           end
@@ -208,7 +262,7 @@ module lvx_queue
     );
 
     logic [15:0]      parent_q;
-    logic [5:0]       count_q;
+    logic [4:0]       count_q;
     logic [2:0][30:0] start_q;
     logic [2:0][4:0]  length_q;
 

@@ -80,7 +80,12 @@ module lvx_top
   logic [15:0]   beat_count;
   logic [3:0]    push_valid;
   logic [63:0]   push_parent;
-  logic [23:0]   push_count;
+  logic [19:0]   push_count;
+  logic [3:0]    push_long;
+  logic [123:0]  push_full;
+  logic [1:0]    long_free;
+  logic          long_release;
+  logic [30:0]   long_head_count;
   logic [35:0]   push_code;
   logic [383:0]  push_start;
   logic [59:0]   push_length;
@@ -124,6 +129,8 @@ module lvx_top
     .push_valid  (push_valid),
     .push_parent (push_parent),
     .push_count  (push_count),
+    .push_long   (push_long),
+    .push_full   (push_full),
     .push_code   (push_code),
     .push_start  (push_start),
     .push_length (push_length),
@@ -132,6 +139,7 @@ module lvx_top
     .tail_base   (tail_base),
     .parents_done(parents_done),
     .queue_space (queue_space),
+    .long_free   (long_free),
     .pass_begin  (pass_begin),
     .drain       (drain),
     .rows_final  (rows_final)
@@ -140,7 +148,7 @@ module lvx_top
   // Queue, assigner and replay (I0)
   logic [3:0]            space_next;
   logic [9:0][15:0]      q_parent;
-  logic [9:0][5:0]       q_count;
+  logic [9:0][4:0]       q_count;
   logic [9:0][2:0][30:0] q_start;
   logic [9:0][2:0][4:0]  q_length;
   logic [9:0]            q_wide;
@@ -180,9 +188,14 @@ module lvx_top
     .push_valid (push_valid),
     .push_parent(push_parent),
     .push_count (push_count),
+    .push_long  (push_long),
+    .push_full  (push_full),
     .push_start (push_start),
     .push_length(push_length),
     .queue_space(queue_space),
+    .long_free  (long_free),
+    .long_release(long_release),
+    .long_head_count(long_head_count),
     .space_next (space_next),
     .q_parent   (q_parent),
     .q_count    (q_count),
@@ -210,6 +223,8 @@ module lvx_top
     .tail_lower    (tail_lower),
     .tail_base     (tail_base),
     .q_count       (q_count),
+    .long_head_count(long_head_count),
+    .long_release  (long_release),
     .q_start       (q_start),
     .q_length      (q_length),
     .q_wide        (q_wide),
