@@ -217,6 +217,10 @@ module lvx_expand
     end
   end
 
+  // Parent indices are below 2^16, so the parent's first tile is kept in
+  // its low bits alone.
+  localparam int PARENT_TILE_WIDTH = PARENT_BITS - TILE_BITS;
+
   // Rows against the first tiles held in the I1a register, one for each
   // source. Each live row is in that tile, in the one after, or far. The
   // same test on a source's first row tells the issue stage how a new
@@ -224,6 +228,8 @@ module lvx_expand
   // full tile numbers in the cycle the beat arrives. A source without live
   // rows keeps its old first tile.
   logic [SOURCES-1:0][TILE_WIDTH-1:0] tile0_q;
+  logic [PARENT_TILE_WIDTH-1:0]       parent_tile0_q;
+  logic [SOURCES-1:1][TILE_WIDTH-1:0] list_tile0_q;
   logic [SOURCES-1:0][7:0]            source_far;
   logic [SOURCES-1:0]                 source_same;
   logic [SOURCES-1:0]                 source_next;
@@ -384,12 +390,17 @@ module lvx_expand
     x_base <= head_pos;
     change_q <= i0_change;
     source_q <= lane_source;
-    for (int c = 0; c < SOURCES; c++) begin
+    if (|live[0]) begin
+      parent_tile0_q <= tile0[0][PARENT_TILE_WIDTH-1:0];
+    end
+    for (int c = 1; c < SOURCES; c++) begin
       if (|live[c]) begin
-        tile0_q[c] <= tile0[c];
+        list_tile0_q[c] <= tile0[c];
       end
     end
   end
+
+  assign tile0_q = {list_tile0_q, TILE_WIDTH'(parent_tile0_q)};
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [7:0][9:0]       lane_index;

@@ -44,14 +44,12 @@ module lvx_reg_bridge_core (
     end
   end
 
-  // Request fields, captured once the request is seen
-  always_ff @(posedge clk) begin
-    if (take) begin
-      access_write <= request_write;
-      access_index <= request_index;
-      access_data <= request_data;
-    end
-  end
+  // Request fields
+  // The reg_clk side holds them from before it raises the request until
+  // well after our acknowledge, so the access reads them straight across.
+  assign access_write = request_write;
+  assign access_index = request_index;
+  assign access_data = request_data;
 
   // Read data is kept through a core reset so that the reg_clk side never
   // samples it while it changes.

@@ -79,12 +79,10 @@ module lvx_replay
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      fetched_buffer <= fetch_index[8];
-      fetched_last <= (fetch_index + 10'd1 == record_count);
-    end
-  end
+  // The fetched record is the one below fetch_index, and no record is
+  // written in a replayed pass, so its buffer and end follow from the count.
+  assign fetched_buffer = fetch_index[8] ^ (fetch_index[7:0] == 8'd0);
+  assign fetched_last = fetch_index == record_count;
 
   // buffers
   logic [1:0]        buffer_enable;
