@@ -64,6 +64,7 @@ module lvx_length (
   logic [3:0][8:0]        code;
   logic [3:0]             candidate;
   logic [3:0]             long;
+  logic [3:0]             long_maybe;
   logic [2:0]             long_rank;
   logic [2:0]             long_second;
   logic                   long_seen;
@@ -161,6 +162,18 @@ module lvx_length (
         long[position] = long[position] || (configured[list] && length[list][position] >= 32'd31);
       end
       long[position] = long[position] && candidate[position];
+
+      // A length of 31 or more needs the offsets to differ above bit 4, or
+      // to be 0 and 31 below it. This test needs no subtraction, so it can
+      // limit the pushes early, and it holds for every long parent.
+      long_maybe[position] = 1'b0;
+      for (int list = 0; list < 3; list++) begin
+        long_maybe[position] = long_maybe[position]
+                               || (configured[list]
+                                   && (stage_head[list][position][31:5] != lower[list][position][31:5]
+                                       || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0)));
+      end
+      long_maybe[position] = long_maybe[position] && candidate[position];
     end
   end
 
@@ -203,14 +216,14 @@ module lvx_length (
   end
 
   // A long parent needs a free long-count register, and at most one is
-  // pushed a cycle. The pushes stop at the first long parent that can't
-  // have one, as they stop where the queue is full.
+  // pushed a cycle. The pushes stop at the first parent that may be long
+  // and can't have one, as they stop where the queue is full.
   always_comb begin
     long_rank = 3'd4;
     long_second = 3'd4;
     long_seen = 1'b0;
     for (int position = 0; position < 4; position++) begin
-      if (long[position]) begin
+      if (long_maybe[position]) begin
         if (!long_seen) begin
           long_rank = rank[position];
         end else if (long_second == 3'd4) begin

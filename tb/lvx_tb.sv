@@ -1401,6 +1401,19 @@ module lvx_tb;
     lvx_job jobs[$];
     lvx_job job;
     int unsigned lengths[$];
+    int unsigned lengths1[$];
+    int unsigned lengths2[$];
+    int unsigned long_counts[$];
+    int unsigned long_runs[$];
+    int unsigned long_then_empty[$];
+    int unsigned pairs0[$];
+    int unsigned pairs1[$];
+    int unsigned triples0[$];
+    int unsigned triples1[$];
+    int unsigned triples2[$];
+    int unsigned ends0[$];
+    int unsigned ends1[$];
+    int unsigned ends2[$];
 
     job = wide_job("wide-list2", 120, 3, 1, '{0, 0, 9}, '{3, 6, 40});
     job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD2, MODE_CHILD0);
@@ -1452,7 +1465,6 @@ module lvx_tb;
 
     // Replays of one-row parents whose list 1 is empty or longer
     for (int unsigned copy = 0; copy < 2; copy++) begin
-      int unsigned lengths1[$];
       lengths = {};
       lengths1 = {};
       for (int unsigned p = 0; p < 400; p++) begin
@@ -1482,8 +1494,6 @@ module lvx_tb;
 
     // A job that ends deep in list 2, then one whose first parents have no list-2 rows
     for (int unsigned empty = 0; empty < 4; empty++) begin
-      int unsigned lengths1[$];
-      int unsigned lengths2[$];
       job = wide_job($sformatf("list2-deep-%0d", empty), 100, 3, 1, '{0, 0, 10}, '{2, 2, 20});
       job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD0, MODE_CHILD1);
       jobs.push_back(job);
@@ -1517,6 +1527,119 @@ module lvx_tb;
     for (int unsigned p = 0; p < 26000; p++) lengths.push_back(p % 1030 == 0 ? random.range(1, 3) : 0);
     job = job_from_lengths("far-steps", 1, 1, lengths, 0);
     job.modes[0] = modes(MODE_PARENT, MODE_POSITION, MODE_PARENT, MODE_PARENT);
+    jobs.push_back(job);
+
+    // Long counts alone
+    long_counts = {30, 31, 32, 33, 40, 63, 64, 100, 3000};
+    lengths = {};
+    foreach (long_counts[i]) lengths = {lengths, 2, long_counts[i], 1, 3};
+    job = job_from_lengths("long-alone", 1, 1, lengths, 9);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_POSITION, MODE_CHILD0);
+    jobs.push_back(job);
+
+    job = new_job("long-single", 1, 1, 1);
+    set_lengths(job, 0, 700, '{3000});
+    job.modes[0] = modes(MODE_POSITION, MODE_CHILD0, MODE_PARENT, MODE_CHILD0);
+    jobs.push_back(job);
+
+    // Runs of long counts at each place in a group of four
+    long_runs = {30, 31, 32, 33, 40, 63, 64, 100, 1, 31, 31, 31, 31, 31, 31, 31};
+    lengths = {};
+    for (int unsigned lead = 0; lead < 4; lead++) begin
+      for (int unsigned p = 0; p < lead; p++) lengths.push_back(1 + p);
+      for (int unsigned run = 0; run < 3 + lead % 3; run++) lengths.push_back(long_counts[(lead + 2 * run) % 8]);
+      lengths.push_back(7);
+    end
+    lengths = {lengths, long_runs, 3000, 33, 40, 2};
+    job = job_from_lengths("long-runs", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD0, MODE_POSITION);
+    jobs.push_back(job);
+
+    // Long parents followed by many empty parents, then short ones
+    long_then_empty = {100};
+    for (int unsigned p = 0; p < 45; p++) long_then_empty.push_back(0);
+    long_then_empty = {long_then_empty, 1, 2, 3, 4, 5, 6, 7, 3000};
+    for (int unsigned p = 0; p < 60; p++) long_then_empty.push_back(0);
+    long_then_empty = {long_then_empty, 2, 31, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1};
+    job = job_from_lengths("long-then-empty", 2, 1, long_then_empty, 5);
+    job.modes[0] = modes(MODE_CHILD1, MODE_POSITION, MODE_CHILD0, MODE_PARENT);
+    jobs.push_back(job);
+
+    // Two lists whose long lengths differ, and counts either side of 31
+    pairs0 = {40, 40, 40, 1, 1, 20, 35, 0, 30, 31, 31, 0, 32, 100, 63, 64, 1, 0};
+    pairs1 = {40, 20, 40, 1, 1, 40, 0, 35, 31, 30, 0, 31, 31, 99, 64, 63, 0, 1};
+    job = new_job("long-two-lists", pairs0.size(), 2, 1);
+    set_lengths(job, 0, 12, pairs0);
+    set_lengths(job, 1, 400, pairs1);
+    job.modes[0] = modes(MODE_CHILD0, MODE_CHILD1, MODE_PARENT, MODE_POSITION);
+    jobs.push_back(job);
+
+    // Three lists, the longest in each list in turn
+    triples0 = {50, 2, 0, 31, 30, 30, 64, 0, 33, 5, 12};
+    triples1 = {10, 60, 5, 30, 31, 30, 0, 100, 40, 5, 7};
+    triples2 = {3, 7, 45, 30, 30, 31, 63, 99, 0, 5, 3000};
+    job = new_job("long-three-lists", triples0.size(), 3, 1);
+    set_lengths(job, 0, 0, triples0);
+    set_lengths(job, 1, 31, triples1);
+    set_lengths(job, 2, 2000, triples2);
+    job.modes[0] = modes(MODE_CHILD2, MODE_CHILD1, MODE_CHILD0, MODE_PARENT);
+    jobs.push_back(job);
+
+    // Long parents whose lists end at different slots of one beat
+    ends0 = {};
+    ends1 = {};
+    ends2 = {};
+    for (int unsigned lead = 0; lead < 8; lead++) begin
+      int unsigned count;
+      int unsigned ends[3];
+      count = 40 + 3 * lead;
+      ends = '{count, count - 2, count - 5};
+      ends0 = {ends0, lead, ends[lead % 3]};
+      ends1 = {ends1, lead, ends[(lead + 1) % 3]};
+      ends2 = {ends2, lead, ends[(lead + 2) % 3]};
+    end
+    job = new_job("long-ends", ends0.size(), 3, 1);
+    set_lengths(job, 0, 3, ends0);
+    set_lengths(job, 1, 0, ends1);
+    set_lengths(job, 2, 77, ends2);
+    job.modes[0] = modes(MODE_CHILD1, MODE_CHILD2, MODE_POSITION, MODE_CHILD0);
+    jobs.push_back(job);
+
+    // Counts around 31 at random in three lists
+    job = wide_job("long-random", 80, 3, 1, '{0, 0, 0}, '{40, 36, 33});
+    job.modes[0] = modes(MODE_CHILD2, MODE_CHILD0, MODE_CHILD1, MODE_PARENT);
+    jobs.push_back(job);
+
+    // The same shapes replayed, within 1,023 parents and 512 beats in pass 0
+    lengths = {long_then_empty, pairs0, 31, 31, 31, 31, 1, 31, 31, 31};
+    lengths1 = {long_then_empty, pairs1, 31, 30, 31, 31, 1, 31, 32, 31};
+    job = new_job("long-2pass", lengths.size(), 2, 2);
+    set_lengths(job, 0, 50, lengths);
+    set_lengths(job, 1, 0, lengths1);
+    job.modes[0] = modes(MODE_CHILD1, MODE_POSITION, MODE_PARENT, MODE_CHILD0);
+    job.modes[1] = modes(MODE_PARENT, MODE_CHILD0, MODE_CHILD1, MODE_POSITION);
+    jobs.push_back(job);
+
+    lengths = {};
+    foreach (long_counts[i])
+      if (long_counts[i] < 3000) lengths = {lengths, 2, long_counts[i], 1, 3};
+    lengths = {lengths, long_runs};
+    lengths1 = {};
+    lengths2 = {};
+    foreach (lengths[p]) begin
+      lengths1.push_back(lengths[p]);
+      lengths2.push_back(lengths[p] / 2);
+    end
+    lengths = {lengths, pairs0, triples0[0:9], ends0};
+    lengths1 = {lengths1, pairs1, triples1[0:9], ends1};
+    lengths2 = {lengths2, pairs1, triples2[0:9], ends2};
+    job = new_job("long-3pass", lengths.size(), 3, 3);
+    set_lengths(job, 0, 0, lengths);
+    set_lengths(job, 1, 600, lengths1);
+    set_lengths(job, 2, 20, lengths2);
+    job.modes[0] = modes(MODE_CHILD0, MODE_PARENT, MODE_CHILD2, MODE_POSITION);
+    job.modes[1] = modes(MODE_CHILD2, MODE_CHILD1, MODE_POSITION, MODE_PARENT);
+    job.modes[2] = modes(MODE_POSITION, MODE_CHILD0, MODE_CHILD1, MODE_CHILD2);
     jobs.push_back(job);
 
     foreach (jobs[i]) begin
