@@ -189,3 +189,125 @@ Second round
        base, the queue stores starts but no lengths, and the top's flops are
        counted at every synthesis against 4,400.
      - synthesis record
+
+Findings after the first sign-off
+---------------------------------
+
+These came from sign-off runs and the bench on the built design, not from a
+review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - In shift mode every port had 5 ns each way of the 10 ns period, which
+       leaves nothing for the pin-to-pin path from ``ld_tdest`` to
+       ``ld_tready`` (213 ps short at SS in run 14).
+     - medium
+     - The specification's limits now give ``ld_*`` and ``off_*`` 3.5 ns
+       each way in shift, their functional share of the period, and the
+       shift constraints match. The path has 3 ns.
+     - sign-off timing in shift mode; ``make flat-timing``
+   * - DR-17
+     - Under the shortest-list rule a parent of lengths (40, 20) followed by a
+       dropped parent of lengths (0, 7) owes 20 rows, but the head's rows
+       taken from the next entry's starts give 27, because the queue kept
+       counts only up to 32. A full count in every entry needs about 260
+       flops, past what the chains hold.
+     - high
+     - The length comparison works at full width and is the only place
+       that knows the rule. Counts of 31 or more keep their full value in
+       one of two long-count registers, and the head's owed rows come from
+       its count. 38 flops were recovered in the register bridge, the
+       first-tile register and the replay fetch (plan, Flop budget).
+     - ``wide`` (long parents); the zip-rule patch's bench under both rules
+   * - DR-18
+     - Runs of 32 one-row parents then 32 seven-row parents meet every
+       condition of the interface's rate section and give 5.46 rows a cycle
+       against 7.8. A beat of one-row parents holds its eight entries in I0,
+       the length unit refills them four at a time in halves that split on
+       lack of room, and pushed entries reach the window a cycle later, so
+       the one-row runs take five cycles a beat.
+     - high
+     - None within the chains' 4,400 flops. Three changes were tried on the
+       bench (run 15): a queue of 14 entries gave 6.25 and of 15 gave 6.74,
+       at 130 flops an entry; freeing I0's entries at the decision, modelled
+       with spare entries behind a 10-entry view, gave 5.46, since the
+       refill in halves and the push-to-window cycle remain. The miss and
+       its figure stand in the interface's rate section and the pending
+       list.
+     - ``rates`` (printed); ``make runs-rate`` (judged)
+
+Review of the full counts
+-------------------------
+
+The change behind DR-17 and DR-18 went to a reviewer who had no part in it,
+with the requirements, the changed plan and the interface document. The
+reviewer worked cases by hand and in a small cycle model of the queue and
+assigner of their own, which reproduced 5.44 rows a cycle for the runs
+pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 34 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The runs pattern misses the rate floor, and the plan's estimate of
+       21 entries for eight one-row parents a cycle leaves out the cycle in
+       I0, the cycle back to the length unit and the push-to-window cycle.
+       About 29 to 32 entries would be needed, and a length unit of four
+       parents a cycle caps one-row parents at four rows a cycle at any
+       depth.
+     - high
+     - The plan's estimate is corrected. The miss stays listed (DR-18).
+     - ``make runs-rate``
+   * - R3-2
+     - 8,000 empty parents then 2,000 parents of 20 elements average four,
+       but the offsets alone take 1,000 cycles before the first row, so no
+       design reaches more than 6.67 rows a cycle.
+     - medium
+     - The interface's rate section now says over which parents the average
+       is taken.
+     - none (a limit of the stream)
+   * - R3-3
+     - The flop budget before recovery was 4,430, 30 over the chains, and
+       gave no room for the change's own two flops.
+     - medium
+     - The plan lists every flop change, and 38 were recovered, which
+       leaves seven places after synthesis.
+     - synthesis record (run 15)
+   * - R3-4
+     - With L = 2 and parents (40, 40), (40, 20), (40, 40), the third waits
+       for a long-count register while the second is the newest entry and
+       the head, and its list-1 rows past 16 need the right end.
+     - medium
+     - The end of the newest entry is the length unit's tail, the start of
+       the first parent of its half not yet pushed, which the plan now
+       states. The RTL already worked that way.
+     - ``wide`` (long parents)
+   * - R3-5
+     - A count-31 parent that starts inside its predecessor's last beat is
+       the head for three beats, not four, so the argument for two
+       long-count registers was wrong as stated.
+     - low
+     - The plan gives the corrected argument and when a freed register can
+       take the next long parent.
+     - ``wide`` (long parents)
+   * - R3-6
+     - A write of 0x3 to ``CTRL`` sets ``START`` and the zip bit together,
+       and the plan did not say which rule the job takes.
+     - medium
+     - The zip-rule patch states that the job takes the written bit, and
+       that the bit is written on every ``CTRL`` write.
+     - the zip-rule patch's bench

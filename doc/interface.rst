@@ -310,11 +310,20 @@ are readable by slots issued from cycle t+1.
 The rate
 --------
 
-The peak is one beat a cycle. With lists averaging four or more elements,
-one ``CHILD`` lane and three ``PARENT`` lanes, an interleaving decoder, no
-bank conflicts and ``row_stop`` low, the unit gives at least 7.8 rows a
-cycle over a run of 2,048 beats or more. A second ``CHILD`` lane needs more
-than the load stream carries, and each split costs a cycle.
+The peak is one beat a cycle. With lists averaging four or more elements
+over every 64 consecutive parents (empty parents included), one ``CHILD``
+lane and three ``PARENT`` lanes, an interleaving decoder, no bank conflicts
+and ``row_stop`` low, the unit gives at least 7.8 rows a cycle over a run of
+2,048 beats or more. The average is taken over a window because offsets
+arrive at eight a cycle, so a long stretch of empty parents delays the rows
+behind it whatever the design.
+
+This revision misses that floor where one-row parents come in runs. The
+length unit takes four parents a cycle and the queue holds ten, of which a
+beat of one-row parents keeps eight until it leaves the first stage, so such
+a run gives about 1.6 parents a cycle. Runs of 32 one-row parents then 32
+seven-row parents give 5.46 rows a cycle. A second ``CHILD`` lane needs
+more than the load stream carries, and each split costs a cycle.
 
 Partition ports
 ---------------

@@ -96,12 +96,18 @@ the list's first offset, and lengths are clamped to 16. The 5-bit count holds
 1 to 30 as they are, and 31 for any count of 31 or more. Such a long entry
 has its full 31-bit count in one of two long-count registers, taken in push
 order. The length unit pushes at most one long parent a cycle, and only when
-a long-count register is free, and a register is freed when the head moves
-past its entry. Two are enough for back-to-back long parents, because a long
-parent stays the head for at least four cycles while the next one is pushed.
+a long-count register is free. A register is freed at the edge where the
+head moves past its entry, and the length unit may push into it in the next
+cycle. Two are enough for back-to-back long parents. A long parent that
+starts inside the beat that finishes its predecessor has at least 24 rows
+left, so it stays the head for three more beats, and the parent after it is
+pushed and visible within two cycles of the register being freed.
 
 A slot of list i is null when its row reaches the next entry's start, or,
-for the newest entry, the length unit's current offset. Under the
+for the newest entry, the length unit's tail. The tail is the start of the
+first parent of the current half that has not been pushed, dropped parents
+included, so it stays right while a half is pushed in parts, whether for
+lack of queue space or of a long-count register. Under the
 longest-list rule every dropped parent has empty lists, so that bound is the
 list's own end. Under the shortest-list rule no row is ever null, because
 every position is below the count and so below every length, and dropped
@@ -154,12 +160,27 @@ figures, are in the design review under DR-18.
 Flop budget
 ~~~~~~~~~~~
 
-The top's chains 0 to 10 hold at most 4,400 ``clk`` flops. The first
-synthesis of this revision had 4,369. The long counts add 62, their
-pointers and occupancy 4, and the registered rows the head still owes 5,
-while the 5-bit count saves 10 against the former 6 bits, a net 61. The
-flops recovered elsewhere in the top to make room are listed under DR-17.
-The zip change adds two (the control bit and its job copy).
+The top's chains 0 to 10 hold at most 4,400 ``clk`` flops, and the zip
+change needs two places in them (the control bit and its job copy). The
+synthesis before the full counts had 4,369. The changes count as follows.
+
+==================================================  =====
+Change                                              Flops
+==================================================  =====
+two long-count registers                            +62
+their pointers and occupancy                        +4
+rows the head still owes, registered                +5
+5-bit queue counts instead of 6                     -10
+core side of the register bridge reads the held     -21
+request fields
+first-tile register keeps only the bits a tile      -15
+number can set
+replay fetch flags follow from its index            -2
+a top bit of the lists' base offsets, which         +1
+synthesis now keeps
+==================================================  =====
+
+Synthesis of the result gives 4,393 (run 15), which leaves seven places.
 
 Replay
 ~~~~~~
