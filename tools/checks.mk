@@ -29,9 +29,9 @@ TOP_CHECK_INPUTS :=
 endif
 
 .PHONY: signoff-scripts signoff-scripts-selftest flat-timing clock-flat slvt-share ir-top ir-split \
-  floorplan-figures scan-chains xcheck xcheck-selftest
+  floorplan-figures scan-chains xcheck xcheck-selftest runs-rate
 
-SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split floorplan-figures scan-chains xcheck
+SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split floorplan-figures scan-chains xcheck runs-rate
 
 # Every check runs, and the target fails if any one failed
 signoff-scripts: $(TOP_CHECK_INPUTS)
@@ -81,6 +81,10 @@ clock-flat: $(TOP_CHECK_INPUTS)
 	  status=$$?; grep -v '^Warning' $(CHECKS)/flat/clock.log; exit $$status
 
 # Netlists, reports and DEFs of both levels
+# The runs job of the sign-off's bench run, against the interface's floor
+runs-rate:
+	@python3 scripts/runs_rate $(SIGNOFF_OUT)/lvx_top_full/bench/run.test=rates.log
+
 slvt-share: $(TOP_CHECK_INPUTS)
 	@python3 scripts/slvt_share lvx_gather=$(GATHER_FINAL_NETLIST) lvx_top=$(TOP_CHECK_NETLIST)
 
@@ -205,6 +209,16 @@ signoff-scripts-selftest:
 	expect pass "" scan_good python3 scripts/scan_chains.py $(CHECK_CASES)/scan_top_good.v --clock clk --clock reg_clk=11; \
 	expect fail "FAIL chain 11: clocks clk, reg_clk" scan_mixed python3 scripts/scan_chains.py $(CHECK_CASES)/scan_top_mixed.v \
 	  --clock clk --clock reg_clk=11; \
+	rates_log() { printf 'NOTE job dr07-runs\n%s\nBENCH PASS\n' "$$2" > $(CHECK_CASES)/$$1.txt; }; \
+	rates_log rates_met "FIGURE runs_rows_per_cycle 7.912"; \
+	rates_log rates_low "FIGURE runs_rows_per_cycle 5.458"; \
+	rates_log rates_nan "FIGURE runs_rows_per_cycle -nan"; \
+	rates_log rates_none "FIGURE rows_per_cycle 7.892"; \
+	expect pass "" rates_met python3 scripts/runs_rate $(CHECK_CASES)/rates_met.txt; \
+	expect fail "5.458 rows a cycle, floor 7.8  MISS" rates_low python3 scripts/runs_rate $(CHECK_CASES)/rates_low.txt; \
+	expect fail "is not a number" rates_nan python3 scripts/runs_rate $(CHECK_CASES)/rates_nan.txt; \
+	expect fail "0 runs_rows_per_cycle figures" rates_none python3 scripts/runs_rate $(CHECK_CASES)/rates_none.txt; \
+	expect fail "cannot read the rates log" rates_missing python3 scripts/runs_rate $(CHECK_CASES)/rates_missing.txt; \
 	$(MAKE) --no-print-directory xcheck-selftest || failed=$$((failed + 1)); \
 	if [ $$failed -gt 0 ]; then echo "signoff-scripts-selftest: $$failed failed"; exit 1; fi; \
 	echo "signoff-scripts-selftest: every case as expected"
