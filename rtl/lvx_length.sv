@@ -61,6 +61,7 @@ module lvx_length (
   logic [2:0][3:0][31:0]  start;
   logic [2:0][3:0][4:0]   short_length;
   logic [3:0][31:0]       count;
+  logic [3:0][4:0]        short_count;
   logic [3:0][8:0]        code;
   logic [3:0]             candidate;
   logic [3:0]             long;
@@ -130,18 +131,23 @@ module lvx_length (
     end
   end
 
-  // Count rule: the longest configured list, compared at full width. The
-  // same comparison gives the thermometer code up to 9 that the assigner
-  // takes (bit t-1 set for a count of t or more) and the drop test, both
-  // from each list's length beside the compares. A list that is not
+  // Count rule: the longest configured list. The three pairs are compared
+  // side by side at full width for the long-count register, and again after
+  // clamping to 31 for the queue's short count, which the queue's write
+  // waits for. The same rule gives the thermometer code up to 9 that the
+  // assigner takes (bit t-1 set for a count of t or more) and the drop test,
+  // both from each list's length beside the compares. A list that is not
   // configured takes no part.
   always_comb begin
     for (int position = 0; position < 4; position++) begin
       logic [2:0][31:0] taking;
-      logic [31:0]      longer01;
+      logic [2:0][4:0]  clamped;
+      logic [2:0]       above;
+      logic [2:0]       short_above;
 
       for (int list = 0; list < 3; list++) begin
         taking[list] = configured[list] ? length[list][position] : 32'd0;
+        clamped[list] = (taking[list] > 32'd31) ? 5'd31 : taking[list][4:0];
       end
 
       for (int t = 1; t <= 9; t++) begin
@@ -151,8 +157,27 @@ module lvx_length (
         end
       end
 
-      longer01 = (taking[1] > taking[0]) ? taking[1] : taking[0];
-      count[position] = (taking[2] > longer01) ? taking[2] : longer01;
+      above[0] = taking[1] > taking[0];
+      above[1] = taking[2] > taking[0];
+      above[2] = taking[2] > taking[1];
+      if (above[1] && above[2]) begin
+        count[position] = taking[2];
+      end else if (above[0]) begin
+        count[position] = taking[1];
+      end else begin
+        count[position] = taking[0];
+      end
+
+      short_above[0] = clamped[1] > clamped[0];
+      short_above[1] = clamped[2] > clamped[0];
+      short_above[2] = clamped[2] > clamped[1];
+      if (short_above[1] && short_above[2]) begin
+        short_count[position] = clamped[2];
+      end else if (short_above[0]) begin
+        short_count[position] = clamped[1];
+      end else begin
+        short_count[position] = clamped[0];
+      end
       candidate[position] = has_parent[position] && pending[position]
                             && (!same[0][position]
                                 || (!same[1][position] && configured[1])
@@ -261,7 +286,7 @@ module lvx_length (
       for (int position = entry; position < 4; position++) begin
         if (candidate[position] && rank[position] == 3'(entry)) begin
           push_parent[entry] = parent[position];
-          push_count[entry] = long[position] ? 5'd31 : count[position][4:0];
+          push_count[entry] = short_count[position];
           push_long[entry] = long[position];
           push_full[entry] = count[position][30:0];
           push_code[entry] = code[position];
