@@ -126,7 +126,8 @@ First round
      - medium
      - After a register reset the bridge forwards nothing until it has seen
        the core's acknowledge low.
-     - ``resets``
+     - ``resets`` (register reset in every cycle of a transfer with ``clk``
+       at 25 ns, then an access in the next ``reg_clk`` cycle)
 
 Second round
 ------------

@@ -9,6 +9,22 @@ module lvx_clock_gen (
   real clk_high_ns;
   real clk_low_ns;
 
+  function automatic void set_halves(real period);
+    clk_high_ns = $floor(period * 500.0) / 1000.0;
+    clk_low_ns = period - clk_high_ns;
+  endfunction
+
+  // A new period takes effect from the next half cycle, so the present half
+  // ends as scheduled and no pulse is cut short
+  function automatic void change_period(real period);
+    set_halves(period);
+    $display("NOTE clk period now %0.3f ns", period);
+  endfunction
+
+  function automatic void restore_period();
+    change_period(period_ns);
+  endfunction
+
   // A real-valued delay is unknown to lint, hence the waivers
   /* verilator lint_off ZERODLY */
   initial begin
@@ -16,8 +32,7 @@ module lvx_clock_gen (
     reg_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns)) reg_phase_ns = 3.217;
-    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
-    clk_low_ns = period_ns - clk_high_ns;
+    set_halves(period_ns);
     $display("NOTE clk period %0.3f ns, reg_clk 10 ns from %0.3f ns", period_ns, reg_phase_ns);
     fork
       begin

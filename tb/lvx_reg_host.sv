@@ -16,7 +16,8 @@ module lvx_reg_host
   localparam int unsigned TIMEOUT_CYCLES = 300;
 
   // The bridge learns of a core reset through a synchronizer, so reg_ack may
-  // lag a falling rst_n by a few reg_clk cycles. Count it from the fifth sample.
+  // rise up to the fourth sample of a falling rst_n. An acknowledge raised
+  // then stays up until this host has lowered reg_req, one sample later.
   localparam int unsigned CORE_RESET_LAG = 5;
 
   bit aborted;
@@ -66,7 +67,9 @@ module lvx_reg_host
     reg_window = reg_low_run >= 2 || (reg_rst_n && reg_low_before);
 
     if (checks_on) begin
-      if (reg_ack && core_window)
+      if (reg_ack && !ack_before && core_window)
+        fail("reg_ack rose while the core is in reset");
+      if (reg_ack && (core_low_run > CORE_RESET_LAG || (rst_n && core_low_before)))
         fail("reg_ack is high while the core is in reset");
       if (reg_ack && reg_window)
         fail("reg_ack is high while the register port is in reset");

@@ -1102,7 +1102,9 @@ module lvx_tb;
     u_host.read_expect(ADDR_BEATS, 32'h0, "first access after a core reset");
 
     note("resets: register reset in each cycle of a transfer");
-    register_reset_sweep();
+    register_reset_sweep(12);
+    note("resets: register reset in each cycle of a transfer, core clock slower than reg_clk");
+    slow_core_register_resets();
     note("resets: core reset in each cycle of a transfer");
     core_reset_sweep();
 
@@ -1114,7 +1116,7 @@ module lvx_tb;
   endtask
 
   // DR-15: reg_rst_n in each cycle of a transfer, then an access in the first cycle after it
-  task automatic register_reset_sweep();
+  task automatic register_reset_sweep(int unsigned cycles);
     logic [31:0] held;
     logic [31:0] parents;
 
@@ -1123,7 +1125,7 @@ module lvx_tb;
     held = 32'h0000_1111;
     set_register(ADDR_MODE3, held);
     for (int unsigned kind = 0; kind < 2; kind++)
-      for (int unsigned cycle = 0; cycle < 12; cycle++) begin
+      for (int unsigned cycle = 0; cycle < cycles; cycle++) begin
         logic [31:0] data;
         logic [31:0] next;
         next = 32'h0000_2000 + 32'(16 * cycle + kind);
@@ -1154,6 +1156,36 @@ module lvx_tb;
         u_host.read_expect(ADDR_PARENTS, parents, "PARENTS after a register reset");
       end
     shadow[ADDR_MODE3[7:2]] = held;
+  endtask
+
+  // DR-15 again with clk slower than reg_clk. The core then still holds the
+  // acknowledge of the cut transfer when the bridge leaves its reset, so a
+  // request in the first cycle after it must wait for that acknowledge to fall.
+  task automatic slow_core_register_resets();
+    real slow_ns;
+    int unsigned transfer_cycles;
+
+    if (!$value$plusargs("slow_period_ns=%f", slow_ns)) slow_ns = 25.0;
+    u_clocks.change_period(slow_ns);
+    wait_clk(4);
+
+    // Length of one read, so that the sweep covers every cycle of a transfer
+    transfer_cycles = 0;
+    fork
+      u_host.read_expect(ADDR_JOB, shadow[ADDR_JOB[7:2]], "read at the slow core clock");
+      begin
+        @(posedge reg_req);
+        while (reg_ack !== 1'b1) begin
+          @(posedge reg_clk);
+          transfer_cycles++;
+        end
+      end
+    join
+    note($sformatf("resets: a read takes %0d reg_clk cycles at a clk period of %0.1f ns", transfer_cycles, slow_ns));
+    register_reset_sweep(transfer_cycles + 2);
+
+    u_clocks.restore_period();
+    wait_clk(4);
   endtask
 
   // rst_n in each cycle of a START write or a read: no job may run after the reset
