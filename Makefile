@@ -19,6 +19,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include model/model.mk
 -include tools/checks.mk
+-include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

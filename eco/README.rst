@@ -1,0 +1,91 @@
+Zip-rule ECO
+============
+
+The base revision pads every parent to its longest list. The ECO adds
+``CTRL`` bit 1, ``ZIP``, which makes a job truncate each parent to its
+shortest list instead. It is the one functional change after netlist
+freeze, and it will be made on the routed netlist with at most 300 top-level
+cells added or moved. This folder keeps it as a patch, so that the base
+revision's RTL, model and bench stay as they are.
+
+The change
+----------
+
+``zip_rule.patch`` is a unified diff against the base, applied with ``-p1``.
+
+==========================  =================================================
+File                        Change
+==========================  =================================================
+``rtl/lvx_regfile.sv``      ``ZIP`` stored on every ``CTRL`` write and read
+                            back, and its job copy ``job_zip``, taken from
+                            the write data of the ``START`` write
+``rtl/lvx_front.sv``        ``job_zip`` from the register file to the length
+                            unit
+``rtl/lvx_length.sv``       the count rule under ``job_zip``, see below
+``doc/interface.rst``       ``ZIP`` in the register table and its rules,
+                            ``count = min`` in section Lengths and rows
+``model/lvx_ref_pkg.sv``    the rule as a job field, the count of a parent
+                            the shortest configured list when it is set
+``tb/``                     the rule in each job's ``START`` write, ``+zip``,
+                            the ``zip`` run and a hand-worked model case
+``design.json``             the ``zip`` run in the bench list
+==========================  =================================================
+
+In the length unit only the comparison after the lengths changes. The
+outputs of the three pairwise compares, at full width and after clamping to
+31, are inverted by ``job_zip``, which turns the largest length into the
+smallest. The drop test, the thermometer code
+and the long test each invert their per-list terms and their result, so a
+parent is dropped when any configured list is empty, and bit t-1 and the
+long test need every configured list to reach t or 31. A list that is not
+configured takes no part under either rule. The queue, the assigner and
+everything after them are unchanged, and so are the tiles of a ``CHILD``
+lane.
+
+The job takes bit 1 from the data of the write that starts it rather than
+from the stored bit, because ``START`` only exists as a ``CTRL`` write. A
+``CTRL`` write while ``BUSY`` is 1 stores the bit and leaves the running
+job alone.
+
+Applying and running
+--------------------
+
+=============================  ================================================
+Command                        What it does
+=============================  ================================================
+``make eco-copy``              exports the committed checkout into
+                               ``build/eco/src`` and applies the patch, and
+                               fails if any hunk does not apply exactly
+``make eco-bench``             builds the copy's bench as section Running of
+                               the Loei-LVX testbench gives it, with
+                               ``eco/icg_cell.sv`` for the kit's clock gate,
+                               then runs every bench run of the copy's
+                               ``design.json`` with ``+zip=0`` and with
+                               ``+zip=1``, four at a time
+``make eco-synth``             synthesizes the copy's top into
+                               ``build/eco/synth``
+``make eco-bench-selftest``    runs the ``zip`` run on the copy without its
+                               RTL hunks and on a copy whose model keeps the
+                               longest-list rule, and passes only if both fail
+=============================  ================================================
+
+``eco-bench`` fails on any ``BENCH FAIL`` and on any run without
+``BENCH PASS``. Its logs are in ``build/eco/bench``. ``ECO_RUNS`` replaces
+the run list with the test names given, for example ``make eco-bench
+ECO_RUNS=zip``.
+
+By hand, in ``build/eco/src`` after the build::
+
+    obj_dir/Vlvx_tb +test=wide +zip=1 +period_ns=0.943
+    obj_dir/Vlvx_tb +test=zip +period_ns=0.943
+
+The ``zip`` run sets each job's rule itself, so ``+zip`` does not change it.
+
+Regenerating the patch
+----------------------
+
+The base RTL keeps moving in other files. To carry the change to a new
+base, apply the patch in a checkout of it, resolve any hunk that fails,
+write the diff of the changed files with ``git diff`` into this folder, and
+check the files out again, so that the checkout stays at its base. The
+register file hunk is kept small for that reason.
