@@ -1,0 +1,115 @@
+# The zip-rule ECO on a copy of the checkout
+#
+# make eco-copy           the committed checkout in build/eco/src with eco/zip_rule.patch applied
+# make eco-bench          the copy's bench, every run under both zip rules, then the zip run
+# make eco-synth          synthesis of the copy's top into build/eco/synth
+# make eco-bench-selftest eco-bench on two bad copies, each of which must fail
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCH := eco/zip_rule.patch
+ECO_CELLS := $(CURDIR)/eco/icg_cell.sv
+ECO_STAMP := $(ECO_SRC)/.patched
+ECO_BENCH := $(ECO_SRC)/obj_dir/Vlvx_tb
+ECO_LOGS := $(ECO)/bench
+ECO_RUNS ?=
+ECO_JOBS ?= $(THREADS)
+
+.PHONY: eco-copy eco-bench eco-synth eco-bench-selftest
+
+# Export and patch. git apply takes no fuzz, so a hunk that does not match
+# the checkout exactly fails the copy.
+define eco_copy
+	rm -rf $(1) && mkdir -p $(1)
+	git archive --format=tar HEAD | tar -x -C $(1)
+	cd $(1) && git apply --check $(CURDIR)/$(ECO_PATCH) && git apply $(CURDIR)/$(ECO_PATCH)
+endef
+
+eco-copy:
+	$(call eco_copy,$(ECO_SRC))
+	touch $(ECO_STAMP)
+	@echo "eco-copy: $(ECO_PATCH) applied to $$(git rev-parse --short HEAD) in $(ECO_SRC)"
+
+$(ECO_STAMP): $(ECO_PATCH)
+	$(MAKE) --no-print-directory eco-copy
+
+# The bench as the bench README builds it, with the project's model of the
+# kit's clock gate in the file list
+define eco_build
+	cd $(1) && verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal \
+	  --top-module lvx_tb -f rtl/files.f -f rtl/models.f $(ECO_CELLS) \
+	  model/lvx_ref_pkg.sv tb/lvx_tb_pkg.sv tb/lvx_model_check.sv \
+	  tb/lvx_clock_gen.sv tb/lvx_reg_host.sv tb/lvx_offset_sender.sv \
+	  tb/lvx_column_decoder.sv tb/lvx_row_writer.sv tb/lvx_row_checker.sv \
+	  tb/lvx_tb.sv > build.log 2>&1 || { tail -20 build.log; exit 1; }
+endef
+
+$(ECO_BENCH): $(ECO_STAMP) $(ECO_CELLS)
+	$(call eco_build,$(ECO_SRC))
+
+# Every bench run of the copy's design.json under both rules, and the zip
+# run once more if the list lacks it. A run passes only on BENCH PASS and
+# no BENCH FAIL. ECO_RUNS replaces the list.
+define eco_runs
+	@mkdir -p $(2)
+	@period=$$(python3 -c "import json; print(json.load(open('$(1)/design.json'))['clocks'][0]['period_ns'])"); \
+	if [ -n "$(ECO_RUNS)" ]; then printf '%s\n' $(ECO_RUNS) | sed 's/^/+test=/'; \
+	else python3 -c "import json; runs = json.load(open('$(1)/design.json'))['bench']['plusargs']; \
+	  print('\n'.join(f'{run} +zip={rule}' for rule in (0, 1) for run in runs)); \
+	  print('' if '+test=zip' in runs else '+test=zip')"; fi \
+	  | grep -v '^$$' > $(2)/runs.txt; \
+	cat $(2)/runs.txt | xargs -P $(ECO_JOBS) -I {} sh -c \
+	  'log=$(2)/$$(echo "{}" | tr -d + | tr " =" "_-").log; start=$$(date +%s%N); \
+	   $(1)/obj_dir/Vlvx_tb {} +period_ns='"$$period"' > $$log 2>&1; \
+	   tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	   if grep -q "^BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then verdict=FAIL; else verdict=pass; fi; \
+	   printf "%-4s %-34s %4d.%d s\n" $$verdict "{}" $$((tenths / 10)) $$((tenths % 10))'; \
+	failed=0; total=0; \
+	for log in $(2)/*.log; do total=$$((total + 1)); \
+	  if grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	    failed=$$((failed + 1)); echo "FAIL $$log"; grep -m3 '^ERROR' $$log; fi; done; \
+	if [ $$failed -gt 0 ]; then echo "eco-bench: $$failed of $$total runs failed"; exit 1; fi; \
+	echo "eco-bench: all $$total runs passed"
+endef
+
+eco-bench: $(ECO_BENCH)
+	@rm -rf $(ECO_LOGS)
+	$(call eco_runs,$(ECO_SRC),$(ECO_LOGS))
+
+# Synthesis of the copy's top with the project's script, run in the copy
+eco-synth: $(ECO_STAMP)
+	@run=$(abspath $(ECO))/synth.run.$$$$; rm -rf $$run; mkdir -p $$run; \
+	cd $(ECO_SRC) && $(GATESYN) tools/synth.tcl lvx_top $$run $(THREADS) > $$run/synth.log 2>&1 \
+	  || { tail -20 $$run/synth.log; exit 1; }; \
+	rm -rf $(abspath $(ECO))/synth && mv $$run $(abspath $(ECO))/synth
+	cat $(ECO)/synth/results.txt $(ECO)/synth/figures.txt
+
+# Two bad copies must fail the zip run: the patch without its RTL hunks
+# (the base RTL ignores bit 1), and the patched copy with a model that keeps
+# the longest-list rule
+ECO_BAD := $(ECO)/selftest
+
+eco-bench-selftest:
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	awk '/^diff --git /{skip = ($$3 ~ /^a\/rtl\//)} !skip' $(ECO_PATCH) > $(ECO_BAD)/no_rtl.patch
+	grep -q '^diff --git a/rtl/' $(ECO_PATCH) && ! grep -q '^diff --git a/rtl/' $(ECO_BAD)/no_rtl.patch
+	rm -rf $(ECO_BAD)/no_rtl && mkdir -p $(ECO_BAD)/no_rtl
+	git archive --format=tar HEAD | tar -x -C $(ECO_BAD)/no_rtl
+	cd $(ECO_BAD)/no_rtl && git apply $(abspath $(ECO_BAD))/no_rtl.patch
+	$(call eco_copy,$(ECO_BAD)/longest_model)
+	sed -i 's/if (zip ? lengths\[i\] < count : lengths\[i\] > count)/if (lengths[i] > count)/' \
+	  $(ECO_BAD)/longest_model/model/lvx_ref_pkg.sv
+	! cmp -s $(ECO_SRC)/model/lvx_ref_pkg.sv $(ECO_BAD)/longest_model/model/lvx_ref_pkg.sv
+	@failed=0; for bad in no_rtl longest_model; do \
+	  $(MAKE) --no-print-directory eco-selftest-case ECO_CASE=$$bad ECO_RUNS=zip > $(ECO_BAD)/$$bad.txt 2>&1; status=$$?; \
+	  cat $(ECO_BAD)/$$bad.txt | grep -E '^(FAIL|pass|eco-bench|ERROR)' | head -8; \
+	  if [ $$status -eq 0 ]; then echo "FAIL eco-bench passed on the $$bad copy"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^eco-bench: [0-9]* of [0-9]* runs failed' $(ECO_BAD)/$$bad.txt; then \
+	    echo "FAIL the $$bad copy failed without a failed run"; tail -5 $(ECO_BAD)/$$bad.txt; failed=$$((failed + 1)); \
+	  else echo "pass: eco-bench fails on the $$bad copy"; fi; done; \
+	exit $$failed
+
+.PHONY: eco-selftest-case
+eco-selftest-case:
+	$(call eco_build,$(ECO_BAD)/$(ECO_CASE))
+	$(call eco_runs,$(ECO_BAD)/$(ECO_CASE),$(ECO_BAD)/$(ECO_CASE)_logs)
