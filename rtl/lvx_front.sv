@@ -28,7 +28,7 @@ module lvx_front (
   output logic [63:0]   push_parent,
   output logic [19:0]   push_count,
   output logic [3:0]    push_long,
-  output logic [123:0]  push_full,
+  output logic [30:0]   push_full,
   output logic [35:0]   push_code,
   output logic [383:0]  push_start,
   output logic [59:0]   push_length,

@@ -23,7 +23,7 @@ module lvx_length (
   output logic [3:0][15:0]       push_parent,
   output logic [3:0][4:0]        push_count,
   output logic [3:0]             push_long,
-  output logic [3:0][30:0]       push_full,
+  output logic [30:0]            push_full,
   output logic [3:0][8:0]        push_code,
   output logic [3:0][2:0][31:0]  push_start,
   output logic [3:0][2:0][4:0]   push_length,
@@ -60,7 +60,8 @@ module lvx_length (
   logic [2:0][3:0]        same;
   logic [2:0][3:0][31:0]  start;
   logic [2:0][3:0][4:0]   short_length;
-  logic [3:0][31:0]       count;
+  logic [3:0]             long_first;
+  logic [31:0]            full_count;
   logic [3:0][4:0]        short_count;
   logic [3:0][8:0]        code;
   logic [3:0]             candidate;
@@ -131,18 +132,17 @@ module lvx_length (
     end
   end
 
-  // Count rule: the longest configured list. The three pairs are compared
-  // side by side at full width for the long-count register, and again after
-  // clamping to 31 for the queue's short count, which the queue's write
-  // waits for. The same rule gives the thermometer code up to 9 that the
-  // assigner takes (bit t-1 set for a count of t or more) and the drop test,
-  // both from each list's length beside the compares. A list that is not
-  // configured takes no part.
+  // Count rule: the longest configured list. The lengths are clamped to 31
+  // and compared in pairs for the queue's short count, and the one parent
+  // that may take a long-count register has its lengths compared at full
+  // width below. The same rule gives the thermometer code up to 9 that the
+  // assigner takes (bit t-1 set for a count of t or more), the drop test and
+  // the long test, from each list's length beside the compares. A list that
+  // is not configured takes no part.
   always_comb begin
     for (int position = 0; position < 4; position++) begin
       logic [2:0][31:0] taking;
       logic [2:0][4:0]  clamped;
-      logic [2:0]       above;
       logic [2:0]       short_above;
 
       for (int list = 0; list < 3; list++) begin
@@ -155,17 +155,6 @@ module lvx_length (
         for (int list = 0; list < 3; list++) begin
           code[position][t-1] = code[position][t-1] || (configured[list] && length[list][position] >= 32'(t));
         end
-      end
-
-      above[0] = taking[1] > taking[0];
-      above[1] = taking[2] > taking[0];
-      above[2] = taking[2] > taking[1];
-      if (above[1] && above[2]) begin
-        count[position] = taking[2];
-      end else if (above[0]) begin
-        count[position] = taking[1];
-      end else begin
-        count[position] = taking[0];
       end
 
       short_above[0] = clamped[1] > clamped[0];
@@ -201,6 +190,42 @@ module lvx_length (
       long_maybe[position] = long_maybe[position] && candidate[position];
     end
   end
+
+  // Full count of the first parent that may be long. Only it can be pushed
+  // as a long parent in this cycle, since the pushes stop at the second.
+  always_comb begin
+    logic [2:0][31:0] taking;
+    logic [2:0]       above;
+
+    long_first = '0;
+    for (int position = 3; position >= 0; position--) begin
+      if (long_maybe[position]) begin
+        long_first = 4'b0001 << position;
+      end
+    end
+
+    taking = '0;
+    for (int list = 0; list < 3; list++) begin
+      for (int position = 0; position < 4; position++) begin
+        if (long_first[position] && configured[list]) begin
+          taking[list] = taking[list] | length[list][position];
+        end
+      end
+    end
+
+    above[0] = taking[1] > taking[0];
+    above[1] = taking[2] > taking[0];
+    above[2] = taking[2] > taking[1];
+    if (above[1] && above[2]) begin
+      full_count = taking[2];
+    end else if (above[0]) begin
+      full_count = taking[1];
+    end else begin
+      full_count = taking[0];
+    end
+  end
+
+  assign push_full = full_count[30:0];
 
   // Clamp the first offset below its predecessor in each list
   always_comb begin
@@ -279,7 +304,6 @@ module lvx_length (
       push_parent[entry] = '0;
       push_count[entry] = '0;
       push_long[entry] = 1'b0;
-      push_full[entry] = '0;
       push_code[entry] = '0;
       push_start[entry] = '0;
       push_length[entry] = '0;
@@ -288,7 +312,6 @@ module lvx_length (
           push_parent[entry] = parent[position];
           push_count[entry] = short_count[position];
           push_long[entry] = long[position];
-          push_full[entry] = count[position][30:0];
           push_code[entry] = code[position];
           for (int list = 0; list < 3; list++) begin
             push_start[entry][list] = start[list][position];

@@ -22,7 +22,7 @@ module lvx_queue
   input  logic [63:0]            push_parent,
   input  logic [19:0]            push_count,
   input  logic [3:0]             push_long,
-  input  logic [123:0]           push_full,
+  input  logic [30:0]            push_full,
   input  logic [383:0]           push_start,
   input  logic [59:0]            push_length,
   output logic [3:0]             queue_space,
@@ -100,15 +100,12 @@ module lvx_queue
   logic             long_head;
   logic [1:0]       long_used;
   logic             long_push;
-  logic [30:0]      long_value;
 
   always_comb begin
     long_push = 1'b0;
-    long_value = '0;
     for (int i = 0; i < 4; i++) begin
       if (push_valid[i] && push_long[i]) begin
         long_push = 1'b1;
-        long_value = long_value | push_full[31*i +: 31];
       end
     end
   end
@@ -131,7 +128,7 @@ module lvx_queue
 
   always_ff @(posedge clk) begin
     if (long_push) begin
-      long_count[long_tail] <= long_value;
+      long_count[long_tail] <= push_full;
     end
   end
 

@@ -82,7 +82,7 @@ module lvx_top
   logic [63:0]   push_parent;
   logic [19:0]   push_count;
   logic [3:0]    push_long;
-  logic [123:0]  push_full;
+  logic [30:0]   push_full;
   logic [1:0]    long_free;
   logic          long_release;
   logic [30:0]   long_head_count;
