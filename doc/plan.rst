@@ -96,7 +96,11 @@ the list's first offset, and lengths are clamped to 16. The 5-bit count holds
 1 to 30 as they are, and 31 for any count of 31 or more. Such a long entry
 has its full 31-bit count in one of two long-count registers, taken in push
 order. The length unit pushes at most one long parent a cycle, and only when
-a long-count register is free. A register is freed at the edge where the
+a long-count register is free. Whether a parent may be long is found from its
+offsets without the subtraction (they differ above bit 4, or are 0 and 31
+below it), so that this limit does not wait for the lengths. Only the first
+such parent of a cycle can be pushed as long, so the full-width comparison
+is made for that parent alone. A register is freed at the edge where the
 head moves past its entry, and the length unit may push into it in the next
 cycle. Two are enough for back-to-back long parents. A long parent that
 starts inside the beat that finishes its predecessor has at least 24 rows
@@ -115,6 +119,11 @@ parents only move the next start further out. The bound therefore holds
 under both rules. The rows that the head still owes are taken from its count
 alone, never from the list ends, since those overstate it under the
 shortest-list rule.
+
+The queue's entries load through clock gates. Every free entry within reach
+of the four push ports loads in every cycle, pushed or not, so the gates
+follow the tail and the registered free count and never wait for the length
+unit. A free entry is read by nothing until it is pushed.
 
 In a replayed pass the length unit reads the rings from word 0, one word of
 each list a cycle, into the staging registers, and pushes the same entries

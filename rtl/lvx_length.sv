@@ -67,10 +67,8 @@ module lvx_length (
   logic [3:0]             candidate;
   logic [3:0]             long;
   logic [3:0]             long_maybe;
-  logic [2:0]             long_rank;
-  logic [2:0]             long_second;
-  logic                   long_seen;
-  logic [2:0]             allowed;
+  logic [3:0]             blocked;
+  logic [2:0]             total_open;
   logic [3:0][2:0]        rank;
   logic [2:0]             total;
   logic                   clamping;
@@ -178,8 +176,9 @@ module lvx_length (
       long[position] = long[position] && candidate[position];
 
       // A length of 31 or more needs the offsets to differ above bit 4, or
-      // to be 0 and 31 below it. This test needs no subtraction, so it can
-      // limit the pushes early, and it holds for every long parent.
+      // to be 0 and 31 below it. This test needs neither the subtraction
+      // nor the drop test, so it can limit the pushes early, and it holds
+      // for every long parent. Such a parent is never dropped.
       long_maybe[position] = 1'b0;
       for (int list = 0; list < 3; list++) begin
         long_maybe[position] = long_maybe[position]
@@ -187,7 +186,7 @@ module lvx_length (
                                    && (stage_head[list][position][31:5] != lower[list][position][31:5]
                                        || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0)));
       end
-      long_maybe[position] = long_maybe[position] && candidate[position];
+      long_maybe[position] = long_maybe[position] && has_parent[position] && pending[position];
     end
   end
 
@@ -269,32 +268,26 @@ module lvx_length (
   // pushed a cycle. The pushes stop at the first parent that may be long
   // and can't have one, as they stop where the queue is full.
   always_comb begin
-    long_rank = 3'd4;
-    long_second = 3'd4;
-    long_seen = 1'b0;
+    logic [2:0] seen;
+
+    seen = 3'd0;
     for (int position = 0; position < 4; position++) begin
-      if (long_maybe[position]) begin
-        if (!long_seen) begin
-          long_rank = rank[position];
-        end else if (long_second == 3'd4) begin
-          long_second = rank[position];
-        end
-        long_seen = 1'b1;
-      end
+      seen = seen + 3'(long_maybe[position]);
+      blocked[position] = (long_free == 2'd0) ? seen != 3'd0 : seen > 3'd1;
     end
-    allowed = (long_free == 2'd0) ? long_rank : long_second;
+    total_open = 3'd0;
+    for (int position = 0; position < 4; position++) begin
+      total_open = total_open + 3'(candidate[position] && !blocked[position]);
+    end
   end
 
-  assign fits = drain || ({1'b0, positions_left} <= queue_space && allowed == 3'd4);
+  assign fits = drain || ({1'b0, positions_left} <= queue_space && blocked == 4'b0000);
   assign pushing = work && !clamping && !drain;
   assign consume = work && !clamping && fits;
   assign partial = pushing && !fits;
   assign release_all = consume && last_half;
   always_comb begin
-    room = ({1'b0, total} <= queue_space) ? total : queue_space[2:0];
-    if (allowed < room) begin
-      room = allowed;
-    end
+    room = ({1'b0, total_open} <= queue_space) ? total_open : queue_space[2:0];
   end
   assign push_number = pushing ? room : 3'd0;
 

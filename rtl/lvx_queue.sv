@@ -213,7 +213,6 @@ module lvx_queue
   logic [ENTRIES-1:0] wide_stored;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
-    logic [3:0]       port_select;
     logic [3:0]       port_place;
     logic             write;
     logic [15:0]      parent_in;
@@ -223,12 +222,19 @@ module lvx_queue
 
     for (genvar i = 0; i < 4; i++) begin : g_port
       assign port_place[i] = tail[(j - i + ENTRIES) % ENTRIES];
-      assign port_select[i] = push_valid[i] && port_place[i];
     end
 
-    // The data follow the tail alone, so that only the gate waits for
-    // push_valid.
-    assign write = |port_select;
+    // The data follow the tail alone, and so does the gate: every free
+    // entry within reach of the push ports loads in every cycle, whether it
+    // is pushed or not. A free entry is read by nothing until it is pushed,
+    // and the push port's valid bits come too late for a clock gate.
+    logic [3:0] port_free;
+
+    for (genvar i = 0; i < 4; i++) begin : g_free
+      assign port_free[i] = port_place[i] && 4'(i) < queue_space;
+    end
+
+    assign write = |port_free;
 
     always_comb begin
       parent_in = '0;
