@@ -146,7 +146,7 @@ index edd6c36..6974200 100644
          parent_of.push_back(p);
          position_of.push_back(q);
 diff --git a/rtl/lvx_front.sv b/rtl/lvx_front.sv
-index e486386..34b20ef 100644
+index 64db6f3..c83e353 100644
 --- a/rtl/lvx_front.sv
 +++ b/rtl/lvx_front.sv
 @@ -67,6 +67,7 @@ module lvx_front (
@@ -174,7 +174,7 @@ index e486386..34b20ef 100644
      .head_valid     (head_valid),
      .base           (base),
 diff --git a/rtl/lvx_length.sv b/rtl/lvx_length.sv
-index 2e76c46..29b2b56 100644
+index d20b54d..6f752e8 100644
 --- a/rtl/lvx_length.sv
 +++ b/rtl/lvx_length.sv
 @@ -14,6 +14,7 @@ module lvx_length (
@@ -185,10 +185,10 @@ index 2e76c46..29b2b56 100644
    input  logic [2:0][3:0][31:0]  stage_head,
    input  logic [2:0]             head_valid,
    input  logic [2:0][31:0]       base,
-@@ -138,12 +139,19 @@ module lvx_length (
-   // assigner takes (bit t-1 set for a count of t or more) and the drop test,
-   // both from each list's length beside the compares. A list that is not
-   // configured takes no part.
+@@ -137,11 +138,18 @@ module lvx_length (
+   // assigner takes (bit t-1 set for a count of t or more), the drop test and
+   // the long test, from each list's length beside the compares. A list that
+   // is not configured takes no part.
 +  //
 +  // Under job_zip the rule is the shortest list. Each compare and each
 +  // per-list term is inverted, so the sums over the lists become products:
@@ -198,14 +198,13 @@ index 2e76c46..29b2b56 100644
      for (int position = 0; position < 4; position++) begin
        logic [2:0][31:0] taking;
        logic [2:0][4:0]  clamped;
-       logic [2:0]       above;
        logic [2:0]       short_above;
 +      logic             occupied;
 +      logic             reaching;
  
        for (int list = 0; list < 3; list++) begin
          taking[list] = configured[list] ? length[list][position] : 32'd0;
-@@ -153,13 +161,14 @@ module lvx_length (
+@@ -151,13 +159,14 @@ module lvx_length (
        for (int t = 1; t <= 9; t++) begin
          code[position][t-1] = 1'b0;
          for (int list = 0; list < 3; list++) begin
@@ -213,19 +212,6 @@ index 2e76c46..29b2b56 100644
 +          code[position][t-1] = code[position][t-1] || (configured[list] && ((length[list][position] >= 32'(t)) ^ job_zip));
          end
 +        code[position][t-1] = code[position][t-1] ^ job_zip;
-       end
- 
--      above[0] = taking[1] > taking[0];
--      above[1] = taking[2] > taking[0];
--      above[2] = taking[2] > taking[1];
-+      above[0] = configured[1] && ((taking[1] > taking[0]) ^ job_zip);
-+      above[1] = configured[2] && ((taking[2] > taking[0]) ^ job_zip);
-+      above[2] = configured[2] && (!configured[1] || ((taking[2] > taking[1]) ^ job_zip));
-       if (above[1] && above[2]) begin
-         count[position] = taking[2];
-       end else if (above[0]) begin
-@@ -168,9 +177,9 @@ module lvx_length (
-         count[position] = taking[0];
        end
  
 -      short_above[0] = clamped[1] > clamped[0];
@@ -237,7 +223,7 @@ index 2e76c46..29b2b56 100644
        if (short_above[1] && short_above[2]) begin
          short_count[position] = clamped[2];
        end else if (short_above[0]) begin
-@@ -178,15 +187,15 @@ module lvx_length (
+@@ -165,15 +174,15 @@ module lvx_length (
        end else begin
          short_count[position] = clamped[0];
        end
@@ -259,7 +245,35 @@ index 2e76c46..29b2b56 100644
 +      long[position] = (reaching ^ job_zip) && candidate[position];
  
        // A length of 31 or more needs the offsets to differ above bit 4, or
-       // to be 0 and 31 below it. This test needs no subtraction, so it can
+       // to be 0 and 31 below it. This test needs neither the subtraction
+@@ -183,10 +192,11 @@ module lvx_length (
+       for (int list = 0; list < 3; list++) begin
+         long_maybe[position] = long_maybe[position]
+                                || (configured[list]
+-                                   && (stage_head[list][position][31:5] != lower[list][position][31:5]
+-                                       || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0)));
++                                   && ((stage_head[list][position][31:5] != lower[list][position][31:5]
++                                        || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0))
++                                       ^ job_zip));
+       end
+-      long_maybe[position] = long_maybe[position] && has_parent[position] && pending[position];
++      long_maybe[position] = (long_maybe[position] ^ job_zip) && has_parent[position] && pending[position];
+     end
+   end
+ 
+@@ -212,9 +222,9 @@ module lvx_length (
+       end
+     end
+ 
+-    above[0] = taking[1] > taking[0];
+-    above[1] = taking[2] > taking[0];
+-    above[2] = taking[2] > taking[1];
++    above[0] = configured[1] && ((taking[1] > taking[0]) ^ job_zip);
++    above[1] = configured[2] && ((taking[2] > taking[0]) ^ job_zip);
++    above[2] = configured[2] && (!configured[1] || ((taking[2] > taking[1]) ^ job_zip));
+     if (above[1] && above[2]) begin
+       full_count = taking[2];
+     end else if (above[0]) begin
 diff --git a/rtl/lvx_regfile.sv b/rtl/lvx_regfile.sv
 index 70e141a..ba7749f 100644
 --- a/rtl/lvx_regfile.sv
