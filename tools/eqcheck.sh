@@ -14,14 +14,7 @@ out=$(realpath -m "$out")
 rm -rf "$out"
 mkdir -p "$out/in"
 
-libraries=("$nldm"/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib)
-for vt in LVT RVT SLVT; do
-  libraries+=("$nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
-  for group in SIMPLE AO OA; do
-    libraries+=("$nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz")
-  done
-done
-libraries+=("$nldm/fakeram_256x128.lib" "$nldm/fakeregfile_128x64.lib")
+source "$(dirname "$0")/kit_libraries.sh"
 
 sources=()
 while read -r line; do

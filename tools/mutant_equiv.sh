@@ -46,14 +46,7 @@ open(target, "w").write("\n".join(lines))
 END
 diff -u "$file" "$out/mutant/$file" > "$out/mutant.diff" && { echo "mutant_equiv.sh: no change made"; exit 4; }
 
-libraries=("$nldm"/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib)
-for vt in LVT RVT SLVT; do
-  libraries+=("$nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
-  for group in SIMPLE AO OA; do
-    libraries+=("$nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz")
-  done
-done
-libraries+=("$nldm/fakeram_256x128.lib" "$nldm/fakeregfile_128x64.lib")
+source "$(dirname "$0")/kit_libraries.sh"
 library_flags=()
 for library in "${libraries[@]}"; do
   library_flags+=(--lib "$library")
