@@ -235,6 +235,31 @@ released at the edge after the last piece that reads it has entered the I1b
 register; the reads then reach the banks before the first write of the next
 tile.
 
+Size
+----
+
+The requirements estimate about 21,000 cells for a partition and 19,000 for
+the top. With ``TILE_ROWS`` at 512, the top of its range, synthesis gives
+the counts below (run 15, commit d268db4). We take them as the corrected
+planned size. Neither level is padded or cut.
+
+============  ========  =========  ===============================
+Level         Estimate  Synthesis  Flops
+============  ========  =========  ===============================
+lvx_gather    21,000    10,911     2,842
+lvx_top       19,000    52,711     4,393 in ``clk``, 46 in ``reg_clk``
+============  ========  =========  ===============================
+
+The partition keeps its tiles in the eight bank macros, so its cells are
+the load register, the 1,024 validity flops, the slot registers and the 8x8
+crossbar of 64-bit rows. The top holds most of the design's registers and
+arithmetic: the offset staging (768 flops), the queue (1,290 flops, read by
+absolute index from ten entries), and in expansion and issue the 31-bit rows
+of eight slots in four lanes with their tile and bank compares. We have not
+broken the top's count down by unit. Layout then adds the load-bus
+repeaters, port buffers, the clock tree and hold cells, about 80,000 cells
+in the top after the clock tree (run 15).
+
 Partition
 ---------
 
