@@ -26,7 +26,7 @@ lvx_top,hold_slack_ns,0.010584
 lvx_top,max_delays_ns,0.943
 lvx_top,period_ns,0.943
 lvx_top,power_mw,375.406
-lvx_top,setup_slack_ns,-0.213486
+lvx_top,setup_slack_ns,0.015415
 lvx_top,synth_cells,53003
 lvx_top,timed_endpoints,37223
 lvx_top,wire_length_um,1.24664e+06

@@ -25,6 +25,8 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 12   lvx_top     ECO, final     +4.7      0         +0.7       0         2    10,225.8
 13   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    10,225.8
 14   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    10,225.8
+15   lvx_top     global route   -148.0    -44.5     +26.0      11,486    n/a  10,143.1
+16   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    n/a
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -51,3 +53,7 @@ Run 11 is the committed placement of that run's trials. Run 12's figures
 are the final report's after the ECO stage, on extracted wires, and those of
 runs 13 and 14 the functional mode's at sign-off (the shift mode's pin-to-pin miss is left
 out, see the run).
+
+Run 15 is the full-count RTL's top at the flow's gate before detailed
+routing, with the clock tree in place; its area is the cell area after the
+tree. Run 16 is a sign-off of run 14's RTL with the new shift budgets.

@@ -9,37 +9,38 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_routed.png" width="480" alt="lvx_top after routing">
 
-**Status: not signed off.** `make signoff` builds both levels from a clean
-checkout to GDS and signs them off (run 14, 138 minutes on 4 threads). The
-partition is SIGNOFF PASS. The top is SIGNOFF OPEN, with two items open:
-sign-off's static drop check, which hangs each partition's current on one
-node (a `tool:` row, with the project's own check standing in), and the
-shift-mode path from `ld_tdest` to `ld_tready`, which has no time under the
-specification's shift budget (a `limit:` row). Every other check passed.
-The RTL is frozen at commit 3d5c1ac: a later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+**Status: not signed off.** Two revisions of the RTL stand in this
+repository's history.
+
+* Run 16 is `make signoff` from a clean checkout of commit 4f49a53 (tag
+  `run16-base`), which is run 14's RTL with the specification's new shift
+  budgets. The partition is SIGNOFF PASS. The top is SIGNOFF OPEN with one item open, sign-off's static drop check on its `tool:` row (28 checks passed, both goals met). The shift-mode path from `ld_tdest` to `ld_tready` now meets.
+* The final commit carries the full parent counts that the zip-rule change
+  needs (DR-17), with the change itself as `eco/zip_rule.patch`. Its bench,
+  the patch's bench under both rules, CI and synthesis pass, but the top's
+  layout stops at its global-route gate (-148 ps at SS, run 15), so this
+  revision has not been signed off. The partition's RTL is the same in both.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload` |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/14 (sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/14 |
-| Partition clock insertion and skew (its own share) | about 170 ps | 173 ps, 10.5 ps skew | runs/13 |
-| Partition outline and utilization | 1:2, 54% | 63.1 x 126.2 um, 54.0% at floorplan | runs/05 |
+| Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload`, both revisions |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | bench `rates`, both revisions |
+| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/16 (sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/16 |
+| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/16 |
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
-| Partition coverage | 90% of lines and branches | 100%, 100% | runs/14 |
-| Partition static IR drop | at most 1.2% | 0.487% | runs/14 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean, 18 of 18 runs | runs/14 |
-| Top clk flops (chains) | at most 4,400 | 4,369 after synthesis | runs/11 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 53,012, SLVT 14.8% | runs/11 |
-| Top setup at SS after placement | -47 ps or better | +11.5 ps | runs/12 |
-| Top setup at SS, routed | 0 ps or more | +15.4 ps (func); shift `ld_tdest` to `ld_tready` -213.5 ps (pending) | runs/14 (sign-off) |
-| Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/14 (sign-off) |
-| Top outline and channels | 5:2, at most 10 um | 415.9 x 166.3 um, 8.73 um | runs/12 |
+| Partition static IR drop | at most 1.2% | 0.487% | runs/16 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/16 |
+| Top clk flops (chains) | at most 4,400 | 4,369 (run 14's RTL); 4,393, and 4,394 with the zip patch (final) | runs/11, runs/15 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 53,012 (run 14's RTL); 52,711 (final) | runs/11, runs/15 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um), from the floorplan report | runs/16 |
+| Top setup at SS, routed | 0 ps or more | func +15.4 ps; shift +357.3 ps, `ld_tdest` to `ld_tready` met in its 3 ns | runs/16 (sign-off) |
+| Top setup at SS, global route, final RTL | within the flow's gate of -50 ps | -148.0 ps (miss) | runs/15 |
+| Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/16 (sign-off) |
 | Flat clock insertion and skew | 595 ps, 100 ps | 571.3 ps, 70.1 ps at SS | runs/14, `make clock-flat` |
-| Flat timing across the hierarchy | 0 ps or more | func +15.4/+28.0 ps (SS), +162.8/+8.9 ps (FF); shift misses on `ld_tready` alone | runs/14, `make flat-timing` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | func +15.4/+28.0 ps at SS (runs/16); shift not yet run with the new budgets | runs/16, `make flat-timing` |
 | SLVT share, partition and top | at most 28% | 1.95%, 16.40% | runs/14, `make slvt-share` |
 | Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.573%, split 1.060% | runs/14, `make ir-split` |
 | Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/14, `make xcheck` |
@@ -49,40 +50,34 @@ estimates.
 
 ## Open items
 
-- Sign-off's drop analysis puts each partition's 77.36 mW on one node at
-  its centre and reads 6.51% at the top (runs 13 and 14, the second with
-  sign-off 1.6d). `scripts/ir_top` stands in and gives 0.573% for the top's
-  share and 0.473% across the vias into each partition (`make ir-top`).
-- The specification gives every port 5 ns each way of the 10 ns shift period,
-  which leaves no time for the pin-to-pin path from `ld_tdest` to `ld_tready`
-  that the interface defines. Sign-off's shift-mode output check and the
-  flat timing check miss by the path's own delay (pending rows, runs/14), so
-  `make signoff` ends with an error after all its checks have run.
-- The top's constraint audit traces every port bit on its own and takes
-  about 75 minutes of the top's 89-minute sign-off run (patience 15).
-- The interface's rate section promises 7.8 rows a cycle for lists that
-  average four or more elements. Runs of 32 one-element parents then 32 of
-  seven meet its conditions and give 5.46 rows a cycle (bench `rates`,
-  printed, not judged); the length unit takes about 1.6 one-row parents a
-  cycle where the plan gives it four. The sustained workload of the plan
-  gives 7.892, and a job of four-row parents is judged against the floor
-  (7.997). The whole-tile decoder gives 4.97.
-- The queue keeps parent counts only up to 32. That is exact under the
-  longest-list rule but gives wrong rows for counts above 8 under the
-  shortest-list zip rule, so the planned zip-rule change needs a wider count
-  field first (about 260 flops, against 31 flops of headroom under the
-  limit of 4,400).
-- Six top mutants of the sign-off draw survive, two over all modules and
-  four in control logic; the check passes with 28 of 30 and 16 of 20. For
-  five of them the bench README gives a reading of the RTL, with equal
-  traces, that they change no output, and the sixth needs a job of 4 M
-  cycles. No proof was run.
-- The register reset sweep cannot expose a stale acknowledge (DR-15) at
-  these clock rates; the bridge's guard is there but not shown by a test.
+- The final RTL's top misses at global route by 148 ps with an overflow of
+  11,486 tracks, crowded at the west edge of offset ring 1 (x = 171 um)
+  where the load bus crosses the top's column. Run 14's RTL with only the
+  38 recovered flops misses in the same way, so the top's floorplan closes
+  with too little margin for any change of its netlist (runs/15). It was
+  not routed, so that revision has no sign-off and no hand-off views.
+- Runs of 32 one-row parents then 32 seven-row parents give 5.458 rows a
+  cycle against the interface's floor of 7.8 (pending `runs_rate`). The
+  queue's ten entries, eight of them held by a beat of one-row parents in
+  I0, limit it. Queues of 14 and 15 entries gave 6.25 and 6.74 at about 130
+  flops an entry, past the seven places left in the chains, and freeing
+  I0's entries early gave nothing (DR-18, runs/15). The interface's rate
+  section states the miss.
+- Sign-off's drop analysis puts each partition's current on one node at its
+  centre (pending `lvx_top:ir`, a `tool:` row). `scripts/ir_top` stands in:
+  it spreads each partition's current over its pin straps and counts the
+  top's own cells against 0.8%, and the vias into each partition for the
+  split (`make ir-top`, `make ir-split`).
+- Six top mutants of the sign-off draw survive. Mutant 8 needs 2^25 rows
+  before a start with bit 25 set can exist, about 4.2 M cycles, and no
+  shorter job reaches it. The equivalence check left the other five
+  undecided at the top level (`tools/logs/mutant_equiv.txt`).
+- The bridge passes the stale-acknowledge sweep with `clk` at 25 ns and
+  fails it from 32 ns, far below the interface's clock rate (bench README).
+  One `reg_ack` check now allows one more `reg_clk` cycle after a core
+  reset, and that check was not seen to fail on a bad input.
 - The top's layout stages after placement repeat much of the partition's
-  scripts (clock tree, global route, final report, GDS) and should share them.
-- The top's ECO gives 19 registers a later clock on purpose, so the flat
-  clock spread includes that useful skew.
+  scripts.
 
 ## Using it
 
@@ -96,6 +91,8 @@ estimates.
 | `make views-top` | the routed top's LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
 | `make signoff-scripts` | the project's own checks on what the last whole sign-off runs left |
+| `make runs-rate` | the bench's runs job against the interface's rate floor |
+| `make eco-copy eco-bench eco-synth` | the zip-rule patch applied to a copy, its bench under both rules, its synthesis |
 
 `build/` holds every result and can be a link to a scratch disk. The tools
 that run each step, with their versions, are listed in `tools/README.rst`.
