@@ -54,9 +54,9 @@ The top's run took about 118 minutes, the audit most of it, and the whole
 machine. The six mutant survivors are those of run 14.
 
 The project's own checks then started on the run's results. When this
-record was written only the first flat-timing session had finished (func
-at SS, setup +15.4 ps and hold +28.0 ps, met). The other flat-timing
-sessions, shift mode among them, and the clock, SLVT, drop, floorplan,
+record was written the functional flat-timing sessions had finished and
+met (SS setup +15.4 ps and hold +28.0 ps, FF setup +162.8 ps and hold
++8.9 ps). The shift-mode sessions and the clock, SLVT, drop, floorplan,
 scan-chain and four-state checks had not finished, so their figures here
 and in the README are run 14's, which had the same RTL and layout flow.
 

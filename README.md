@@ -40,7 +40,7 @@ repository's history.
 | Top setup at SS, global route, final RTL | within the flow's gate of -50 ps | -148.0 ps (miss) | runs/15 |
 | Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/16 (sign-off) |
 | Flat clock insertion and skew | 595 ps, 100 ps | 571.3 ps, 70.1 ps at SS | runs/14, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | func +15.4/+28.0 ps at SS (runs/16); shift not yet run with the new budgets | runs/16, `make flat-timing` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | func +15.4/+28.0 ps (SS), +162.8/+8.9 ps (FF); shift not yet run with the new budgets | runs/16, `make flat-timing` |
 | SLVT share, partition and top | at most 28% | 1.95%, 16.40% | runs/14, `make slvt-share` |
 | Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.573%, split 1.060% | runs/14, `make ir-split` |
 | Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/14, `make xcheck` |
