@@ -2,6 +2,14 @@
 
 source $flow_dir/corners.tcl
 
+# The tool's own settings for the top, where LVX_HOOKS names their folder.
+# Placement reads them too, so that its repairs follow the same settings.
+proc read_top_hooks {} {
+  if {[info exists ::env(LVX_HOOKS)] && [file exists $::env(LVX_HOOKS)/$::level.tcl]} {
+    uplevel #0 [list source $::env(LVX_HOOKS)/$::level.tcl]
+  }
+}
+
 # A stage's database with the kit's and the partitions' views of each corner.
 # A session of one corner reads the partitions' view with the kit's.
 proc open_top_corners {name corners {timed 1}} {
@@ -14,9 +22,7 @@ proc open_top_corners {name corners {timed 1}} {
       }
     }
   }
-  if {[info exists ::env(LVX_HOOKS)] && [file exists $::env(LVX_HOOKS)/$::level.tcl]} {
-    source $::env(LVX_HOOKS)/$::level.tcl
-  }
+  read_top_hooks
   if {$timed} {
     read_constraints
     top_wire_rc

@@ -38,6 +38,23 @@ proc clock_cell {name} {
   global vt
   return ${name}_ASAP7_75t_$vt
 }
+
+# Clock gates in the tree's Vt: the RTL's gates take the kit's RVT cell,
+# whose enable setup at SS (57 ps) the gates' early clock makes the worst
+# of their enable paths (run 17)
+set swapped 0
+foreach inst [[block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(R|L|SL)$} $name -> base flavor] && $flavor ne $vt} {
+    set master [$db findMaster [clock_cell $base]]
+    if {$master eq "NULL"} {
+      error "no [clock_cell $base] for [$inst getName]"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "clock gates in Vt $vt: $swapped swapped"
 set_wire_rc -clock -layers $cts(wire_layers)
 
 # Floorplan: the band under the partitions, the column between P1 and P2,

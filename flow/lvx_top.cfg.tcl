@@ -45,6 +45,7 @@ set macros(north_rows) 4
 set pins(north) {row_*}
 set pins(south) {ld_* off_* rst_n scan_*}
 set pins(bus) {ld_tdata* ld_tuser*}
+set pins(spread) {off_data*}
 set pins(tracks) {M3 {0.009 0.036} M5 {0.012 0.048}}
 set pins(west) {reg_*}
 set pins(clock) clk

@@ -63,12 +63,26 @@ foreach part [masters_matching $macros(block)] {
 # 44 um of the south edge, and their wires up into the band fill every
 # vertical track there. Each bit's wire runs from its pin to both ends of
 # the band, so the pins stay near the middle.
+# The offset port's data bits go between them, evenly too. Left to the
+# placer of pins, its 256 bits crowded into 21 um of the edge at x = 163 to
+# 184 um, and the global route overflowed there (run 17).
 set bus [ports_matching $pins(bus)]
+set spread [ports_matching $pins(spread)]
+set merged {}
+set next_spread 0
+foreach name $bus {
+  lappend merged $name
+  while {$next_spread < [llength $spread] && $next_spread * [llength $bus] <= [llength $merged] * [llength $spread]} {
+    lappend merged [lindex $spread $next_spread]
+    incr next_spread
+  }
+}
+set merged [concat $merged [lrange $spread $next_spread end]]
 set bus_left [expr {$column_left + $keepout}]
 set bus_right [expr {$column_right - $keepout}]
-set step [expr {($bus_right - $bus_left) / [llength $bus]}]
+set step [expr {($bus_right - $bus_left) / [llength $merged]}]
 set index 0
-foreach name $bus {
+foreach name $merged {
   set layer [lindex $pins(vertical_layers) [expr {$index % [llength $pins(vertical_layers)]}]]
   lassign [dict get $pins(tracks) $layer] offset pitch
   set x [expr {$bus_left + ($index + 0.5) * $step}]
@@ -76,7 +90,7 @@ foreach name $bus {
   place_pin -pin_name $name -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
   incr index
 }
-set south [lsearch -all -inline -not -regexp $south [join [lmap pattern $pins(bus) {string map {* .*} "^$pattern\$"}] |]]
+set south [lsearch -all -inline -not -regexp $south [join [lmap pattern [concat $pins(bus) $pins(spread)] {string map {* .*} "^$pattern\$"}] |]]
 
 set control {}
 foreach name $north {
