@@ -214,7 +214,7 @@ $(eval $(call layout_stage,lvx_top,3_pins.odb,pins_top,pins,2_macros.odb,$(TOP_T
 $(eval $(call layout_stage,lvx_top,4_taps.odb,taps,taps,3_pins.odb))
 $(eval $(call layout_stage,lvx_top,5_pdn.odb,pdn,pdn,4_taps.odb))
 $(eval $(call layout_stage,lvx_top,6_scan_swap.odb,scan_swap,scan_swap,5_pdn.odb))
-$(eval $(call layout_stage,lvx_top,7_gpl.odb,gpl_top,gpl,6_scan_swap.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
+$(eval $(call layout_stage,lvx_top,7_gpl.odb,gpl_top,gpl,6_scan_swap.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES) flow/corners.tcl flow/corners_top.tcl tools/hooks/lvx_top.tcl))
 $(eval $(call layout_stage,lvx_top,8_scan_stitch.odb,scan_stitch,scan_stitch,7_gpl.odb))
 $(eval $(call layout_stage,lvx_top,9_dpl.odb,dpl,dpl,8_scan_stitch.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
 $(eval $(call layout_stage,lvx_top,reports/figures.txt,timing,timing,9_dpl.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))

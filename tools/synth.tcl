@@ -76,14 +76,16 @@ read_sdc -read_dir /opt/signoff sdc/$top.func.sdc
 set_clock_latency 0 [all_clocks]
 set_layout_estimate -figures {derate 0.05}
 
-# The top's core clock gets 50 ps more setup uncertainty than the SDC's,
-# because its long wires to the partitions cost more after placement than
-# the estimate foresees
+# The top at high effort, with the SDC's own uncertainty. Of four builds
+# laid out to global route with the same layout settings, this one missed
+# least: by 29 ps at SS, against 81 at medium effort with 50 ps more
+# uncertainty (the earlier setting), 113 at medium without it and 46 at
+# high with it (run 17)
 if {$top eq "lvx_top"} {
-  set_clock_uncertainty -setup 80 [get_clocks clk]
+  synthesize -effort high -stages $out/stages
+} else {
+  synthesize -stages $out/stages
 }
-
-synthesize -stages $out/stages
 
 # Results
 report_results > $out/results.txt
