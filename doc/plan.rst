@@ -187,9 +187,13 @@ number can set
 replay fetch flags follow from its index            -2
 a top bit of the lists' base offsets, which         +1
 synthesis now keeps
+the top bits of the three base offsets, which       -3
+nothing reads, removed by synthesis at high effort
 ==================================================  =====
 
-Synthesis of the result gives 4,393 (run 15), which leaves seven places.
+Synthesis of the result gave 4,393 at medium effort (run 15) and gives
+4,390 at the high effort that the top now takes (run 17), which leaves ten
+places.
 
 Replay
 ~~~~~~
@@ -240,14 +244,15 @@ Size
 
 The requirements estimate about 21,000 cells for a partition and 19,000 for
 the top. With ``TILE_ROWS`` at 512, the top of its range, synthesis gives
-the counts below (run 15, commit d268db4). We take them as the corrected
-planned size. Neither level is padded or cut.
+the counts below (run 17, commit 6af17c9; the top at high effort, which
+gave 52,711 cells and 4,393 ``clk`` flops at medium effort in run 15). We
+take them as the corrected planned size. Neither level is padded or cut.
 
 ============  ========  =========  ===============================
 Level         Estimate  Synthesis  Flops
 ============  ========  =========  ===============================
 lvx_gather    21,000    10,911     2,842
-lvx_top       19,000    52,711     4,393 in ``clk``, 46 in ``reg_clk``
+lvx_top       19,000    50,562     4,390 in ``clk``, 46 in ``reg_clk``
 ============  ========  =========  ===============================
 
 The partition keeps its tiles in the eight bank macros, so its cells are
@@ -257,8 +262,8 @@ arithmetic: the offset staging (768 flops), the queue (1,290 flops, read by
 absolute index from ten entries), and in expansion and issue the 31-bit rows
 of eight slots in four lanes with their tile and bank compares. We have not
 broken the top's count down by unit. Layout then adds the load-bus
-repeaters, port buffers, the clock tree and hold cells, about 80,000 cells
-in the top after the clock tree (run 15).
+repeaters, port buffers, the clock tree and hold cells, about 74,000 cells
+in the top after the clock tree (run 17).
 
 Partition
 ---------
