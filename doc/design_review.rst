@@ -286,8 +286,9 @@ pattern.
        gave no room for the change's own two flops.
      - medium
      - The plan lists every flop change, and 38 were recovered, which
-       leaves seven places after synthesis.
-     - synthesis record (run 15)
+       left seven places after synthesis at medium effort, and leaves ten
+       at the high effort that the top now takes.
+     - synthesis records (runs 15 and 17)
    * - R3-4
      - With L = 2 and parents (40, 40), (40, 20), (40, 40), the third waits
        for a long-count register while the second is the newest entry and

@@ -219,11 +219,14 @@ Pins                                         Edge   Layers
 
 The row pins of each lane stand straight above its partition's north pins.
 The 1,040 pins of ``ld_tdata`` and ``ld_tuser`` are spread evenly under the
-column, in bit order and on M3 and M5 in turn, one every 129 nm. The pin
-placer had put them into 44 um at the middle of the edge, where their wires
-up into the band took every vertical track. Each bit runs from its pin to
-both ends of the band, so the pins stay near the middle, where the longest
-run is about 270 um.
+column, in bit order and on M3 and M5 in turn. The pin placer had put them
+into 44 um at the middle of the edge, where their wires up into the band
+took every vertical track. Each bit runs from its pin to both ends of the
+band, so the pins stay near the middle, where the longest run is about
+270 um. The 256 pins of ``off_data`` stand between them, about one after every
+four bus pins, so that the 1,296 pins come one every 108 nm. Left to the
+pin placer, ``off_data`` took 21 um of the edge at x = 163 to 184 um, and
+the global route crowded the band above it (run 17).
 
 The M5 pins of the mirrored partitions (P2, P3) stand off the top's M5
 tracks, as the partition's outline allows (see above). The detailed route
@@ -342,11 +345,13 @@ red blocks are the banks, memories and partitions.
    :alt: placed partition, run 07
 
 .. image:: lvx_top_placed.png
-   :alt: placed top, run 12
+   :alt: placed top, run 18
 
-The top picture comes from run 12. The strip of row buffers runs along the
-north edge above the partitions, and the channels between the outer
-partitions stay nearly empty.
+The top picture comes from run 18 (the same placement as run 17's row
+S3). The strip of row buffers runs along the north edge above the
+partitions, and the channels between the outer partitions stay nearly
+empty. The band under the column is less dense than in run 15, since the
+offset data pins now spread along the column's south edge.
 
 The routed partition is drawn by ``flow/picture_routed.tcl`` from its final
 DEF, with M2 to M5 and the cells, and without fill and supply wires. M5,
@@ -360,7 +365,7 @@ alone. The band carries the load bus along the whole south edge, and M6 over
 P1 and P2 carries the slot buses of P0 and P3 to their channels.
 
 .. image:: lvx_top_routed.png
-   :alt: routed top, run 12
+   :alt: routed top, run 18
 
 Figures
 -------

@@ -27,6 +27,9 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 14   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    10,225.8
 15   lvx_top     global route   -148.0    -44.5     +26.0      11,486    n/a  10,143.1
 16   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    n/a
+17   lvx_top     global route   -29.1     -1.0      +6.6       0         n/a  9,584.9
+18   lvx_gather  sign-off       +71.2     0         +4.4       n/a       0    2,163.1
+18   lvx_top     sign-off       +6.5      0         +10.3      n/a       0    9,778.1
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -57,3 +60,7 @@ out, see the run).
 Run 15 is the full-count RTL's top at the flow's gate before detailed
 routing, with the clock tree in place; its area is the cell area after the
 tree. Run 16 is a sign-off of run 14's RTL with the new shift budgets.
+Run 17 is the committed flow's top (row S3 of its record) at the same gate;
+its overflow counts gcell edges short of free tracks, and its area is the
+cell area after the tree. Run 18 is ``make signoff`` of the final RTL; the
+top's area there is the flow's final report's.

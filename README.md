@@ -9,17 +9,15 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_routed.png" width="480" alt="lvx_top after routing">
 
-**Status: not signed off.** Two revisions of the RTL stand in this
-repository's history.
-
-* Run 16 is `make signoff` from a clean checkout of commit 4f49a53 (tag
-  `run16-base`), which is run 14's RTL with the specification's new shift
-  budgets. The partition is SIGNOFF PASS. The top is SIGNOFF OPEN with one item open, sign-off's static drop check on its `tool:` row (28 checks passed, both goals met). The shift-mode path from `ld_tdest` to `ld_tready` now meets.
-* The final commit carries the full parent counts that the zip-rule change
-  needs (DR-17), with the change itself as `eco/zip_rule.patch`. Its bench,
-  the patch's bench under both rules, CI and synthesis pass, but the top's
-  layout stops at its global-route gate (-148 ps at SS, run 15), so this
-  revision has not been signed off. The partition's RTL is the same in both.
+**Status: the partition is signed off; the top is open on one `tool:` row.**
+Run 18 is `make signoff` from a clean checkout of commit 6af17c9, the final
+RTL with the full parent counts that the zip-rule change needs (DR-17).
+The partition is SIGNOFF PASS. The top is SIGNOFF OPEN with one item open,
+sign-off's static drop check on its `tool:` row (see Open items); every
+other check passed and both goals are met. Of the project's own checks on
+that run, the flat clock's latest arrival misses its 595 ps by 0.6 ps and
+the runs rate misses its floor; both are pending rows, and the rest met.
+The zip-rule change itself is `eco/zip_rule.patch`, not applied.
 
 ## Targets and results
 
@@ -27,51 +25,62 @@ repository's history.
 |---|---|---|---|
 | Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload`, both revisions |
 | Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | bench `rates`, both revisions |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/16 (sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/16 |
-| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/16 |
+| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/18 (sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/18 |
+| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/18 |
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
-| Partition static IR drop | at most 1.2% | 0.487% | runs/16 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/16 |
-| Top clk flops (chains) | at most 4,400 | 4,369 (run 14's RTL); 4,393, and 4,394 with the zip patch (final) | runs/11, runs/15 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 53,012 (run 14's RTL); 52,711 (final) | runs/11, runs/15 |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um), from the floorplan report | runs/16 |
-| Top setup at SS, routed | 0 ps or more | func +15.4 ps; shift +357.3 ps, `ld_tdest` to `ld_tready` met in its 3 ns | runs/16 (sign-off) |
-| Top setup at SS, global route, final RTL | within the flow's gate of -50 ps | -148.0 ps (miss) | runs/15 |
-| Top hold, SS, TT, FF | 0 ps or more | +31.7, +17.7, +10.6 ps | runs/16 (sign-off) |
-| Flat clock insertion and skew | 595 ps, 100 ps | 571.3 ps, 70.1 ps at SS | runs/14, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | func +15.4/+28.0 ps (SS), +162.8/+8.9 ps (FF); shift not yet run with the new budgets | runs/16, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.95%, 16.40% | runs/14, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.573%, split 1.060% | runs/14, `make ir-split` |
-| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/14, `make xcheck` |
+| Partition static IR drop | at most 1.2% | 0.487% | runs/18 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/18 |
+| Top clk flops (chains) | at most 4,400 | 4,390, and 4,393 with the zip patch | runs/17 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 50,562, and 50,922 with the zip patch | runs/17 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/18 |
+| Top setup at SS, routed | 0 ps or more | func +6.5 ps; shift +161.0 ps, `ld_tdest` to `ld_tready` met in its 3 ns | runs/18 (sign-off) |
+| Top setup at SS, global route | within the flow's gate of -50 ps | -29.1 ps | runs/17, runs/18 |
+| Top hold, SS, TT, FF | 0 ps or more | +24.5, +17.5, +10.3 ps | runs/18 (sign-off) |
+| Flat clock insertion and skew | 595 ps, 100 ps | 595.6 ps (miss by 0.6 ps), 68.8 ps at SS | runs/18, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup/hold func +6.5/+24.5 ps (SS), +164.8/+8.9 ps (FF); shift +161.0/+24.5 ps (SS), +538.1/+8.9 ps (FF) | runs/18, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.95%, 15.81% | runs/18, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.753% VDD, 0.713% VSS, split 1.240% | runs/18, `make ir-split` |
+| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/18, `make xcheck` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The final RTL's top misses at global route by 148 ps with an overflow of
-  11,486 tracks, crowded at the west edge of offset ring 1 (x = 171 um)
-  where the load bus crosses the top's column. Run 14's RTL with only the
-  38 recovered flops misses in the same way, so the top's floorplan closes
-  with too little margin for any change of its netlist (runs/15). It was
-  not routed, so that revision has no sign-off and no hand-off views.
+- The top meets setup at SS by 6.5 ps at sign-off (run 18), and by -1.0 ps
+  on the flow's own extraction, where its ECO stage, which may only size
+  and buffer, left one queue-entry count register. The worst paths run from
+  the offset staging registers, whose clock comes through their clock
+  gates' trees, through the length unit (runs/17).
+- The flat clock's latest arrival at SS is 595.6 ps against the plan's
+  595 (pending `clock_flat`); which sink it is was not traced. Skew is
+  68.8 ps against 100.
+- The router leaves 2 markers on the top: M4 spacing between the LEF
+  obstructions of back-to-back memories, which hold no layout of their own.
+  The kit's deck passes the GDS.
 - Runs of 32 one-row parents then 32 seven-row parents give 5.458 rows a
   cycle against the interface's floor of 7.8 (pending `runs_rate`). The
   queue's ten entries, eight of them held by a beat of one-row parents in
   I0, limit it. Queues of 14 and 15 entries gave 6.25 and 6.74 at about 130
-  flops an entry, past the seven places left in the chains, and freeing
+  flops an entry, past the ten places left in the chains, and freeing
   I0's entries early gave nothing (DR-18, runs/15). The interface's rate
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
-  centre (pending `lvx_top:ir`, a `tool:` row). `scripts/ir_top` stands in:
+  centre (pending `lvx_top:ir`, a `tool:` row; tried again in run 18 with
+  the same result). `scripts/ir_top` stands in:
   it spreads each partition's current over its pin straps and counts the
   top's own cells against 0.8%, and the vias into each partition for the
   split (`make ir-top`, `make ir-split`).
-- Six top mutants of the sign-off draw survive. Mutant 8 needs 2^25 rows
-  before a start with bit 25 set can exist, about 4.2 M cycles, and no
-  shorter job reaches it. The equivalence check left the other five
-  undecided at the top level (`tools/logs/mutant_equiv.txt`).
+- Four top mutants of run 18's sign-off draw survive (29 of 30 caught over
+  all modules, 17 of 20 in control logic, both above their bars): 18, a
+  clock gate's clock inverted at a queue entry's gate; 96,
+  `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 103, a product term of the
+  assigner's sum stuck at 1; 106, `u_expand.analyse` stuck at 1 before
+  `far_q`. They come from the final RTL's draw and have had no better test
+  or equivalence run yet. Of run 14's draw, mutant 8 needs 2^25 rows and
+  five were left undecided by the equivalence check
+  (`tools/logs/mutant_equiv.txt`).
 - The bridge passes the stale-acknowledge sweep with `clk` at 25 ns and
   fails it from 32 ns, far below the interface's clock rate (bench README).
   One `reg_ack` check now allows one more `reg_clk` cycle after a core
