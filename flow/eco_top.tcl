@@ -2,8 +2,8 @@
 # get a later clock, repair sizes and buffers what still misses setup and
 # pads hold, and only the nets that changed are routed again.
 source [file dirname [info script]]/setup.tcl
-source $flow_dir/corners_top.tcl
-open_top_corners 13_fill $eco(corners)
+source $flow_dir/corners.tcl
+open_corners 13_fill $eco(corners)
 read_constraints_after_tree
 
 set reports $out/reports

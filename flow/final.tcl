@@ -1,7 +1,7 @@
-# Stage 14: the routed partition's files, then its timing on extracted wires at every corner
+# Stage 14: the routed level's files, then its timing on extracted wires at every corner
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
-open_corners 13_fill $final(corners)
+open_corners $final(from) $final(corners)
 read_constraints_after_tree
 
 # The DEF and netlist come first, since extraction drops the router's patches

@@ -1,11 +1,11 @@
 # Stage 7: global placement of the top
 source [file dirname [info script]]/setup.tcl
-source $flow_dir/corners_top.tcl
+source $flow_dir/corners.tcl
 open_stage 6_scan_swap
 # The tool's settings hold from placement on. Without them the placement's
 # repairs buffered nets against coupling, which no limit asks for: about
 # 1,100 um2 of buffers in the band and the column (run 17)
-read_top_hooks
+read_hooks
 
 # Every bit of the load bus crosses the band under the partitions, so the
 # placer may fill the band there only up to a share of its area and puts the

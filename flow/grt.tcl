@@ -10,19 +10,28 @@ unset_dont_use $cts(hold_cells)
 # net up on the M5 track just inside the bank, and the via's M4 pad then sits
 # too near the bank's M4 obstruction. The keep-outs go once the nets are
 # routed in detail.
-set keepout_layer [[[ord::get_db] getTech] findLayer $grt(bank_edge_layer)]
-set strip [expr {round($grt(bank_edge_keepout) * [dbu])}]
-foreach bank [masters_matching $macros(bank)] {
-  set box [$bank getBBox]
-  if {[$bank getOrient] in {R0 MX}} {
-    odb::dbObstruction_create [block] $keepout_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
-  } else {
-    odb::dbObstruction_create [block] $keepout_layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+if {[info exists grt(bank_edge_layer)]} {
+  set keepout_layer [[[ord::get_db] getTech] findLayer $grt(bank_edge_layer)]
+  set strip [expr {round($grt(bank_edge_keepout) * [dbu])}]
+  foreach bank [masters_matching $macros(bank)] {
+    set box [$bank getBBox]
+    if {[$bank getOrient] in {R0 MX}} {
+      odb::dbObstruction_create [block] $keepout_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+    } else {
+      odb::dbObstruction_create [block] $keepout_layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
 }
 
+# Every signal layer keeps the same share of its tracks in reserve, except
+# those in grt(layer_adjustments). At the top the load bus runs the band's
+# length on M4 and M6, where it fills all but about 15% of the tracks, so
+# those layers keep a smaller reserve than the layers of the cells' pins.
 set reports $out/reports
 set_global_routing_layer_adjustment $all(signal_layers) $grt(adjustment)
+foreach {layer adjustment} $grt(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_grt.rpt
 
 estimate_parasitics -global_routing
@@ -40,11 +49,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $grt(setup_margin)
+if {$grt(port_buffer_check)} {
+  foreach bterm [bare_ports $cts(port_buffer_cells)] {
+    puts "[$bterm getName] lost its buffer in repair"
+    port_buffer $bterm $cts(port_buffer)
+  }
+}
 detailed_placement
 global_connect
+file delete -force $reports/congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 check_placement -verbose
 
+# The congestion report sums the layers of one direction, so its counts hold
+# only where every layer keeps the same reserve
 estimate_parasitics -global_routing
 set after {}
 foreach corner $cts(corners) {
@@ -53,8 +71,12 @@ foreach corner $cts(corners) {
     lappend after ${scene}_$name $value
   }
 }
-lappend after {*}[congestion_figures $reports/congestion.rpt $grt(adjustment)]
-lappend after antenna_violations [check_antennas -report_file $reports/antenna_grt.rpt]
+if {[llength $grt(layer_adjustments)] == 0} {
+  lappend after {*}[congestion_figures $reports/congestion.rpt $grt(adjustment)]
+}
+if {$grt(antenna_check)} {
+  lappend after antenna_violations [check_antennas -report_file $reports/antenna_grt.rpt]
+}
 write_figures $reports/grt.txt $after
 report_wire_length -global_route -summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt

@@ -100,12 +100,16 @@ set cts(hold_margin) 10
 set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set cts(port_buffer) BUFx4f_ASAP7_75t_R
 set cts(port_buffer_cells) {^(BUF|HB|INV)}
+set cts(keep_port_nets) 0
 
 # Global route, with the first M5 tracks over each bank's pin edge kept free
 set grt(adjustment) 0.25
+set grt(layer_adjustments) {}
 set grt(setup_margin) 10
 set grt(bank_edge_layer) M5
 set grt(bank_edge_keepout) 0.1
+set grt(port_buffer_check) 0
+set grt(antenna_check) 1
 
 # Detailed route
 set drt(least_setup_slack) -20
@@ -114,5 +118,6 @@ set drt(least_setup_slack) -20
 set fill(cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Routed partition, timed at every corner
+set final(from) 13_fill
 set final(corners) {SS TT FF}
 set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}

@@ -134,14 +134,18 @@ set cts(hold_margin) 10
 set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set cts(port_buffer) BUFx4f_ASAP7_75t_R
 set cts(port_buffer_cells) {^(BUF|HB|INV)}
+set cts(keep_port_nets) 1
 
-# Wire estimate after placement, fitted to the extracted top of run 09
+# Wire estimate after the tree, fitted to the extracted top of run 09, which
+# had 0.21 fF/um on its routed length and about 1.2 times the placed length
 set cts(signal_wire_rc) {0.032 0.22}
 
 # Global route, with a smaller reserve on the load bus's layers and the upper ones
 set grt(adjustment) 0.25
 set grt(layer_adjustments) {M4 0.15 M6 0.15 M7 0.15}
 set grt(setup_margin) 10
+set grt(port_buffer_check) 1
+set grt(antenna_check) 0
 
 # Detailed route
 set drt(least_setup_slack) -50
@@ -151,6 +155,7 @@ set drt(pin_track_layer) M5
 set fill(cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Routed top, timed at every corner, and flat with the partitions' netlists
+set final(from) 13_eco
 set final(corners) {SS TT FF}
 set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set flat(macro_clock_pins) {fakeram_* {clk} fakeregfile_* {rclk wclk}}

@@ -1,4 +1,4 @@
-# Hand-off views of the routed partition, one corner a session: timing model and
+# Hand-off views of a routed level, one corner a session: timing model and
 # SPEF at each corner, and at SS the LEF abstract, the netlist and the SDC
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl

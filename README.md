@@ -85,8 +85,6 @@ estimates.
   fails it from 32 ns, far below the interface's clock rate (bench README).
   One `reg_ack` check now allows one more `reg_clk` cycle after a core
   reset, and that check was not seen to fail on a bad input.
-- The top's layout stages after placement repeat much of the partition's
-  scripts.
 
 ## Using it
 
