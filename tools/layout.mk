@@ -161,7 +161,7 @@ $(GATHER_VIEWS)/lvx_gather_ff.spef: $(GATHER_VIEWS)/lvx_gather_ff.lib
 # Views of the routed top on the partition's views, in the same way, into
 # TOP_VIEWS
 TOP_VIEWS ?= $(BUILD)/lvx_top/views
-TOP_VIEW_INPUTS := flow/corners.tcl $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.lef \
+TOP_VIEW_INPUTS := flow/corners.tcl tools/hooks/lvx_top.tcl $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.lef \
   $(foreach corner,ss tt ff,$(GATHER_VIEWS)/lvx_gather_$(corner).lib)
 .PHONY: views-top
 views-top: $(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc $(foreach corner,ss tt ff,lvx_top_$(corner).lib lvx_top_$(corner).spef),$(TOP_VIEWS)/$(view))
@@ -214,22 +214,22 @@ $(eval $(call layout_stage,lvx_top,3_pins.odb,pins_top,pins,2_macros.odb,$(TOP_T
 $(eval $(call layout_stage,lvx_top,4_taps.odb,taps,taps,3_pins.odb))
 $(eval $(call layout_stage,lvx_top,5_pdn.odb,pdn,pdn,4_taps.odb))
 $(eval $(call layout_stage,lvx_top,6_scan_swap.odb,scan_swap,scan_swap,5_pdn.odb))
-$(eval $(call layout_stage,lvx_top,7_gpl.odb,gpl_top,gpl,6_scan_swap.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES) flow/corners.tcl flow/corners_top.tcl tools/hooks/lvx_top.tcl))
+$(eval $(call layout_stage,lvx_top,7_gpl.odb,gpl_top,gpl,6_scan_swap.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES) flow/corners.tcl tools/hooks/lvx_top.tcl))
 $(eval $(call layout_stage,lvx_top,8_scan_stitch.odb,scan_stitch,scan_stitch,7_gpl.odb))
 $(eval $(call layout_stage,lvx_top,9_dpl.odb,dpl,dpl,8_scan_stitch.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
 $(eval $(call layout_stage,lvx_top,reports/figures.txt,timing,timing,9_dpl.odb,$(TOP_TIMING) $(TOP_BLOCK_FILES)))
 
 # Top after placement: clock tree, routing, fill, extracted and flat timing
-TOP_AFTER_TREE := flow/corners.tcl flow/corners_top.tcl tools/hooks/lvx_top.tcl $(TOP_TIMING) \
+TOP_AFTER_TREE := flow/corners.tcl tools/hooks/lvx_top.tcl $(TOP_TIMING) \
   $(GATHER_VIEWS)/lvx_gather.lef $(foreach corner,ss tt ff,$(GATHER_VIEWS)/lvx_gather_$(corner).lib)
-$(eval $(call layout_stage,lvx_top,10_cts.odb,cts_top,cts,9_dpl.odb,$(TOP_AFTER_TREE)))
-$(eval $(call layout_stage,lvx_top,11_grt.odb,grt_top,grt,10_cts.odb,$(TOP_AFTER_TREE)))
-$(eval $(call layout_stage,lvx_top,12_drt.odb,drt_top,drt,11_grt.odb,$(TOP_AFTER_TREE) $(TOP_LAYOUT)/reports/grt_short.txt))
-$(eval $(call layout_stage,lvx_top,13_fill.odb,fill,fill,12_drt.odb,flow/corners.tcl))
+$(eval $(call layout_stage,lvx_top,10_cts.odb,cts,cts,9_dpl.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,11_grt.odb,grt,grt,10_cts.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,12_drt.odb,drt,drt,11_grt.odb,$(TOP_AFTER_TREE) $(TOP_LAYOUT)/reports/grt_short.txt))
+$(eval $(call layout_stage,lvx_top,13_fill.odb,fill,fill,12_drt.odb,flow/corners.tcl tools/hooks/lvx_top.tcl))
 $(eval $(call layout_stage,lvx_top,13_eco.odb,eco_top,eco,13_fill.odb,$(TOP_AFTER_TREE)))
-$(eval $(call layout_stage,lvx_top,reports/final.txt,final_top,final,13_eco.odb,$(TOP_AFTER_TREE)))
+$(eval $(call layout_stage,lvx_top,reports/final.txt,final,final,13_eco.odb,$(TOP_AFTER_TREE)))
 $(TOP_LAYOUT)/14_final.odb $(TOP_LAYOUT)/lvx_top.def $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef: $(TOP_LAYOUT)/reports/final.txt
-TOP_FLAT_INPUTS := $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.v
+TOP_FLAT_INPUTS := flow/corners.tcl $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.v
 $(eval $(call layout_stage,lvx_top,reports/flat_ss.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ss.spef,LVX_CORNER=SS))
 $(eval $(call layout_stage,lvx_top,reports/flat_ff.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ff.spef,LVX_CORNER=FF))
 
@@ -252,10 +252,10 @@ $(TOP_LAYOUT)/reports/grt_short.txt: $(TOP_LAYOUT)/11_grt.odb
 # relative LEF path from the DEF's folder, so the partition's LEF is named by
 # its full path.
 TOP_CELL_LEFS = $(GATHER_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(GATHER_VIEWS)/lvx_gather.lef)
-$(TOP_LAYOUT)/lvx_top.gds: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/gds_top.py) \
+$(TOP_LAYOUT)/lvx_top.gds: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/gds.py) \
   $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
 	@echo "layout lvx_top: gds"
-	@$(KLAYOUT) -zz -r flow/gds_top.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(TOP_LAYOUT)/lvx_top.def \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(TOP_LAYOUT)/lvx_top.def \
 	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" -rd block_cells="lvx_gather" \
 	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$@ > $(TOP_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_LAYOUT)/logs/gds.log; exit 1; }

@@ -1,5 +1,5 @@
 # laypnr settings for the top's stages after placement, sourced by
-# flow/corners_top.tcl when LVX_HOOKS names this folder
+# flow/corners.tcl when LVX_HOOKS names this folder
 
 # repair_design on the global route otherwise buffers every net that runs
 # over a partition or a memory against coupling, which no limit asks for. At
