@@ -7,7 +7,9 @@ eight rows of four columns a cycle. It is built in ASAP7 for 1.06 GHz at the
 slow corner as one top level, `lvx_top`, and four copies of one hardened
 gather partition, `lvx_gather`, with 37 SRAMs.
 
-<img src="doc/lvx_top_routed.png" width="480" alt="lvx_top after routing">
+<img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
+
+*The routed top of run 18 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
 **Status: the partition is signed off; the top is open on one `tool:` row.**
 Run 18 is `make signoff` from a clean checkout of commit 6af17c9, the final
@@ -113,6 +115,7 @@ rumur for the protocol models.
 - `doc/plan.rst`: pipeline and units
 - `doc/floorplan.rst`: floorplan, sizes and margins
 - `doc/budgets.rst`: the partition's port budgets
+- `doc/integration.rst`: notes for placing the unit on the chip
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/model.rst`: the protocol models
 - `runs/`: a record of each run that decided something
