@@ -1,5 +1,5 @@
 # Layout (laypnr) from the floorplan to the routed partition and its views and to the
-# routed top, the GDS of both (KLayout), pictures (openroad), the floorplan check, the
+# routed top, the GDS of both (KLayout), pictures (openroad, KLayout), the floorplan check, the
 # scan shift test (poppy) and the whole sign-off of both levels
 #
 # Each stage reads the last stage's database and writes its own. A stage runs
@@ -28,7 +28,7 @@ GATHER_GPL_DEF := $(GATHER_LAYOUT)/7_gpl.def
   cts-gather grt-gather route-gather final-gather layout-gather gds-gather views-gather \
   scan-gather picture-gather-routed abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
   check-floorplan-selftest layout-force cts-top grt-top route-top final-top flat-top gds-top layout-top \
-  picture-top-routed signoff
+  picture-top-routed picture-top-overview signoff
 
 place: place-gather place-top
 place-gather-gpl: $(GATHER_LAYOUT)/7_gpl.odb
@@ -284,6 +284,14 @@ $(TOP_LAYOUT)/routed.png: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,f
 	@$(call layout_env,lvx_top,,,) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture_routed_top.tcl > $(@D)/logs/picture_routed.log 2>&1 \
 	  || { tail -20 $(@D)/logs/picture_routed.log; exit 1; }
+
+# Overview of the routed top for the README, blocks and cells by kind (KLayout)
+TOP_OVERVIEW := doc/lvx_top_overview.png
+picture-top-overview: $(TOP_OVERVIEW)
+$(TOP_OVERVIEW): $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/picture_overview.py)
+	@echo "layout lvx_top: overview picture"
+	@$(KLAYOUT) -zz -r flow/picture_overview.py -rd def=$(TOP_LAYOUT)/lvx_top.def -rd lefs="$(TOP_CELL_LEFS)" \
+	  -rd out=$@ > $(TOP_LAYOUT)/logs/picture_overview.log 2>&1 || { tail -20 $(TOP_LAYOUT)/logs/picture_overview.log; exit 1; }
 
 # Every level from a clean checkout to GDS, each signed off as it stands,
 # the partition first, since the top is built on its views. The project's
