@@ -5,12 +5,13 @@
 # make synth      synthesis of both levels
 # make place      layout of both levels through placement
 # make signoff    every level from a clean checkout to GDS, then sign-off
+# make handoff    hand-off views of both levels in build/handoff/base
 
 SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all test model synth place signoff clean
+.PHONY: all test model synth place signoff handoff clean
 
 all: place
 
@@ -20,6 +21,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tools/checks.mk
 -include tools/eco.mk
+-include tools/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -109,6 +109,33 @@ The project also needs the installed `signoff` command, which judges every
 result, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
 rumur for the protocol models.
 
+### Hand-off views
+
+| Command | Folders | Views of each level |
+|---|---|---|
+| `make handoff` | `build/handoff/base/lvx_gather/`, `build/handoff/base/lvx_top/` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC of the func and shift modes, routed database (`lvx_gather.odb`, `lvx_top.odb`), `MANIFEST.txt` |
+
+The target builds whatever view is missing and copies every view of a level
+into its folder. The SDC of each mode is written from the routed database
+after the constraints are read again over the built clock tree, so it holds
+the propagated clocks, the port budgets counted from the registers' mean
+clock arrival and the port drivers that the routed design was timed with.
+A folder is checked before it is put in place. Every view must be there and
+not empty, and the LEF, the three Liberty files and the netlist must name
+the same ports in the same directions (`scripts/handoff_views`, with its
+self-test `make handoff-selftest`). `MANIFEST.txt` gives the md5sum and
+size of every file.
+
+The zip-rule ECO's top is collected in the same way with `make handoff
+HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
+`build/handoff/eco/lvx_top/`. No target builds those two folders yet, so
+they must hold the ECO's layout and views under the base's file names.
+`lvx_top_HANDOFF_LAYOUT` and `lvx_top_HANDOFF_VIEWS` point the collection
+at other folders.
+
+Note that the kit has one set of extraction rules, so the three SPEF files
+of a level carry the same wires.
+
 ## Documents
 
 - `doc/interface.rst`: ports, registers and behaviour, the specification
