@@ -62,10 +62,15 @@ module lvx_length (
   logic [2:0][3:0][4:0]   short_length;
   logic [3:0]             long_first;
   logic [31:0]            full_count;
-  logic [3:0][4:0]        short_count;
-  logic [3:0][8:0]        code;
-  logic [3:0]             candidate;
-  logic [3:0]             long;
+  // The count rule's compares and what follows from them stay nets of
+  // their own, so that the zip-rule ECO can turn the rule from the longest
+  // list to the shortest on them
+  (* keep *) logic [3:0][2:0] short_above;
+  (* keep *) logic [3:0][4:0] short_count;
+  (* keep *) logic [3:0][8:0] code;
+  (* keep *) logic [3:0]      candidate;
+  (* keep *) logic [3:0]      long;
+  (* keep *) logic [2:0]      above;
   logic [3:0]             long_maybe;
   logic [3:0]             blocked;
   logic [2:0]             total_open;
@@ -141,7 +146,6 @@ module lvx_length (
     for (int position = 0; position < 4; position++) begin
       logic [2:0][31:0] taking;
       logic [2:0][4:0]  clamped;
-      logic [2:0]       short_above;
 
       for (int list = 0; list < 3; list++) begin
         taking[list] = configured[list] ? length[list][position] : 32'd0;
@@ -155,12 +159,12 @@ module lvx_length (
         end
       end
 
-      short_above[0] = clamped[1] > clamped[0];
-      short_above[1] = clamped[2] > clamped[0];
-      short_above[2] = clamped[2] > clamped[1];
-      if (short_above[1] && short_above[2]) begin
+      short_above[position][0] = clamped[1] > clamped[0];
+      short_above[position][1] = clamped[2] > clamped[0];
+      short_above[position][2] = clamped[2] > clamped[1];
+      if (short_above[position][1] && short_above[position][2]) begin
         short_count[position] = clamped[2];
-      end else if (short_above[0]) begin
+      end else if (short_above[position][0]) begin
         short_count[position] = clamped[1];
       end else begin
         short_count[position] = clamped[0];
@@ -194,7 +198,6 @@ module lvx_length (
   // as a long parent in this cycle, since the pushes stop at the second.
   always_comb begin
     logic [2:0][31:0] taking;
-    logic [2:0]       above;
 
     long_first = '0;
     for (int position = 3; position >= 0; position--) begin
