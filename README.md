@@ -79,14 +79,17 @@ estimates.
   clock gate's clock inverted at a queue entry's gate; 96,
   `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 103, a product term of the
   assigner's sum stuck at 1; 106, `u_expand.analyse` stuck at 1 before
-  `far_q`. They come from the final RTL's draw and have had no better test
-  or equivalence run yet. Of run 14's draw, mutant 8 needs 2^25 rows and
-  five were left undecided by the equivalence check
+  `far_q`. None of them changes a port (bench README, Known limits), so no
+  test can catch them; on run 18's mutated netlist every run gives the same
+  beats with and without each, and the equivalence check left all four
+  undecided at `lvx_top`. A new `--only mutants` run gave the same verdicts.
+  Of run 14's draw, mutant 8 needs 2^25 rows and 109 was left undecided
   (`tools/logs/mutant_equiv.txt`).
 - The bridge passes the stale-acknowledge sweep with `clk` at 25 ns and
   fails it from 32 ns, far below the interface's clock rate (bench README).
-  One `reg_ack` check now allows one more `reg_clk` cycle after a core
-  reset, and that check was not seen to fail on a bad input.
+  The `reg_ack` check that allows one more `reg_clk` cycle after a core
+  reset was seen to fail on a bridge that lowers its acknowledge one cycle
+  late (bench README).
 
 ## Using it
 
