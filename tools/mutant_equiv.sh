@@ -2,6 +2,8 @@
 # Mutant against the RTL with eqcheck: tools/mutant_equiv.sh NUMBER TOP OUT_DIR
 # The mutant is made as a one-line change on a copy of rtl/, and both copies
 # are written as references, so the check compares RTL with RTL.
+# EQ_WALL sets each job's wall time, EQ_MODE its mode, and EQ_UNSET, when
+# given, its unset_registers key (a key that lets something off).
 set -euo pipefail
 
 number=$1
@@ -11,7 +13,9 @@ threads=${THREADS:-4}
 wall=${EQ_WALL:-600}
 nldm=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
 
-# Mutants of the sign-off draw on lvx_top: file, line as written, mutated line
+# Mutants of the sign-off draw on lvx_top: file, line as written, mutated line.
+# 102 and 105 are run 14's numbers of the mutants that the final RTL's draw
+# (run 18) numbers 103 and 106; 18 and 96 keep their numbers.
 case $number in
   18)  file=rtl/lvx_queue.sv
        from='      .clk        (clk),'
@@ -19,10 +23,10 @@ case $number in
   96)  file=rtl/lvx_tiles.sv
        from='    assign load_advance = !load_end[k] && load_exhausted;'
        to='    assign load_advance = (k == 3 || !load_end[k]) && load_exhausted;' ;;
-  102) file=rtl/lvx_assigner.sv
+  102|103) file=rtl/lvx_assigner.sv
        from='  assign sum_47 = sum_codes(sum_45, sum_67);'
        to='  assign sum_47 = sum_codes(sum_45, sum_67) | {5'"'"'b0, sum_45[2], 3'"'"'b0};' ;;
-  105) file=rtl/lvx_expand.sv
+  105|106) file=rtl/lvx_expand.sv
        from='    if (analyse) begin'
        to='    if (1'"'"'b1) begin' ;;
   109) file=rtl/lvx_assigner.sv
@@ -114,6 +118,9 @@ job() {
   echo "reset: $resets"
   echo "reset_cycles: 4"
   echo "golden_x: free"
+  if [ -n "${EQ_UNSET:-}" ]; then
+    echo "unset_registers: $EQ_UNSET"
+  fi
   echo "coarse_cells: true"
   echo "clock: [$clocks]"
   if grep -Eq 'input .*\bscan_en\b' "in/$golden.v"; then
