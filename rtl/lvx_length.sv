@@ -71,7 +71,8 @@ module lvx_length (
   (* keep *) logic [3:0]      candidate;
   (* keep *) logic [3:0]      long;
   (* keep *) logic [2:0]      above;
-  logic [3:0]             long_maybe;
+  (* keep *) logic [3:0][2:0] list_long;
+  (* keep *) logic [3:0]      long_maybe;
   logic [3:0]             blocked;
   logic [2:0]             total_open;
   logic [3:0][2:0]        rank;
@@ -183,14 +184,12 @@ module lvx_length (
       // to be 0 and 31 below it. This test needs neither the subtraction
       // nor the drop test, so it can limit the pushes early, and it holds
       // for every long parent. Such a parent is never dropped.
-      long_maybe[position] = 1'b0;
       for (int list = 0; list < 3; list++) begin
-        long_maybe[position] = long_maybe[position]
-                               || (configured[list]
-                                   && (stage_head[list][position][31:5] != lower[list][position][31:5]
-                                       || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0)));
+        list_long[position][list] = configured[list]
+                                    && (stage_head[list][position][31:5] != lower[list][position][31:5]
+                                        || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0));
       end
-      long_maybe[position] = long_maybe[position] && has_parent[position] && pending[position];
+      long_maybe[position] = (|list_long[position]) && has_parent[position] && pending[position];
     end
   end
 
