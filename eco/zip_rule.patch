@@ -174,7 +174,7 @@ index 64db6f3..c83e353 100644
      .head_valid     (head_valid),
      .base           (base),
 diff --git a/rtl/lvx_length.sv b/rtl/lvx_length.sv
-index d20b54d..6f752e8 100644
+index fda218b..808cbc5 100644
 --- a/rtl/lvx_length.sv
 +++ b/rtl/lvx_length.sv
 @@ -14,6 +14,7 @@ module lvx_length (
@@ -185,45 +185,66 @@ index d20b54d..6f752e8 100644
    input  logic [2:0][3:0][31:0]  stage_head,
    input  logic [2:0]             head_valid,
    input  logic [2:0][31:0]       base,
-@@ -137,11 +138,18 @@ module lvx_length (
-   // assigner takes (bit t-1 set for a count of t or more), the drop test and
-   // the long test, from each list's length beside the compares. A list that
-   // is not configured takes no part.
-+  //
-+  // Under job_zip the rule is the shortest list. Each compare and each
-+  // per-list term is inverted, so the sums over the lists become products:
-+  // the smallest length, a drop when any list is empty, and bit t-1 or the
-+  // long test only when every list reaches it.
+@@ -57,7 +58,6 @@ module lvx_length (
+   logic [2:0][3:0][31:0]  lower;
+   logic [2:0][3:0][31:0]  length;
+   logic [2:0][3:0]        below;
+-  logic [2:0][3:0]        same;
+   logic [2:0][3:0][31:0]  start;
+   logic [2:0][3:0][4:0]   short_length;
+   logic [3:0]             long_first;
+@@ -123,7 +123,6 @@ module lvx_length (
+         difference = {1'b0, stage_head[list][position]} - {1'b0, lower[list][position]};
+         length[list][position] = difference[31:0];
+         below[list][position] = difference[32] && configured[list] && has_parent[position] && pending[position];
+-        same[list][position] = stage_head[list][position] == lower[list][position];
+         start[list][position] = lower[list][position] - base[list];
+         if (!configured[list]) begin
+           short_length[list][position] = 5'd0;
+@@ -136,13 +135,13 @@ module lvx_length (
+     end
+   end
+ 
+-  // Count rule: the longest configured list. The lengths are clamped to 31
+-  // and compared in pairs for the queue's short count, and the one parent
+-  // that may take a long-count register has its lengths compared at full
+-  // width below. The same rule gives the thermometer code up to 9 that the
+-  // assigner takes (bit t-1 set for a count of t or more), the drop test and
+-  // the long test, from each list's length beside the compares. A list that
+-  // is not configured takes no part.
++  // Count rule: the longest configured list, or the shortest under job_zip.
++  // The lengths are clamped to 31 and compared in pairs for the queue's
++  // short count, and the one parent that may take a long-count register has
++  // its lengths compared at full width below. The thermometer code up to 9
++  // that the assigner takes (bit t-1 set for a count of t or more), the drop
++  // test and the long test follow from the short count. A list that is not
++  // configured takes no part.
    always_comb begin
      for (int position = 0; position < 4; position++) begin
        logic [2:0][31:0] taking;
-       logic [2:0][4:0]  clamped;
-       logic [2:0]       short_above;
-+      logic             occupied;
-+      logic             reaching;
- 
-       for (int list = 0; list < 3; list++) begin
-         taking[list] = configured[list] ? length[list][position] : 32'd0;
-@@ -151,13 +159,14 @@ module lvx_length (
-       for (int t = 1; t <= 9; t++) begin
-         code[position][t-1] = 1'b0;
-         for (int list = 0; list < 3; list++) begin
--          code[position][t-1] = code[position][t-1] || (configured[list] && length[list][position] >= 32'(t));
-+          code[position][t-1] = code[position][t-1] || (configured[list] && ((length[list][position] >= 32'(t)) ^ job_zip));
-         end
-+        code[position][t-1] = code[position][t-1] ^ job_zip;
+@@ -153,16 +152,11 @@ module lvx_length (
+         clamped[list] = (taking[list] > 32'd31) ? 5'd31 : taking[list][4:0];
        end
  
--      short_above[0] = clamped[1] > clamped[0];
--      short_above[1] = clamped[2] > clamped[0];
--      short_above[2] = clamped[2] > clamped[1];
-+      short_above[0] = configured[1] && ((clamped[1] > clamped[0]) ^ job_zip);
-+      short_above[1] = configured[2] && ((clamped[2] > clamped[0]) ^ job_zip);
-+      short_above[2] = configured[2] && (!configured[1] || ((clamped[2] > clamped[1]) ^ job_zip));
-       if (short_above[1] && short_above[2]) begin
+-      for (int t = 1; t <= 9; t++) begin
+-        code[position][t-1] = 1'b0;
+-        for (int list = 0; list < 3; list++) begin
+-          code[position][t-1] = code[position][t-1] || (configured[list] && length[list][position] >= 32'(t));
+-        end
+-      end
+-
+-      short_above[position][0] = clamped[1] > clamped[0];
+-      short_above[position][1] = clamped[2] > clamped[0];
+-      short_above[position][2] = clamped[2] > clamped[1];
++      // Under job_zip each compare is inverted, and a list that is not
++      // configured never wins
++      short_above[position][0] = configured[1] && ((clamped[1] > clamped[0]) ^ job_zip);
++      short_above[position][1] = configured[2] && ((clamped[2] > clamped[0]) ^ job_zip);
++      short_above[position][2] = configured[2] && (!configured[1] || ((clamped[2] > clamped[1]) ^ job_zip));
+       if (short_above[position][1] && short_above[position][2]) begin
          short_count[position] = clamped[2];
-       end else if (short_above[0]) begin
-@@ -165,15 +174,15 @@ module lvx_length (
+       end else if (short_above[position][0]) begin
+@@ -170,26 +164,25 @@ module lvx_length (
        end else begin
          short_count[position] = clamped[0];
        end
@@ -232,36 +253,34 @@ index d20b54d..6f752e8 100644
 -                                || (!same[1][position] && configured[1])
 -                                || (!same[2][position] && configured[2]));
 -      long[position] = 1'b0;
-+      occupied = (!same[0][position] ^ job_zip)
-+                   || (configured[1] && (!same[1][position] ^ job_zip))
-+                   || (configured[2] && (!same[2][position] ^ job_zip));
-+      candidate[position] = has_parent[position] && pending[position] && (occupied ^ job_zip);
-+      reaching = 1'b0;
-       for (int list = 0; list < 3; list++) begin
+-      for (int list = 0; list < 3; list++) begin
 -        long[position] = long[position] || (configured[list] && length[list][position] >= 32'd31);
-+        reaching = reaching || (configured[list] && ((length[list][position] >= 32'd31) ^ job_zip));
++
++      for (int t = 1; t <= 9; t++) begin
++        code[position][t-1] = short_count[position] >= 5'(t);
        end
 -      long[position] = long[position] && candidate[position];
-+      long[position] = (reaching ^ job_zip) && candidate[position];
++      candidate[position] = has_parent[position] && pending[position] && short_count[position] != 5'd0;
++      long[position] = short_count[position] == 5'd31 && candidate[position];
  
        // A length of 31 or more needs the offsets to differ above bit 4, or
        // to be 0 and 31 below it. This test needs neither the subtraction
-@@ -183,10 +192,11 @@ module lvx_length (
+       // nor the drop test, so it can limit the pushes early, and it holds
+-      // for every long parent. Such a parent is never dropped.
++      // for every long parent. Such a parent is never dropped. Under
++      // job_zip every configured list must pass it, which also keeps it so.
        for (int list = 0; list < 3; list++) begin
-         long_maybe[position] = long_maybe[position]
-                                || (configured[list]
--                                   && (stage_head[list][position][31:5] != lower[list][position][31:5]
--                                       || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0)));
-+                                   && ((stage_head[list][position][31:5] != lower[list][position][31:5]
-+                                        || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0))
-+                                       ^ job_zip));
+         list_long[position][list] = configured[list]
+                                     && (stage_head[list][position][31:5] != lower[list][position][31:5]
+                                         || (stage_head[list][position][4:0] == 5'd31 && lower[list][position][4:0] == 5'd0));
        end
--      long_maybe[position] = long_maybe[position] && has_parent[position] && pending[position];
-+      long_maybe[position] = (long_maybe[position] ^ job_zip) && has_parent[position] && pending[position];
+-      long_maybe[position] = (|list_long[position]) && has_parent[position] && pending[position];
++      long_maybe[position] = (job_zip ? &(list_long[position] | ~configured) : |list_long[position])
++                             && has_parent[position] && pending[position];
      end
    end
  
-@@ -212,9 +222,9 @@ module lvx_length (
+@@ -214,9 +207,9 @@ module lvx_length (
        end
      end
  
@@ -331,7 +350,7 @@ index 70e141a..ba7749f 100644
        INDEX_PARENTS: read_data = parents;
        INDEX_JOB: read_data = {10'd0, extra_passes, 2'd0, lists};
 diff --git a/tb/README.rst b/tb/README.rst
-index b520684..9af09ab 100644
+index 70ea087..453edcc 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -4,8 +4,8 @@ Loei-LVX testbench

@@ -172,3 +172,9 @@ set eco(opt_config) {-area_per_period 20}
 set eco(late_clock) {u_assigner.left_before* u_tiles.want*}
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
+
+# Zip-rule ECO on the routed top: new cells placed alone, repair only where
+# the new logic misses
+set zip(corners) {SS FF}
+set zip(setup_margin) 0
+set zip(hold_margin) 5

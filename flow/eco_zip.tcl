@@ -1,0 +1,196 @@
+# Stage 13z: the zip rule as a functional ECO on the base's routed top. The
+# netlist edits come from scripts/eco_patch.py. Only the new cells are placed,
+# every other cell stays where it is, and only the changed nets are routed
+# again.
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners.tcl
+open_corners 13_base $zip(corners)
+read_constraints_after_tree
+
+set reports $out/reports
+file mkdir $reports
+
+# Every cell as it stands, for the count of what the ECO changes
+foreach inst [[block] getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Fill as it stands. It goes back in place wherever no new or changed cell
+# sits, so that the ECO adds no fill cells of its own.
+set fill_cells {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+
+# Netlist edits: eco_cells, eco_removed and eco_touched
+source $::env(LVX_ZIP_PATCH)
+foreach inst $eco_removed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend eco_touched [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+global_connect
+
+# Each new cell starts at the mean place of the old cells it connects to
+foreach inst $eco_cells {
+  set new([$inst getName]) 1
+}
+foreach inst $eco_cells {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {[info exists new([$owner getName])]} {
+        continue
+      }
+      lassign [$owner getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: [$inst getName] connects to no placed cell"
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells alone. Every other cell is locked meanwhile.
+set unlocked {}
+foreach inst [[block] getInsts] {
+  if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Timing on the global routes of the changed nets, then repair that sizes
+# and buffers with the same limits as the base's own ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set figures {}
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $zip(corners) {
+  set scene [string tolower $corner]
+  foreach {name value} [slack_figures $scene] {
+    lappend figures ${scene}_$name $value
+  }
+}
+write_figures $reports/zip_before_repair.txt $figures
+set_opt_config {*}$eco(opt_config)
+repair_timing -setup -setup_margin $zip(setup_margin) -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning -skip_remap
+repair_timing -hold -hold_margin $zip(hold_margin) -setup_margin $zip(setup_margin)
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every changed net and of every net on a new, resized or
+# moved cell are taken up, and the router lays those nets again
+set touched {}
+foreach name $eco_touched {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+set added 0
+set changed 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]} {
+    if {$before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Fill back, row by row against the cells that changed
+set occupied {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach fill $fill_cells {
+  lassign $fill name master location orient
+  lassign $location x y
+  set master [[ord::get_db] findMaster $master]
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $occupied $y]} {
+    foreach span [dict get $occupied $y] {
+      if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create [block] $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+global_connect
+puts "eco: [llength $fill_cells] fill cells, $restored put back"
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, $changed changed, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/zip_drc.rpt -verbose 0
+set markers [detailed_route_num_drvs]
+
+check_placement -verbose
+write_figures $reports/zip_route.txt [list added_cells $added changed_cells $changed \
+  removed_cells [llength $eco_removed] fill_removed [expr {[llength $fill_cells] - $restored}] \
+  rerouted_nets [dict size $touched] router_markers $markers]
+
+save_stage 13_eco

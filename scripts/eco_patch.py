@@ -1,0 +1,684 @@
+#!/usr/bin/env python3
+"""Functional patch of the routed top for the zip rule.
+
+We simulate the routed base netlist and the synthesized netlist of the
+patched RTL on the same random register states, ports and macro outputs.
+Nets of the patched netlist whose value depends on the new registers are
+rebuilt in the base from nets that the base already has, and each base net
+that such a net replaces (its value with the new registers at 0) hands its
+loads to the rebuilt one. The result is checked on fresh patterns, and the
+edits are written as a Tcl script of OpenROAD database commands.
+
+    eco_patch.py BASE.v PATCHED.v OUT_DIR
+"""
+
+import argparse
+import glob
+import json
+import os
+import random
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import (FLOP_PREFIXES, Netlist, Simulator, database_name, free_keys, read_lef_directions,
+                         read_liberty_functions)
+
+LISTS = 3
+POSITIONS = 4
+WIDTH = 4096
+MIN_ONES = 24
+
+# Cells of the patch, in the fast Vt of the length unit's own logic
+CELLS = {"xnor": "XNOR2x1_ASAP7_75t_SL", "and2": "AND2x2_ASAP7_75t_SL", "and5": "AND5x1_ASAP7_75t_SL",
+         "or2": "OR2x2_ASAP7_75t_SL", "or3": "OR3x1_ASAP7_75t_SL", "or4": "OR4x1_ASAP7_75t_SL",
+         "ao21": "AO21x1_ASAP7_75t_SL", "ao211": "AO211x2_ASAP7_75t_SL", "ao31": "AO31x2_ASAP7_75t_SL",
+         "inv": "INVx1_ASAP7_75t_SL", "nor2": "NOR2x1_ASAP7_75t_SL", "ao222": "AO222x2_ASAP7_75t_SL",
+         "and3": "AND3x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL"}
+SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
+
+
+def register_index(name, vector):
+    """Bit index of a register instance of the given vector, or None."""
+    prefix = vector + "["
+    name = name.lstrip("\\")
+    if not name.startswith(prefix):
+        return None
+    return int(name[len(prefix):name.index("]", len(prefix))])
+
+
+def patterns(keys, width, seed):
+    """Free values, with offsets that give short lists and empty ones."""
+    generator = random.Random(seed)
+    mask = (1 << width) - 1
+    values = {}
+    for key in sorted(keys):
+        values[key] = generator.getrandbits(width)
+
+    # Control registers lean to 0 or 1 in a quarter of the patterns each
+    lean_ones = generator.getrandbits(width) & generator.getrandbits(width)
+    lean_zeros = generator.getrandbits(width) & ~lean_ones & mask
+    for key in sorted(keys):
+        kind, name = key
+        if kind != "reg":
+            continue
+        biased_up = generator.getrandbits(width) | generator.getrandbits(width)
+        biased_down = generator.getrandbits(width) & generator.getrandbits(width)
+        value = values[key]
+        value = (value & ~(lean_ones | lean_zeros)) | (biased_up & lean_ones) | (biased_down & lean_zeros)
+        values[key] = value & mask
+
+    # Offsets: a list's heads count up from its previous offset in steps
+    # that are mostly short, sometimes 0, long or backwards
+    heads = {}
+    previous = {}
+    bases = {}
+    for key in keys:
+        kind, name = key
+        if kind != "reg":
+            continue
+        for vector, table in (("u_front.u_offset_in.stage_head", heads),
+                              ("u_front.u_length.previous", previous),
+                              ("u_front.u_offset_in.base", bases)):
+            index = register_index(name, vector)
+            if index is not None:
+                table[index] = key
+    words = defaultdict(int)
+    for pattern in range(width):
+        if pattern % 8 == 0:
+            continue
+        for list_index in range(LISTS):
+            start = generator.choice([0, generator.getrandbits(8), generator.getrandbits(32)])
+            base = (start - generator.choice([0, generator.getrandbits(6), generator.getrandbits(20)])) % (1 << 32)
+            offset = start
+            for bit in range(32):
+                if (start >> bit) & 1:
+                    words[("previous", list_index, bit)] |= 1 << pattern
+                if (base >> bit) & 1:
+                    words[("base", list_index, bit)] |= 1 << pattern
+            for position in range(POSITIONS):
+                step = generator.choice([0, 0, 1, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10,
+                                         generator.randint(11, 40), generator.randint(28, 34),
+                                         generator.getrandbits(12), -generator.randint(1, 5)])
+                offset = (offset + step) % (1 << 32)
+                for bit in range(32):
+                    if (offset >> bit) & 1:
+                        words[("head", list_index, position, bit)] |= 1 << pattern
+    structured = mask ^ int("".join("1" if pattern % 8 == 0 else "0" for pattern in reversed(range(width))), 2)
+    for index, key in heads.items():
+        list_index, position, bit = index // 128, (index // 32) % 4, index % 32
+        values[key] = (values[key] & ~structured) | words[("head", list_index, position, bit)]
+    for index, key in previous.items():
+        values[key] = (values[key] & ~structured) | words[("previous", index // 32, index % 32)]
+    for index, key in bases.items():
+        values[key] = (values[key] & ~structured) | words[("base", index // 32, index % 32)]
+    return values
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def length_signals(values, keys, width):
+    """Values of the length unit's signals that the patch works on, from the
+    register values of every pattern, as the base RTL computes them."""
+    vectors = defaultdict(dict)
+    for key in keys:
+        kind, name = key
+        if kind != "reg":
+            continue
+        for vector in ("u_front.u_offset_in.stage_head", "u_front.u_length.previous", "u_front.u_regfile.job_lists",
+                       "u_front.u_length.done", "u_front.u_length.half_count", "u_front.u_regfile.job_parents"):
+            index = register_index(name, vector)
+            if index is not None:
+                vectors[vector][index] = values[key]
+    def word(vector, low, count, pattern):
+        bits = vectors[vector]
+        return sum(((bits[low + bit] >> pattern) & 1) << bit for bit in range(count) if low + bit in bits)
+    signals = defaultdict(int)
+    for pattern in range(width):
+        flag = 1 << pattern
+        def put(name, value):
+            if value:
+                signals[name] |= flag
+        heads = [[word("u_front.u_offset_in.stage_head", list_index * 128 + position * 32, 32, pattern)
+                  for position in range(POSITIONS)] for list_index in range(LISTS)]
+        previous = [word("u_front.u_length.previous", list_index * 32, 32, pattern) for list_index in range(LISTS)]
+        lists = word("u_front.u_regfile.job_lists", 0, 2, pattern)
+        done = word("u_front.u_length.done", 0, 4, pattern)
+        half = word("u_front.u_length.half_count", 0, 14, pattern)
+        parents = word("u_front.u_regfile.job_parents", 0, 16, pattern)
+        configured = [True, lists != 1, lists == 3]
+        put("configured1", configured[1])
+        put("configured2", configured[2])
+        last_position = parents & 3 if half == parents >> 2 else 3
+        maybe_long = []
+        lengths = []
+        for position in range(POSITIONS):
+            has_parent = position <= last_position and (half != 0 or position != 0)
+            open_parent = has_parent and not (done >> position) & 1
+            put(f"open{position}", open_parent)
+            length = []
+            clamped = []
+            maybe = False
+            for list_index in range(LISTS):
+                lower = previous[list_index] if position == 0 else heads[list_index][position - 1]
+                head = heads[list_index][position]
+                length.append((head - lower) % (1 << 32))
+                for bit in range(5):
+                    put(f"length{position}_{list_index}_{bit}", (length[-1] >> bit) & 1)
+                put(f"long_length{position}_{list_index}", length[-1] > 31)
+                put(f"long_taking{position}_{list_index}", configured[list_index] and length[-1] > 31)
+                taking = length[-1] if configured[list_index] else 0
+                clamped.append(31 if taking > 31 else taking)
+                term = configured[list_index] and ((head >> 5) != (lower >> 5)
+                                                   or (head & 31 == 31 and lower & 31 == 0))
+                put(f"list_long{position}_{list_index}", term)
+                maybe = maybe or term
+            lengths.append(length)
+            maybe_long.append(maybe and open_parent)
+            put(f"long_maybe{position}", maybe and open_parent)
+            above = [clamped[1] > clamped[0], clamped[2] > clamped[0], clamped[2] > clamped[1]]
+            for index in range(3):
+                put(f"short_above{position}_{index}", above[index])
+            for list_index in range(LISTS):
+                for bit in range(5):
+                    put(f"clamped{position}_{list_index}_{bit}", (clamped[list_index] >> bit) & 1)
+            count = clamped[2] if above[1] and above[2] else clamped[1] if above[0] else clamped[0]
+            for bit in range(5):
+                put(f"short_count{position}_{bit}", (count >> bit) & 1)
+            for t in range(1, 10):
+                put(f"code{position}_{t}", count >= t)
+            put(f"candidate{position}", open_parent and count != 0)
+            put(f"long{position}", open_parent and count == 31)
+        first = next((position for position in range(POSITIONS) if maybe_long[position]), None)
+        taking = [lengths[first][list_index] if first is not None and configured[list_index] else 0
+                  for list_index in range(LISTS)]
+        above = [taking[1] > taking[0], taking[2] > taking[0], taking[2] > taking[1]]
+        for index in range(3):
+            put(f"above{index}", above[index])
+    return signals
+
+
+class Edited:
+    """The base netlist with a patch applied, as the simulator reads it."""
+
+    def __init__(self, base, patch):
+        self.inputs = base.inputs
+        self.outputs = base.outputs
+        self.assigns = base.assigns
+        self.instances = {name: (master, {pin: list(bits) for pin, bits in pins.items()})
+                          for name, (master, pins) in base.instances.items()}
+        for name, master, pins in patch.cells:
+            self.instances[name] = (master, {pin: [net] for pin, net in pins.items()})
+        for old, new, loads in patch.moves:
+            for instance, bit_pin in loads:
+                master, pins = self.instances[instance]
+                if "[" in bit_pin and bit_pin.split("[")[0] in pins and len(pins[bit_pin.split("[")[0]]) > 1:
+                    pin, index = bit_pin[:-1].split("[")
+                    assert pins[pin][int(index)] == old
+                    pins[pin][int(index)] = new
+                else:
+                    assert pins[bit_pin] == [old], (instance, bit_pin, pins[bit_pin], old)
+                    pins[bit_pin] = [new]
+
+
+def apply(patch, base, functions, cell_directions, macro_directions, held, values):
+    edited = Edited(base, patch)
+    simulator = Simulator(edited, functions, cell_directions, macro_directions, held)
+    return simulator, simulator.run(values, WIDTH)
+
+
+def sweep(base, simulator, original_cells):
+    """Original cells whose outputs no longer reach anything."""
+    dead = set()
+    changed = True
+    while changed:
+        changed = False
+        for index in reversed(simulator.order):
+            instance, master, inputs, outputs = simulator.gates[index]
+            if instance in dead or instance not in original_cells:
+                continue
+            endpoints = set(simulator.endpoints.values())
+            alive = False
+            for pin, net, code in outputs:
+                if net in endpoints:
+                    alive = True
+                for load, load_pin in simulator.sinks.get(net, []):
+                    if load not in dead:
+                        alive = True
+            if not alive:
+                dead.add(instance)
+                changed = True
+    return sorted(dead)
+
+
+def tcl_name(name):
+    return "{" + database_name(name) + "}"
+
+
+def write_tcl(path, patch, dead):
+    """The patch as OpenROAD database edits on the routed top."""
+    with open(path, "w") as out:
+        out.write("# Generated by scripts/eco_patch.py: the zip rule on the routed top\n")
+        out.write("set eco_block [ord::get_db_block]\n")
+        out.write("set eco_cells {}\n")
+        for net in patch.nets:
+            out.write(f"odb::dbNet_create $eco_block {tcl_name(net)}\n")
+        for name, master, pins in patch.cells:
+            out.write(f"set eco_inst [odb::dbInst_create $eco_block [[ord::get_db] findMaster {master}] {tcl_name(name)}]\n")
+            out.write("lappend eco_cells $eco_inst\n")
+            for pin, net in sorted(pins.items()):
+                if isinstance(net, tuple):
+                    raise SystemExit(f"constant on {name}/{pin}")
+                out.write(f"[$eco_inst findITerm {pin}] connect [$eco_block findNet {tcl_name(net)}]\n")
+        for old, new, loads in patch.moves:
+            for instance, pin in loads:
+                out.write(f"set eco_iterm [[$eco_block findInst {tcl_name(instance)}] findITerm {tcl_name(pin)}]\n")
+                out.write("$eco_iterm disconnect\n")
+                out.write(f"$eco_iterm connect [$eco_block findNet {tcl_name(new)}]\n")
+        out.write("set eco_touched {}\n")
+        for net in patch.nets:
+            out.write(f"lappend eco_touched {tcl_name(net)}\n")
+        for old, new, loads in patch.moves:
+            out.write(f"lappend eco_touched {tcl_name(old)}\n")
+        out.write("set eco_removed {}\n")
+        for name in dead:
+            out.write(f"lappend eco_removed [$eco_block findInst {tcl_name(name)}]\n")
+
+
+class Patch:
+    """Edits to the base netlist, kept as new cells, new nets and moved loads."""
+
+    def __init__(self, base, simulator):
+        self.base = base
+        self.simulator = simulator
+        self.cells = []          # (name, master, {pin: net})
+        self.nets = []
+        self.moves = []          # (old net, new net, [(instance, pin)])
+        self.count = 0
+
+    def new_net(self):
+        self.count += 1
+        name = f"eco_zip_net_{self.count}"
+        self.nets.append(name)
+        return name
+
+    def new_cell(self, master, pins, name=None):
+        if name is None:
+            self.count += 1
+            name = f"eco_zip_{self.count}"
+        self.cells.append((name, master, pins))
+        return name
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("patched")
+    parser.add_argument("out")
+    parser.add_argument("--libraries", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                             "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--new-register", action="append", default=[],
+                        help="registers that only the patched netlist has")
+    parser.add_argument("--ignore-endpoint", action="append", default=[])
+    parser.add_argument("--neighbour", default="u_front.u_regfile.",
+                        help="registers, one of which gives the new registers its clock leaf and scan chain place")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    libraries = [path for path in glob.glob(os.path.join(arguments.libraries, "asap7sc7p5t_*_SS_nldm_*.lib*"))
+                 if any(kind in path for kind in ("_AO_", "_OA_", "_SIMPLE_", "_INVBUF_", "_SEQ_"))
+                 and "SRAM" not in path]
+    functions, cell_directions = read_liberty_functions(sorted(libraries))
+    macro_directions = read_lef_directions(arguments.lef)
+    held = {"scan_en": 0}
+
+    base = Netlist(arguments.base)
+    patched = Netlist(arguments.patched)
+    base_simulator = Simulator(base, functions, cell_directions, macro_directions, held)
+    patched_simulator = Simulator(patched, functions, cell_directions, macro_directions, held)
+    new_registers = [name for name in patched_simulator.registers if name not in base_simulator.registers]
+    print(f"base {len(base.instances)} instances, patched {len(patched.instances)}; "
+          f"registers only in the patched netlist: {new_registers}")
+
+    keys = free_keys([base_simulator, patched_simulator])
+    values = patterns(keys, WIDTH, 1)
+    zero = dict(values)
+    for name in new_registers:
+        zero[("reg", name)] = 0
+    base_values = base_simulator.run(values, WIDTH)
+    patched_values = patched_simulator.run(values, WIDTH)
+    patched_zero = patched_simulator.run(zero, WIDTH)
+    mask = (1 << WIDTH) - 1
+
+    def ignored(key):
+        return any(key.startswith(prefix) for prefix in arguments.ignore_endpoint)
+
+    # A register that synthesis of the patched RTL keeps but whose value no
+    # endpoint reads, such as a bit that the base dropped as unused, is not
+    # added
+    for name in list(new_registers):
+        flipped = dict(values)
+        flipped[("reg", name)] ^= mask
+        flipped_values = patched_simulator.run(flipped, WIDTH)
+        if all(flipped_values.get(net) == patched_values.get(net) for key, net in patched_simulator.endpoints.items()
+               if not ignored(key) and not key.startswith(f"reg:{name}/")):
+            print(f"{name} reaches no endpoint and is left out")
+            new_registers.remove(name)
+
+    # The base must equal the patched netlist with the new registers at 0
+    for key, net in patched_simulator.endpoints.items():
+        if ignored(key) or key not in base_simulator.endpoints:
+            continue
+        if base_values.get(base_simulator.endpoints[key]) != patched_zero.get(net):
+            raise SystemExit(f"the base differs from the patched netlist with the new registers at 0 at {key}")
+    changed = [key for key, net in patched_simulator.endpoints.items()
+               if not ignored(key) and key in base_simulator.endpoints
+               and base_values.get(base_simulator.endpoints[key]) != patched_values.get(net)]
+    print(f"endpoints that the rule changes: {len(changed)}")
+
+    def mismatched(simulator, simulated):
+        return [key for key, net in patched_simulator.endpoints.items()
+                if not ignored(key) and key in simulator.endpoints
+                and simulated.get(simulator.endpoints[key]) != patched_values.get(net)]
+
+    usable = lambda value: MIN_ONES <= popcount(value) <= WIDTH - MIN_ONES
+    canonical = lambda value: value ^ mask if value & 1 else value
+
+    def index_values(simulated, allowed=None):
+        table = {}
+        for net, value in simulated.items():
+            if isinstance(net, tuple) or not usable(value):
+                continue
+            if allowed is not None and not allowed(net):
+                continue
+            table.setdefault(canonical(value), (net, bool(value & 1)))
+        return table
+
+    def lookup(table, value):
+        found = table.get(canonical(value))
+        if not found:
+            return None
+        net, odd = found
+        return net, odd != bool(value & 1)
+
+    patch = Patch(base, base_simulator)
+    original_cells = set(base.instances)
+
+    # Base nets that original cells, registers, ports or macros drive
+    def original(net):
+        driver = base_simulator.drivers.get(net)
+        return net in base_simulator.sources or (driver is not None and driver[0] in original_cells)
+    table = index_values(base_values, original)
+
+    signals = length_signals(values, keys, WIDTH)
+
+    # Synthesis may give a kept signal's loads a copy of its logic, so every
+    # base net with the signal's value hands its loads on
+    wanted = {canonical(value) for value in signals.values()}
+    duplicates = defaultdict(list)
+    for net, value in base_values.items():
+        if not isinstance(net, tuple) and original(net) and canonical(value) in wanted and usable(value):
+            duplicates[canonical(value)].append(net)
+    with open(os.path.join(arguments.out, "signals.txt"), "w") as listing:
+        for name in sorted(signals):
+            found = lookup(table, signals[name])
+            listing.write(f"{name} {found[0] + (' inverted' if found[1] else '') if found else '-'}\n")
+
+    def cell(master, **pins):
+        output = patch.new_net()
+        pins = {pin: net for pin, net in pins.items()}
+        pins["Y"] = output
+        patch.new_cell(master, pins)
+        return output
+
+    inverted_nets = {}
+
+    def base_net(name, exact=True):
+        """The base net of a signal, through a new inverter where the base
+        has only its complement and the caller needs the true value."""
+        found = lookup(table, signals[name])
+        if not found:
+            raise SystemExit(f"no base net carries {name}")
+        net, inverted = found
+        if inverted and exact:
+            if net not in inverted_nets:
+                inverted_nets[net] = cell(CELLS["inv"], A=net)
+            return inverted_nets[net], False
+        return net, inverted
+
+    # New registers, their outputs first, so that the logic can use them
+    register_outputs = {}
+    for name in new_registers:
+        register_outputs[name] = patch.new_net()
+    zip_register = next(name for name in new_registers if "job_zip" in name)
+    zip_low = register_outputs[zip_register]
+
+    skipped = []
+    replacements = {}
+
+    def has_net(name):
+        return lookup(table, signals[name]) is not None
+
+    def move_signal(name, replacement):
+        """Hand the loads of a signal's base net to its new version, through
+        an inverter where the base net is the complement. A signal that
+        synthesis merged into its loads has no net, and those loads are
+        mended from the endpoints below."""
+        found = lookup(table, signals[name])
+        if not found:
+            skipped.append(name)
+            return
+        replacements[name] = replacement
+        inverse = None
+        for net in duplicates.get(canonical(signals[name]), []):
+            inverted = bool(base_values[net] & 1) != bool(signals[name] & 1)
+            if inverted and inverse is None:
+                inverse = cell(CELLS["inv"], A=replacement)
+            if any(instance in original_cells for instance, pin in base_simulator.sinks.get(net, [])):
+                move(net, inverse if inverted else replacement)
+
+    def move(old, new):
+        loads = [(instance, pin) for instance, pin in base_simulator.sinks.get(old, []) if instance in original_cells]
+        if not loads:
+            raise SystemExit(f"base net {old} has no loads to move")
+        patch.moves.append((old, new, loads))
+
+    # Logic that the base lacks, such as the register file's new bit, from
+    # the patched netlist's own cells, down to nets that the base has
+    def realize(net):
+        if isinstance(net, tuple):
+            return net
+        net = patched_simulator.aliases.get(net, net)
+        driver = patched_simulator.drivers.get(net)
+        if driver and driver[0] in register_outputs:
+            return register_outputs[driver[0]]
+        found = lookup(table, patched_values[net]) if usable(patched_values[net]) else None
+        if found:
+            base_net_name, inverted = found
+            if not inverted:
+                return base_net_name
+            return cell(CELLS["inv"], A=base_net_name)
+        if driver is None:
+            raise SystemExit(f"no base net and no driver for patched net {net}")
+        instance, pin = driver
+        master, pins = patched.instances[instance]
+        if master.startswith(FLOP_PREFIXES) or master not in functions:
+            raise SystemExit(f"patched net {net} comes from {master} {instance}, which the base lacks")
+        connections = {}
+        outputs = {}
+        for cell_pin, bits in pins.items():
+            if cell_directions[master].get(cell_pin) == "output":
+                outputs[cell_pin] = bits[0]
+            else:
+                connections[cell_pin] = realize(bits[0])
+        result = None
+        for cell_pin, output in outputs.items():
+            new = patch.new_net()
+            connections[cell_pin] = new
+            table.setdefault(canonical(patched_values[output]), (new, bool(patched_values[output] & 1)))
+            if output == net:
+                result = new
+        patch.new_cell(master, connections)
+        return result
+
+    # The compares under the rule. Configured list 2 means list 1 is
+    # configured too, so the third term needs no more than the second.
+    configured = [None, base_net("configured1")[0], base_net("configured2")[0]]
+    def ruled(compare, list_index):
+        flipped = cell(CELLS["xnor"], A=compare, B=zip_low)
+        return cell(CELLS["and2"], A=configured[list_index], B=flipped)
+    # The new registers: a clock leaf, scan enable and chain place of a
+    # register of the same unit
+    def scan_followers(name):
+        net = base.instances[name][1]["QN"][0]
+        return [(instance, pin) for instance, pin in base_simulator.sinks.get(net, []) if pin == "SI"]
+    neighbour_name = next(name for name in sorted(base_simulator.registers)
+                          if name.lstrip("\\").startswith(arguments.neighbour) and len(scan_followers(name)) == 1)
+    neighbour_master, neighbour_pins = base.instances[neighbour_name]
+    chain_net = neighbour_pins["QN"][0]
+    followers = scan_followers(neighbour_name)
+    print(f"new registers after {neighbour_name} on its clock leaf and scan chain")
+    for name in new_registers:
+        data = realize(patched_simulator.endpoints[f"reg:{name}/D"])
+        patch.new_cell(SCAN_FLOP, {"CLK": neighbour_pins["CLK"][0], "SE": neighbour_pins["SE"][0], "SI": chain_net,
+                                   "D": data, "QN": register_outputs[name]}, name=name)
+        chain_net = register_outputs[name]
+    patch.moves.append((neighbour_pins["QN"][0], chain_net, followers))
+
+    sections = {"registers": len(patch.cells)}
+    def clamped_net(position, list_index, bit, check=False):
+        """A clamped length bit, or one built from the length and its long
+        test where synthesis left the bit without a net."""
+        name = f"clamped{position}_{list_index}_{bit}"
+        if has_net(name):
+            return True if check else base_net(name)[0]
+        length = f"length{position}_{list_index}_{bit}"
+        taking = f"long_taking{position}_{list_index}"
+        raw = f"long_length{position}_{list_index}"
+        if not has_net(length) or not (has_net(taking) or has_net(raw)):
+            return False if check else None
+        if check:
+            return True
+        if list_index == 0 and has_net(raw):
+            return cell(CELLS["or2"], A=base_net(length)[0], B=base_net(raw)[0])
+        if has_net(taking):
+            over = cell(CELLS["and2"], A=configured[list_index], B=base_net(length)[0])
+            return cell(CELLS["or2"], A=over, B=base_net(taking)[0])
+        return cell(CELLS["and2"], A=configured[list_index],
+                    B=cell(CELLS["or2"], A=base_net(length)[0], B=base_net(raw)[0]))
+
+    # The count of each position under the new selects, from the clamped
+    # lengths. A position where synthesis left a compare or a clamped length
+    # without a net of its own takes its count from the patched netlist's
+    # cells instead.
+    rebuilt = {}
+    counts = {}
+    for position in range(POSITIONS):
+        names = [f"short_above{position}_{index}" for index in range(3)]
+        if all(has_net(name) for name in names) and all(clamped_net(position, list_index, bit, check=True)
+                                                        for list_index in range(LISTS) for bit in range(5)):
+            select = [ruled(base_net(f"short_above{position}_{index}")[0], list_index)
+                      for index, list_index in enumerate((1, 2, 2))]
+            first = cell(CELLS["and2"], A=select[1], B=select[2])
+            second = cell(CELLS["and2"], A=cell(CELLS["inv"], A=first), B=select[0])
+            third = cell(CELLS["nor2"], A=first, B=select[0])
+            counts[position] = [cell(CELLS["ao222"], A1=first, A2=clamped_net(position, 2, bit),
+                                     B1=second, B2=clamped_net(position, 1, bit),
+                                     C1=third, C2=clamped_net(position, 0, bit))
+                                for bit in range(5)]
+        else:
+            rebuilt[position] = True
+            counts[position] = [realize(f"\\u_front.u_length.short_count[{5 * position + bit}]") for bit in range(5)]
+        for bit in range(5):
+            move_signal(f"short_count{position}_{bit}", counts[position][bit])
+    print(f"positions whose count comes from the patched netlist: {sorted(rebuilt)}")
+
+    sections["counts"] = len(patch.cells) - sum(sections.values())
+    # Code, drop test and long test from the short count, under either rule
+    for position in range(POSITIONS):
+        count = counts[position]
+        upper = cell(CELLS["or2"], A=count[3], B=count[4])
+        lower = cell(CELLS["or2"], A=count[0], B=count[1])
+        lowest = cell(CELLS["or3"], A=count[0], B=count[1], C=count[2])
+        thermometer = {
+            1: cell(CELLS["or3"], A=lower, B=count[2], C=upper),
+            2: cell(CELLS["or4"], A=count[1], B=count[2], C=count[3], D=count[4]),
+            3: cell(CELLS["ao211"], A1=count[1], A2=count[0], B=count[2], C=upper),
+            4: cell(CELLS["or2"], A=count[2], B=upper),
+            5: cell(CELLS["ao21"], A1=count[2], A2=lower, B=upper),
+            6: cell(CELLS["ao21"], A1=count[2], A2=count[1], B=upper),
+            7: cell(CELLS["ao31"], A1=count[2], A2=count[1], A3=count[0], B=upper),
+            8: upper,
+            9: cell(CELLS["ao21"], A1=count[3], A2=lowest, B=count[4]),
+        }
+        for t in range(1, 10):
+            move_signal(f"code{position}_{t}", thermometer[t])
+        open_parent = base_net(f"open{position}")[0]
+        move_signal(f"candidate{position}", cell(CELLS["and2"], A=open_parent, B=thermometer[1]))
+        full = cell(CELLS["and5"], A=count[0], B=count[1], C=count[2], D=count[3], E=count[4])
+        move_signal(f"long{position}", cell(CELLS["and2"], A=open_parent, B=full))
+
+    sections["code, drop and long tests"] = len(patch.cells) - sum(sections.values())
+    # The maybe-long test needs every configured list under the rule
+    zip_high = cell(CELLS["inv"], A=zip_low)
+    unconfigured = [None, cell(CELLS["inv"], A=configured[1]), cell(CELLS["inv"], A=configured[2])]
+    for position in range(POSITIONS):
+        terms = [base_net(f"list_long{position}_{list_index}")[0] for list_index in range(LISTS)]
+        every = cell(CELLS["and3"], A=terms[0], B=cell(CELLS["or2"], A=terms[1], B=unconfigured[1]),
+                     C=cell(CELLS["or2"], A=terms[2], B=unconfigured[2]))
+        any_list = cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2])
+        rule = cell(CELLS["ao22"], A1=zip_high, A2=every, B1=zip_low, B2=any_list)
+        move_signal(f"long_maybe{position}", cell(CELLS["and2"], A=base_net(f"open{position}")[0], B=rule))
+
+    sections["maybe-long test"] = len(patch.cells) - sum(sections.values())
+    # Full-width compares of the parent that may be long
+    for index, list_index in enumerate((1, 2, 2)):
+        name = f"above{index}"
+        move_signal(name, ruled(base_net(name)[0], list_index))
+
+    sections["full-width compares"] = len(patch.cells) - sum(sections.values())
+    print(f"signals with no base net: {skipped}")
+    simulator, current = apply(patch, base, functions, cell_directions, macro_directions, held, values)
+    wrong = mismatched(simulator, current)
+    print(f"after the rule's edits, {len(patch.cells)} cells: {len(wrong)} endpoints differ: {wrong[:8]}")
+    for key in wrong:
+        if not key.startswith("reg:") or key.split(":", 1)[1].split("/")[0] in register_outputs:
+            continue
+        pin_owner, pin = key.split(":", 1)[1].rsplit("/", 1)
+        target = realize(patched_simulator.endpoints[key])
+        patch.moves.append((base_simulator.endpoints[key], target, [(pin_owner, pin)]))
+
+    simulator, current = apply(patch, base, functions, cell_directions, macro_directions, held, values)
+    wrong = mismatched(simulator, current)
+    print(f"after the register file: {len(wrong)} endpoints differ: {wrong[:8]}")
+
+    # A second draw of patterns that the patch was not built on
+    check_values = patterns(keys, WIDTH, 2)
+    check_current = simulator.run(check_values, WIDTH)
+    check_patched = patched_simulator.run(check_values, WIDTH)
+    check_wrong = [key for key, net in patched_simulator.endpoints.items()
+                   if not ignored(key) and key in simulator.endpoints
+                   and check_current.get(simulator.endpoints[key]) != check_patched.get(net)]
+    print(f"second draw: {len(check_wrong)} endpoints differ: {check_wrong[:8]}")
+
+    dead = sweep(base, simulator, original_cells)
+    summary = {"cells_added": len(patch.cells), "nets_added": len(patch.nets),
+               "loads_moved": sum(len(loads) for old, new, loads in patch.moves),
+               "cells_left_unloaded": len(dead), "endpoints_changed": len(changed),
+               "endpoints_differing": len(wrong), "second_draw_differing": len(check_wrong),
+               "new_registers": new_registers, "cells_by_section": sections,
+               "cells_by_master": dict(sorted(Counter(master for name, master, pins in patch.cells).items()))}
+    print(json.dumps(summary, indent=1))
+    json.dump(summary, open(os.path.join(arguments.out, "summary.json"), "w"), indent=1)
+    # Dead cells stay in place, unloaded, so that the base's placement is
+    # kept whole; the count is reported
+    write_tcl(os.path.join(arguments.out, "zip_patch.tcl"), patch, [])
+    if wrong or check_wrong:
+        raise SystemExit("the patched base differs from the patched netlist")
+
+
+if __name__ == "__main__":
+    main()
