@@ -113,3 +113,69 @@ eco-bench-selftest:
 eco-selftest-case:
 	$(call eco_build,$(ECO_BAD)/$(ECO_CASE))
 	$(call eco_runs,$(ECO_BAD)/$(ECO_CASE),$(ECO_BAD)/$(ECO_CASE)_logs)
+
+# The zip rule on the routed top (laypnr), as a netlist patch that
+# scripts/eco_patch.py builds from the copy's synthesis
+#
+# make eco-patch     the patch, checked by simulation against the copy's netlist
+# make eco-layout    the routed top with the patch, its final report and GDS
+# make eco-signoff   sign-off of the ECO revision, run in the copy
+ECO_SYNTH := $(ECO)/synth/lvx_top.v
+ECO_PATCH_DIR := $(ECO)/patch
+ECO_LAYOUT := $(ECO)/layout
+ECO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(GATHER_VIEWS)/lvx_gather.lef
+
+.PHONY: eco-patch eco-layout eco-signoff
+
+$(ECO_SYNTH): $(ECO_STAMP)
+	$(MAKE) --no-print-directory eco-synth
+
+eco-patch: $(ECO_PATCH_DIR)/zip_patch.tcl
+$(ECO_PATCH_DIR)/zip_patch.tcl: $(call stamp,$(TOP_LAYOUT)/lvx_top.v) $(call stamp,$(ECO_SYNTH)) \
+  $(call stamp,scripts/eco_patch.py) $(call stamp,scripts/eco_netlist.py)
+	@mkdir -p $(@D)
+	@echo "eco: netlist patch"
+	@python3 scripts/eco_patch.py $(TOP_LAYOUT)/lvx_top.v $(ECO_SYNTH) $(@D) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --ignore-endpoint port:scan_out > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
+	@grep -v '^  "' $(@D)/eco_patch.log | head -12
+
+$(eval $(call settings_stamp,lvx_top,zip))
+eco_env = $(call layout_env,lvx_top,$(TOP_NETLIST),$(TOP_SDC),LVX_OUT=$(ECO_LAYOUT) $(1))
+
+$(ECO_LAYOUT)/13_base.odb: $(TOP_LAYOUT)/14_final.odb
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
+$(ECO_LAYOUT)/13_eco.odb: $(call stamp,$(ECO_LAYOUT)/13_base.odb) $(call stamp,$(ECO_PATCH_DIR)/zip_patch.tcl) \
+  $(call stamp,flow/eco_zip.tcl) $(call stamp,flow/setup.tcl) $(BUILD)/stamps/settings/lvx_top/zip.md5 \
+  $(foreach input,$(TOP_AFTER_TREE),$(call stamp,$(input)))
+	@echo "layout eco: 13_eco"
+	@$(call eco_env,LVX_ZIP_PATCH=$(abspath $(ECO_PATCH_DIR)/zip_patch.tcl)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_zip.tcl > $(ECO_LAYOUT)/logs/13_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/13_eco.log; exit 1; }
+
+$(ECO_LAYOUT)/reports/final.txt: $(call stamp,$(ECO_LAYOUT)/13_eco.odb) $(call stamp,flow/final.tcl) \
+  $(BUILD)/stamps/settings/lvx_top/final.md5 $(foreach input,$(TOP_AFTER_TREE),$(call stamp,$(input)))
+	@echo "layout eco: final"
+	@$(call eco_env,) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/final.tcl > $(ECO_LAYOUT)/logs/final.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/final.log; exit 1; }
+$(ECO_LAYOUT)/14_final.odb $(ECO_LAYOUT)/lvx_top.def $(ECO_LAYOUT)/lvx_top.v $(ECO_LAYOUT)/lvx_top.spef: $(ECO_LAYOUT)/reports/final.txt
+
+$(ECO_LAYOUT)/lvx_top.gds: $(call stamp,$(ECO_LAYOUT)/lvx_top.def) $(call stamp,flow/gds.py) \
+  $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
+	@echo "layout eco: gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(ECO_LAYOUT)/lvx_top.def \
+	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" -rd block_cells="lvx_gather" \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+
+eco-layout: $(ECO_LAYOUT)/lvx_top.gds
+	@grep -h . $(ECO_LAYOUT)/reports/zip_route.txt
+	@grep -E 'setup_wns|hold_wns' $(ECO_LAYOUT)/reports/final.txt
+
+# Sign-off reads the copy's design, RTL and bench, and this checkout's
+# build folder through a link
+ECO_SIGNOFF_OUT ?= $(abspath $(SIGNOFF_OUT))/lvx_top_eco
+eco-signoff: $(ECO_LAYOUT)/lvx_top.gds $(ECO_SYNTH)
+	ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/lvx_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
