@@ -97,3 +97,38 @@ base, apply the patch in a checkout of it, resolve any hunk that fails,
 write the diff of the changed files with ``git diff`` into this folder, and
 check the files out again, so that the checkout stays at its base. The
 register file hunk is kept small for that reason.
+
+The ECO on the routed top
+-------------------------
+
+=============================  ================================================
+Command                        What it does
+=============================  ================================================
+``make eco-patch``             builds the netlist patch of the routed top from
+                               the copy's synthesis (``scripts/eco_patch.py``)
+                               and checks it by simulation on two draws of
+                               4,096 register states
+``make eco-patch-selftest``    feeds the patch builder a netlist with one gate
+                               changed, which it must refuse
+``make eco-layout``            places the new cells with every other cell
+                               locked, repairs timing, puts the fill back and
+                               routes the changed nets (``flow/eco_zip.tcl``),
+                               then the final report and GDS in
+                               ``build/eco/layout``
+``make eco-signoff``           sign-off of the ECO revision in the copy, with
+                               ``signoff/lvx_top_eco.toml``
+=============================  ================================================
+
+The patch builder finds each signal of the count rule in the base by its
+value, since synthesis keeps no names inside the length unit. It builds the
+new logic from those nets, hands the loads of the old nets to the new ones
+and adds the two registers on the clock leaf and scan chain of a register
+of the register file. Cells of the base that lose all their loads stay
+where they are. The ECO's sign-off configuration holds the ports, pins,
+outline, clock tree and placement of every old cell to the base's routed
+DEF, and bounds the cells added and moved by 300.
+
+The first run of the ECO on the routed top (run 20) added 312 cells and
+missed setup at SS by 618 ps before repair, so the ECO revision is not
+signed off. The run record gives the cause: the base has too little slack
+on the count rule's paths for the levels that the change adds.

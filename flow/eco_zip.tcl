@@ -38,35 +38,52 @@ foreach inst $eco_removed {
 }
 global_connect
 
-# Each new cell starts at the mean place of the old cells it connects to
+# Each new cell starts at the mean place of the cells it connects to that
+# have a place: old cells first, then new cells placed in an earlier pass
 foreach inst $eco_cells {
   set new([$inst getName]) 1
 }
-foreach inst $eco_cells {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if {[info exists new([$owner getName])]} {
+set waiting $eco_cells
+for {set pass 0} {[llength $waiting] > 0 && $pass < 10} {incr pass} {
+  set still {}
+  set placed {}
+  foreach inst $waiting {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
-      lassign [$owner getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        set name [$owner getName]
+        if {$owner eq $inst || ([info exists new($name)] && ![info exists started($name)])} {
+          continue
+        }
+        lassign [$owner getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend still $inst
+    } else {
+      lappend placed [list $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
   }
-  if {$count == 0} {
-    error "eco: [$inst getName] connects to no placed cell"
+  foreach entry $placed {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set started([$inst getName]) 1
   }
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $inst setPlacementStatus PLACED
+  set waiting $still
+}
+if {[llength $waiting] > 0} {
+  error "eco: [llength $waiting] new cells connect to no placed cell"
 }
 
 # Legalize the new cells alone. Every other cell is locked meanwhile.
@@ -83,9 +100,9 @@ foreach inst $unlocked {
 }
 check_placement -verbose
 
-# Timing on the global routes of the changed nets, then repair that sizes
-# and buffers with the same limits as the base's own ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Timing on the global routes, then repair that sizes and buffers with the
+# same limits as the base's own ECO. The old wires of the changed nets still
+# touch the new cells, so nothing is extracted before detailed routing.
 set figures {}
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -96,6 +113,7 @@ foreach corner $zip(corners) {
   }
 }
 write_figures $reports/zip_before_repair.txt $figures
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/zip_before_repair.rpt
 set_opt_config {*}$eco(opt_config)
 repair_timing -setup -setup_margin $zip(setup_margin) -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_remap
@@ -152,8 +170,8 @@ foreach inst [[block] getInsts] {
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set restored 0
-foreach fill $fill_cells {
-  lassign $fill name master location orient
+foreach entry $fill_cells {
+  lassign $entry name master location orient
   lassign $location x y
   set master [[ord::get_db] findMaster $master]
   set right [expr {$x + [$master getWidth]}]

@@ -17,6 +17,7 @@ import glob
 import json
 import os
 import random
+import re
 import sys
 from collections import Counter, defaultdict
 
@@ -34,7 +35,7 @@ CELLS = {"xnor": "XNOR2x1_ASAP7_75t_SL", "and2": "AND2x2_ASAP7_75t_SL", "and5": 
          "or2": "OR2x2_ASAP7_75t_SL", "or3": "OR3x1_ASAP7_75t_SL", "or4": "OR4x1_ASAP7_75t_SL",
          "ao21": "AO21x1_ASAP7_75t_SL", "ao211": "AO211x2_ASAP7_75t_SL", "ao31": "AO31x2_ASAP7_75t_SL",
          "inv": "INVx1_ASAP7_75t_SL", "nor2": "NOR2x1_ASAP7_75t_SL", "ao222": "AO222x2_ASAP7_75t_SL",
-         "and3": "AND3x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL"}
+         "and3": "AND3x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL", "or5": "OR5x1_ASAP7_75t_SL"}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 
 
@@ -168,6 +169,10 @@ def length_signals(values, keys, width):
                 for bit in range(5):
                     put(f"length{position}_{list_index}_{bit}", (length[-1] >> bit) & 1)
                 put(f"long_length{position}_{list_index}", length[-1] > 31)
+                put(f"same{position}_{list_index}", head == lower)
+                put(f"high_differs{position}_{list_index}", (head >> 5) != (lower >> 5))
+                put(f"low_wraps{position}_{list_index}", head & 31 == 31 and lower & 31 == 0)
+                put(f"empty{position}_{list_index}", configured[list_index] and head == lower)
                 put(f"long_taking{position}_{list_index}", configured[list_index] and length[-1] > 31)
                 taking = length[-1] if configured[list_index] else 0
                 clamped.append(31 if taking > 31 else taking)
@@ -436,11 +441,31 @@ def main():
 
     inverted_nets = {}
 
+    def kept_name(name):
+        """The patched netlist's kept net of a signal that the rule leaves
+        as it is."""
+        match = re.fullmatch(r"list_long(\d)_(\d)", name)
+        if match:
+            return f"\\u_front.u_length.list_long[{3 * int(match.group(1)) + int(match.group(2))}]"
+        return None
+
     def base_net(name, exact=True):
         """The base net of a signal, through a new inverter where the base
         has only its complement and the caller needs the true value."""
         found = lookup(table, signals[name])
+        match = re.fullmatch(r"list_long(\d)_(\d)", name)
+        if not found and match and has_net(f"high_differs{match.group(1)}_{match.group(2)}") \
+                and has_net(f"low_wraps{match.group(1)}_{match.group(2)}"):
+            position, list_index = match.group(1), int(match.group(2))
+            term = cell(CELLS["or2"], A=base_net(f"high_differs{position}_{list_index}")[0],
+                        B=base_net(f"low_wraps{position}_{list_index}")[0])
+            print(f"{name} has no base net; built from its two halves")
+            return (term if list_index == 0 else cell(CELLS["and2"], A=configured[list_index], B=term)), False
         if not found:
+            kept = kept_name(name)
+            if kept and kept in patched_values and patched_values[kept] == signals[name]:
+                print(f"{name} has no base net; built from the patched netlist's {kept}")
+                return realize(kept), False
             raise SystemExit(f"no base net carries {name}")
         net, inverted = found
         if inverted and exact:
@@ -473,7 +498,15 @@ def main():
             return
         replacements[name] = replacement
         inverse = None
-        for net in duplicates.get(canonical(signals[name]), []):
+        copies = duplicates.get(canonical(signals[name]), [])
+        for net in copies:
+            # A buffer or inverter of another copy keeps its input, so that
+            # the base's buffer trees still drive the loads
+            driver = base_simulator.drivers.get(net)
+            if driver and base.instances[driver[0]][0].startswith(("BUF", "INV", "HB")):
+                source = base.instances[driver[0]][1].get("A", [None])[0]
+                if source in copies:
+                    continue
             inverted = bool(base_values[net] & 1) != bool(signals[name] & 1)
             if inverted and inverse is None:
                 inverse = cell(CELLS["inv"], A=replacement)
@@ -570,18 +603,37 @@ def main():
         return cell(CELLS["and2"], A=configured[list_index],
                     B=cell(CELLS["or2"], A=base_net(length)[0], B=base_net(raw)[0]))
 
-    # The count of each position under the new selects, from the clamped
-    # lengths. A position where synthesis left a compare or a clamped length
-    # without a net of its own takes its count from the patched netlist's
-    # cells instead.
+    # The count of each position under the new selects. The base's own
+    # count logic takes them where it reads the kept compares; where it
+    # reads copies of them instead, the count is built again from the
+    # clamped lengths, and where synthesis left a compare or a clamped
+    # length without a net, from the patched netlist's cells.
     rebuilt = {}
     counts = {}
+    selects = {}
+    select_moves = {}
     for position in range(POSITIONS):
-        names = [f"short_above{position}_{index}" for index in range(3)]
-        if all(has_net(name) for name in names) and all(clamped_net(position, list_index, bit, check=True)
-                                                        for list_index in range(LISTS) for bit in range(5)):
-            select = [ruled(base_net(f"short_above{position}_{index}")[0], list_index)
-                      for index, list_index in enumerate((1, 2, 2))]
+        if all(has_net(f"short_above{position}_{index}") for index in range(3)):
+            selects[position] = [ruled(base_net(f"short_above{position}_{index}")[0], list_index)
+                                 for index, list_index in enumerate((1, 2, 2))]
+            first_move = len(patch.moves)
+            for index in range(3):
+                move_signal(f"short_above{position}_{index}", selects[position][index])
+            select_moves[position] = (first_move, len(patch.moves))
+    trial_simulator, trial = apply(patch, base, functions, cell_directions, macro_directions, held, values)
+    dropped = set()
+    for position in range(POSITIONS):
+        kept_counts = [f"\\u_front.u_length.short_count[{5 * position + bit}]" for bit in range(5)]
+        if position in selects and all(
+                trial.get(base_net(f"short_count{position}_{bit}")[0]) == patched_values[kept_counts[bit]]
+                for bit in range(5)):
+            counts[position] = [base_net(f"short_count{position}_{bit}")[0] for bit in range(5)]
+            continue
+        if position in select_moves:
+            dropped.update(range(*select_moves[position]))
+        if position in selects and all(clamped_net(position, list_index, bit, check=True)
+                                       for list_index in range(LISTS) for bit in range(5)):
+            select = selects[position]
             first = cell(CELLS["and2"], A=select[1], B=select[2])
             second = cell(CELLS["and2"], A=cell(CELLS["inv"], A=first), B=select[0])
             third = cell(CELLS["nor2"], A=first, B=select[0])
@@ -591,13 +643,19 @@ def main():
                                 for bit in range(5)]
         else:
             rebuilt[position] = True
-            counts[position] = [realize(f"\\u_front.u_length.short_count[{5 * position + bit}]") for bit in range(5)]
+            counts[position] = [realize(kept_counts[bit]) for bit in range(5)]
         for bit in range(5):
             move_signal(f"short_count{position}_{bit}", counts[position][bit])
+    patch.moves = [move for index, move in enumerate(patch.moves) if index not in dropped]
+    print(f"positions whose base count logic takes the new selects: "
+          f"{sorted(p for p in range(POSITIONS) if p in selects and not any(i in dropped for i in range(*select_moves[p])))}")
     print(f"positions whose count comes from the patched netlist: {sorted(rebuilt)}")
 
     sections["counts"] = len(patch.cells) - sum(sections.values())
-    # Code, drop test and long test from the short count, under either rule
+    zip_high = cell(CELLS["inv"], A=zip_low)
+    unconfigured = [None, cell(CELLS["inv"], A=configured[1]), cell(CELLS["inv"], A=configured[2])]
+
+    # Code and long test from the short count, under either rule
     for position in range(POSITIONS):
         count = counts[position]
         upper = cell(CELLS["or2"], A=count[3], B=count[4])
@@ -617,14 +675,23 @@ def main():
         for t in range(1, 10):
             move_signal(f"code{position}_{t}", thermometer[t])
         open_parent = base_net(f"open{position}")[0]
-        move_signal(f"candidate{position}", cell(CELLS["and2"], A=open_parent, B=thermometer[1]))
+
+        # The drop test from each list's clamped length, beside the count
+        # rather than after it: any configured list with rows, or under the
+        # rule every one
+        filled = [cell(CELLS["or5"], A=clamped_net(position, list_index, 0), B=clamped_net(position, list_index, 1),
+                       C=clamped_net(position, list_index, 2), D=clamped_net(position, list_index, 3),
+                       E=clamped_net(position, list_index, 4)) for list_index in range(LISTS)]
+        every = cell(CELLS["and3"], A=filled[0], B=cell(CELLS["or2"], A=filled[1], B=unconfigured[1]),
+                     C=cell(CELLS["or2"], A=filled[2], B=unconfigured[2]))
+        any_list = cell(CELLS["or3"], A=filled[0], B=filled[1], C=filled[2])
+        rows = cell(CELLS["ao22"], A1=zip_high, A2=every, B1=zip_low, B2=any_list)
+        move_signal(f"candidate{position}", cell(CELLS["and2"], A=open_parent, B=rows))
         full = cell(CELLS["and5"], A=count[0], B=count[1], C=count[2], D=count[3], E=count[4])
         move_signal(f"long{position}", cell(CELLS["and2"], A=open_parent, B=full))
 
     sections["code, drop and long tests"] = len(patch.cells) - sum(sections.values())
     # The maybe-long test needs every configured list under the rule
-    zip_high = cell(CELLS["inv"], A=zip_low)
-    unconfigured = [None, cell(CELLS["inv"], A=configured[1]), cell(CELLS["inv"], A=configured[2])]
     for position in range(POSITIONS):
         terms = [base_net(f"list_long{position}_{list_index}")[0] for list_index in range(LISTS)]
         every = cell(CELLS["and3"], A=terms[0], B=cell(CELLS["or2"], A=terms[1], B=unconfigured[1]),
