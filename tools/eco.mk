@@ -179,3 +179,19 @@ ECO_SIGNOFF_OUT ?= $(abspath $(SIGNOFF_OUT))/lvx_top_eco
 eco-signoff: $(ECO_LAYOUT)/lvx_top.gds $(ECO_SYNTH)
 	ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/lvx_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+
+# The patch check on a bad input: the copy's netlist with one AND gate of
+# the length unit's cone made an OR must fail, since the base then differs
+# from it with the new registers at 0
+.PHONY: eco-patch-selftest
+eco-patch-selftest: $(ECO_SYNTH)
+	@mkdir -p $(ECO)/patch_selftest
+	@awk '!done && /^ *AND2x2_ASAP7_75t_SL / { sub(/AND2x2_ASAP7_75t_SL/, "OR2x2_ASAP7_75t_SL"); done = 1 } 1' \
+	  $(ECO_SYNTH) > $(ECO)/patch_selftest/bad.v
+	@! cmp -s $(ECO_SYNTH) $(ECO)/patch_selftest/bad.v
+	@if python3 scripts/eco_patch.py $(TOP_LAYOUT)/lvx_top.v $(ECO)/patch_selftest/bad.v $(ECO)/patch_selftest \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --ignore-endpoint port:scan_out > $(ECO)/patch_selftest/log 2>&1; then \
+	  echo "FAIL eco_patch.py passed a netlist with an AND made an OR"; exit 1; fi
+	@grep -q "differs from the patched netlist" $(ECO)/patch_selftest/log \
+	  || { echo "FAIL eco_patch.py stopped for another reason:"; tail -3 $(ECO)/patch_selftest/log; exit 1; }
+	@echo "eco-patch-selftest: $$(grep -m1 'differs from the patched netlist' $(ECO)/patch_selftest/log)"
