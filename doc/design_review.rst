@@ -244,6 +244,20 @@ review of the plan.
        its figure stand in the interface's rate section and the pending
        list.
      - ``rates`` (printed); ``make runs-rate`` (judged)
+   * - DR-19
+     - The zip rule as an ECO of at most 300 cells on the routed top. In run
+       18's netlist synthesis had folded most of the count rule's compares
+       into their loads, so a patch had to rebuild those loads (380 to 450
+       cells by estimate). With the signals kept as nets (run 19) the patch
+       is 312 cells, and it misses setup at SS by 618 ps before repair,
+       because the inverted compares and the ANDs over the lists add two or
+       three levels to paths that the base closes with a few picoseconds.
+     - high
+     - Partly. The count rule's compares, count, code, drop, long and
+       maybe-long tests are kept as nets in the base (run 19). The base
+       still needs about 100 ps of slack on those paths, and the kept nets
+       need to survive the layout's remapping; neither is done.
+     - ``make eco-patch``, ``eco-layout`` (run 20)
 
 Review of the full counts
 -------------------------

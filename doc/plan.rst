@@ -191,9 +191,11 @@ the top bits of the three base offsets, which       -3
 nothing reads, removed by synthesis at high effort
 ==================================================  =====
 
-Synthesis of the result gave 4,393 at medium effort (run 15) and gives
-4,390 at the high effort that the top now takes (run 17), which leaves ten
-places.
+Synthesis of the result gave 4,393 at medium effort (run 15) and 4,390 at
+the high effort that the top now takes (run 17). With the count rule's
+signals kept as nets for the zip-rule ECO it gives 4,391 (run 19), because
+synthesis then keeps one more top bit of a list's base offset, which leaves
+nine places.
 
 Replay
 ~~~~~~
@@ -244,15 +246,17 @@ Size
 
 The requirements estimate about 21,000 cells for a partition and 19,000 for
 the top. With ``TILE_ROWS`` at 512, the top of its range, synthesis gives
-the counts below (run 17, commit 6af17c9; the top at high effort, which
-gave 52,711 cells and 4,393 ``clk`` flops at medium effort in run 15). We
-take them as the corrected planned size. Neither level is padded or cut.
+the counts below (run 19, commit 149a515; the top at high effort, which
+gave 52,711 cells and 4,393 ``clk`` flops at medium effort in run 15, and
+50,562 cells and 4,390 flops in run 17 before the count rule's signals were
+kept as nets). We take them as the corrected planned size. Neither level is
+padded or cut.
 
 ============  ========  =========  ===============================
 Level         Estimate  Synthesis  Flops
 ============  ========  =========  ===============================
 lvx_gather    21,000    10,911     2,842
-lvx_top       19,000    50,562     4,390 in ``clk``, 46 in ``reg_clk``
+lvx_top       19,000    51,743     4,391 in ``clk``, 46 in ``reg_clk``
 ============  ========  =========  ===============================
 
 The partition keeps its tiles in the eight bank macros, so its cells are
