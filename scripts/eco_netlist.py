@@ -253,11 +253,12 @@ class Simulator:
             for pin, bits in pins.items():
                 for bit_pin, net in pin_bits(pin, bits):
                     flat[bit_pin] = net
+            pin_directions = {}
             for bit_pin, net in flat.items():
                 if isinstance(net, tuple):
                     continue
-                base_pin = bit_pin.split("[")[0]
-                direction = directions.get(bit_pin) or directions.get(base_pin)
+                direction = directions.get(bit_pin) or directions.get(bit_pin.split("[")[0])
+                pin_directions[bit_pin] = direction
                 if direction == "output":
                     self.drivers[net] = (instance, bit_pin)
                 elif direction == "input":
@@ -293,11 +294,8 @@ class Simulator:
                     outputs.append((pin, net, compiled[key]))
                 self.gates.append((instance, master, inputs, outputs))
             else:
-                for bit_pin, net in flat.items():
-                    if isinstance(net, tuple):
-                        continue
-                    base_pin = bit_pin.split("[")[0]
-                    direction = directions.get(bit_pin) or directions.get(base_pin)
+                for bit_pin, direction in pin_directions.items():
+                    net = flat[bit_pin]
                     if direction == "output":
                         self.sources[net] = ("macro", f"{instance}/{bit_pin}")
                     elif direction == "input":
