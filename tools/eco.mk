@@ -161,13 +161,7 @@ $(ECO_LAYOUT)/reports/final.txt: $(call stamp,$(ECO_LAYOUT)/13_eco.odb) $(call s
 	  || { tail -20 $(ECO_LAYOUT)/logs/final.log; exit 1; }
 $(ECO_LAYOUT)/14_final.odb $(ECO_LAYOUT)/lvx_top.def $(ECO_LAYOUT)/lvx_top.v $(ECO_LAYOUT)/lvx_top.spef: $(ECO_LAYOUT)/reports/final.txt
 
-$(ECO_LAYOUT)/lvx_top.gds: $(call stamp,$(ECO_LAYOUT)/lvx_top.def) $(call stamp,flow/gds.py) \
-  $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
-	@echo "layout eco: gds"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(ECO_LAYOUT)/lvx_top.def \
-	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" -rd block_cells="lvx_gather" \
-	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+$(eval $(call top_gds,$(ECO_LAYOUT)))
 
 eco-layout: $(ECO_LAYOUT)/lvx_top.gds
 	@grep -h . $(ECO_LAYOUT)/reports/zip_route.txt

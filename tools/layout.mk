@@ -252,13 +252,16 @@ $(TOP_LAYOUT)/reports/grt_short.txt: $(TOP_LAYOUT)/11_grt.odb
 # relative LEF path from the DEF's folder, so the partition's LEF is named by
 # its full path.
 TOP_CELL_LEFS = $(GATHER_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(GATHER_VIEWS)/lvx_gather.lef)
-$(TOP_LAYOUT)/lvx_top.gds: $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/gds.py) \
-  $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
-	@echo "layout lvx_top: gds"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(TOP_LAYOUT)/lvx_top.def \
-	  -rd lefs="$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" -rd block_cells="lvx_gather" \
-	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$@ > $(TOP_LAYOUT)/logs/gds.log 2>&1 \
-	  || { tail -20 $(TOP_LAYOUT)/logs/gds.log; exit 1; }
+# $(1) the top's layout folder
+define top_gds
+$(1)/lvx_top.gds: $(call stamp,$(1)/lvx_top.def) $(call stamp,flow/gds.py) $(call stamp,$(GATHER_LAYOUT)/lvx_gather.gds)
+	@echo "layout $(1): gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(1)/lvx_top.def \
+	  -rd lefs="$$(TOP_CELL_LEFS)" -rd gds="$(GATHER_CELL_GDS)" -rd blocks="$(GATHER_LAYOUT)/lvx_gather.gds" -rd block_cells="lvx_gather" \
+	  -rd allow_empty='fake(ram|regfile)_.*' -rd out=$$@ > $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+$(eval $(call top_gds,$(TOP_LAYOUT)))
 
 # Pictures from the placed DEF, written by the detailed placement stage
 define picture_rule
