@@ -95,6 +95,25 @@ code path the thermometer after the count. Run 19's base meets setup at SS
 by 4.9 ps on the flow's own extraction, so every added level shows as a
 miss, and repair sized and buffered 12,805 cells without closing it.
 
+Slack through the kept nets
+---------------------------
+
+To see how much room the base leaves for the change, the worst setup slack
+at SS through each kept signal was read on run 19's routed top, with its
+extracted SPEF (a timing session of the flow's own, not sign-off)::
+
+  short_count  +22.2 ps     short_above  +22.2 ps     above      +42.6 ps
+  code          +9.9 ps     candidate    +58.5 ps     long_maybe +32.1 ps
+  list_long    +53.1 ps
+
+The inversion of a compare can be one level, an XOR with ``job_zip`` and
+the list's configured bit, which fits in 22 ps only with sizing. The code
+cannot: under the rule it is the thermometer of the new count, two levels
+after it and a third to choose between the rules, against 9.9 ps. A drop
+test beside the count fits in 58 ps if it starts from each list's
+emptiness (an equality of two offsets, which the base computes early), not
+from the clamped lengths as in this run.
+
 What it means
 -------------
 
@@ -104,9 +123,11 @@ base. Two things are missing from the base, not from the ECO:
 
 * Slack on the count rule's paths. The change inverts compares and turns
   ORs over the lists into ANDs, which costs two or three gate levels on
-  paths that the base closes with a few picoseconds. A base built for the
-  change keeps about 100 ps on them, for example by registering the
-  clamped lengths or the compare results before the compaction.
+  paths that the base closes with 10 to 22 ps. A base built for the change
+  keeps about 100 ps on them. One way is to store only the count in the
+  queue and form the thermometer code from it in the assigner, which also
+  frees the 90 code flops of the ten entries; another is to register the
+  compare results before the compaction.
 * Nets that survive layout. ``keep`` holds a net through synthesis, but
   the layout's repair still remaps the gates around it. The kept nets need
   ``dont_touch`` (or the remapping turned off in the length unit) through
