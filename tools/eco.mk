@@ -163,6 +163,12 @@ $(ECO_LAYOUT)/14_final.odb $(ECO_LAYOUT)/lvx_top.def $(ECO_LAYOUT)/lvx_top.v $(E
 
 $(eval $(call top_gds,$(ECO_LAYOUT)))
 
+# Views of the ECO's routed top, as the base's
+ECO_VIEWS := $(ECO)/views
+$(eval $(call top_views,$(ECO_VIEWS),$(ECO_LAYOUT)))
+.PHONY: eco-views
+eco-views: $(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc $(foreach corner,ss tt ff,lvx_top_$(corner).lib lvx_top_$(corner).spef),$(ECO_VIEWS)/$(view))
+
 eco-layout: $(ECO_LAYOUT)/lvx_top.gds
 	@grep -h . $(ECO_LAYOUT)/reports/zip_route.txt
 	@grep -E 'setup_wns|hold_wns' $(ECO_LAYOUT)/reports/final.txt

@@ -47,17 +47,7 @@ handoff_views = $(foreach view,$(1).lef $(1).v $(foreach corner,ss tt ff,$(1)_$(
   $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc),$($(1)_HANDOFF_VIEWS)/$(view))
 handoff_files = $(call handoff_layout,$(1)) $(call handoff_views,$(1)) $($(1)_HANDOFF_LAYOUT)/14_final.odb
 
-# A revision other than the base brings its own layout and views, which no
-# rule here builds
-define brought_file
-$(1):
-	@echo "FAIL $$@ is missing: revision $(HANDOFF_REVISION) brings its own layout and views"; exit 1
-endef
-$(foreach level,$(HANDOFF_LEVELS), \
-  $(if $(filter $($(level)_HANDOFF_LAYOUT),$(BUILD)/$(level)/layout),, \
-    $(foreach file,$(call handoff_layout,$(level)) $($(level)_HANDOFF_LAYOUT)/14_final.odb,$(eval $(call brought_file,$(file))))) \
-  $(if $(filter $($(level)_HANDOFF_VIEWS),$(BUILD)/$(level)/views),, \
-    $(foreach file,$(filter-out %.sdc,$(call handoff_views,$(level))),$(eval $(call brought_file,$(file))))))
+# The ECO's layout and views come from the rules of eco.mk
 
 handoff_manifest = cd $(1) && for file in *; do \
   printf '%s  %11s  %s\n' $$(md5sum < $$file | cut -c1-32) $$(stat -c %s $$file) $$file; done

@@ -166,21 +166,25 @@ TOP_VIEW_INPUTS := flow/corners.tcl tools/hooks/lvx_top.tcl $(TOP_TIMING) $(GATH
 .PHONY: views-top
 views-top: $(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc $(foreach corner,ss tt ff,lvx_top_$(corner).lib lvx_top_$(corner).spef),$(TOP_VIEWS)/$(view))
 
+# $(1) corner in lower case, $(2) corner, $(3) views folder, $(4) layout folder
 define top_view_rule
-$(TOP_VIEWS)/lvx_top_$(1).lib: $(call stamp,$(TOP_LAYOUT)/14_final.odb) $(call stamp,flow/views.tcl) \
+$(3)/lvx_top_$(1).lib: $(call stamp,$(4)/14_final.odb) $(call stamp,flow/views.tcl) \
   $(call stamp,flow/setup.tcl) $(BUILD)/stamps/settings/lvx_top/views.md5 $(foreach input,$(TOP_VIEW_INPUTS),$(call stamp,$(input)))
-	@mkdir -p $(TOP_VIEWS)/logs
-	@echo "layout lvx_top: views $(1)"
-	@$$(call layout_env,lvx_top,$(TOP_NETLIST),$(TOP_SDC),LVX_CORNER=$(2) LVX_NO_PORT_DRIVERS=1 LVX_VIEWS=$(TOP_VIEWS)) \
-	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl > $(TOP_VIEWS)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(TOP_VIEWS)/logs/$(1).log; exit 1; }
+	@mkdir -p $(3)/logs
+	@echo "layout lvx_top: views $(1) in $(3)"
+	@$$(call layout_env,lvx_top,$(TOP_NETLIST),$(TOP_SDC),LVX_OUT=$(4) LVX_CORNER=$(2) LVX_NO_PORT_DRIVERS=1 LVX_VIEWS=$(3)) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl > $(3)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(3)/logs/$(1).log; exit 1; }
 endef
-$(eval $(call top_view_rule,ss,SS))
-$(eval $(call top_view_rule,tt,TT))
-$(eval $(call top_view_rule,ff,FF))
-$(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc lvx_top_ss.spef,$(eval $(TOP_VIEWS)/$(view): $(TOP_VIEWS)/lvx_top_ss.lib))
-$(TOP_VIEWS)/lvx_top_tt.spef: $(TOP_VIEWS)/lvx_top_tt.lib
-$(TOP_VIEWS)/lvx_top_ff.spef: $(TOP_VIEWS)/lvx_top_ff.lib
+define top_views
+$(eval $(call top_view_rule,ss,SS,$(1),$(2)))
+$(eval $(call top_view_rule,tt,TT,$(1),$(2)))
+$(eval $(call top_view_rule,ff,FF,$(1),$(2)))
+$(foreach view,lvx_top.lef lvx_top.v lvx_top.sdc lvx_top_ss.spef,$(eval $(1)/$(view): $(1)/lvx_top_ss.lib))
+$(eval $(1)/lvx_top_tt.spef: $(1)/lvx_top_tt.lib)
+$(eval $(1)/lvx_top_ff.spef: $(1)/lvx_top_ff.lib)
+endef
+$(eval $(call top_views,$(TOP_VIEWS),$(TOP_LAYOUT)))
 
 # Scan shift through every chain of the routed netlist (poppy), with the kit's
 # cell models copied for each Vt. The copy with chain 5 cut at its 100th flop
