@@ -28,6 +28,8 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 15   lvx_top     global route   -148.0    -44.5     +26.0      11,486    n/a  10,143.1
 16   lvx_top     sign-off       +15.4     0         +10.6      n/a       0    n/a
 17   lvx_top     global route   -29.1     -1.0      +6.6       0         n/a  9,584.9
+19   lvx_top     sign-off       +16.6     0         +10.0      n/a       0    9,638.1
+20   lvx_top     ECO, final     -375.0    n/a       +8.2       n/a       2    n/a
 18   lvx_gather  sign-off       +71.2     0         +4.4       n/a       0    2,163.1
 18   lvx_top     sign-off       +6.5      0         +10.3      n/a       0    9,778.1
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
@@ -64,3 +66,6 @@ Run 17 is the committed flow's top (row S3 of its record) at the same gate;
 its overflow counts gcell edges short of free tracks, and its area is the
 cell area after the tree. Run 18 is ``make signoff`` of the final RTL; the
 top's area there is the flow's final report's.
+Run 19 is the ECO-ready base (count rule's signals kept as nets) through
+sign-off. Run 20 is the first zip-rule ECO on run 19's routed top, read from
+the flow's own final report after repair; it is not signed off.

@@ -9,17 +9,19 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
 
-*The routed top of run 18 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
+*The routed top of run 18 (`make picture-top-overview`; run 19's floorplan is the same): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the partition is signed off; the top is open on one `tool:` row.**
-Run 18 is `make signoff` from a clean checkout of commit 6af17c9, the final
-RTL with the full parent counts that the zip-rule change needs (DR-17).
-The partition is SIGNOFF PASS. The top is SIGNOFF OPEN with one item open,
+**Status: the partition is signed off; the top is open on one `tool:` row;
+the zip-rule ECO misses its budget and is not signed off.** Run 19 signs off
+commit 149a515, whose length unit keeps the count rule's signals as nets for
+the ECO (DR-19), with the steps of `make signoff` from a clean checkout. The
+partition is SIGNOFF PASS. The top is SIGNOFF OPEN with one item open,
 sign-off's static drop check on its `tool:` row (see Open items); every
-other check passed and both goals are met. Of the project's own checks on
-that run, the flat clock's latest arrival misses its 595 ps by 0.6 ps and
-the runs rate misses its floor; both are pending rows, and the rest met.
-The zip-rule change itself is `eco/zip_rule.patch`, not applied.
+other check passed and both goals are met. The zip-rule ECO was built on
+run 19's routed top (run 20): its patch passes the bench under both rules
+and matches the patched RTL in simulation, but it takes 312 cells against
+300 and misses setup at SS by 618 ps before repair, so the ECO revision has
+not been signed off and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -27,20 +29,22 @@ The zip-rule change itself is `eco/zip_rule.patch`, not applied.
 |---|---|---|---|
 | Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload`, both revisions |
 | Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | bench `rates`, both revisions |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/18 (sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/18 |
-| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/18 |
+| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/19 (sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/18, runs/19 |
+| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/19 |
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
-| Partition static IR drop | at most 1.2% | 0.487% | runs/18 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/18 |
-| Top clk flops (chains) | at most 4,400 | 4,390, and 4,393 with the zip patch | runs/17 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 50,562, and 50,922 with the zip patch | runs/17 |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/18 |
-| Top setup at SS, routed | 0 ps or more | func +6.5 ps; shift +161.0 ps, `ld_tdest` to `ld_tready` met in its 3 ns | runs/18 (sign-off) |
-| Top setup at SS, global route | within the flow's gate of -50 ps | -29.1 ps | runs/17, runs/18 |
-| Top hold, SS, TT, FF | 0 ps or more | +24.5, +17.5, +10.3 ps | runs/18 (sign-off) |
-| Flat clock insertion and skew | 595 ps, 100 ps | 595.6 ps (miss by 0.6 ps), 68.8 ps at SS | runs/18, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup/hold func +6.5/+24.5 ps (SS), +164.8/+8.9 ps (FF); shift +161.0/+24.5 ps (SS), +538.1/+8.9 ps (FF) | runs/18, `make flat-timing` |
+| Partition static IR drop | at most 1.2% | 0.487% | runs/19 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/19 |
+| Top clk flops (chains) | at most 4,400 | 4,391, and 4,393 with the zip patch | runs/19, runs/20 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,734 (sign-off's count), and 50,157 for the patched RTL | runs/19, runs/20 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/19 |
+| Top setup at SS, routed | 0 ps or more | func +16.6 ps; shift +222.2 ps, `ld_tdest` to `ld_tready` met in its 3 ns | runs/19 (sign-off) |
+| Top setup at SS, global route | within the flow's gate of -50 ps | -36.6 ps | runs/19 |
+| Top hold, SS, TT, FF | 0 ps or more | +30.5, +17.6, +10.0 ps | runs/19 (sign-off) |
+| Zip-rule ECO, cells added or moved | at most 300 | 312 before repair, 3,033 added by repair | runs/20 (miss) |
+| Zip-rule ECO, setup at SS | 0 ps or more | -618 ps before repair, -375 ps after (flow's estimate) | runs/20 (miss) |
+| Flat clock insertion and skew | 595 ps, 100 ps | 595.6 ps (miss by 0.6 ps), 68.8 ps at SS | runs/18, `make clock-flat` (run 19's was not out when this was written) |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup/hold func +6.5/+24.5 ps (SS), +164.8/+8.9 ps (FF); shift +161.0/+24.5 ps (SS), +538.1/+8.9 ps (FF) | runs/18, `make flat-timing`; run 19 met in both modes at SS and FF |
 | SLVT share, partition and top | at most 28% | 1.95%, 15.81% | runs/18, `make slvt-share` |
 | Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.753% VDD, 0.713% VSS, split 1.240% | runs/18, `make ir-split` |
 | Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/18, `make xcheck` |
@@ -50,14 +54,25 @@ estimates.
 
 ## Open items
 
-- The top meets setup at SS by 6.5 ps at sign-off (run 18), and by -1.0 ps
-  on the flow's own extraction, where its ECO stage, which may only size
-  and buffer, left one queue-entry count register. The worst paths run from
-  the offset staging registers, whose clock comes through their clock
-  gates' trees, through the length unit (runs/17).
-- The flat clock's latest arrival at SS is 595.6 ps against the plan's
-  595 (pending `clock_flat`); which sink it is was not traced. Skew is
-  68.8 ps against 100.
+- The zip-rule ECO (run 20) is 312 cells against 300 and misses setup at
+  SS by 618 ps before repair; repair then added 3,033 cells and left
+  -375 ps. The change adds two or three levels on count-rule paths that
+  the base closes with 10 to 22 ps, and three kept nets were lost to the
+  layout's remapping. The base needs about 100 ps on those paths (for
+  example the thermometer code formed after the queue) and its kept nets
+  held through layout (DR-19). The ECO's sign-off, its flat timing, scan
+  shift and four-state check were not run, `make signoff` does not yet run
+  the ECO, and the base layout keeps no spare cells.
+- Release 1.0 has not been made, since the ECO revision is not signed off.
+- The top meets setup at SS by 16.6 ps at sign-off (run 19), and by 4.9 ps
+  on the flow's own extraction, whose reading of the `ld_tdest` to
+  `ld_tready` window also gives -7.0 ps of hold at FF where sign-off gives
+  +38.2 ps.
+- The flat clock's latest arrival at SS was 595.6 ps against the plan's
+  595 in run 18 (pending `clock_flat`). Its latest sink is
+  `u_assigner.left_before[5]`, one of the registers that the top's timing
+  ECO stage clocks two buffers late on purpose. Skew is 68.8 ps against
+  100.
 - The router leaves 2 markers on the top: M4 spacing between the LEF
   obstructions of back-to-back memories, which hold no layout of their own.
   The kit's deck passes the GDS.
@@ -69,8 +84,8 @@ estimates.
   I0's entries early gave nothing (DR-18, runs/15). The interface's rate
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
-  centre (pending `lvx_top:ir`, a `tool:` row; tried again in run 18 with
-  the same result). `scripts/ir_top` stands in:
+  centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18 and
+  19 with the same result to the digit). `scripts/ir_top` stands in:
   it spreads each partition's current over its pin straps and counts the
   top's own cells against 0.8%, and the vias into each partition for the
   split (`make ir-top`, `make ir-split`).
@@ -105,6 +120,8 @@ estimates.
 | `make signoff-scripts` | the project's own checks on what the last whole sign-off runs left |
 | `make runs-rate` | the bench's runs job against the interface's rate floor |
 | `make eco-copy eco-bench eco-synth` | the zip-rule patch applied to a copy, its bench under both rules, its synthesis |
+| `make eco-patch eco-layout eco-views` | the zip-rule ECO on the routed top: netlist patch checked by simulation, placement, repair and routing of the changed nets, GDS and views (`eco/README.rst`) |
+| `make eco-signoff` | sign-off of the ECO revision, run in the patched copy |
 
 `build/` holds every result and can be a link to a scratch disk. The tools
 that run each step, with their versions, are listed in `tools/README.rst`.
@@ -131,10 +148,9 @@ size of every file.
 
 The zip-rule ECO's top is collected in the same way with `make handoff
 HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
-`build/handoff/eco/lvx_top/`. No target builds those two folders yet, so
-they must hold the ECO's layout and views under the base's file names.
-`lvx_top_HANDOFF_LAYOUT` and `lvx_top_HANDOFF_VIEWS` point the collection
-at other folders.
+`build/handoff/eco/lvx_top/`, which `make eco-layout eco-views` build.
+The ECO revision collected this way is the one of run 20, which misses its
+budget and timing.
 
 Note that the kit has one set of extraction rules, so the three SPEF files
 of a level carry the same wires.
