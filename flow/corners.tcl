@@ -301,3 +301,25 @@ proc port_buffer {bterm cell {location {}} {keep_net 1}} {
   }
   return $buffer
 }
+
+# The reserve on the paths through the ECO's nets, as a path delay of the
+# clock's period less the reserve, which the timer counts with the same
+# latency, uncertainty and setup as the clock's own check. Stage reports and
+# sign-off time these paths by the SDC alone.
+proc reserve_eco_paths {} {
+  global all
+  if {![info exists all(eco_nets)]} {
+    return {}
+  }
+  set nets [get_nets $all(eco_nets)]
+  set period [get_property [get_clocks clk] period]
+  set_max_delay [expr {$period - $all(eco_reserve)}] -through $nets
+  puts "eco reserve: [llength $nets] nets, $all(eco_reserve) ps"
+  return $nets
+}
+
+proc release_eco_paths {nets} {
+  if {[llength $nets]} {
+    unset_path_exceptions -through $nets
+  }
+}

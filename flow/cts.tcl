@@ -279,8 +279,10 @@ write_figures $out/reports/cts_before_repair.txt $before
 # let in.
 unset_dont_use $cts(hold_cells)
 repair_design
+set eco_nets [reserve_eco_paths]
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(setup_margin)
+release_eco_paths $eco_nets
 
 # A port that still meets logic gets a buffer of its own, kept from later repairs
 set port_buffers 0

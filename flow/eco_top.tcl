@@ -52,9 +52,11 @@ foreach pattern $eco(late_clock) {
 # them: no pin swaps, removed buffers, copied gates or rebuilt logic
 global_route -start_incremental
 set_opt_config {*}$eco(opt_config)
+set eco_nets [reserve_eco_paths]
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_remap
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
+release_eco_paths $eco_nets
 detailed_placement
 
 # The wires of every net on a new, resized or moved cell are taken up, and

@@ -7,6 +7,12 @@ open_stage 6_scan_swap
 # 1,100 um2 of buffers in the band and the column (run 17)
 read_hooks
 
+# The zip-rule ECO's nets stay as synthesis left them
+if {[info exists all(eco_nets)]} {
+  set_dont_touch [get_nets $all(eco_nets)]
+  puts "eco nets: [llength [get_nets $all(eco_nets)]] kept from repair"
+}
+
 # Every bit of the load bus crosses the band under the partitions, so the
 # placer may fill the band there only up to a share of its area and puts the
 # logic under the column. Legalization takes partial blockages as full, so

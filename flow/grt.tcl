@@ -47,8 +47,10 @@ write_figures $reports/grt_before_repair.txt $before
 # Repair on the routes, then route what the repair touched
 global_route -start_incremental
 repair_design
+set eco_nets [reserve_eco_paths]
 repair_timing -setup -setup_margin $grt(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $grt(setup_margin)
+release_eco_paths $eco_nets
 if {$grt(port_buffer_check)} {
   foreach bterm [bare_ports $cts(port_buffer_cells)] {
     puts "[$bterm getName] lost its buffer in repair"

@@ -17,6 +17,11 @@ set all(scan_in) scan_in
 set all(scan_out) scan_out
 set all(scan_enable) scan_en
 set all(tap_cell) TAPCELL_ASAP7_75t_R
+# Nets that the zip-rule ECO builds on. Repairs leave them as they are, and
+# the paths through them are closed with a reserve in ps for the gate that
+# the ECO puts behind each one.
+set all(eco_nets) {u_front.u_length.short_above* u_front.u_length.above* u_front.u_length.list_reach* u_front.u_length.list_full* u_front.u_length.list_rows* u_front.u_length.list_long*}
+set all(eco_reserve) 40
 # Plain flops and their scan twins
 set all(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
 
@@ -168,10 +173,12 @@ set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(opt_config) {-area_per_period 20}
 # Late clocks for the assigner's left_before and the load lanes' want, whose
-# inputs miss by up to 30 ps while their outputs keep 64 ps and more
+# inputs miss by up to 30 ps while their outputs keep 64 ps and more. One
+# buffer only, since two took left_before to 612.8 ps of flat insertion
+# against 595 (run 19).
 set eco(late_clock) {u_assigner.left_before* u_tiles.want*}
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
-set eco(skew_stages) 2
+set eco(skew_stages) 1
 
 # Zip-rule ECO on the routed top: new cells placed alone, repair only where
 # the new logic misses
