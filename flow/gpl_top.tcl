@@ -203,6 +203,52 @@ foreach name $fixed {
   [[block] findInst $name] setPlacementStatus PLACED
 }
 
+# Spare gates for a later ECO, each group at the middle of the flops whose
+# names match its pattern. Their inputs are tied low and repairs leave them
+# alone. Legalization puts them on the rows.
+set tie_master [[ord::get_db] findMaster $gpl(spare_tie)]
+set spares 0
+foreach group $gpl(spares) {
+  lassign $group name pattern copies
+  set xs {}
+  set ys {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set tie [odb::dbInst_create [block] $tie_master spare_${name}_tie]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set low [odb::dbNet_create [block] spare_${name}_low]
+  [$tie findITerm L] connect $low
+  set index 0
+  foreach cell $gpl(spare_cells) {
+    set master [[ord::get_db] findMaster $cell]
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set spare [odb::dbInst_create [block] $master spare_${name}_$index]
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      $spare setLocation $x $y
+      $spare setPlacementStatus PLACED
+      set_dont_touch [get_cells [$spare getName]]
+      incr index
+    }
+  }
+  set_dont_touch [get_cells [$tie getName]]
+  set_dont_touch [get_nets [$low getName]]
+  incr spares $index
+  puts "spares $name: $index cells at ([um $x], [um $y]) um"
+}
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

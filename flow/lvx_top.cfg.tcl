@@ -93,6 +93,11 @@ set gpl(bus_margin) 1.35
 # Port buffers: row outputs in the rows above the partitions, the rest beside their pins
 set gpl(port_buffer) BUFx4f_ASAP7_75t_R
 set gpl(row_buffer) BUFx2_ASAP7_75t_R
+# Spare gates beside the length unit and the register file: each group's
+# name, the flops at whose middle it stands and its copies of each cell
+set gpl(spares) {{length u_front.u_length.* 6} {regfile u_front.u_regfile.* 2}}
+set gpl(spare_cells) {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AND3x1_ASAP7_75t_L OR3x1_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+set gpl(spare_tie) TIELOx1_ASAP7_75t_L
 
 # Chains stitched in bands of 5 um
 set scan_stitch(chains) 12
