@@ -62,17 +62,20 @@ module lvx_length (
   logic [2:0][3:0][4:0]   short_length;
   logic [3:0]             long_first;
   logic [31:0]            full_count;
-  // The count rule's compares and what follows from them stay nets of
-  // their own, so that the zip-rule ECO can turn the rule from the longest
-  // list to the shortest on them
-  (* keep *) logic [3:0][2:0] short_above;
-  (* keep *) logic [3:0][4:0] short_count;
-  (* keep *) logic [3:0][8:0] code;
-  (* keep *) logic [3:0]      candidate;
-  (* keep *) logic [3:0]      long;
-  (* keep *) logic [2:0]      above;
-  (* keep *) logic [3:0][2:0] list_long;
-  (* keep *) logic [3:0]      long_maybe;
+  // The count rule's compares, each list's terms and what follows from
+  // them stay nets of their own, so that the zip-rule ECO can turn the rule
+  // from the longest list to the shortest on them
+  (* keep *) logic [3:0][2:0]      short_above;
+  (* keep *) logic [3:0][4:0]      short_count;
+  (* keep *) logic [3:0][2:0][8:0] list_reach;
+  (* keep *) logic [3:0][2:0]      list_full;
+  (* keep *) logic [3:0][2:0]      list_rows;
+  (* keep *) logic [3:0][8:0]      code;
+  (* keep *) logic [3:0]           candidate;
+  (* keep *) logic [3:0]           long;
+  (* keep *) logic [2:0]           above;
+  (* keep *) logic [3:0][2:0]      list_long;
+  (* keep *) logic [3:0]           long_maybe;
   logic [3:0]             blocked;
   logic [2:0]             total_open;
   logic [3:0][2:0]        rank;
@@ -142,7 +145,10 @@ module lvx_length (
   // width below. The same rule gives the thermometer code up to 9 that the
   // assigner takes (bit t-1 set for a count of t or more), the drop test and
   // the long test, from each list's length beside the compares. A list that
-  // is not configured takes no part.
+  // is not configured takes no part. Each list's terms of these three (a
+  // length of t or more, of 31 or more, and one other than 0) are nets of
+  // their own, so that the zip-rule ECO can turn each OR over the lists
+  // into an AND.
   always_comb begin
     for (int position = 0; position < 4; position++) begin
       logic [2:0][31:0] taking;
@@ -151,13 +157,20 @@ module lvx_length (
       for (int list = 0; list < 3; list++) begin
         taking[list] = configured[list] ? length[list][position] : 32'd0;
         clamped[list] = (taking[list] > 32'd31) ? 5'd31 : taking[list][4:0];
+        for (int t = 1; t <= 9; t++) begin
+          list_reach[position][list][t-1] = configured[list] && length[list][position] >= 32'(t);
+        end
+        list_full[position][list] = configured[list] && length[list][position] >= 32'd31;
+        list_rows[position][list] = configured[list] && !same[list][position];
       end
 
       for (int t = 1; t <= 9; t++) begin
-        code[position][t-1] = 1'b0;
+        logic [2:0] reach;
+
         for (int list = 0; list < 3; list++) begin
-          code[position][t-1] = code[position][t-1] || (configured[list] && length[list][position] >= 32'(t));
+          reach[list] = list_reach[position][list][t-1];
         end
+        code[position][t-1] = |reach;
       end
 
       short_above[position][0] = clamped[1] > clamped[0];
@@ -170,15 +183,8 @@ module lvx_length (
       end else begin
         short_count[position] = clamped[0];
       end
-      candidate[position] = has_parent[position] && pending[position]
-                            && (!same[0][position]
-                                || (!same[1][position] && configured[1])
-                                || (!same[2][position] && configured[2]));
-      long[position] = 1'b0;
-      for (int list = 0; list < 3; list++) begin
-        long[position] = long[position] || (configured[list] && length[list][position] >= 32'd31);
-      end
-      long[position] = long[position] && candidate[position];
+      candidate[position] = has_parent[position] && pending[position] && (|list_rows[position]);
+      long[position] = (|list_full[position]) && candidate[position];
 
       // A length of 31 or more needs the offsets to differ above bit 4, or
       // to be 0 and 31 below it. This test needs neither the subtraction
