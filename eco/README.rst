@@ -35,19 +35,21 @@ In the length unit only the comparison after the lengths changes. The
 outputs of the three pairwise compares, at full width and after clamping to
 31, are inverted by ``job_zip``, and a list that is not configured never
 wins, which turns the largest length into the smallest. The thermometer
-code, the drop test and the long test are taken from the short count, which
-gives the same values as the base's per-list terms under the longest-list
-rule, so a parent is dropped when any configured list is empty and the long
-test needs every configured list to reach 31. The maybe-long test, which
-bounds the pushes early, needs every configured list to pass it, so that a
-parent that passes is still never dropped. The queue, the assigner and
-everything after them are unchanged, and so are the tiles of a ``CHILD``
-lane.
+code, the drop test and the long test each take one term from every list (a
+length of t or more, of 31 or more, and one other than 0), and the OR of
+those terms over the lists becomes an AND over the configured lists under
+``job_zip``. A parent is then dropped when any configured list is empty,
+and the long test needs every configured list to reach 31. The maybe-long
+test, which bounds the pushes early, needs every configured list to pass it
+in the same way, so that a parent that passes is still never dropped. The
+queue, the assigner and everything after them are unchanged, and so are the
+tiles of a ``CHILD`` lane.
 
 The base revision keeps each signal that the change works on as a net of
 its own (``keep`` on the compares, the short count, the code, the drop,
-long and maybe-long tests and each list's maybe-long term). Without that,
-synthesis folds the compares into their loads, and no patch of 300 cells
+long and maybe-long tests and each list's terms of the code, the drop test,
+the long test and the maybe-long test). Without that, synthesis folds the
+compares and the per-list terms into their loads, and no patch of 300 cells
 can reach them.
 
 The job takes bit 1 from the data of the write that starts it rather than

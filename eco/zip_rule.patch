@@ -174,7 +174,7 @@ index 64db6f3..c83e353 100644
      .head_valid     (head_valid),
      .base           (base),
 diff --git a/rtl/lvx_length.sv b/rtl/lvx_length.sv
-index fda218b..808cbc5 100644
+index 3174ca4..b51f9fe 100644
 --- a/rtl/lvx_length.sv
 +++ b/rtl/lvx_length.sv
 @@ -14,6 +14,7 @@ module lvx_length (
@@ -185,23 +185,7 @@ index fda218b..808cbc5 100644
    input  logic [2:0][3:0][31:0]  stage_head,
    input  logic [2:0]             head_valid,
    input  logic [2:0][31:0]       base,
-@@ -57,7 +58,6 @@ module lvx_length (
-   logic [2:0][3:0][31:0]  lower;
-   logic [2:0][3:0][31:0]  length;
-   logic [2:0][3:0]        below;
--  logic [2:0][3:0]        same;
-   logic [2:0][3:0][31:0]  start;
-   logic [2:0][3:0][4:0]   short_length;
-   logic [3:0]             long_first;
-@@ -123,7 +123,6 @@ module lvx_length (
-         difference = {1'b0, stage_head[list][position]} - {1'b0, lower[list][position]};
-         length[list][position] = difference[31:0];
-         below[list][position] = difference[32] && configured[list] && has_parent[position] && pending[position];
--        same[list][position] = stage_head[list][position] == lower[list][position];
-         start[list][position] = lower[list][position] - base[list];
-         if (!configured[list]) begin
-           short_length[list][position] = 5'd0;
-@@ -136,13 +135,13 @@ module lvx_length (
+@@ -139,16 +140,17 @@ module lvx_length (
      end
    end
  
@@ -211,28 +195,32 @@ index fda218b..808cbc5 100644
 -  // width below. The same rule gives the thermometer code up to 9 that the
 -  // assigner takes (bit t-1 set for a count of t or more), the drop test and
 -  // the long test, from each list's length beside the compares. A list that
--  // is not configured takes no part.
+-  // is not configured takes no part. Each list's terms of these three (a
+-  // length of t or more, of 31 or more, and one other than 0) are nets of
+-  // their own, so that the zip-rule ECO can turn each OR over the lists
+-  // into an AND.
 +  // Count rule: the longest configured list, or the shortest under job_zip.
 +  // The lengths are clamped to 31 and compared in pairs for the queue's
 +  // short count, and the one parent that may take a long-count register has
-+  // its lengths compared at full width below. The thermometer code up to 9
-+  // that the assigner takes (bit t-1 set for a count of t or more), the drop
-+  // test and the long test follow from the short count. A list that is not
++  // its lengths compared at full width below. The same rule gives the
++  // thermometer code up to 9 that the assigner takes (bit t-1 set for a
++  // count of t or more), the drop test and the long test, from each list's
++  // length beside the compares. Each of these three takes its term (a length
++  // of t or more, of 31 or more, and one other than 0) from any configured
++  // list, or from every configured list under job_zip, so that a parent
++  // with an empty configured list is then dropped. A list that is not
 +  // configured takes no part.
    always_comb begin
      for (int position = 0; position < 4; position++) begin
        logic [2:0][31:0] taking;
-@@ -153,16 +152,11 @@ module lvx_length (
-         clamped[list] = (taking[list] > 32'd31) ? 5'd31 : taking[list][4:0];
+@@ -170,12 +172,14 @@ module lvx_length (
+         for (int list = 0; list < 3; list++) begin
+           reach[list] = list_reach[position][list][t-1];
+         end
+-        code[position][t-1] = |reach;
++        code[position][t-1] = job_zip ? &(reach | ~configured) : |reach;
        end
  
--      for (int t = 1; t <= 9; t++) begin
--        code[position][t-1] = 1'b0;
--        for (int list = 0; list < 3; list++) begin
--          code[position][t-1] = code[position][t-1] || (configured[list] && length[list][position] >= 32'(t));
--        end
--      end
--
 -      short_above[position][0] = clamped[1] > clamped[0];
 -      short_above[position][1] = clamped[2] > clamped[0];
 -      short_above[position][2] = clamped[2] > clamped[1];
@@ -244,24 +232,16 @@ index fda218b..808cbc5 100644
        if (short_above[position][1] && short_above[position][2]) begin
          short_count[position] = clamped[2];
        end else if (short_above[position][0]) begin
-@@ -170,26 +164,25 @@ module lvx_length (
+@@ -183,19 +187,23 @@ module lvx_length (
        end else begin
          short_count[position] = clamped[0];
        end
--      candidate[position] = has_parent[position] && pending[position]
--                            && (!same[0][position]
--                                || (!same[1][position] && configured[1])
--                                || (!same[2][position] && configured[2]));
--      long[position] = 1'b0;
--      for (int list = 0; list < 3; list++) begin
--        long[position] = long[position] || (configured[list] && length[list][position] >= 32'd31);
-+
-+      for (int t = 1; t <= 9; t++) begin
-+        code[position][t-1] = short_count[position] >= 5'(t);
-       end
--      long[position] = long[position] && candidate[position];
-+      candidate[position] = has_parent[position] && pending[position] && short_count[position] != 5'd0;
-+      long[position] = short_count[position] == 5'd31 && candidate[position];
+-      candidate[position] = has_parent[position] && pending[position] && (|list_rows[position]);
+-      long[position] = (|list_full[position]) && candidate[position];
++      candidate[position] = has_parent[position] && pending[position]
++                            && (job_zip ? &(list_rows[position] | ~configured) : |list_rows[position]);
++      long[position] = (job_zip ? &(list_full[position] | ~configured) : |list_full[position])
++                       && candidate[position];
  
        // A length of 31 or more needs the offsets to differ above bit 4, or
        // to be 0 and 31 below it. This test needs neither the subtraction
@@ -280,7 +260,7 @@ index fda218b..808cbc5 100644
      end
    end
  
-@@ -214,9 +207,9 @@ module lvx_length (
+@@ -220,9 +228,9 @@ module lvx_length (
        end
      end
  
