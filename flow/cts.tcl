@@ -6,7 +6,8 @@ open_corners 9_dpl $cts(corners)
 set db [ord::get_db]
 
 # Cells that drive nothing: the buffers that tied the chain outputs before the
-# stitch, and in the partition an inverter that placement repair left behind
+# stitch, and in the partition an inverter that placement repair left behind.
+# Spare gates, which repairs leave alone, stay.
 proc drives_nothing {inst} {
   set outputs 0
   foreach iterm [$inst getITerms] {
@@ -25,7 +26,7 @@ set swept 0
 for {set found 1} {$found} {} {
   set found 0
   foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [drives_nothing $inst]} {
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && [drives_nothing $inst]} {
       odb::dbInst_destroy $inst
       incr swept
       set found 1

@@ -86,6 +86,68 @@ if {[llength $waiting] > 0} {
   error "eco: [llength $waiting] new cells connect to no placed cell"
 }
 
+# A new cell with a free spare of its own kind (any threshold voltage) within
+# reach takes the spare, the nearest one, in its place. The spare keeps its place, so it is neither
+# added nor moved, and only its nets are routed again.
+set free_spares {}
+foreach inst [[block] getInsts] {
+  if {[string match $zip(spares) [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    set output_free 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output_free 0
+      }
+    }
+    if {$output_free} {
+      dict lappend free_spares [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}] $inst
+    }
+  }
+}
+set reach [expr {round($zip(spare_reach) * [dbu])}]
+set spares_used 0
+set kept {}
+foreach inst $eco_cells {
+  set master [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance $reach
+  if {[dict exists $free_spares $master]} {
+    foreach spare [dict get $free_spares $master] {
+      lassign [$spare getLocation] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance <= $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend kept $inst
+    continue
+  }
+  dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+  $best setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set spare_iterm [$best findITerm [[$iterm getMTerm] getName]]
+    if {[$spare_iterm getNet] ne "NULL"} {
+      lappend eco_touched [[$spare_iterm getNet] getName]
+      $spare_iterm disconnect
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+      $spare_iterm connect $net
+      lappend eco_touched [$net getName]
+    }
+  }
+  unset new([$inst getName])
+  odb::dbInst_destroy $inst
+  incr spares_used
+}
+set eco_cells $kept
+global_connect
+puts "eco: $spares_used spares used, [llength $eco_cells] new cells"
+
 # Legalize the new cells alone. Every other cell is locked meanwhile.
 set unlocked {}
 foreach inst [[block] getInsts] {
@@ -208,7 +270,7 @@ set markers [detailed_route_num_drvs]
 
 check_placement -verbose
 write_figures $reports/zip_route.txt [list added_cells $added changed_cells $changed \
-  removed_cells [llength $eco_removed] fill_removed [expr {[llength $fill_cells] - $restored}] \
+  spares_used $spares_used removed_cells [llength $eco_removed] fill_removed [expr {[llength $fill_cells] - $restored}] \
   rerouted_nets [dict size $touched] router_markers $markers]
 
 save_stage 13_eco

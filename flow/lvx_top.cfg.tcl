@@ -190,3 +190,6 @@ set eco(skew_stages) 1
 set zip(corners) {SS FF}
 set zip(setup_margin) 0
 set zip(hold_margin) 5
+# Spare gates that a new cell of the same kind takes within its reach in um
+set zip(spares) spare_*
+set zip(spare_reach) 20
