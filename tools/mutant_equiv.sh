@@ -14,13 +14,14 @@ wall=${EQ_WALL:-600}
 nldm=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
 
 # Mutants of the sign-off draw on lvx_top: file, line as written, mutated line.
-# 102 and 105 are run 14's numbers of the mutants that the final RTL's draw
-# (run 18) numbers 103 and 106; 18 and 96 keep their numbers.
+# 102 and 105 are run 14's numbers of the mutants that run 18's draw numbers
+# 103 and 106; run 21's draw numbers 96, 103 and 106 as 95, 102 and 105, and
+# 109 is run 14's 109 again. 18 keeps its number.
 case $number in
   18)  file=rtl/lvx_queue.sv
        from='      .clk        (clk),'
        to='      .clk        (j == 3 ? ~clk : clk),' ;;
-  96)  file=rtl/lvx_tiles.sv
+  95|96) file=rtl/lvx_tiles.sv
        from='    assign load_advance = !load_end[k] && load_exhausted;'
        to='    assign load_advance = (k == 3 || !load_end[k]) && load_exhausted;' ;;
   102|103) file=rtl/lvx_assigner.sv
