@@ -31,7 +31,8 @@ foreach inst [[block] getInsts] {
 
 # Useful skew. A few registers whose inputs come late and whose outputs
 # have slack to spare get their clock later, through a chain of buffers on
-# their own branch of the leaf net.
+# their own branch of the leaf net, as long as the latest clock arrival on
+# the branch stays within the insertion that the spine allows.
 foreach pattern $eco(late_clock) {
   set branches {}
   foreach pin [get_pins $pattern/CLK] {
@@ -39,12 +40,19 @@ foreach pattern $eco(late_clock) {
   }
   dict for {net clock_pins} $branches {
     set loads $clock_pins
-    for {set stage 0} {$stage < $eco(skew_stages)} {incr stage} {
+    set stages 0
+    while {$stages < $eco(skew_stages)} {
+      set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+      if {$latest + $eco(skew_step) > $eco(latest_clock)} {
+        break
+      }
       set buffer [insert_buffer -buffer_cell $eco(skew_buffer) -load_pins $loads -buffer_name eco_skew \
         -net_name eco_skew]
       set loads [get_pins [get_full_name $buffer]/A]
+      incr stages
     }
-    puts "eco: [llength $clock_pins] clock pins of $pattern on $net $eco(skew_stages) buffers later"
+    set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+    puts "eco: [llength $clock_pins] clock pins of $pattern on $net $stages buffers later, latest clock [format %.1f $latest] ps"
   }
 }
 

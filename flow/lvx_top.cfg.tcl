@@ -157,8 +157,10 @@ set grt(setup_margin) 10
 set grt(port_buffer_check) 1
 set grt(antenna_check) 0
 
-# Detailed route
-set drt(least_setup_slack) -50
+# Detailed route. The gate stands below the global route's miss that the
+# ECO stage closes: 41 ps from global route to the end in run 19, where the
+# late registers' clock took up to two buffers.
+set drt(least_setup_slack) -70
 set drt(pin_track_layer) M5
 
 # Fill, decaps first
@@ -178,12 +180,15 @@ set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(opt_config) {-area_per_period 20}
 # Late clocks for the assigner's left_before and the load lanes' want, whose
-# inputs miss by up to 30 ps while their outputs keep 64 ps and more. One
-# buffer only, since two took left_before to 612.8 ps of flat insertion
-# against 595 (run 19).
+# inputs miss by up to 30 ps while their outputs keep 64 ps and more. A
+# branch takes another buffer of about skew_step ps only while its latest
+# clock arrival at SS stays within latest_clock, since two buffers took
+# left_before to 612.8 ps of flat insertion against 595 (run 19).
 set eco(late_clock) {u_assigner.left_before* u_tiles.want*}
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
-set eco(skew_stages) 1
+set eco(skew_stages) 2
+set eco(skew_step) 30
+set eco(latest_clock) 580
 
 # Zip-rule ECO on the routed top: new cells placed alone, repair only where
 # the new logic misses
