@@ -35,7 +35,8 @@ CELLS = {"xnor": "XNOR2x1_ASAP7_75t_SL", "and2": "AND2x2_ASAP7_75t_SL", "and5": 
          "or2": "OR2x2_ASAP7_75t_SL", "or3": "OR3x1_ASAP7_75t_SL", "or4": "OR4x1_ASAP7_75t_SL",
          "ao21": "AO21x1_ASAP7_75t_SL", "ao211": "AO211x2_ASAP7_75t_SL", "ao31": "AO31x2_ASAP7_75t_SL",
          "inv": "INVx1_ASAP7_75t_SL", "nor2": "NOR2x1_ASAP7_75t_SL", "ao222": "AO222x2_ASAP7_75t_SL",
-         "and3": "AND3x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL", "or5": "OR5x1_ASAP7_75t_SL"}
+         "and3": "AND3x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL", "or5": "OR5x1_ASAP7_75t_SL",
+         "oa221": "OA221x2_ASAP7_75t_SL"}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 
 
@@ -180,6 +181,10 @@ def length_signals(values, keys, width):
                                                    or (head & 31 == 31 and lower & 31 == 0))
                 put(f"list_long{position}_{list_index}", term)
                 maybe = maybe or term
+                for t in range(1, 10):
+                    put(f"list_reach{position}_{list_index}_{t}", configured[list_index] and length[-1] >= t)
+                put(f"list_full{position}_{list_index}", configured[list_index] and length[-1] >= 31)
+                put(f"list_rows{position}_{list_index}", configured[list_index] and head != lower)
             lengths.append(length)
             maybe_long.append(maybe and open_parent)
             put(f"long_maybe{position}", maybe and open_parent)
@@ -364,6 +369,7 @@ def main():
     # A register that synthesis of the patched RTL keeps but whose value no
     # endpoint reads, such as a bit that the base dropped as unused, is not
     # added
+    left_out = []
     for name in list(new_registers):
         flipped = dict(values)
         flipped[("reg", name)] ^= mask
@@ -372,6 +378,7 @@ def main():
                if not ignored(key) and not key.startswith(f"reg:{name}/")):
             print(f"{name} reaches no endpoint and is left out")
             new_registers.remove(name)
+            left_out.append(name)
 
     # The base must equal the patched netlist with the new registers at 0
     for key, net in patched_simulator.endpoints.items():
@@ -420,6 +427,17 @@ def main():
 
     signals = length_signals(values, keys, WIDTH)
 
+    # A base net stands for a signal only if it also carries it on a draw
+    # of its own, so that a net which merely agrees on the first draw is
+    # never taken
+    confirm_values = patterns(keys, WIDTH, 3)
+    confirm_base = base_simulator.run(confirm_values, WIDTH)
+    confirm_signals = length_signals(confirm_values, keys, WIDTH)
+
+    def confirmed(net, name):
+        inverted = bool(base_values[net] & 1) != bool(signals[name] & 1)
+        return confirm_base.get(net) == (confirm_signals[name] ^ (mask if inverted else 0))
+
     # Synthesis may give a kept signal's loads a copy of its logic, so every
     # base net with the signal's value hands its loads on
     wanted = {canonical(value) for value in signals.values()}
@@ -449,10 +467,36 @@ def main():
             return f"\\u_front.u_length.list_long[{3 * int(match.group(1)) + int(match.group(2))}]"
         return None
 
+    def kept_base_nets(name):
+        """The names that the base's kept nets of a signal can have. A term
+        of length 1 or more and the list's own emptiness test are one net,
+        under either name."""
+        match = re.fullmatch(r"(list_reach|list_full|list_rows|list_long)(\d)_(\d)(?:_(\d))?", name)
+        if not match:
+            return []
+        kind, position, index = match.group(1), int(match.group(2)), int(match.group(3))
+        if kind == "list_reach":
+            t = int(match.group(4))
+            names = [f"list_reach[{27 * position + 9 * index + t - 1}]"]
+            if t == 1:
+                names.append(f"list_rows[{3 * position + index}]")
+        elif kind == "list_rows":
+            names = [f"list_rows[{3 * position + index}]", f"list_reach[{27 * position + 9 * index}]"]
+        else:
+            names = [f"{kind}[{3 * position + index}]"]
+        return [f"\\u_front.u_length.{kept}" for kept in names]
+
     def base_net(name, exact=True):
         """The base net of a signal, through a new inverter where the base
-        has only its complement and the caller needs the true value."""
+        has only its complement and the caller needs the true value. A kept
+        net that carries the signal is taken before any other."""
+        for kept in kept_base_nets(name):
+            if base_values.get(kept) == signals[name]:
+                return kept, False
         found = lookup(table, signals[name])
+        if found and not confirmed(found[0], name):
+            print(f"{found[0]} carries {name} on the first draw only")
+            found = None
         match = re.fullmatch(r"list_long(\d)_(\d)", name)
         if not found and match and has_net(f"high_differs{match.group(1)}_{match.group(2)}") \
                 and has_net(f"low_wraps{match.group(1)}_{match.group(2)}"):
@@ -485,7 +529,8 @@ def main():
     replacements = {}
 
     def has_net(name):
-        return lookup(table, signals[name]) is not None
+        found = lookup(table, signals[name])
+        return found is not None and confirmed(found[0], name)
 
     def move_signal(name, replacement):
         """Hand the loads of a signal's base net to its new version, through
@@ -493,13 +538,16 @@ def main():
         synthesis merged into its loads has no net, and those loads are
         mended from the endpoints below."""
         found = lookup(table, signals[name])
-        if not found:
+        if not found or not confirmed(found[0], name):
             skipped.append(name)
             return
         replacements[name] = replacement
         inverse = None
         copies = duplicates.get(canonical(signals[name]), [])
         for net in copies:
+            if not confirmed(net, name):
+                print(f"{net} carries {name} on the first draw only")
+                continue
             # A buffer or inverter of another copy keeps its input, so that
             # the base's buffer trees still drive the loads
             driver = base_simulator.drivers.get(net)
@@ -624,6 +672,11 @@ def main():
     dropped = set()
     for position in range(POSITIONS):
         kept_counts = [f"\\u_front.u_length.short_count[{5 * position + bit}]" for bit in range(5)]
+        if position in selects and not all(has_net(f"short_count{position}_{bit}") for bit in range(5)):
+            # The count's nets did not survive layout, so nothing reads them
+            # but the count logic itself, which takes the new selects. The
+            # endpoint check below judges it.
+            continue
         if position in selects and all(
                 trial.get(base_net(f"short_count{position}_{bit}")[0]) == patched_values[kept_counts[bit]]
                 for bit in range(5)):
@@ -655,50 +708,66 @@ def main():
     zip_high = cell(CELLS["inv"], A=zip_low)
     unconfigured = [None, cell(CELLS["inv"], A=configured[1]), cell(CELLS["inv"], A=configured[2])]
 
-    # Code and long test from the short count, under either rule
+    # Each group's OR over the lists becomes, under the rule, an AND over the
+    # configured lists of the same kept terms. The base's own OR stays and
+    # is chosen when the rule is off.
+    def every(name):
+        terms = [base_net(name.format(list_index=list_index))[0] for list_index in range(LISTS)]
+        return cell(CELLS["oa221"], A1=terms[1], A2=unconfigured[1], B1=terms[2], B2=unconfigured[2], C=terms[0])
+
+    def base_or(signal, name):
+        """The base's OR of a group, or one built from its terms where
+        synthesis left it without a net."""
+        if has_net(signal):
+            return base_net(signal)[0]
+        terms = [base_net(name.format(list_index=list_index))[0] for list_index in range(LISTS)]
+        return cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2])
+
+    def chosen(when_zip, signal, name):
+        return cell(CELLS["ao22"], A1=zip_high, A2=when_zip, B1=zip_low, B2=base_or(signal, name))
+
+    candidates = {}
     for position in range(POSITIONS):
-        count = counts[position]
-        upper = cell(CELLS["or2"], A=count[3], B=count[4])
-        lower = cell(CELLS["or2"], A=count[0], B=count[1])
-        lowest = cell(CELLS["or3"], A=count[0], B=count[1], C=count[2])
-        thermometer = {
-            1: cell(CELLS["or3"], A=lower, B=count[2], C=upper),
-            2: cell(CELLS["or4"], A=count[1], B=count[2], C=count[3], D=count[4]),
-            3: cell(CELLS["ao211"], A1=count[1], A2=count[0], B=count[2], C=upper),
-            4: cell(CELLS["or2"], A=count[2], B=upper),
-            5: cell(CELLS["ao21"], A1=count[2], A2=lower, B=upper),
-            6: cell(CELLS["ao21"], A1=count[2], A2=count[1], B=upper),
-            7: cell(CELLS["ao31"], A1=count[2], A2=count[1], A3=count[0], B=upper),
-            8: upper,
-            9: cell(CELLS["ao21"], A1=count[3], A2=lowest, B=count[4]),
-        }
         for t in range(1, 10):
-            move_signal(f"code{position}_{t}", thermometer[t])
+            name = f"list_reach{position}_{{list_index}}_{t}"
+            move_signal(f"code{position}_{t}", chosen(every(name), f"code{position}_{t}", name))
+    sections["code"] = len(patch.cells) - sum(sections.values())
+
+    for position in range(POSITIONS):
         open_parent = base_net(f"open{position}")[0]
+        rows = every(f"list_rows{position}_{{list_index}}")
+        if has_net(f"candidate{position}"):
+            old = base_net(f"candidate{position}")[0]
+        else:
+            terms = [base_net(f"list_rows{position}_{list_index}")[0] for list_index in range(LISTS)]
+            old = cell(CELLS["and2"], A=open_parent, B=cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2]))
+        candidates[position] = cell(CELLS["ao22"], A1=zip_high, A2=cell(CELLS["and2"], A=open_parent, B=rows),
+                                    B1=zip_low, B2=old)
+        move_signal(f"candidate{position}", candidates[position])
 
-        # The drop test from each list's clamped length, beside the count
-        # rather than after it: any configured list with rows, or under the
-        # rule every one
-        filled = [cell(CELLS["or5"], A=clamped_net(position, list_index, 0), B=clamped_net(position, list_index, 1),
-                       C=clamped_net(position, list_index, 2), D=clamped_net(position, list_index, 3),
-                       E=clamped_net(position, list_index, 4)) for list_index in range(LISTS)]
-        every = cell(CELLS["and3"], A=filled[0], B=cell(CELLS["or2"], A=filled[1], B=unconfigured[1]),
-                     C=cell(CELLS["or2"], A=filled[2], B=unconfigured[2]))
-        any_list = cell(CELLS["or3"], A=filled[0], B=filled[1], C=filled[2])
-        rows = cell(CELLS["ao22"], A1=zip_high, A2=every, B1=zip_low, B2=any_list)
-        move_signal(f"candidate{position}", cell(CELLS["and2"], A=open_parent, B=rows))
-        full = cell(CELLS["and5"], A=count[0], B=count[1], C=count[2], D=count[3], E=count[4])
-        move_signal(f"long{position}", cell(CELLS["and2"], A=open_parent, B=full))
+        full = every(f"list_full{position}_{{list_index}}")
+        if has_net(f"long{position}"):
+            old = base_net(f"long{position}")[0]
+        else:
+            terms = [base_net(f"list_full{position}_{list_index}")[0] for list_index in range(LISTS)]
+            old = cell(CELLS["and2"], A=candidates[position], B=cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2]))
+        move_signal(f"long{position}", cell(CELLS["ao22"], A1=zip_high,
+                                            A2=cell(CELLS["and2"], A=candidates[position], B=full),
+                                            B1=zip_low, B2=old))
+    sections["drop and long tests"] = len(patch.cells) - sum(sections.values())
 
-    sections["code, drop and long tests"] = len(patch.cells) - sum(sections.values())
     # The maybe-long test needs every configured list under the rule
     for position in range(POSITIONS):
-        terms = [base_net(f"list_long{position}_{list_index}")[0] for list_index in range(LISTS)]
-        every = cell(CELLS["and3"], A=terms[0], B=cell(CELLS["or2"], A=terms[1], B=unconfigured[1]),
-                     C=cell(CELLS["or2"], A=terms[2], B=unconfigured[2]))
-        any_list = cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2])
-        rule = cell(CELLS["ao22"], A1=zip_high, A2=every, B1=zip_low, B2=any_list)
-        move_signal(f"long_maybe{position}", cell(CELLS["and2"], A=base_net(f"open{position}")[0], B=rule))
+        open_parent = base_net(f"open{position}")[0]
+        name = f"list_long{position}_{{list_index}}"
+        if has_net(f"long_maybe{position}"):
+            old = base_net(f"long_maybe{position}")[0]
+        else:
+            terms = [base_net(name.format(list_index=list_index))[0] for list_index in range(LISTS)]
+            old = cell(CELLS["and2"], A=open_parent, B=cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2]))
+        move_signal(f"long_maybe{position}", cell(CELLS["ao22"], A1=zip_high,
+                                                  A2=cell(CELLS["and2"], A=open_parent, B=every(name)),
+                                                  B1=zip_low, B2=old))
 
     sections["maybe-long test"] = len(patch.cells) - sum(sections.values())
     # Full-width compares of the parent that may be long
@@ -723,13 +792,44 @@ def main():
     print(f"after the register file: {len(wrong)} endpoints differ: {wrong[:8]}")
 
     # A second draw of patterns that the patch was not built on
+    # A register that the base's synthesis dropped holds 0 there, so the
+    # patched netlist's copy of it is held at 0 too
     check_values = patterns(keys, WIDTH, 2)
+    for name in left_out:
+        check_values[("reg", name)] = 0
     check_current = simulator.run(check_values, WIDTH)
     check_patched = patched_simulator.run(check_values, WIDTH)
     check_wrong = [key for key, net in patched_simulator.endpoints.items()
                    if not ignored(key) and key in simulator.endpoints
                    and check_current.get(simulator.endpoints[key]) != check_patched.get(net)]
     print(f"second draw: {len(check_wrong)} endpoints differ: {check_wrong[:8]}")
+    kept_nets = {"candidate": ("candidate", 1), "long": ("long", 1), "long_maybe": ("long_maybe", 1),
+                 "code": ("code", 9), "short_above": ("short_above", 3), "above": ("above", 0)}
+    for name, replacement in sorted(replacements.items()):
+        match = re.fullmatch(r"([a-z_]+?)(\d+)(?:_(\d+))?", name)
+        kind, first, second = match.group(1), int(match.group(2)), match.group(3)
+        if kind not in kept_nets:
+            continue
+        vector, stride = kept_nets[kind]
+        if kind == "code":
+            index = 9 * first + int(second) - 1
+        elif kind == "short_above":
+            index = 3 * first + int(second)
+        else:
+            index = first
+        kept = f"\\u_front.u_length.{vector}[{index}]"
+        if kept in check_patched and check_current.get(replacement) != check_patched[kept]:
+            print(f"second draw: {name} differs from the patched netlist's {kept}")
+    check_zero = dict(check_values)
+    for name in new_registers:
+        check_zero[("reg", name)] = 0
+    check_patched_zero = patched_simulator.run(check_zero, WIDTH)
+    check_base = base_simulator.run(check_values, WIDTH)
+    base_wrong = [key for key, net in patched_simulator.endpoints.items()
+                  if not ignored(key) and key in base_simulator.endpoints
+                  and check_base.get(base_simulator.endpoints[key]) != check_patched_zero.get(net)]
+    print(f"second draw, the base against the patched netlist with the new registers at 0: "
+          f"{len(base_wrong)} endpoints differ: {base_wrong[:8]}")
 
     dead = sweep(base, simulator, original_cells)
     summary = {"cells_added": len(patch.cells), "nets_added": len(patch.nets),
