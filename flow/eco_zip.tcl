@@ -25,6 +25,20 @@ foreach inst [[block] getInsts] {
 }
 remove_fillers
 
+# The base kept the ECO's nets and the spares' tie nets from repair. The
+# edits connect to them, so they are free again from here on.
+foreach net [[block] getNets] {
+  if {![$net isDoNotTouch]} {
+    continue
+  }
+  foreach pattern [concat $all(eco_nets) $zip(spares)] {
+    if {[string match $pattern [$net getName]]} {
+      $net setDoNotTouch 0
+      break
+    }
+  }
+}
+
 # Netlist edits: eco_cells, eco_removed and eco_touched
 source $::env(LVX_ZIP_PATCH)
 foreach inst $eco_removed {
