@@ -59,12 +59,13 @@ foreach pattern $eco(late_clock) {
 # Repair with moves that keep every net's pins where a changed cell can name
 # them: no pin swaps, removed buffers, copied gates or rebuilt logic
 global_route -start_incremental
+# This last repair closes the SDC's own paths. With the zip-rule ECO's
+# reserve as well, it resized 12 cells and gained 1.5 ps (run 21), so the
+# reserve stays with the repairs after the tree and on the global route.
 set_opt_config {*}$eco(opt_config)
-set eco_nets [reserve_eco_paths]
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_remap
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
-release_eco_paths $eco_nets
 detailed_placement
 
 # The wires of every net on a new, resized or moved cell are taken up, and

@@ -191,6 +191,9 @@ foreach corner $zip(corners) {
 write_figures $reports/zip_before_repair.txt $figures
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/zip_before_repair.rpt
 set_opt_config {*}$eco(opt_config)
+# The job's rule register and the configured-list bits each reach about 90
+# new gates, so they are buffered before timing is repaired
+repair_design
 repair_timing -setup -setup_margin $zip(setup_margin) -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_remap
 repair_timing -hold -hold_margin $zip(hold_margin) -setup_margin $zip(setup_margin)
