@@ -29,14 +29,25 @@ foreach inst [[block] getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Useful skew. A few registers whose inputs come late and whose outputs
-# have slack to spare get their clock later, through a chain of buffers on
-# their own branch of the leaf net, as long as the latest clock arrival on
-# the branch stays within the insertion that the spine allows.
+# Useful skew. Registers whose inputs come late and whose outputs have
+# slack to spare get their clock later, through a chain of buffers on their
+# own branch of the leaf net, as long as the latest clock arrival on the
+# branch stays within the insertion that the spine allows.
+proc worst_slack {paths} {
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 foreach pattern $eco(late_clock) {
   set branches {}
   foreach pin [get_pins $pattern/CLK] {
-    dict lappend branches [get_full_name [get_nets -of_objects $pin]] $pin
+    set register [get_full_name [get_cells -of_objects $pin]]
+    set input_slack [worst_slack [find_timing_paths -to [get_pins $register/D] -path_delay max]]
+    set output_slack [worst_slack [find_timing_paths -from $pin -path_delay max]]
+    if {$input_slack < $eco(skew_need) && $output_slack >= $eco(skew_keep)} {
+      dict lappend branches [get_full_name [get_nets -of_objects $pin]] $pin
+    }
   }
   dict for {net clock_pins} $branches {
     set loads $clock_pins

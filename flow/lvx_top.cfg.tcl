@@ -179,12 +179,15 @@ set eco(corners) {SS FF}
 set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(opt_config) {-area_per_period 20}
-# Late clocks for the assigner's left_before and the load lanes' want, whose
-# inputs miss by up to 30 ps while their outputs keep 64 ps and more. A
-# branch takes another buffer of about skew_step ps only while its latest
-# clock arrival at SS stays within latest_clock, since two buffers took
-# left_before to 612.8 ps of flat insertion against 595 (run 19).
-set eco(late_clock) {u_assigner.left_before* u_tiles.want*}
+# Late clocks for registers of these names whose input slack is below
+# skew_need ps while their outputs keep skew_keep ps: the assigner's
+# left_before, ahead and staged, the load lanes' want and the offset port's
+# ready. A branch takes another buffer of about skew_step ps only while its
+# latest clock arrival at SS stays within latest_clock, since two buffers
+# took left_before to 612.8 ps of flat insertion against 595 (run 19).
+set eco(late_clock) {u_assigner.left_before* u_tiles.want* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.off_ready*}
+set eco(skew_need) 10
+set eco(skew_keep) 60
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
 set eco(skew_step) 30
