@@ -258,6 +258,26 @@ review of the plan.
        still needs about 100 ps of slack on those paths, and the kept nets
        need to survive the layout's remapping; neither is done.
      - ``make eco-patch``, ``eco-layout`` (run 20)
+   * - DR-20
+     - The zip-rule ECO on a base that keeps each list's terms as nets,
+       dont_touch through layout, with a 40 ps reserve on their paths and
+       80 spare gates (run 21). The patch is 174 cells and matches the
+       patched RTL on both draws, but setup at SS misses by 118 ps after
+       repair, which added 663 cells and resized 11,048. The drop test
+       under the rule lies in series with the full-width compares on the
+       path into the long-count register, so the ECO puts two of its gate
+       groups on one path. The base also does not take a parent of count 0
+       into the queue. The Loei-LVX architecture plan (section Late change)
+       has the base keep such a parent, while the Loei-LVX plan (section
+       Offsets, rings and the length unit) drops it under the rule. A scratch copy with the drop and maybe-long tests left as
+       the base's failed ten of the 26 bench runs under the rule.
+     - high
+     - Open. A base whose assigner takes count-0 entries would leave the
+       drop and maybe-long tests as they are and put one gate on each
+       remaining path. The reserve did not survive the top's last repair
+       and was dropped from it.
+     - ``make eco-patch``, ``eco-layout``, ``eco-bench`` on a scratch copy
+       (run 21)
 
 Review of the full counts
 -------------------------

@@ -6,8 +6,9 @@ partitions and five memories inside. The chip places eight copies of it,
 one for each query pipeline. Each copy takes column loads and offsets from
 its decoder at the south edge, gives rows to its column writer at the north
 edge, and has its register port on the west edge. The outline is
-415.872 x 166.32 um, 69,168 um2. Every figure below is run 18's (see
-Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
+415.872 x 166.32 um, 69,168 um2. The figures below are run 18's, the last
+whole sign-off with its project checks, except the clocks and the drop,
+which are run 21's on the present base (see Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
 the protocol at each port is given in the Loei-LVX interface.
 
 Views
@@ -57,25 +58,26 @@ Clocks
 
 Each clock pin feeds the unit's own tree. The insertion below is measured
 from the pin, flat over every register and macro clock pin of the unit, at
-SS with derates, by ``make clock-flat`` on run 18's sign-off outputs. The
-run's record quotes the latest arrival and the skew, and the other figures
-come from the same check run again on those outputs. Skew is the spread of
+SS with derates, by ``make clock-flat`` on the netlist and parasitics of
+sign-off's slack check of run 21's top (commit 48bd8a7), whose record
+quotes the latest arrival and the skew. Skew is the spread of
 the nominal arrivals (Loei-LVX project checks, section Flat timing and
 clock).
 
 ===========  ====================  ==========  ========  ========  ========  =======
 Clock        Period                Pin         Earliest  Mean      Latest    Skew
 ===========  ====================  ==========  ========  ========  ========  =======
-``clk``      943 ps, 10 ns in      south, M5   453.6 ps  499.6 ps  595.6 ps  68.8 ps
+``clk``      943 ps, 10 ns in      south, M5   433.0 ps  479.5 ps  566.3 ps  62.4 ps
              shift
-``reg_clk``  10 ns, asynchronous   west, M4    110.4 ps  120.5 ps  130.8 ps  3.2 ps
+``reg_clk``  10 ns, asynchronous   west, M4    119.9 ps  130.8 ps  142.5 ps  3.9 ps
              to ``clk``
 ===========  ====================  ==========  ========  ========  ========  =======
 
-The limits are 595 ps of insertion and 100 ps of skew, and ``clk`` misses
-the first by 0.6 ps (see Sign-off status). The SDC carries 30 ps of setup
-and 8 ps of hold uncertainty, and the top meets setup at SS by 6.5 ps with
-it, so clock jitter beyond that uncertainty leaves no margin.
+The limits are 595 ps of insertion and 100 ps of skew, and both clocks
+meet them. The partitions' sinks see ``clk`` at most 521.4 ps after the
+pin. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and the
+top meets setup at SS by 4.5 ps with it (run 21), so clock jitter beyond
+that uncertainty leaves no margin.
 
 Every port budget counts from the mean clock arrival at the top's own
 registers, not from the pin. That mean is 506.3 ps after the pin, and the
@@ -158,16 +160,16 @@ at x = 2.08 um and the first ``VDD`` strap at x = 2.944 um. The chip's grid
 joins them from M8.
 
 ============================================  ==================================
-Figure                                        Value (run 18)
+Figure                                        Value
 ============================================  ==================================
 power on the workload bench, TT               375.8 mW, 349.3 mW of it in the
-                                              partitions and memories
-power of one partition                        77.4 mW
-static drop in the partition (sign-off)       0.487%, limit 1.2%
-static drop of the top's own cells            0.753% ``VDD``, 0.713% ``VSS``,
-                                              limit 0.8%
-static drop across the vias into partitions   0.473%, limit 0.8%
-static drop of both levels                    1.240%, limit 2%
+                                              partitions and memories (run 18)
+power of one partition                        77.4 mW (run 18)
+static drop in the partition (sign-off)       0.487%, limit 1.2% (run 19)
+static drop of the top's own cells            0.666% ``VDD``, 0.623% ``VSS``,
+                                              limit 0.8% (run 21)
+static drop across the vias into partitions   0.473%, limit 0.8% (run 21)
+static drop of both levels                    1.153%, limit 2% (run 21)
 ============================================  ==================================
 
 A copy thus draws about 0.54 A on the workload, and eight copies about
@@ -239,7 +241,13 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 18 is ``make signoff`` from a clean checkout of commit 6af17c9.
+Run 18 is ``make signoff`` from a clean checkout of commit 6af17c9. Run 19
+signed off commit 149a515 in the same way, with the same verdicts. Run 21
+is the present base (commit 48bd8a7), whose length unit keeps each list's
+terms as nets for the zip-rule ECO and whose layout keeps 80 spare gates.
+Its top passed sign-off's slack, size, placement, structure, grid, LVS,
+equivalence and macro checks, each run alone, and the project's flat clock
+and drop checks, but has had no whole sign-off run.
 
 ==========================================  ==========================================
 Item                                        Result
@@ -252,13 +260,12 @@ flat clock insertion at SS                  595.6 ps against 595 ps, missed
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Each of the three open items is a row of the project's pending list
-(``lvx_top:ir``, ``clock_flat``, ``runs_rate``), with its reason. ``make
-clock-flat``, run again on run 18's outputs, names the latest sink,
-``u_assigner.left_before[5]``, one of the flops that the ECO stage clocks
-two buffers late on purpose (Loei-LVX floorplan, section Clock tree and
-routing). The partitions' sinks see the clock at most 540.5 ps after the
-pin. Runs of short parents give 5.458 rows a cycle where the sustained
+Two of the open items are rows of the project's pending list
+(``lvx_top:ir``, ``runs_rate``), with their reasons. The flat clock missed
+in run 18, since the ECO stage clocked some flops two buffers late on
+purpose (Loei-LVX floorplan, section Clock tree and routing). That stage
+now adds a buffer only while the branch stays within 580 ps, and run 21's
+latest sink sees the clock 566.3 ps after the pin. Runs of short parents give 5.458 rows a cycle where the sustained
 workload gives 7.892 (Loei-LVX interface, section The rate).
 
 Of the other limits in the README's Open items, two concern the chip. The

@@ -121,16 +121,25 @@ Command                        What it does
                                ``signoff/lvx_top_eco.toml``
 =============================  ================================================
 
-The patch builder finds each signal of the count rule in the base by its
-value, since synthesis keeps no names inside the length unit. It builds the
-new logic from those nets, hands the loads of the old nets to the new ones
+The patch builder takes the base's kept nets of each list's terms by name,
+and finds every other signal of the count rule by its value, since layout
+keeps few names inside the length unit. A net found by value must carry its
+signal on a third draw too. It builds the new logic from those nets, hands the loads of the old nets to the new ones
 and adds the two registers on the clock leaf and scan chain of a register
 of the register file. Cells of the base that lose all their loads stay
 where they are. The ECO's sign-off configuration holds the ports, pins,
 outline, clock tree and placement of every old cell to the base's routed
 DEF, and bounds the cells added and moved by 300.
 
+The ECO stage puts a new cell on a free spare gate of its kind within
+20 um where there is one, frees the base's kept nets, buffers the new
+high-fanout nets and then repairs timing.
+
 The first run of the ECO on the routed top (run 20) added 312 cells and
-missed setup at SS by 618 ps before repair, so the ECO revision is not
-signed off. The run record gives the cause: the base has too little slack
-on the count rule's paths for the levels that the change adds.
+missed setup at SS by 618 ps before repair. On run 21's base the patch is
+174 cells, 16 of them on spares, and it still misses setup at SS by 118 ps
+after a repair that added 663 cells and resized 11,048. The drop test under
+the rule and the full-width compares stand in series on the path into the
+long-count register. So the ECO revision is not signed off. The run record
+gives the next step, a base whose assigner takes entries of count 0, so
+that the drop test stays as it is.

@@ -30,6 +30,8 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 17   lvx_top     global route   -29.1     -1.0      +6.6       0         n/a  9,584.9
 19   lvx_top     sign-off       +16.6     0         +10.0      n/a       0    9,638.1
 20   lvx_top     ECO, final     -375.0    n/a       +8.2       n/a       2    n/a
+21   lvx_top     sign-off       +4.5      0         +10.0      n/a       2    9,768.8
+21z  lvx_top     ECO, final     -118.0    n/a       +10.4      n/a       2    n/a
 18   lvx_gather  sign-off       +71.2     0         +4.4       n/a       0    2,163.1
 18   lvx_top     sign-off       +6.5      0         +10.3      n/a       0    9,778.1
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
@@ -68,4 +70,8 @@ cell area after the tree. Run 18 is ``make signoff`` of the final RTL; the
 top's area there is the flow's final report's.
 Run 19 is the ECO-ready base (count rule's signals kept as nets) through
 sign-off. Run 20 is the first zip-rule ECO on run 19's routed top, read from
-the flow's own final report after repair; it is not signed off.
+the flow's own final report after repair; it is not signed off. Run 21 is
+the base with each list's terms kept (pass 3 of its record), timed by
+sign-off's slack check alone, with the router's markers and the flow's
+final cell area; 21z is the zip-rule ECO on it, from the flow's final
+report after repair.
