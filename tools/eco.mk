@@ -195,3 +195,11 @@ eco-patch-selftest: $(ECO_SYNTH)
 	@grep -q "differs from the patched netlist" $(ECO)/patch_selftest/log \
 	  || { echo "FAIL eco_patch.py stopped for another reason:"; tail -3 $(ECO)/patch_selftest/log; exit 1; }
 	@echo "eco-patch-selftest: $$(grep -m1 'differs from the patched netlist' $(ECO)/patch_selftest/log)"
+
+# The four-state check on the zip-rule ECO's patched copy of the RTL
+.PHONY: xcheck-eco
+xcheck-eco: $(ECO_STAMP)
+	@mkdir -p $(CHECKS)/xcheck
+	@$(call xcheck_sim,$(ECO_SRC)) > $(CHECKS)/xcheck/xcheck.log 2>&1; status=$$?; \
+	  grep -E 'XCHECK|error|Error' $(CHECKS)/xcheck/xcheck.log | head -20; \
+	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/xcheck.log

@@ -301,18 +301,28 @@ $(TOP_OVERVIEW): $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/pictu
 	  -rd out=$@ > $(TOP_LAYOUT)/logs/picture_overview.log 2>&1 || { tail -20 $(TOP_LAYOUT)/logs/picture_overview.log; exit 1; }
 
 # Every level from a clean checkout to GDS, each signed off as it stands,
-# the partition first, since the top is built on its views. The project's
-# own checks follow where their target is defined. Both runs write their
-# figures to runs/signoff.csv.
+# the partition first, since the top is built on its views, then the
+# zip-rule ECO on the routed top. The project's own checks follow for the
+# base and for the ECO. Every step runs, and the target fails at the end if
+# any step failed. The sign-off runs write their figures to
+# runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+ECO_CHECKS_ARGS = CHECKS=$(BUILD)/checks_eco TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.v \
+  TOP_CHECK_DEF=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.def
+ECO_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split scan-chains xcheck-eco
 signoff:
 	$(MAKE) synth THREADS=$(THREADS)
 	$(MAKE) layout-gather scan-gather
-	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_gather_full
-	$(MAKE) layout-top views-top
-	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_top_full
-	@if $(MAKE) -pq --no-print-directory all 2> /dev/null | grep -q '^signoff-scripts:'; then $(MAKE) signoff-scripts; \
-	  else echo "no target signoff-scripts: the project's own sign-off scripts did not run"; fi
+	@failed=""; \
+	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_gather_full || failed="$$failed lvx_gather"; \
+	$(MAKE) layout-top views-top || { echo "signoff: the top's layout failed"; exit 1; }; \
+	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_top_full || failed="$$failed lvx_top"; \
+	$(MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
+	if $(MAKE) eco-copy eco-bench eco-patch eco-layout eco-views THREADS=$(THREADS); then \
+	  $(MAKE) eco-signoff THREADS=$(THREADS) ECO_SIGNOFF_ARGS=--record || failed="$$failed lvx_top_eco"; \
+	  for check in $(ECO_SCRIPTS); do $(MAKE) --no-print-directory $$check $(ECO_CHECKS_ARGS) || failed="$$failed eco:$$check"; done; \
+	else failed="$$failed eco-layout"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # Floorplan check of each placed level
 check_env = LVX_LEVEL=$(1) LVX_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$($(1)_BLOCK_DIR)
