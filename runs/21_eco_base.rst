@@ -54,8 +54,8 @@ Figure                                 Pass 1     Pass 2     Pass 3
 Global route, after repair (ps)        -61.4      same       same
 Detailed route (ps)                    -17.2      same       same
 After the top's ECO stage (ps)         -15.8      -11.0      -3.6
-Sign-off setup, func SS (ps)           -9.5       n/a        see below
-Sign-off hold, func (ps)               +10.1      n/a        see below
+Sign-off setup, func SS (ps)           -9.5       n/a        +4.5
+Sign-off hold, func (ps)               +10.1      n/a        +10.0
 Cells changed by the ECO stage         108        128        163
 =====================================  =========  =========  =========
 
@@ -73,6 +73,26 @@ kept ``list_reach`` terms and the code into ``staged`` (-39.8 ps by the
 SDC, -79.8 ps with the reserve). The launching ``stage_head`` flops are
 clocked about 90 ps after the assigner's. The repair on the global route
 was taken back, as in run 19, since it ended worse than it began.
+
+Sign-off's slack check on pass 3 (``--only slack``)::
+
+  PASS  slack        42 of 42 items passed, 952 s
+  figures: period_ns=0.943 setup_slack_ns=0.004518 hold_slack_ns=0.010021
+
+Setup in shift mode is +186.0 ps at SS, hold at SS, TT and FF +32.0,
++17.8 and +10.0 ps. Ten more sign-off checks were run alone on pass 3
+(``--only size,equiv,structure,placement,macros,grid,routing,power,lvs,
+electrical,corners``) and all passed, with the spares in place::
+
+  figures: synth_cells=51926 die_area_um2=69168 core_area_um2=67912
+  cell_area_um2=9768.8 wire_length_um=1.2533e+06 power_mw=376.07
+
+The drop check alone (``--only ir``) gives the same partition nodes and
+figures as runs 18 and 19 (``tool:`` row ``lvx_top:ir``). The project's
+checks on pass 3's sign-off netlist and parasitics: flat timing met in both
+modes (func SS setup +4.5 ps, hold +28.0 ps; FF hold +8.9 ps), flat clock
+566.3 ps and 62.4 ps, top drop 0.666% and split 1.153%, SLVT 15.60%,
+floorplan, scan chains (12, longest 399) and the four-state check met.
 
 On pass 1's layout, read from its sign-off netlist and parasitics:
 
@@ -134,4 +154,6 @@ has the base do that. With it, the ECO would leave the drop test, the
 maybe-long test and the path above alone.
 
 Not run: the ECO's sign-off and project checks, and a whole sign-off of
-this base. Only the slack check of sign-off ran on passes 1 and 3.
+this base. Of sign-off's checks on the base, the bench, coverage, mutants
+(run on the RTL alone), gate-level runs, crossings, DRC and the constraint
+audit were not run on pass 3.

@@ -9,19 +9,22 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
 
-*The routed top of run 18 (`make picture-top-overview`; run 19's floorplan is the same): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
+*The routed top of run 21 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the partition is signed off; the top is open on one `tool:` row;
-the zip-rule ECO misses its budget and is not signed off.** Run 19 signs off
-commit 149a515, whose length unit keeps the count rule's signals as nets for
-the ECO (DR-19), with the steps of `make signoff` from a clean checkout. The
-partition is SIGNOFF PASS. The top is SIGNOFF OPEN with one item open,
-sign-off's static drop check on its `tool:` row (see Open items); every
-other check passed and both goals are met. The zip-rule ECO was built on
-run 19's routed top (run 20): its patch passes the bench under both rules
-and matches the patched RTL in simulation, but it takes 312 cells against
-300 and misses setup at SS by 618 ps before repair, so the ECO revision has
-not been signed off and release 1.0 has not been made.
+**Status: the partition is signed off; the top's new base revision meets
+timing at sign-off but has not had a whole sign-off run; the zip-rule ECO
+misses its budget and timing.** Run 19 is the last whole sign-off, of commit
+149a515 with the steps of `make signoff` from a clean checkout: the
+partition SIGNOFF PASS, the top SIGNOFF OPEN on one `tool:` row. Run 21
+changed the base for the ECO (DR-20, commit 48bd8a7): the length unit keeps
+each list's terms as nets, the layout holds them and keeps spare gates, and
+the top's own ECO stage keeps the flat clock within 595 ps. On run 21's top,
+sign-off's slack check passes (setup +4.5 ps, hold +10.0 ps), as do ten more
+of its checks run alone, and every project check passes but the runs rate;
+no whole sign-off has been run on it.
+The ECO's patch is 174 cells, but it misses setup at SS by 118 ps after a
+repair that changed over 11,000 cells, so the ECO revision has not been
+signed off and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -35,44 +38,46 @@ not been signed off and release 1.0 has not been made.
 | Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
 | Partition static IR drop | at most 1.2% | 0.487% | runs/19 |
 | Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/19 |
-| Top clk flops (chains) | at most 4,400 | 4,391, and 4,393 with the zip patch | runs/19, runs/20 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,734 (sign-off's count), and 50,157 for the patched RTL | runs/19, runs/20 |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/19 |
-| Top setup at SS, routed | 0 ps or more | func +16.6 ps; shift +222.2 ps, `ld_tdest` to `ld_tready` met in its 3 ns | runs/19 (sign-off) |
-| Top setup at SS, global route | within the flow's gate of -50 ps | -36.6 ps | runs/19 |
-| Top hold, SS, TT, FF | 0 ps or more | +30.5, +17.6, +10.0 ps | runs/19 (sign-off) |
-| Zip-rule ECO, cells added or moved | at most 300 | 312 before repair, 3,033 added by repair | runs/20 (miss) |
-| Zip-rule ECO, setup at SS | 0 ps or more | -618 ps before repair, -375 ps after (flow's estimate) | runs/20 (miss) |
-| Flat clock insertion and skew | 595 ps, 100 ps | 595.6 ps (miss by 0.6 ps), 68.8 ps at SS | runs/18, `make clock-flat` (run 19's was not out when this was written) |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup/hold func +6.5/+24.5 ps (SS), +164.8/+8.9 ps (FF); shift +161.0/+24.5 ps (SS), +538.1/+8.9 ps (FF) | runs/18, `make flat-timing`; run 19 met in both modes at SS and FF |
-| SLVT share, partition and top | at most 28% | 1.95%, 15.81% | runs/18, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row); own check 0.753% VDD, 0.713% VSS, split 1.240% | runs/18, `make ir-split` |
-| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/18, `make xcheck` |
+| Top clk flops (chains) | at most 4,400 | 4,390, and 4,392 with the zip patch's two registers | runs/21 (synthesis, patch) |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,926 (sign-off's count), and 51,548 for the patched RTL | runs/21 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/19, runs/21 (same outline) |
+| Top setup at SS, routed | 0 ps or more | func +4.5 ps; shift +186.0 ps | runs/21 (sign-off's slack check alone); run 19's whole sign-off gave +16.6 and +222.2 ps |
+| Top setup at SS, global route | within the flow's gate of -70 ps | -61.4 ps | runs/21 |
+| Top hold, SS, TT, FF | 0 ps or more | +32.0, +17.8, +10.0 ps | runs/21 (sign-off's slack check alone) |
+| Zip-rule ECO, cells added or moved | at most 300 | patch 174 (16 on spares); repair added 663 more and changed 11,026 | runs/21 (miss) |
+| Zip-rule ECO, setup at SS | 0 ps or more | -1,037.6 ps before buffering, -118.0 ps after repair (flow's estimate) | runs/21 (miss) |
+| Flat clock insertion and skew | 595 ps, 100 ps | 566.3 ps, 62.4 ps at SS | runs/21, `make clock-flat` (run 19: 612.8 ps, missed) |
+| Flat timing across the hierarchy, both modes | 0 ps or more | setup/hold func +4.5/+28.0 ps (SS), +157.7/+8.9 ps (FF); shift +186.0/+28.0 ps (SS), +552.5/+8.9 ps (FF) | runs/21, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.95%, 15.60% | runs/21, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row, runs 18 and 19); own check 0.666% VDD, 0.623% VSS, split 1.153% | runs/21, `make ir-top ir-split` (run 19: 0.809% VDD, missed) |
+| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/21, `make xcheck` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The zip-rule ECO (run 20) is 312 cells against 300 and misses setup at
-  SS by 618 ps before repair; repair then added 3,033 cells and left
-  -375 ps. The change adds two or three levels on count-rule paths that
-  the base closes with 10 to 22 ps, and three kept nets were lost to the
-  layout's remapping. The base needs about 100 ps on those paths (for
-  example the thermometer code formed after the queue) and its kept nets
-  held through layout (DR-19). The ECO's sign-off, its flat timing, scan
-  shift and four-state check were not run, `make signoff` does not yet run
-  the ECO, and the base layout keeps no spare cells.
+- The zip-rule ECO misses on run 21's base (DR-20). Its patch is 174 cells
+  and matches the patched RTL on two draws, but the drop test under the
+  rule and the full-width compares stand in series on the path into the
+  long-count register, and setup at SS ends at -118 ps after a repair that
+  added 663 cells and changed 11,026. The base's assigner takes no queue
+  entry of count 0, which the Loei-LVX architecture plan (section Late
+  change) expects of it. With that, the ECO would leave the drop and
+  maybe-long tests alone. The ECO's sign-off and its project checks were
+  not run, and `make signoff` does not yet run the ECO.
 - Release 1.0 has not been made, since the ECO revision is not signed off.
-- The top meets setup at SS by 16.6 ps at sign-off (run 19), and by 4.9 ps
-  on the flow's own extraction, whose reading of the `ld_tdest` to
-  `ld_tready` window also gives -7.0 ps of hold at FF where sign-off gives
-  +38.2 ps.
-- The flat clock's latest arrival at SS was 595.6 ps against the plan's
-  595 in run 18 (pending `clock_flat`). Its latest sink is
-  `u_assigner.left_before[5]`, one of the registers that the top's timing
-  ECO stage clocks two buffers late on purpose. Skew is 68.8 ps against
-  100.
+- Run 21's base has had sign-off's slack, size, placement, structure,
+  grid, LVS, equivalence, macro, electrical, corner, routing, power and
+  drop checks, each run alone, and every project check but the runs rate,
+  all passed (the drop check on its `tool:` row), but not a whole
+  `make signoff`: the bench, gate-level, coverage, crossing, DRC and
+  constraint-audit checks were not run on it. Its setup margin at SS is 4.5 ps at sign-off, and the
+  flow's own extraction reads the `ld_tdest` to `ld_tready` window 3.6 ps
+  short, where sign-off meets it.
+- The reserve of 40 ps on the ECO's paths held in the repairs after the
+  tree and on the global route, but not through the top's last repair, so
+  the base closes those paths with a few picoseconds, as before.
 - The router leaves 2 markers on the top: M4 spacing between the LEF
   obstructions of back-to-back memories, which hold no layout of their own.
   The kit's deck passes the GDS.
@@ -84,22 +89,24 @@ estimates.
   I0's entries early gave nothing (DR-18, runs/15). The interface's rate
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
-  centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18 and
-  19 with the same result to the digit). `scripts/ir_top` stands in:
+  centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
+  19 and 21, with the same nodes and figures). `scripts/ir_top` stands in:
   it spreads each partition's current over its pin straps and counts the
   top's own cells against 0.8%, and the vias into each partition for the
   split (`make ir-top`, `make ir-split`).
-- Four top mutants of run 18's sign-off draw survive (29 of 30 caught over
-  all modules, 17 of 20 in control logic, both above their bars): 18, a
-  clock gate's clock inverted at a queue entry's gate; 96,
-  `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 103, a product term of the
-  assigner's sum stuck at 1; 106, `u_expand.analyse` stuck at 1 before
-  `far_q`. None of them changes a port (bench README, Known limits), so no
-  test can catch them; on run 18's mutated netlist every run gives the same
-  beats with and without each, and the equivalence check left all four
-  undecided at `lvx_top`. A new `--only mutants` run gave the same verdicts.
-  Of run 14's draw, mutant 8 needs 2^25 rows and 109 was left undecided
-  (`tools/logs/mutant_equiv.txt`).
+- Five top mutants of run 21's sign-off draw survive (29 of 30 caught over
+  all modules, 16 of 20 in control logic, and sign-off's mutant check passes;
+  run `signoff run signoff/lvx_top.toml --only mutants,coverage` on commit
+  85bf8b2's RTL): 18, a clock gate's clock inverted at a queue entry's
+  gate; 95, `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 102, a product
+  term of the assigner's sum stuck at 1; 105, `u_expand.analyse` stuck at
+  1 before `far_q`; 109, a carry term of the assigner's `sum_45` stuck at
+  0. The first four are run 18's 18, 96, 103 and 106, and 109 is run 14's
+  109. None of them changes a port (bench README, Known limits), so no test
+  can catch them; on run 18's mutated netlist every run gives the same
+  beats with and without each of the first four, and the equivalence check
+  left all five undecided at `lvx_top` (`tools/logs/mutant_equiv.txt`).
+  Of run 14's draw, mutant 8 needs 2^25 rows.
 - The bridge passes the stale-acknowledge sweep with `clk` at 25 ns and
   fails it from 32 ns, far below the interface's clock rate (bench README).
   The `reg_ack` check that allows one more `reg_clk` cycle after a core
