@@ -123,7 +123,7 @@ estimates.
 | `make place` | both levels through detailed placement |
 | `make layout-top` | the routed top with its ECO, GDS, flat timing and picture |
 | `make views-top` | the routed top's LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, sign-off and the project's own checks, then the zip-rule ECO with its sign-off and checks |
 | `make signoff-scripts` | the project's own checks on what the last whole sign-off runs left |
 | `make runs-rate` | the bench's runs job against the interface's rate floor |
 | `make eco-copy eco-bench eco-synth` | the zip-rule patch applied to a copy, its bench under both rules, its synthesis |
