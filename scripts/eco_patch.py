@@ -391,10 +391,11 @@ def main():
                and base_values.get(base_simulator.endpoints[key]) != patched_values.get(net)]
     print(f"endpoints that the rule changes: {len(changed)}")
 
-    def mismatched(simulator, simulated):
+    def mismatched(simulator, simulated, reference=None):
+        reference = patched_values if reference is None else reference
         return [key for key, net in patched_simulator.endpoints.items()
                 if not ignored(key) and key in simulator.endpoints
-                and simulated.get(simulator.endpoints[key]) != patched_values.get(net)]
+                and simulated.get(simulator.endpoints[key]) != reference.get(net)]
 
     usable = lambda value: MIN_ONES <= popcount(value) <= WIDTH - MIN_ONES
     canonical = lambda value: value ^ mask if value & 1 else value
@@ -791,43 +792,36 @@ def main():
     wrong = mismatched(simulator, current)
     print(f"after the register file: {len(wrong)} endpoints differ: {wrong[:8]}")
 
-    # A second draw of patterns that the patch was not built on
-    # A register that the base's synthesis dropped holds 0 there, so the
-    # patched netlist's copy of it is held at 0 too
+    # A second draw of patterns that the patch was not built on. A register
+    # that the base's synthesis dropped holds 0 there, so the patched
+    # netlist's copy of it is held at 0 too.
     check_values = patterns(keys, WIDTH, 2)
     for name in left_out:
         check_values[("reg", name)] = 0
     check_current = simulator.run(check_values, WIDTH)
     check_patched = patched_simulator.run(check_values, WIDTH)
-    check_wrong = [key for key, net in patched_simulator.endpoints.items()
-                   if not ignored(key) and key in simulator.endpoints
-                   and check_current.get(simulator.endpoints[key]) != check_patched.get(net)]
+    check_wrong = mismatched(simulator, check_current, check_patched)
     print(f"second draw: {len(check_wrong)} endpoints differ: {check_wrong[:8]}")
-    kept_nets = {"candidate": ("candidate", 1), "long": ("long", 1), "long_maybe": ("long_maybe", 1),
-                 "code": ("code", 9), "short_above": ("short_above", 3), "above": ("above", 0)}
+    # Each replaced signal against the patched netlist's kept net of it
     for name, replacement in sorted(replacements.items()):
         match = re.fullmatch(r"([a-z_]+?)(\d+)(?:_(\d+))?", name)
         kind, first, second = match.group(1), int(match.group(2)), match.group(3)
-        if kind not in kept_nets:
+        if kind not in ("candidate", "long", "long_maybe", "code", "short_above", "above"):
             continue
-        vector, stride = kept_nets[kind]
         if kind == "code":
             index = 9 * first + int(second) - 1
         elif kind == "short_above":
             index = 3 * first + int(second)
         else:
             index = first
-        kept = f"\\u_front.u_length.{vector}[{index}]"
+        kept = f"\\u_front.u_length.{kind}[{index}]"
         if kept in check_patched and check_current.get(replacement) != check_patched[kept]:
             print(f"second draw: {name} differs from the patched netlist's {kept}")
     check_zero = dict(check_values)
     for name in new_registers:
         check_zero[("reg", name)] = 0
     check_patched_zero = patched_simulator.run(check_zero, WIDTH)
-    check_base = base_simulator.run(check_values, WIDTH)
-    base_wrong = [key for key, net in patched_simulator.endpoints.items()
-                  if not ignored(key) and key in base_simulator.endpoints
-                  and check_base.get(base_simulator.endpoints[key]) != check_patched_zero.get(net)]
+    base_wrong = mismatched(base_simulator, base_simulator.run(check_values, WIDTH), check_patched_zero)
     print(f"second draw, the base against the patched netlist with the new registers at 0: "
           f"{len(base_wrong)} endpoints differ: {base_wrong[:8]}")
 
