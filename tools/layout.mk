@@ -301,27 +301,36 @@ $(TOP_OVERVIEW): $(call stamp,$(TOP_LAYOUT)/lvx_top.def) $(call stamp,flow/pictu
 	  -rd out=$@ > $(TOP_LAYOUT)/logs/picture_overview.log 2>&1 || { tail -20 $(TOP_LAYOUT)/logs/picture_overview.log; exit 1; }
 
 # Every level from a clean checkout to GDS, each signed off as it stands,
-# the partition first, since the top is built on its views, then the
-# zip-rule ECO on the routed top. The project's own checks follow for the
+# then the zip-rule ECO on the routed top. The partition's sign-off runs
+# while the top is laid out on the partition's views, and the ECO's copy,
+# bench and layout while the top is signed off; the top's sign-off starts
+# only once the partition's has written its record, which the top's levels
+# check reads. The two top sign-offs run one after the other, since each can
+# take most of the machine's memory. The project's own checks follow for the
 # base and for the ECO. Every step runs, and the target fails at the end if
 # any step failed. The sign-off runs write their figures to
-# runs/signoff.csv.
+# runs/signoff.csv; the logs of the steps run beside another are in
+# $(SIGNOFF_OUT)/logs.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 ECO_CHECKS_ARGS = CHECKS=$(BUILD)/checks_eco TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.v \
   TOP_CHECK_DEF=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.def
 ECO_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split scan-chains xcheck-eco
 signoff:
 	$(MAKE) synth THREADS=$(THREADS)
 	$(MAKE) layout-gather scan-gather
-	@failed=""; \
-	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_gather_full || failed="$$failed lvx_gather"; \
-	$(MAKE) layout-top views-top || { echo "signoff: the top's layout failed"; exit 1; }; \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_gather_full \
+	  > $(SIGNOFF_LOGS)/lvx_gather.log 2>&1 & gather=$$!; \
+	$(MAKE) layout-top views-top || { wait $$gather; echo "signoff: the top's layout failed"; exit 1; }; \
+	wait $$gather || failed="$$failed lvx_gather"; cat $(SIGNOFF_LOGS)/lvx_gather.log; \
+	$(MAKE) eco-copy eco-bench eco-patch eco-layout eco-views THREADS=$(THREADS) > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_top_full || failed="$$failed lvx_top"; \
 	$(MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
-	if $(MAKE) eco-copy eco-bench eco-patch eco-layout eco-views THREADS=$(THREADS); then \
+	if wait $$eco; then \
 	  $(MAKE) eco-signoff THREADS=$(THREADS) ECO_SIGNOFF_ARGS=--record || failed="$$failed lvx_top_eco"; \
 	  for check in $(ECO_SCRIPTS); do $(MAKE) --no-print-directory $$check $(ECO_CHECKS_ARGS) || failed="$$failed eco:$$check"; done; \
-	else failed="$$failed eco-layout"; fi; \
+	else tail -30 $(SIGNOFF_LOGS)/eco_layout.log; failed="$$failed eco-layout"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # Floorplan check of each placed level
