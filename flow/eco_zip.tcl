@@ -345,8 +345,8 @@ zip_extract zip_routed
 zip_figures $reports/zip_before_repair.txt
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 > $reports/zip_before_repair.rpt
 
-# Repair by size alone, on cells that the ECO may change: first the new
-# cells, then also the base's cells on the paths that
+# Repair on cells that the ECO may change: first the new cells, by size
+# and by swapping like pins, then also the base's cells on the paths that
 # still miss, by threshold voltage alone. Every other cell is held.
 proc zip_sizing {free args} {
   global before zip
@@ -359,7 +359,7 @@ proc zip_sizing {free args} {
       lappend held $inst
     }
   }
-  repair_timing -setup -setup_margin $zip(setup_margin) -skip_buffering -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -setup_margin $zip(setup_margin) -skip_buffering -skip_gate_cloning \
     -skip_remap -skip_cell_moves -skip_buffer_removal -few_cells {*}$args
   # Hold is padded with the base's cells all held
   foreach name [dict keys $free] {

@@ -211,12 +211,12 @@ set zip(spares) spare_*
 set zip(spare_reach) 20
 # Static nets of the change (the rule bit, the configured lists) with more
 # than max_fanout loads get a strong driver (root buffer after a register,
-# or the strong form of an inverter or buffer) and a tree of tree_buffer by
+# or the strong form of an inverter, buffer, OR2 or NAND2) and a tree of tree_buffer by
 # place. Sizing after routing may change the base's cells on the worst
 # path_count paths that miss.
 set zip(max_fanout) 10
 set zip(tree_buffer) BUFx6f_ASAP7_75t_L
 set zip(root_buffer) BUFx12f_ASAP7_75t_L
-set zip(strong) {INV INVx6_ASAP7_75t_L BUF BUFx6f_ASAP7_75t_L}
+set zip(strong) {INV INVx6_ASAP7_75t_L BUF BUFx6f_ASAP7_75t_L OR2 OR2x6_ASAP7_75t_L NAND2 NAND2x2_ASAP7_75t_SL}
 set zip(path_count) 300
 set zip(rounds) 2

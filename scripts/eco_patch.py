@@ -35,8 +35,8 @@ CELLS = {"xnor": "XNOR2x1_ASAP7_75t_SL", "and2": "AND2x2_ASAP7_75t_SL", "and5": 
          "or2": "OR2x2_ASAP7_75t_SL", "or3": "OR3x1_ASAP7_75t_SL", "or4": "OR4x1_ASAP7_75t_SL",
          "ao21": "AO21x1_ASAP7_75t_SL", "ao211": "AO211x2_ASAP7_75t_SL", "ao31": "AO31x2_ASAP7_75t_SL",
          "inv": "INVx1_ASAP7_75t_SL", "nor2": "NOR2x1_ASAP7_75t_SL", "ao222": "AO222x2_ASAP7_75t_SL",
-         "and3": "AND3x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL", "or5": "OR5x1_ASAP7_75t_SL",
-         "oa221": "OA221x2_ASAP7_75t_SL", "xor": "XOR2x1_ASAP7_75t_SL"}
+         "and3": "AND3x1_ASAP7_75t_SL", "or5": "OR5x1_ASAP7_75t_SL", "nand2": "NAND2x1_ASAP7_75t_SL",
+         "oa22": "OA22x2_ASAP7_75t_SL", "and3_strong": "AND3x2_ASAP7_75t_SL", "xor": "XOR2x1_ASAP7_75t_SL"}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 
 
@@ -721,14 +721,28 @@ def main():
     print(f"positions whose count comes from the patched netlist: {sorted(rebuilt)}")
 
     sections["counts"] = len(patch.cells) - sum(sections.values())
-    unconfigured = [None, cell(CELLS["inv"], A=configured[1]), cell(CELLS["inv"], A=configured[2])]
-
     # Each group's OR over the lists becomes, under the rule, an AND over the
-    # configured lists of the same kept terms. The base's own OR stays and
-    # is chosen when the rule is off.
-    def every(name):
+    # configured lists of the same kept terms. That AND implies the base's
+    # OR (list 0 is always configured), and so the rule's value is the
+    # base's ANDed with a mask that is 1 while the rule is off:
+    # (t0 or no rule) and (t1 or no rule or list 1 not configured) and
+    # (t2 or ...). The base's signal then takes one AND3 on its way, not a
+    # select, list 0's term an OR2 and the AND3, and the later lists' terms
+    # an OA22 and the AND3.
+    def passing_term(list_index):
+        """No rule, or list not configured: an OR2 with the base's
+        complement of the configured bit where it has one."""
+        net, inverted = base_net(f"configured{list_index}", exact=False)
+        if inverted:
+            return cell(CELLS["or2"], A=zip_low, B=net)
+        return cell(CELLS["nand2"], A=zip_high, B=net)
+    passing = [zip_low, passing_term(1), passing_term(2)]
+
+    def masked(base_signal, name):
         terms = [base_net(name.format(list_index=list_index))[0] for list_index in range(LISTS)]
-        return cell(CELLS["oa221"], A1=terms[1], A2=unconfigured[1], B1=terms[2], B2=unconfigured[2], C=terms[0])
+        first = cell(CELLS["or2"], A=terms[0], B=passing[0])
+        later = cell(CELLS["oa22"], A1=terms[1], A2=passing[1], B1=terms[2], B2=passing[2])
+        return cell(CELLS["and3_strong"], A=later, B=first, C=base_signal)
 
     def base_or(signal, name):
         """The base's OR of a group, or one built from its terms where
@@ -738,39 +752,33 @@ def main():
         terms = [base_net(name.format(list_index=list_index))[0] for list_index in range(LISTS)]
         return cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2])
 
-    def chosen(when_zip, signal, name):
-        return cell(CELLS["ao22"], A1=zip_high, A2=when_zip, B1=zip_low, B2=base_or(signal, name))
-
     candidates = {}
     for position in range(POSITIONS):
         for t in range(1, 10):
             name = f"list_reach{position}_{{list_index}}_{t}"
-            move_signal(f"code{position}_{t}", chosen(every(name), f"code{position}_{t}", name))
+            move_signal(f"code{position}_{t}", masked(base_or(f"code{position}_{t}", name), name))
     sections["code"] = len(patch.cells) - sum(sections.values())
 
+    # A candidate is an open parent with rows in some list, and under the
+    # rule in every configured list; a long parent is a candidate with some
+    # list full, and under the rule every configured list (a configured list
+    # of 31 or more has rows too). Each is the base's signal masked as above.
     for position in range(POSITIONS):
         open_parent = base_net(f"open{position}")[0]
-        rows = every(f"list_rows{position}_{{list_index}}")
         if has_net(f"candidate{position}"):
             old = base_net(f"candidate{position}")[0]
         else:
             terms = [base_net(f"list_rows{position}_{list_index}")[0] for list_index in range(LISTS)]
             old = cell(CELLS["and2"], A=open_parent, B=cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2]))
-        # The open test is early, so it goes with the rule's select rather
-        # than after the terms
-        zip_open = cell(CELLS["and2"], A=zip_high, B=open_parent)
-        candidates[position] = cell(CELLS["ao22"], A1=zip_open, A2=rows, B1=zip_low, B2=old)
+        candidates[position] = masked(old, f"list_rows{position}_{{list_index}}")
         move_signal(f"candidate{position}", candidates[position])
 
-        full = every(f"list_full{position}_{{list_index}}")
         if has_net(f"long{position}"):
             old = base_net(f"long{position}")[0]
         else:
             terms = [base_net(f"list_full{position}_{list_index}")[0] for list_index in range(LISTS)]
             old = cell(CELLS["and2"], A=candidates[position], B=cell(CELLS["or3"], A=terms[0], B=terms[1], C=terms[2]))
-        # Every configured list of 31 or more has rows too, so under the
-        # rule a long parent is an open one with every list full
-        move_signal(f"long{position}", cell(CELLS["ao22"], A1=zip_open, A2=full, B1=zip_low, B2=old))
+        move_signal(f"long{position}", masked(old, f"list_full{position}_{{list_index}}"))
     sections["drop and long tests"] = len(patch.cells) - sum(sections.values())
 
     # The maybe-long test stays as the base's under the rule: a parent with
