@@ -201,8 +201,9 @@ Chains            Flops                         Clock        Length (run 18)
 
 The kit's scan flops have an inverted output only, so a chain may invert
 its data. ``make scan-chains`` gives each chain's polarity from the final
-netlist. The top's chains were traced in its routed netlist, but only the
-partition has had a shift simulation (``make scan-gather``).
+netlist. Both levels have a shift simulation of the routed netlist, the
+partition alone (``make scan-gather``) and the top through all 60 chains
+(``make scan-top``, see the Loei-LVX testbench, section Scan shift).
 
 Eight copies
 ------------

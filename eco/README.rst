@@ -131,8 +131,10 @@ The patch builder takes the base's kept nets of each list's terms by name,
 and finds every other signal of the count rule by its value, since layout
 keeps few names inside the length unit. A net found by value must carry its
 signal on a third draw too. It builds the new logic from those nets, hands the loads of the old nets to the new ones
-and adds the two registers on the clock leaf and scan chain of a register
-of the register file. Cells of the base that lose all their loads stay
+and adds each of the two registers after a register of the register file,
+on its clock leaf and in its scan chain, taking a chain that still has
+room under the limit of 400 flops (the base's chains list comes from the
+scan stitch). Cells of the base that lose all their loads stay
 where they are. The ECO's sign-off configuration holds the ports, pins,
 outline, clock tree and placement of every old cell to the base's routed
 DEF, and bounds the cells added and moved by 300.
@@ -142,22 +144,32 @@ Under the rule, each compare takes one gate, an XOR with a static select
 configured has a length of 0 at the compares, so its compare stays 0.
 Where the base drives some loads of a compare through an inverter, those
 loads take an XNOR of the compare and the select instead, and the inverter
-is left without loads. The
-drop and long tests take the open test with the rule's select, so that the
-terms of the lists pass one AND-OR gate and one AO22 on their way.
+is left without loads.
+
+The thermometer code and the drop and long tests are the base's signals
+masked. Their AND over the configured lists implies the base's OR over the
+lists, since list 0 is always configured, so under the rule each is the
+base's signal ANDed with (t0 or no rule), (t1 or no rule or list 1 not
+configured) and (t2 or no rule or list 2 not configured). The base's
+signal then passes one AND3, list 0's term an OR2 and the AND3, and the
+later lists' terms an OA22 and the AND3. Run 22z took each through an
+OA221 and an AO22 select instead, and missed setup by 3.2 ps on the long
+test.
 
 The ECO stage (``flow/eco_zip.tcl``):
 
 #. extracts the base's wires and reads the constraints over them;
 #. applies the patch, puts each new cell at the mean place of its
-   neighbours, and onto a free spare gate of its kind within 20 um where
+   neighbours on nets of 10 loads or fewer (a static net's driver does not
+   pull its loads, since the net gets a buffer tree), and onto a free spare gate of its kind within 20 um where
    there is one;
 #. gives each static net of the change with more than 10 loads (the rule
    bit and the configured lists) a strong driver and a tree of buffers by
    place, and legalizes the new cells with every other cell locked;
 #. repairs slew and load of the new nets with the base's cells held, routes
    the changed nets and extracts them;
-#. sizes, on the extracted wires, the new cells, then in two rounds also
+#. sizes, on the extracted wires, the new cells (swapping like pins too),
+   then in two rounds also
    swaps the threshold voltage of the base's cells on the 300 worst paths
    that miss, puts back any base cell that the repair moved, and routes
    the nets of every changed cell again after each round, with the base's
@@ -171,7 +183,10 @@ and their outputs at least 35 ps (``eco(zip_late_clock)``).
 
 On run 21's base the ECO missed setup at SS by 118 ps after a repair on
 global-route estimates that added 663 cells and resized 11,048. On run 22's
-base the patch is 154 cells, and the stage adds 208 cells, uses 14 spares
-and changes the threshold voltage of 9 base cells, with none moved (sign-off's
-frozen check passed); sign-off's slack check reads -3.2 ps at SS on one
-endpoint (run 22z).
+base the patch was 154 cells, and the stage added 208 cells, used 14
+spares and changed the threshold voltage of 9 base cells; sign-off's slack
+check read -3.2 ps at SS on one endpoint (run 22z). With the masked tests
+the patch is 194 cells, and the stage adds 219 cells, uses 17 spares and
+changes the threshold voltage of 2 base cells, with none moved. Sign-off's
+slack check reads setup +3.1 ps and hold +10.5 ps, and its frozen, size,
+equivalence and structure checks pass (run 23z).

@@ -60,7 +60,9 @@ foreach inst $eco_removed {
 global_connect
 
 # Each new cell starts at the mean place of the cells it connects to that
-# have a place: old cells first, then new cells placed in an earlier pass
+# have a place: old cells first, then new cells placed in an earlier pass.
+# Static nets of the change (more than max_fanout loads) get buffer trees
+# later, so their drivers do not pull the cells on them.
 foreach inst $eco_cells {
   set new([$inst getName]) 1
 }
@@ -74,7 +76,7 @@ for {set pass 0} {[llength $waiting] > 0 && $pass < 10} {incr pass} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $zip(max_fanout) + 1} {
         continue
       }
       foreach other [$net getITerms] {

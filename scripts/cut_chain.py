@@ -18,9 +18,26 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--chain", type=int, default=5)
     parser.add_argument("--at", type=int, default=100, help="position of the flop in the chain, from scan_in")
+    parser.add_argument("--flop", help="cut at this register instead, in whichever of the first --chains holds it")
+    parser.add_argument("--chains", type=int, default=12)
     arguments = parser.parse_args()
 
-    chain = trace(Netlist(arguments.netlist), arguments.chain, "scan_in", "scan_out")
+    netlist = Netlist(arguments.netlist)
+    if arguments.flop:
+        # A register's instance name carries the synthesis cell after a '$'
+        found = []
+        for number in range(arguments.chains):
+            traced = trace(netlist, number, "scan_in", "scan_out")
+            for position, name in enumerate(traced["flops"]):
+                if arguments.flop in (name, name.split("$")[0]):
+                    found.append((traced, position))
+        if len(found) != 1:
+            print(f"FAIL {len(found)} flops named {arguments.flop} on chains 0 to {arguments.chains - 1}")
+            return 1
+        chain, arguments.at = found[0]
+        arguments.chain = chain["chain"]
+    else:
+        chain = trace(netlist, arguments.chain, "scan_in", "scan_out")
     flop = chain["flops"][arguments.at]
     text = open(arguments.netlist).read()
     escaped = "\\" + flop + " " if not re.fullmatch(r"[A-Za-z_]\w*", flop) else flop + " "

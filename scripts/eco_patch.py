@@ -263,6 +263,29 @@ def sweep(base, simulator, original_cells):
     return sorted(dead)
 
 
+def plain_name(name):
+    """A register's name without Verilog escapes."""
+    return name.lstrip("\\").replace("\\", "").strip()
+
+
+def read_chains(path):
+    """{flop: chain} and {chain: flops} from a stitched chain listing."""
+    chain_of, length = {}, {}
+    chain = None
+    with open(path) as listing:
+        for line in listing:
+            heading = re.match(r"chain (\d+) length (\d+)", line)
+            if heading:
+                chain = int(heading.group(1))
+                length[chain] = int(heading.group(2))
+            elif line.strip() and chain is not None:
+                chain_of[plain_name(line)] = chain
+    counted = {chain: sum(1 for value in chain_of.values() if value == chain) for chain in length}
+    if counted != length:
+        raise SystemExit(f"{path}: chain lengths do not match the flops listed: {counted} against {length}")
+    return chain_of, length
+
+
 def tcl_name(name):
     return "{" + database_name(name) + "}"
 
@@ -334,7 +357,10 @@ def main():
                         help="registers that only the patched netlist has")
     parser.add_argument("--ignore-endpoint", action="append", default=[])
     parser.add_argument("--neighbour", default="u_front.u_regfile.",
-                        help="registers, one of which gives the new registers its clock leaf and scan chain place")
+                        help="registers, one of which gives each new register its clock leaf and scan chain place")
+    parser.add_argument("--chains", required=True,
+                        help="the base's stitched chains: 'chain N length L ...' lines, each followed by its flops")
+    parser.add_argument("--max-chain", type=int, default=400, help="flops a chain may hold")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -629,18 +655,28 @@ def main():
     def scan_followers(name):
         net = base.instances[name][1]["QN"][0]
         return [(instance, pin) for instance, pin in base_simulator.sinks.get(net, []) if pin == "SI"]
-    neighbour_name = next(name for name in sorted(base_simulator.registers)
-                          if name.lstrip("\\").startswith(arguments.neighbour) and len(scan_followers(name)) == 1)
-    neighbour_master, neighbour_pins = base.instances[neighbour_name]
-    chain_net = neighbour_pins["QN"][0]
-    followers = scan_followers(neighbour_name)
-    print(f"new registers after {neighbour_name} on its clock leaf and scan chain")
+    # Each new register goes after the first such register whose chain
+    # still has room, so that no chain grows past its limit
+    chain_of, chain_length = read_chains(arguments.chains)
+    taken = set()
     for name in new_registers:
+        neighbour_name = next((candidate for candidate in sorted(base_simulator.registers)
+                               if candidate.lstrip("\\").startswith(arguments.neighbour)
+                               and candidate not in taken and len(scan_followers(candidate)) == 1
+                               and chain_length.get(chain_of.get(plain_name(candidate)), arguments.max_chain)
+                               < arguments.max_chain), None)
+        if neighbour_name is None:
+            raise SystemExit(f"no register of {arguments.neighbour} sits in a chain with room for {name}")
+        taken.add(neighbour_name)
+        chain = chain_of[plain_name(neighbour_name)]
+        chain_length[chain] += 1
+        neighbour_master, neighbour_pins = base.instances[neighbour_name]
+        followers = scan_followers(neighbour_name)
+        print(f"{name} after {neighbour_name} on its clock leaf, in chain {chain}, now {chain_length[chain]} flops")
         data = realize(patched_simulator.endpoints[f"reg:{name}/D"])
-        patch.new_cell(SCAN_FLOP, {"CLK": neighbour_pins["CLK"][0], "SE": neighbour_pins["SE"][0], "SI": chain_net,
-                                   "D": data, "QN": register_outputs[name]}, name=name)
-        chain_net = register_outputs[name]
-    patch.moves.append((neighbour_pins["QN"][0], chain_net, followers))
+        patch.new_cell(SCAN_FLOP, {"CLK": neighbour_pins["CLK"][0], "SE": neighbour_pins["SE"][0],
+                                   "SI": neighbour_pins["QN"][0], "D": data, "QN": register_outputs[name]}, name=name)
+        patch.moves.append((neighbour_pins["QN"][0], register_outputs[name], followers))
 
     sections = {"registers": len(patch.cells)}
     def clamped_net(position, list_index, bit, check=False):

@@ -7,6 +7,11 @@ inverts once for each scan flop (ASAP7's SDFH has QN only) and once for each
 inverter between them. Fails on a chain that is empty or too long, on one
 whose flops take another clock than --clock names, and on scan flops that
 no chain reaches.
+
+With --block MODULE=NETLIST, a chain that enters an instance of MODULE at
+its scan_in[j] is traced through chain j of that netlist and goes on from
+the instance's scan_out[j]. The block's flops then count in the chain, and
+each chain of each instance must be passed exactly once.
 """
 
 import argparse
@@ -68,13 +73,32 @@ def join_selects(stream):
     return result
 
 
+def port_declaration(words):
+    """Direction, width and names of an input or output statement."""
+    direction = words[0]
+    width = 1
+    index = 1
+    if len(words) > 5 and words[1] == "[" and words[3] == ":" and words[5] == "]":
+        width = abs(int(words[2]) - int(words[4])) + 1
+        index = 6
+    names = [word for word in words[index:] if word != ","]
+    return direction, width, names
+
+
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, blocks=None):
         text = strip_comments(open(path).read())
+        self.blocks = blocks or {}
         self.instances = {}
         self.assigns = []
+        self.ports = {}
         for statement in text.split(";"):
             words = join_selects(tokens(statement))
+            if words and words[0] in ("input", "output"):
+                direction, width, names = port_declaration(words)
+                for name in names:
+                    self.ports[name] = (direction, width)
+                continue
             if not words or words[0] in KEYWORDS and words[0] != "assign":
                 continue
             if words[0] == "assign":
@@ -107,6 +131,8 @@ class Netlist:
                         index += 1
                     if len(body) == 1:
                         pins[pin] = body[0]
+                    elif master in self.blocks:
+                        pins.update(self.block_bits(master, pin, body))
                 index += 1
             self.instances[name] = (master, pins)
         self.loads = {}
@@ -118,8 +144,20 @@ class Netlist:
                 else:
                     self.drivers[net] = (name, pin)
 
-    @staticmethod
-    def is_input(master, pin):
+    def block_bits(self, master, pin, body):
+        """One pin a bit for a concatenation on a block's bus, most significant first."""
+        width = self.blocks[master].netlist.ports.get(pin, (None, 0))[1]
+        if len(body) < 2 or body[0] != "{" or body[-1] != "}":
+            return {}
+        nets = body[1:-1:2]
+        if len(nets) != width or any(comma != "," for comma in body[2:-1:2]):
+            return {}
+        return {f"{pin}[{width - 1 - place}]": net for place, net in enumerate(nets)}
+
+    def is_input(self, master, pin):
+        if master in self.blocks:
+            port = re.sub(r"\[\d+\]$", "", pin)
+            return self.blocks[master].netlist.ports.get(port, ("input",))[0] == "input"
         if FLOP.match(master):
             return pin in ("D", "SE", "SI", "CLK")
         if BUFFER.match(master) or INVERTER.match(master):
@@ -135,8 +173,10 @@ class Netlist:
                     break
             if net not in self.drivers:
                 return net
-            instance, _ = self.drivers[net]
+            instance, pin = self.drivers[net]
             master, pins = self.instances[instance]
+            if master in self.blocks:
+                return f"{instance}/{pin} ({master})"
             if BUFFER.match(master) or INVERTER.match(master):
                 net = pins.get("A")
             elif CLOCK_GATE.match(master):
@@ -159,7 +199,8 @@ class Netlist:
 def next_step(netlist, net, port):
     """From a net, through buffers and inverters, to the one scan input or the output port.
 
-    Returns (kind, name, inverters) with kind 'flop' or 'port'; raises if the way is not unique.
+    Returns (kind, name, inverters) with kind 'flop', 'block' (name is the instance and the
+    chain) or 'port'; raises if the way is not unique.
     """
     found = []
 
@@ -173,6 +214,8 @@ def next_step(netlist, net, port):
                 master, pins = netlist.instances[instance]
                 if FLOP.match(master) and pin == "SI":
                     found.append(("flop", instance, inverters))
+                elif master in netlist.blocks and pin.startswith("scan_in["):
+                    found.append(("block", (instance, int(pin[8:-1])), inverters))
                 elif BUFFER.match(master) and "Y" in pins:
                     walk(pins["Y"], inverters, depth + 1)
                 elif INVERTER.match(master) and "Y" in pins:
@@ -184,25 +227,64 @@ def next_step(netlist, net, port):
     return found[0]
 
 
+class Block:
+    """A block's netlist with its chains traced, for the level that instantiates it."""
+
+    def __init__(self, path):
+        self.netlist = Netlist(path)
+        width = self.netlist.ports.get("scan_in", (None, 0))[1]
+        self.chains = [trace(self.netlist, chain, "scan_in", "scan_out") for chain in range(width)]
+        self.scan_flops = sum(1 for master, _ in self.netlist.instances.values() if FLOP.match(master))
+
+
 def trace(netlist, chain, scan_in, scan_out):
     net = f"{scan_in}[{chain}]"
     port = f"{scan_out}[{chain}]"
     flops = []
+    own = 0
+    passes = []
     inverters = 0
+    clocks = set()
     while True:
         kind, name, passed = next_step(netlist, net, port)
         inverters += passed
         if kind == "port":
             break
+        if kind == "block":
+            instance, number = name
+            master, pins = netlist.instances[instance]
+            block = netlist.blocks[master]
+            if name in passes:
+                raise ValueError(f"chain {chain} loops at {instance} chain {number}")
+            if number >= len(block.chains):
+                raise ValueError(f"chain {chain}: {instance} has no chain {number}")
+            inner = block.chains[number]
+            passes.append(name)
+            flops.extend(f"{instance}/{flop}" for flop in inner["flops"])
+            inverters += inner["inverters"]
+            for source in inner["clocks"]:
+                if source in block.netlist.ports and source in pins:
+                    clocks.add(netlist.clock_source(pins[source]))
+                else:
+                    clocks.add(f"{instance}/{source}")
+            net = pins.get(f"scan_out[{number}]")
+            if net is None:
+                raise ValueError(f"chain {chain}: {instance} has no net on scan_out[{number}]")
+            continue
         if name in flops:
             raise ValueError(f"chain {chain} loops at {name}")
         flops.append(name)
+        own += 1
+        clocks.add(netlist.clock_source(netlist.instances[name][1].get("CLK")))
         net = netlist.instances[name][1].get("QN")
         if net is None:
             raise ValueError(f"chain {chain}: {name} has no QN net")
-    clocks = sorted({netlist.clock_source(netlist.instances[flop][1].get("CLK")) for flop in flops})
-    return {"chain": chain, "length": len(flops), "inverters": inverters,
-            "inverts": (len(flops) + inverters) % 2 == 1, "clocks": clocks, "flops": flops}
+    result = {"chain": chain, "length": len(flops), "inverters": inverters,
+              "inverts": (len(flops) + inverters) % 2 == 1, "clocks": sorted(clocks), "flops": flops}
+    if netlist.blocks:
+        result["own"] = own
+        result["blocks"] = [f"{instance} chain {number}" for instance, number in passes]
+    return result
 
 
 def stitched_lengths(path):
@@ -223,15 +305,27 @@ def main():
     parser.add_argument("--max-length", type=int, default=400)
     parser.add_argument("--clock", action="append", default=[], metavar="PORT[=CHAIN,...]",
                         help="the clock of the chains named, or of all others without a list")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="trace chains through the instances of MODULE in this netlist")
     parser.add_argument("--stitched", help="the stitch stage's chain report, whose lengths must agree")
     parser.add_argument("--json", help="chains with their flops")
     parser.add_argument("--svh", help="lengths and polarities for the testbench")
     arguments = parser.parse_args()
 
     try:
-        netlist = Netlist(arguments.netlist)
+        blocks = {}
+        for entry in arguments.block:
+            module, _, path = entry.partition("=")
+            if not path:
+                print(f"FAIL --block {entry}: MODULE=NETLIST wanted")
+                return 1
+            blocks[module] = Block(path)
+        netlist = Netlist(arguments.netlist, blocks)
     except OSError as error:
         print(f"FAIL {error}")
+        return 1
+    except ValueError as error:
+        print(f"FAIL in a block: {error}")
         return 1
     try:
         chains = [trace(netlist, chain, arguments.scan_in, arguments.scan_out) for chain in range(arguments.chains)]
@@ -239,12 +333,16 @@ def main():
         print(f"FAIL {error}")
         return 1
 
+    # The stitch report of this level lists its own flops, and a chain that
+    # only passes through blocks may be missing from it
     failed = 0
     if arguments.stitched:
         stitched = stitched_lengths(arguments.stitched)
         for chain in chains:
-            if stitched.get(chain["chain"]) != chain["length"]:
-                print(f"FAIL chain {chain['chain']}: {chain['length']} flops, the stitch gave {stitched.get(chain['chain'])}")
+            own = chain.get("own", chain["length"])
+            expected = stitched.get(chain["chain"], 0 if chain.get("blocks") else None)
+            if expected != own:
+                print(f"FAIL chain {chain['chain']}: {own} flops, the stitch gave {expected}")
                 failed += 1
 
     # The clock each chain must hold alone
@@ -260,8 +358,9 @@ def main():
 
     print(f"{'chain':>5} {'flops':>6} {'inverters':>9} {'polarity':>9}  clocks")
     for chain in chains:
+        through = f"  through {', '.join(chain['blocks'])}" if chain.get("blocks") else ""
         print(f"{chain['chain']:>5} {chain['length']:>6} {chain['inverters']:>9} "
-              f"{'inverted' if chain['inverts'] else 'true':>9}  {','.join(chain['clocks'])}")
+              f"{'inverted' if chain['inverts'] else 'true':>9}  {','.join(chain['clocks'])}{through}")
     for chain in chains:
         if chain["length"] == 0 or chain["length"] > arguments.max_length:
             print(f"FAIL chain {chain['chain']}: {chain['length']} flops, 1 to {arguments.max_length} allowed")
@@ -271,6 +370,15 @@ def main():
             print(f"FAIL chain {chain['chain']}: clocks {', '.join(chain['clocks'])}, {clock} alone wanted")
             failed += 1
     scan_flops = sum(1 for master, _ in netlist.instances.values() if FLOP.match(master))
+    for instance, (master, _) in netlist.instances.items():
+        if master in blocks:
+            scan_flops += blocks[master].scan_flops
+            for number in range(len(blocks[master].chains)):
+                name = f"{instance} chain {number}"
+                count = sum(chain.get("blocks", []).count(name) for chain in chains)
+                if count != 1:
+                    print(f"FAIL {name} is passed {count} times")
+                    failed += 1
     off_chain = scan_flops - sum(chain["length"] for chain in chains)
     if off_chain:
         print(f"FAIL {off_chain} of {scan_flops} scan flops are on no chain")
