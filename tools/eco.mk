@@ -131,12 +131,14 @@ $(ECO_SYNTH): $(ECO_STAMP)
 	$(MAKE) --no-print-directory eco-synth
 
 eco-patch: $(ECO_PATCH_DIR)/zip_patch.tcl
-$(ECO_PATCH_DIR)/zip_patch.tcl: $(call stamp,$(TOP_LAYOUT)/lvx_top.v) $(call stamp,$(ECO_SYNTH)) \
+ECO_CHAINS := $(TOP_LAYOUT)/reports/scan_chains.txt
+$(ECO_CHAINS): $(TOP_LAYOUT)/8_scan_stitch.odb ;
+$(ECO_PATCH_DIR)/zip_patch.tcl: $(call stamp,$(TOP_LAYOUT)/lvx_top.v) $(call stamp,$(ECO_CHAINS)) $(call stamp,$(ECO_SYNTH)) \
   $(call stamp,scripts/eco_patch.py) $(call stamp,scripts/eco_netlist.py)
 	@mkdir -p $(@D)
 	@echo "eco: netlist patch"
 	@python3 scripts/eco_patch.py $(TOP_LAYOUT)/lvx_top.v $(ECO_SYNTH) $(@D) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	  --ignore-endpoint port:scan_out > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
+	  --ignore-endpoint port:scan_out --chains $(ECO_CHAINS) > $(@D)/eco_patch.log 2>&1 || { tail -20 $(@D)/eco_patch.log; exit 1; }
 	@grep -v '^  "' $(@D)/eco_patch.log | head -12
 
 $(eval $(call settings_stamp,lvx_top,zip))
@@ -180,6 +182,14 @@ eco-signoff: $(ECO_LAYOUT)/lvx_top.gds $(ECO_SYNTH)
 	ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/lvx_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
 
+# Scan shift of the ECO's routed top as the base's. The stitch report is the
+# base's, which lacks the two new registers, so the lengths are not compared
+# with it. The cut is made at job_zip, to show that its chain is checked.
+ECO_SCAN := $(ECO)/scan
+.PHONY: scan-top-eco
+scan-top-eco: $(ECO_LAYOUT)/lvx_top.v $(GATHER_VIEWS)/lvx_gather.v
+	$(call scan_top,$(ECO_SCAN),$(ECO_LAYOUT)/lvx_top.v,--flop u_front.u_regfile.job_zip,)
+
 # The patch check on a bad input: the copy's netlist with one AND gate of
 # the length unit's cone made an OR must fail, since the base then differs
 # from it with the new registers at 0
@@ -190,7 +200,7 @@ eco-patch-selftest: $(ECO_SYNTH)
 	  $(ECO_SYNTH) > $(ECO)/patch_selftest/bad.v
 	@! cmp -s $(ECO_SYNTH) $(ECO)/patch_selftest/bad.v
 	@if python3 scripts/eco_patch.py $(TOP_LAYOUT)/lvx_top.v $(ECO)/patch_selftest/bad.v $(ECO)/patch_selftest \
-	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --ignore-endpoint port:scan_out > $(ECO)/patch_selftest/log 2>&1; then \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --ignore-endpoint port:scan_out --chains $(ECO_CHAINS) > $(ECO)/patch_selftest/log 2>&1; then \
 	  echo "FAIL eco_patch.py passed a netlist with an AND made an OR"; exit 1; fi
 	@grep -q "differs from the patched netlist" $(ECO)/patch_selftest/log \
 	  || { echo "FAIL eco_patch.py stopped for another reason:"; tail -3 $(ECO)/patch_selftest/log; exit 1; }

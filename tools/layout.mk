@@ -26,7 +26,7 @@ GATHER_GPL_DEF := $(GATHER_LAYOUT)/7_gpl.def
 
 .PHONY: place place-gather place-gather-gpl place-top pictures picture-gather picture-top eco-top \
   cts-gather grt-gather route-gather final-gather layout-gather gds-gather views-gather \
-  scan-gather picture-gather-routed abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
+  scan-gather scan-top picture-gather-routed abstract-gather check-floorplan check-floorplan-gather check-floorplan-top \
   check-floorplan-selftest layout-force cts-top grt-top route-top final-top flat-top gds-top layout-top \
   picture-top-routed picture-top-overview signoff
 
@@ -191,7 +191,9 @@ $(eval $(call top_views,$(TOP_VIEWS),$(TOP_LAYOUT)))
 # must fail, on that chain alone.
 GATHER_SCAN := $(BUILD)/lvx_gather/scan
 GATHER_SCAN_CUT := 5
-scan_sim = $(POPPY) sim -f $(1) --top lvx_gather_scan_tb +incdir+$(GATHER_SCAN) -nospecify --seed 1
+SCAN_THREADS := 4
+# $(1) file list, $(2) testbench, $(3) folder of its chains.svh
+scan_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(3) -nospecify --seed 1 --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS)
 
 scan-gather: $(GATHER_VIEWS)/lvx_gather.v
 	@mkdir -p $(GATHER_SCAN)
@@ -200,15 +202,53 @@ scan-gather: $(GATHER_VIEWS)/lvx_gather.v
 	  --svh $(GATHER_SCAN)/chains.svh --json $(GATHER_SCAN)/chains.json | tee $(GATHER_SCAN)/chains.txt
 	@(cat $(GATHER_SCAN)/cells/cells.f; echo rtl/models/fakeregfile_128x64.sv; echo $(GATHER_VIEWS)/lvx_gather.v; \
 	  echo tb/lvx_gather_scan_tb.sv) > $(GATHER_SCAN)/files.f
-	@$(call scan_sim,$(GATHER_SCAN)/files.f) > $(GATHER_SCAN)/scan.log 2>&1 || { tail -20 $(GATHER_SCAN)/scan.log; exit 1; }
+	@$(call scan_sim,$(GATHER_SCAN)/files.f,lvx_gather_scan_tb,$(GATHER_SCAN)) > $(GATHER_SCAN)/scan.log 2>&1 || { tail -20 $(GATHER_SCAN)/scan.log; exit 1; }
 	@grep '^chain' $(GATHER_SCAN)/scan.log
 	@python3 scripts/cut_chain.py $(GATHER_VIEWS)/lvx_gather.v $(GATHER_SCAN)/lvx_gather_cut.v --chain $(GATHER_SCAN_CUT) --at 100
 	@sed 's#^$(GATHER_VIEWS)/lvx_gather.v$$#$(GATHER_SCAN)/lvx_gather_cut.v#' $(GATHER_SCAN)/files.f > $(GATHER_SCAN)/files_cut.f
-	@if $(call scan_sim,$(GATHER_SCAN)/files_cut.f) > $(GATHER_SCAN)/scan_cut.log 2>&1; then \
+	@if $(call scan_sim,$(GATHER_SCAN)/files_cut.f,lvx_gather_scan_tb,$(GATHER_SCAN)) > $(GATHER_SCAN)/scan_cut.log 2>&1; then \
 	  echo "FAIL the cut chain passed"; exit 1; fi
 	@failed=$$(grep -o 'chain [0-9]*: [0-9]* bits wrong' $(GATHER_SCAN)/scan_cut.log | cut -d: -f1 | sort -u | paste -sd,); \
 	  if [ "$$failed" = "chain $(GATHER_SCAN_CUT)" ]; then echo "pass: the copy with chain $(GATHER_SCAN_CUT) cut fails on it alone"; \
 	  else echo "FAIL the cut copy failed on '$$failed'"; exit 1; fi
+
+# Scan shift of the routed top through all its chains, the partitions' chains
+# traced through the partition's netlist. The copy with one top chain cut
+# must fail on that chain alone. The shift still runs when the chain table
+# breaks a rule (length, clock), so the table's verdict is taken last.
+# $(1) folder, $(2) top netlist, $(3) cut_chain.py's choice of flop,
+# $(4) more scan_chains.py options
+TOP_SCAN := $(BUILD)/lvx_top/scan
+TOP_SCAN_CHAINS := 60
+TOP_SCAN_CUT := --chain 11 --at 20
+
+scan_top_files = (cat $(1)/cells/cells.f; printf '%s\n' rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv \
+  $(GATHER_VIEWS)/lvx_gather.v $(2) tb/lvx_top_scan_tb.sv) > $(3)
+
+define scan_top
+	@mkdir -p $(1)
+	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(1)/cells
+	@rm -f $(1)/chains.svh; python3 scripts/scan_chains.py $(2) --chains $(TOP_SCAN_CHAINS) --clock clk --clock reg_clk=11 \
+	  --block lvx_gather=$(GATHER_VIEWS)/lvx_gather.v $(4) --svh $(1)/chains.svh --json $(1)/chains.json > $(1)/chains.txt; \
+	  echo $$? > $(1)/chains.status; cat $(1)/chains.txt; test -s $(1)/chains.svh
+	@$(call scan_top_files,$(1),$(2),$(1)/files.f)
+	@start=$$(date +%s); $(call scan_sim,$(1)/files.f,lvx_top_scan_tb,$(1)) > $(1)/scan.log 2>&1 \
+	  || { tail -20 $(1)/scan.log; exit 1; }; echo "shift simulation: $$(( $$(date +%s) - start )) s"
+	@grep '^chain' $(1)/scan.log
+	@grep -q '^scan shift: 0 of $(TOP_SCAN_CHAINS) chains failed$$' $(1)/scan.log || { echo "FAIL no clean end in $(1)/scan.log"; exit 1; }
+	@python3 scripts/cut_chain.py $(2) $(1)/lvx_top_cut.v $(3) > $(1)/cut.txt || { cat $(1)/cut.txt; exit 1; }; cat $(1)/cut.txt
+	@$(call scan_top_files,$(1),$(1)/lvx_top_cut.v,$(1)/files_cut.f)
+	@if $(call scan_sim,$(1)/files_cut.f,lvx_top_scan_tb,$(1)) > $(1)/scan_cut.log 2>&1; then \
+	  echo "FAIL the cut chain passed"; exit 1; fi
+	@cut=$$(grep -o '^cut chain [0-9]*' $(1)/cut.txt | cut -d' ' -f2-); \
+	  failed=$$(grep -o 'chain [0-9]*: [0-9]* bits wrong' $(1)/scan_cut.log | cut -d: -f1 | sort -u | paste -sd,); \
+	  if [ -n "$$cut" ] && [ "$$failed" = "$$cut" ]; then echo "pass: the copy with $$cut cut fails on it alone"; \
+	  else echo "FAIL the copy with '$$cut' cut failed on '$$failed'"; exit 1; fi
+	@[ "$$(cat $(1)/chains.status)" = 0 ] || { echo "FAIL the chain table breaks a rule (above)"; exit 1; }
+endef
+
+scan-top: $(TOP_LAYOUT)/lvx_top.v $(GATHER_VIEWS)/lvx_gather.v
+	$(call scan_top,$(TOP_SCAN),$(TOP_LAYOUT)/lvx_top.v,$(TOP_SCAN_CUT),--stitched $(TOP_LAYOUT)/reports/scan_chains.txt)
 
 # Top, on the views of the routed partition
 TOP_BLOCK_FILES := $(GATHER_VIEWS)/lvx_gather.lef $(GATHER_VIEWS)/lvx_gather_ss.lib
@@ -315,7 +355,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 ECO_CHECKS_ARGS = CHECKS=$(BUILD)/checks_eco TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.v \
   TOP_CHECK_DEF=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.def
-ECO_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split scan-chains xcheck-eco
+ECO_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split scan-chains xcheck-eco scan-top-eco
 signoff:
 	$(MAKE) synth THREADS=$(THREADS)
 	$(MAKE) layout-gather scan-gather
@@ -327,6 +367,7 @@ signoff:
 	$(MAKE) eco-copy eco-bench eco-patch eco-layout eco-views THREADS=$(THREADS) > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/lvx_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/lvx_top_full || failed="$$failed lvx_top"; \
 	$(MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
+	$(MAKE) scan-top || failed="$$failed scan-top"; \
 	if wait $$eco; then \
 	  $(MAKE) eco-signoff THREADS=$(THREADS) ECO_SIGNOFF_ARGS=--record || failed="$$failed lvx_top_eco"; \
 	  for check in $(ECO_SCRIPTS); do $(MAKE) --no-print-directory $$check $(ECO_CHECKS_ARGS) || failed="$$failed eco:$$check"; done; \
