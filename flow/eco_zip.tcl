@@ -507,12 +507,17 @@ foreach entry $fill_cells {
     incr restored
   }
 }
+# Gaps that no old fill cell fits get new fill, so that every row's wells
+# run on to a tap
+set fill_before [llength [[block] getInsts]]
+filler_placement -prefix ZIP_FILLER_ $fill(cells)
+set fill_added [expr {[llength [[block] getInsts]] - $fill_before}]
 global_connect
-puts "eco: [llength $fill_cells] fill cells, $restored put back"
+puts "eco: [llength $fill_cells] fill cells, $restored put back, $fill_added new"
 
 check_placement -verbose
 write_figures $reports/zip_route.txt [list added_cells $added changed_cells $changed \
-  spares_used $spares_used removed_cells [llength $eco_removed] fill_removed [expr {[llength $fill_cells] - $restored}] \
+  spares_used $spares_used removed_cells [llength $eco_removed] fill_removed [expr {[llength $fill_cells] - $restored}] fill_added $fill_added \
   rerouted_nets [dict size $touched] router_markers $markers]
 
 save_stage 13_eco

@@ -19,7 +19,8 @@ set out [setting LVX_CHECKS_OUT $root/build/checks]
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set signoff_out $root/build/signoff
 set top_netlist [setting LVX_TOP_NETLIST $signoff_out/lvx_top_full/layout/final.v]
-set top_spef [setting LVX_TOP_SPEF $signoff_out/lvx_top_full/parasitics/$corner.spef]
+# The top's parasitics are those of the sign-off run whose netlist is read
+set top_spef [setting LVX_TOP_SPEF [file dirname [file dirname $top_netlist]]/parasitics/$corner.spef]
 set gather_netlist [setting LVX_GATHER_NETLIST $signoff_out/lvx_gather_full/layout/final.v]
 set gather_spef [setting LVX_GATHER_SPEF $signoff_out/lvx_gather_full/parasitics/$corner.spef]
 set sdc [setting LVX_SDC $root/sdc/lvx_top.$mode.sdc]
