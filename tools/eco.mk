@@ -150,6 +150,7 @@ $(ECO_LAYOUT)/13_base.odb: $(TOP_LAYOUT)/14_final.odb
 
 $(ECO_LAYOUT)/13_eco.odb: $(call stamp,$(ECO_LAYOUT)/13_base.odb) $(call stamp,$(ECO_PATCH_DIR)/zip_patch.tcl) \
   $(call stamp,flow/eco_zip.tcl) $(call stamp,flow/setup.tcl) $(BUILD)/stamps/settings/lvx_top/zip.md5 \
+  $(BUILD)/stamps/settings/lvx_top/fill.md5 \
   $(foreach input,$(TOP_AFTER_TREE),$(call stamp,$(input)))
 	@echo "layout eco: 13_eco"
 	@$(call eco_env,LVX_ZIP_PATCH=$(abspath $(ECO_PATCH_DIR)/zip_patch.tcl)) \
