@@ -27,8 +27,10 @@ File                        Change
 ``model/lvx_ref_pkg.sv``    the rule as a job field, the count of a parent
                             the shortest configured list when it is set
 ``tb/``                     the rule in each job's ``START`` write, ``+zip``,
-                            the ``zip`` run and a hand-worked model case
-``design.json``             the ``zip`` run in the bench list
+                            the ``zip`` cases, which end the ``wide`` run
+                            (sign-off takes twelve runs at most) and run
+                            alone as ``+test=zip``, and a hand-worked model
+                            case
 ==========================  =================================================
 
 In the length unit only the comparison after the lengths changes. The

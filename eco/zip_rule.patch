@@ -1,17 +1,3 @@
-diff --git a/design.json b/design.json
-index 5da129f..91b7aa5 100644
---- a/design.json
-+++ b/design.json
-@@ -82,7 +82,8 @@
-       "+test=random +seed=1",
-       "+test=random +seed=2",
-       "+test=protocol",
--      "+test=wide"
-+      "+test=wide",
-+      "+test=zip"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
 index c5e7026..eac8e06 100644
 --- a/doc/interface.rst
@@ -323,7 +309,7 @@ index 70e141a..ba7749f 100644
        INDEX_PARENTS: read_data = parents;
        INDEX_JOB: read_data = {10'd0, extra_passes, 2'd0, lists};
 diff --git a/tb/README.rst b/tb/README.rst
-index 536459f..6da7076 100644
+index efd3283..a6d5647 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -4,8 +4,8 @@ Loei-LVX testbench
@@ -348,7 +334,7 @@ index 536459f..6da7076 100644
  
  =================  ==============================================  ============
  Run                Cases                                           Findings
-@@ -220,6 +222,16 @@ Run                Cases                                           Findings
+@@ -220,8 +222,21 @@ Run                Cases                                           Findings
                     order, gaps and whole tiles; random offset
                     gaps; random or slow ``row_stop``; run with
                     ``+seed=1`` and ``+seed=2``
@@ -364,7 +350,12 @@ index 536459f..6da7076 100644
 +                   1 for the next job only
  =================  ==============================================  ============
  
++The ``wide`` run ends with the ``zip`` cases, because sign-off takes
++twelve runs at most. ``+test=zip`` runs them alone.
++
  The ``protocol`` run repeats some shapes of ``sparse`` and ``multipass`` on
+ purpose, because the protocol models fix the decoder pacing and the buffer
+ that each case starts in. Its watermark case holds back the last beat of
 diff --git a/tb/lvx_model_check.sv b/tb/lvx_model_check.sv
 index 2ab9e01..64174b2 100644
 --- a/tb/lvx_model_check.sv
@@ -396,7 +387,7 @@ index 2ab9e01..64174b2 100644
    endfunction
  
 diff --git a/tb/lvx_tb.sv b/tb/lvx_tb.sv
-index 04db160..939efc9 100644
+index 04db160..27d54c5 100644
 --- a/tb/lvx_tb.sv
 +++ b/tb/lvx_tb.sv
 @@ -134,6 +134,7 @@ module lvx_tb;
@@ -644,7 +635,16 @@ index 04db160..939efc9 100644
    // Each test runs in a process of its own, which keeps the generated code in small functions
    bit test_go;
    bit test_done;
-@@ -1785,6 +1963,14 @@ module lvx_tb;
+@@ -1773,6 +1951,8 @@ module lvx_tb;
+     wait (test_go);
+     if (test == "wide") begin
+       test_wide();
++      // The zip cases run here too, since sign-off takes twelve runs at most
++      test_zip();
+       test_done = 1;
+     end
+   end
+@@ -1785,6 +1965,14 @@ module lvx_tb;
      end
    end
  
@@ -659,7 +659,7 @@ index 04db160..939efc9 100644
    // Main sequence
    initial begin
      shadow_reset();
-@@ -1800,8 +1986,11 @@ module lvx_tb;
+@@ -1800,8 +1988,11 @@ module lvx_tb;
      set_checks(1);
      note($sformatf("test %s, seed %0d", test, seed));
      lvx_model_check_pkg::run();
