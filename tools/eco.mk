@@ -17,12 +17,19 @@ ECO_JOBS ?= $(THREADS)
 
 .PHONY: eco-copy eco-bench eco-synth eco-bench-selftest
 
+# git apply inside the checkout's own work tree (a build folder that is no
+# link) skips every path outside the current folder without a word, so it
+# must not look for a repository above the copy. The reverse check shows
+# that the patch is in.
+eco_git = GIT_CEILING_DIRECTORIES=$$(dirname $$PWD) git
+
 # Export and patch. git apply takes no fuzz, so a hunk that does not match
 # the checkout exactly fails the copy.
 define eco_copy
 	rm -rf $(1) && mkdir -p $(1)
 	git archive --format=tar HEAD | tar -x -C $(1)
-	cd $(1) && git apply --check $(CURDIR)/$(ECO_PATCH) && git apply $(CURDIR)/$(ECO_PATCH)
+	cd $(1) && $(eco_git) apply --check $(CURDIR)/$(ECO_PATCH) && $(eco_git) apply $(CURDIR)/$(ECO_PATCH) \
+	  && $(eco_git) apply --reverse --check $(CURDIR)/$(ECO_PATCH)
 endef
 
 eco-copy:
@@ -95,7 +102,8 @@ eco-bench-selftest:
 	grep -q '^diff --git a/rtl/' $(ECO_PATCH) && ! grep -q '^diff --git a/rtl/' $(ECO_BAD)/no_rtl.patch
 	rm -rf $(ECO_BAD)/no_rtl && mkdir -p $(ECO_BAD)/no_rtl
 	git archive --format=tar HEAD | tar -x -C $(ECO_BAD)/no_rtl
-	cd $(ECO_BAD)/no_rtl && git apply $(abspath $(ECO_BAD))/no_rtl.patch
+	cd $(ECO_BAD)/no_rtl && $(eco_git) apply $(abspath $(ECO_BAD))/no_rtl.patch \
+	  && $(eco_git) apply --reverse --check $(abspath $(ECO_BAD))/no_rtl.patch
 	$(call eco_copy,$(ECO_BAD)/longest_model)
 	sed -i 's/if (zip ? lengths\[i\] < count : lengths\[i\] > count)/if (lengths[i] > count)/' \
 	  $(ECO_BAD)/longest_model/model/lvx_ref_pkg.sv
