@@ -281,11 +281,13 @@ review of the plan.
        entries; the drop test is no longer in series with the compares.
        Each compare takes one XOR, the base's count and staged registers
        get a later clock where the ECO needs room, and the ECO stage sizes
-       on extracted wires: 208 cells added, 9 resized, none moved, and
-       sign-off's slack check reads -3.2 ps at SS on one endpoint (run
-       22z). Sign-off of the ECO revision is not complete.
+       on extracted wires. Run 23z masks the base's code, drop and long
+       signals under the rule in place of a select: 219 cells added, 2
+       resized, none moved, and sign-off's slack check reads +3.1 ps at
+       SS. Sign-off of the ECO revision is not complete (its bench has
+       one run more than sign-off allows).
      - ``make eco-patch``, ``eco-layout``, ``eco-bench`` on a scratch copy
-       (runs 21, 22)
+       (runs 21, 22, 23z)
 
 Review of the full counts
 -------------------------

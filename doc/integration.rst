@@ -244,27 +244,22 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 18 is ``make signoff`` from a clean checkout of commit 6af17c9. Run 19
-signed off commit 149a515 in the same way, with the same verdicts. Run 22
-is the present base (RTL of commit 2dc773d, layout of commit 0e585e5),
-whose length unit keeps each list's terms as nets for the zip-rule ECO and
-passes dropped parents that may be long, and whose layout keeps 80 spare
+Run 23 is ``make signoff`` from a clean checkout of commit a1a5033, the
+present base (RTL of commit 2dc773d, layout scripts of commit 0e585e5).
+Its length unit keeps each list's terms as nets for the zip-rule ECO and
+passes dropped parents that may be long, and its layout keeps 80 spare
 gates and clocks the queue's counts and the assigner's staged codes late
-where the ECO needs room. Its top passed sign-off's slack, size,
-equivalence, structure, placement, macro, grid, routing, power, LVS,
-electrical and corner checks, each run alone, and the project's flat
-timing, flat clock, SLVT, drop, split, floorplan, scan-chain and four-state
-checks, but has had no whole sign-off run. The zip-rule ECO on it (run
-22z) misses setup at SS by 3.2 ps at sign-off and has not been signed off.
+where the ECO needs room. Runs 18 and 19 signed off earlier bases in the
+same way. The zip-rule ECO on it (run 23z) passed sign-off's checks run in
+groups and the project's checks, but has had no whole sign-off run.
 
 ==========================================  ==========================================
-Item                                        Result
+Item                                        Result (run 23)
 ==========================================  ==========================================
-sign-off of ``lvx_gather``                  SIGNOFF PASS, 28 checks passed
-sign-off of ``lvx_top``                     SIGNOFF OPEN, 28 checks passed, open on
+sign-off of ``lvx_gather``                  SIGNOFF PASS, 27 checks passed
+sign-off of ``lvx_top``                     SIGNOFF OPEN, 27 checks passed, open on
                                             the ``tool:`` row of the ``ir`` check
-project checks                              met, except the two below
-flat clock insertion at SS                  595.6 ps against 595 ps, missed
+project checks                              met, except the runs rate below
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
@@ -273,7 +268,8 @@ Two of the open items are rows of the project's pending list
 in run 18, since the ECO stage clocked some flops two buffers late on
 purpose (Loei-LVX floorplan, section Clock tree and routing). That stage
 now adds a buffer only while the branch stays within 580 ps at its own
-reading, and run 22's latest sink sees the clock 587.5 ps after the pin. Runs of short parents give 5.458 rows a cycle where the sustained
+reading, and the latest sink of runs 22 and 23 sees the clock 587.5 ps
+after the pin (587.6 ps in the ECO revision). Runs of short parents give 5.458 rows a cycle where the sustained
 workload gives 7.892 (Loei-LVX interface, section The rate).
 
 Of the other limits in the README's Open items, two concern the chip. The
@@ -285,5 +281,7 @@ register bridge fails the bench's stale-acknowledge sweep with ``clk`` at
 
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.
-It is not yet signed off, and its figures will be added here when its run
-exists.
+It adds two scan flops, one to each of chains 3 and 5, which then hold 400
+flops. Run 23z gives setup +3.1 ps and hold +10.5 ps at sign-off, flat
+clock insertion 587.6 ps with 79.0 ps of skew, and a top drop of 0.798%
+against 0.8%. It is not yet signed off as a whole.

@@ -178,7 +178,7 @@ ECO (c)            ``--only slack,frozen``: frozen passed (cells_added 204,
 ECO (d)            ``--only slack,frozen``: frozen passed (cells_added 208,
                    cells_resized 9, cells_moved 0, nets_rerouted 1,451);
                    slack failed: setup -3.2 ps func SS on one endpoint,
-                   ``u_assigner.staged[65]``, from ``stage_head[33]``; shift
+                   ``u_queue.long_used[1]``, from ``stage_head[65]``; shift
                    +213.1 ps; hold +30.3, +17.5, +10.5 ps
 =================  ============================================================
 
@@ -227,8 +227,6 @@ the ECO, no views of either revision, and no scan-shift simulation through
 the chain that took the ECO's registers.
 
 Next step: the ECO needs about 4 ps more on the path into
-``u_assigner.staged[65]``, from the offset staging registers through the
-thermometer code. Either the base gives that register room (a later clock,
-though the latest sink is at 587.5 ps of 595, or the code's AND-OR over the
-lists ahead of it), or the ECO stage sizes base cells in place with the
-wires across them routed again.
+``u_queue.long_used[1]``, from the offset staging registers through the
+long test's new OA221 and AO22. (This record first named the path into
+``u_assigner.staged[65]``, which met by 1.6 ps; run 23z takes it up.)

@@ -17,16 +17,16 @@ lvx_gather,wire_length_um,166320
 lvx_top,bench_rows_per_cycle,7.892
 lvx_top,bench_runs_rows_per_cycle,5.458
 lvx_top,bench_whole_tile_rows_per_cycle,4.968
-lvx_top,cell_area_um2,9638.09
+lvx_top,cell_area_um2,9769.68
 lvx_top,core_area_um2,67912
 lvx_top,die_area_um2,69167.8
 lvx_top,excepted_endpoints,5259
 lvx_top,exceptions,14
-lvx_top,hold_slack_ns,0.010007
+lvx_top,hold_slack_ns,0.010535
 lvx_top,max_delays_ns,0.943
 lvx_top,period_ns,0.943
-lvx_top,power_mw,376.302
-lvx_top,setup_slack_ns,0.016619
-lvx_top,synth_cells,51734
+lvx_top,power_mw,376.026
+lvx_top,setup_slack_ns,0.011362
+lvx_top,synth_cells,51077
 lvx_top,timed_endpoints,37349
-lvx_top,wire_length_um,1.26821e+06
+lvx_top,wire_length_um,1.24843e+06

@@ -34,6 +34,9 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 21z  lvx_top     ECO, final     -118.0    n/a       +10.4      n/a       2    n/a
 22   lvx_top     sign-off       +11.4     0         +10.5      n/a       2    9,769.7
 22z  lvx_top     ECO, sign-off  -3.2      -0.003    +10.5      n/a       2    n/a
+23   lvx_gather  sign-off       +71.2     0         +4.4       n/a       0    2,163.1
+23   lvx_top     sign-off       +11.4     0         +10.5      n/a       0    9,769.7
+23z  lvx_top     ECO, sign-off  +3.1      0         +10.5      n/a       2    n/a
 18   lvx_gather  sign-off       +71.2     0         +4.4       n/a       0    2,163.1
 18   lvx_top     sign-off       +6.5      0         +10.3      n/a       0    9,778.1
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
@@ -79,4 +82,7 @@ final cell area; 21z is the zip-rule ECO on it, from the flow's final
 report after repair. Run 22 is the base whose length unit passes dropped
 parents, timed by sign-off's slack check alone; 22z is the zip-rule ECO on
 it as committed (sizing on extracted wires), timed by sign-off's slack check
-alone.
+alone. Run 23 is ``make signoff`` from a clean checkout, whose layouts are
+run 22's; its DRC is the kit's deck. 23z is the ECO with the masked tests,
+timed by sign-off's slack check run with 13 more of its checks, and its
+DRC column the router's markers.

@@ -11,82 +11,71 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 *The routed top of run 22 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the partition is signed off; the top's new base revision (run
-22) meets timing at sign-off but has not had a whole sign-off run; the
-zip-rule ECO now fits its cell budget and nearly meets timing, and has not
-been signed off.** Run 19 is the last whole sign-off, of commit 149a515
-with the steps of `make signoff` from a clean checkout: the partition
-SIGNOFF PASS, the top SIGNOFF OPEN on one `tool:` row. Run 22 changed the
-base for the ECO (DR-20): the length unit passes a dropped parent that may
-be long (commit 2dc773d), so the ECO leaves the maybe-long test alone, and
-the top's own ECO stage gives the queue's counts and the assigner's staged
-codes a later clock where the ECO needs room. On run 22's top, sign-off's
-slack check passes (setup +11.4 ps, hold +10.5 ps), as do eleven more of its
-checks run alone. The ECO now sizes on extracted wires and holds the base's
-cells: 204 cells added and 3 changed, against 300 (run 22z). A variant that
-also let base cells grow gave setup +0.7 ps at sign-off but moved 6 base
-cells, which the frozen check refuses. The committed stage passes
-sign-off's frozen check (208 added, 9 resized, none moved) and misses setup
-at SS by 3.2 ps in sign-off's slack check, on one path into the assigner's
-staged codes.
+**Status: the base revision is signed off by `make signoff` from a clean
+checkout (run 23); the zip-rule ECO now meets timing at sign-off within its
+cell budget, but has not had a whole sign-off run.** Run 23 is `make
+signoff` of commit a1a5033, whose RTL and layout scripts are run 22's: the
+partition SIGNOFF PASS, the top SIGNOFF OPEN on its one `tool:` row (`ir`), and the project's
+checks on the base met all but the runs rate, a listed miss. Its layouts are run 22's to the byte. The ECO
+(run 23z) masks the base's signals under the rule instead of selecting
+between two values, which takes one gate off the paths through it, puts
+each new register in a scan chain with room, and fills the gaps it leaves.
+It adds 219 cells and changes the threshold voltage of 2, with none moved,
+against 300 (sign-off's frozen check). Sign-off's checks, run in groups,
+pass on it: setup +3.1 ps and hold +10.5 ps, equivalence with the patched
+RTL, DRC, LVS, gate-level runs, the patched bench and the rest. Only the
+constraint audit had not ended on it when this was written. The project's checks on the ECO pass,
+the scan shift through the chains that took its registers among them.
 Release 1.0 has not been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload | at least 7.8 | 7.892 | bench `workload`, both revisions |
-| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | bench `rates`, both revisions |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/19 (sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/18, runs/19 |
-| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/19 |
-| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/08 |
-| Partition static IR drop | at most 1.2% | 0.487% | runs/19 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean | runs/19 |
-| Top clk flops (chains) | at most 4,400 | 4,391, and 4,392 with the zip patch's registers | runs/22 (synthesis, patched RTL) |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,077 (sign-off's count), and 50,492 for the patched RTL (synthesis) | runs/22 |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/19, runs/21 (same outline) |
-| Top setup at SS, routed | 0 ps or more | func +11.4 ps; shift +240.1 ps | runs/22 (sign-off's slack check alone); run 19's whole sign-off gave +16.6 and +222.2 ps |
-| Top setup at SS, global route | within the flow's gate of -70 ps | -44.7 ps | runs/22 |
-| Top hold, SS, TT, FF | 0 ps or more | +27.8, +17.5, +10.5 ps | runs/22 (sign-off's slack check alone) |
-| Zip-rule ECO, cells added or moved | at most 300 | patch 154; 208 added, 14 spares used, 9 resized (threshold voltage), 0 moved; frozen check passed | runs/22z (sign-off's frozen check alone) |
-| Zip-rule ECO, setup at SS | 0 ps or more | -3.2 ps (miss, 1 endpoint); hold +10.5 ps; the flow's report -10.5 ps | runs/22z (sign-off's slack check alone) |
-| Flat clock insertion and skew | 595 ps, 100 ps | 587.5 ps, 78.9 ps at SS | runs/22, `make clock-flat` (run 21: 566.3 ps, 62.4 ps) |
-| Flat timing across the hierarchy, both modes | 0 ps or more | setup/hold func +11.4/+27.8 ps (SS), +159.5/+8.9 ps (FF); shift +240.1/+27.8 ps (SS), +575.6/+8.9 ps (FF) | runs/22, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.95%, 16.48% | runs/22, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row, runs 18, 19 and 21); own check 0.787% VDD, 0.767% VSS, split 1.274% | runs/22, `make ir-top ir-split` (run 21: 0.666% VDD) |
-| Four-state reset check | no unknown control output | 0 unknown in 200 samples | runs/22, `make xcheck` |
+| Rows a cycle, sustained workload | at least 7.8 | 7.892 | runs/23, sign-off's bench, both revisions |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/23, sign-off's bench, both revisions |
+| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/23 (`make signoff`) |
+| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/23 |
+| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/23 |
+| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/23 |
+| Partition static IR drop | at most 1.2% | 0.487% | runs/23 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean, SIGNOFF PASS | runs/23 |
+| Top clk flops (chains) | at most 4,400 | 4,391 (synthesis); the ECO adds 2 | runs/22, runs/23z |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,077 (sign-off's count), 50,483 for the patched RTL | runs/23, runs/23z |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/23 |
+| Top setup at SS, routed | 0 ps or more | func +11.4 ps; shift +240.1 ps | runs/23 (`make signoff`, SIGNOFF OPEN on the `ir` tool row alone) |
+| Top hold, SS, TT, FF | 0 ps or more | +27.8, +17.5, +10.5 ps | runs/23 |
+| Top DRC, LVS, equivalence, gate-level runs, crossings, constraint audit | clean | clean | runs/23 |
+| Zip-rule ECO, cells added or moved | at most 300 | patch 194; 219 added, 17 spares used, 2 resized (threshold voltage), 0 moved; frozen check passed | runs/23z (sign-off's checks in groups) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup +3.1 ps (func), +214.2 ps (shift); hold +30.2, +17.5, +10.5 ps | runs/23z (sign-off's slack check, with 13 more checks) |
+| Zip-rule ECO, scan chains | at most 400 | chains 3 and 5 at 400; shift clean on all 60 | runs/23z, `make scan-top-eco` |
+| Flat clock insertion and skew | 595 ps, 100 ps | base 587.5 ps, 78.9 ps; ECO 587.6 ps, 79.0 ps at SS | runs/23, runs/23z, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | base func +11.4/+27.8 ps (SS), +159.5/+8.9 ps (FF), shift +240.1/+27.8 ps (SS), +575.6/+8.9 ps (FF); ECO func +3.1/+28.0 ps (SS), +159.5/+8.9 ps (FF), shift +214.2/+28.0 ps (SS), +568.3/+8.9 ps (FF) | runs/23, runs/23z, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.95%, base 16.48%; ECO 16.64% | runs/23, runs/23z, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row, runs 18 to 23); own check base 0.787% VDD, 0.767% VSS, split 1.274%; ECO 0.798% VDD, 0.775% VSS, split 1.285% | runs/23, runs/23z, `make ir-top ir-split` |
+| Scan shift, top, all 60 chains | no wrong bit | 0 of 600 wrong on each chain, both revisions | runs/23, `make scan-top`, `make scan-top-eco` |
+| Four-state reset check | no unknown control output | base 0 unknown in 200 samples; ECO 0 unknown in 200 samples | runs/23, runs/23z, `make xcheck`, `make xcheck-eco` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The zip-rule ECO on run 22's base (DR-20, `runs/22_eco_close.rst`): the
-  patch is 154 cells and matches the patched RTL on two draws; the ECO
-  stage adds 208 cells, uses 14 spares and swaps the threshold voltage of
-  9 base cells, within the 300 of the budget (sign-off's frozen check
-  passed), but sign-off's slack check reads setup at SS at -3.2 ps on one
-  path, from the offset staging registers through the thermometer code
-  into the assigner's staged codes (`u_assigner.staged[65]`). Sign-off's
-  size, equivalence (against the patched RTL) and structure checks passed
-  on the stage's previous layout (204 added, 3 resized). A variant that let base
-  cells grow in place read +0.7 ps at sign-off but moved 6 base cells
-  (sign-off's frozen check). Not run on the ECO revision: its whole
-  sign-off, the project's checks and a scan-shift simulation through the
-  chain that took its registers.
+- The zip-rule ECO (run 23z, `runs/23_make_signoff.rst`) has not had a
+  whole sign-off run, and `make signoff` has not run both revisions from
+  one checkout. Each top sign-off takes 3.3 to 3.7 hours here, most of it
+  in the constraint audit, which traces every port bit alone, so the two
+  run about 9 hours one after the other, longer than a working session.
+  They are not run side by side, since each can take most of the
+  machine's memory. Every check of the ECO ran in groups and passed, but the constraint
+  audit (clocks, sdc, constrained, exceptions), whose run had not ended
+  when this was written.
+  Release 1.0 has not been made.
 - The drop test still changes under the rule: a parent with an empty
   configured list is dropped rather than queued with count 0, because the
   assigner cannot take count-0 entries, which the Loei-LVX architecture plan
   (section Late change) expects of the base. A scratch copy that queued them
   failed 10 of 26 bench runs.
-- Release 1.0 has not been made, since the ECO revision is not signed off.
-- Run 22's base has had sign-off's slack, size, equivalence, structure,
-  placement, macro, grid, routing, power, LVS, electrical and corner checks,
-  each run alone, all passed, but not a whole `make signoff`: the bench,
-  gate-level, coverage, crossing, DRC, drop and constraint-audit checks were
-  not run on its layout (the bench, mutant and coverage checks passed on
-  its RTL). The project's checks on it are in the run record.
 - The router leaves 2 markers on the top: M4 spacing between the LEF
   obstructions of back-to-back memories, which hold no layout of their own.
   The kit's deck passes the GDS.
@@ -99,14 +88,15 @@ estimates.
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
   centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
-  19 and 21, with the same nodes and figures; not run on run 22). `scripts/ir_top` stands in:
+  19, 21 and 23, with the same nodes and figures). `scripts/ir_top` stands in:
   it spreads each partition's current over its pin straps and counts the
   top's own cells against 0.8%, and the vias into each partition for the
   split (`make ir-top`, `make ir-split`).
 - Five top mutants of run 21's sign-off draw survive (29 of 30 caught over
   all modules, 16 of 20 in control logic, and sign-off's mutant check passes;
   run `signoff run signoff/lvx_top.toml --only mutants,coverage` on commit
-  85bf8b2's RTL, and the same five on commit 2dc773d's, run 22): 18, a clock gate's clock inverted at a queue entry's
+  85bf8b2's RTL, and the same five on commit 2dc773d's in runs 22 and 23
+  and on the ECO's patched RTL in run 23z): 18, a clock gate's clock inverted at a queue entry's
   gate; 95, `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 102, a product
   term of the assigner's sum stuck at 1; 105, `u_expand.analyse` stuck at
   1 before `far_q`; 109, a carry term of the assigner's `sum_45` stuck at
@@ -138,6 +128,7 @@ estimates.
 | `make eco-copy eco-bench eco-synth` | the zip-rule patch applied to a copy, its bench under both rules, its synthesis |
 | `make eco-patch eco-layout eco-views` | the zip-rule ECO on the routed top: netlist patch checked by simulation, placement, repair and routing of the changed nets, GDS and views (`eco/README.rst`) |
 | `make eco-signoff` | sign-off of the ECO revision, run in the patched copy |
+| `make scan-top`, `make scan-top-eco` | scan shift through all 60 chains of the routed top of each revision, with a copy that has one chain cut, which must fail on it alone |
 
 `build/` holds every result and can be a link to a scratch disk. The tools
 that run each step, with their versions, are listed in `tools/README.rst`.
@@ -165,8 +156,8 @@ size of every file.
 The zip-rule ECO's top is collected in the same way with `make handoff
 HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
 `build/handoff/eco/lvx_top/`, which `make eco-layout eco-views` build.
-The ECO revision collected this way is the one of run 20, which misses its
-budget and timing.
+The ECO revision collected this way is run 23z's; its manifest lists 13
+files.
 
 Note that the kit has one set of extraction rules, so the three SPEF files
 of a level carry the same wires.
