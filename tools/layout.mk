@@ -193,7 +193,7 @@ GATHER_SCAN := $(BUILD)/lvx_gather/scan
 GATHER_SCAN_CUT := 5
 SCAN_THREADS := 4
 # $(1) file list, $(2) testbench, $(3) folder of its chains.svh
-scan_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(3) -nospecify --seed 1 --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS)
+scan_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(3) +incdir+tb -nospecify --seed 1 --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS)
 
 scan-gather: $(GATHER_VIEWS)/lvx_gather.v
 	@mkdir -p $(GATHER_SCAN)
