@@ -182,8 +182,10 @@ Checks                                              Result
                                                     (the base's five survivors); lines 100%,
                                                     branches 99.81%
 ``drc``                                             PASS, 0 violations
-``clocks,sdc,constrained,exceptions``               not ended when this was written; it
-(before fill)                                       started on the layout before fill
+``clocks,sdc,constrained,exceptions``               not judged: started on the layout
+(before fill)                                       before fill and stopped unfinished after
+                                                    2 h 38 min, when it could no longer end
+                                                    within the working session
 ==================================================  ==========================================
 
 The design check failed because the patched copy's bench list added the
@@ -218,8 +220,8 @@ What was not run
 ----------------
 
 No whole sign-off of the ECO revision. Every one of its checks ran in the
-groups above, but the constraint audit, started on the layout before the fill, had
-not ended. The crossing,
+groups above, but the constraint audit, started on the layout before the fill, was
+stopped unfinished. The crossing,
 RTL and gate-level checks ran on the layout just before the gaps were
 filled, which changed fill cells alone. The ECO's project checks ran on
 that layout too. ``make signoff`` of both revisions from one checkout was

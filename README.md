@@ -24,7 +24,7 @@ It adds 219 cells and changes the threshold voltage of 2, with none moved,
 against 300 (sign-off's frozen check). Sign-off's checks, run in groups,
 pass on it: setup +3.1 ps and hold +10.5 ps, equivalence with the patched
 RTL, DRC, LVS, gate-level runs, the patched bench and the rest. Only the
-constraint audit had not ended on it when this was written. The project's checks on the ECO pass,
+constraint audit is missing: its run was stopped unfinished. The project's checks on the ECO pass,
 the scan shift through the chains that took its registers among them.
 Release 1.0 has not been made.
 
@@ -68,8 +68,8 @@ estimates.
   run about 9 hours one after the other, longer than a working session.
   They are not run side by side, since each can take most of the
   machine's memory. Every check of the ECO ran in groups and passed, but the constraint
-  audit (clocks, sdc, constrained, exceptions), whose run had not ended
-  when this was written.
+  audit (clocks, sdc, constrained, exceptions), whose run was stopped
+  unfinished after 2 h 38 min.
   Release 1.0 has not been made.
 - The drop test still changes under the rule: a parent with an empty
   configured list is dropped rather than queued with count 0, because the
