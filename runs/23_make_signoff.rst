@@ -79,8 +79,11 @@ patch applied. ``eco-copy`` now keeps git from looking for the checkout's
 repository and checks that the patch is in (commit c2a05dd); the check
 fails on an unpatched copy.
 
-The top scan shift test (``make scan-top``) came after this run; on run
-22's netlist, which is this run's, it passes on all 60 chains.
+The top scan shift test (``make scan-top``) came after this run. The
+project's checks and ``make scan-top`` were run again in the same clone,
+updated to commit 754aadd, on this run's sign-off outputs: the same
+results, the runs rate again the one miss, and the scan shift clean on
+all 60 chains (15,801 flops, longest 399).
 
 The ECO
 -------
