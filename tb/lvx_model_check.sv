@@ -154,6 +154,20 @@ package lvx_model_check_pkg;
     expect_masks("three-tiles", result, 0, '{8'h03, 8'hFC});
     if (job.tiles(0, 0) != 3) fail("model check three-tiles: lane 0 should take 3 tiles");
 
+    // Rows 0, 600, 1,100, 1,101 and 1,199 of lane 0. Row 600 clashes with row 0
+    // in bank 0, so the first piece is slot 0. The rest starts in tile 1, tile 2
+    // is the one after, and banks 4, 5 and 7 are free, so it is one piece.
+    lengths = {};
+    for (int unsigned p = 0; p < 1200; p++) lengths.push_back(p inside {0, 600, 1100, 1101, 1199} ? 1 : 0);
+    job = sized_job("split-rest", 1, 1, lengths, lengths1);
+    job.modes[0] = modes(MODE_PARENT, MODE_POSITION, MODE_NONE, MODE_NONE);
+    counting_columns(job);
+    result = predict(job);
+    expect_masks("split-rest", result, 0, '{8'h01, 8'h1E});
+    expect_cell("split-rest", result, 1, 0, 1600, 0);
+    expect_cell("split-rest", result, 4, 0, 2199, 0);
+    expect_cell("split-rest", result, 4, 1, 0, 0);
+
     lengths = {};
     for (int unsigned p = 0; p < 1100; p++) lengths.push_back(p == 0 ? 1 : p == 1024 ? 7 : 0);
     job = sized_job("rows-0-1024", 1, 1, lengths, lengths1);

@@ -15,21 +15,35 @@ module lvx_reg_host
 
   localparam int unsigned TIMEOUT_CYCLES = 300;
 
-  // The bridge learns of a core reset through a synchronizer, so reg_ack may
-  // rise up to the fourth sample of a falling rst_n. An acknowledge raised
-  // then stays up until this host has lowered reg_req, one sample later.
-  localparam int unsigned CORE_RESET_LAG = 5;
+  // Longest access, in reg_clk rising edges after the rise of reg_req up to
+  // the one at which reg_ack rises
+  localparam int unsigned ACCESS_CYCLES_MAX = 6;
+
+  // An access is timed only when both pins have been high this long before
+  // its request, so that the bridge has seen the core running
+  localparam real SETTLE_NS = 60.0;
+
+  localparam real REG_PERIOD_NS = 10.0;
 
   bit aborted;
-  bit core_reset_seen;
   bit checks_on;
+  bit timing_on;
   int unsigned accesses;
-  int unsigned core_low_run;
-  int unsigned reg_low_run;
-  logic core_low_before;
-  logic reg_low_before;
+  int unsigned reg_edges;
+  int unsigned reg_high_edges;
+  int unsigned ack_rise_edge;
   logic ack_before;
-  int unsigned since_core_reset;
+  bit reset_fell;
+  bit reset_seen;
+  bit core_fell;
+  real core_fall_ns;
+  real pins_high_ns;
+
+  // Access times seen: cycles against count, timed ones and the others
+  int unsigned timed_cycles[int unsigned];
+  int unsigned untimed_cycles[int unsigned];
+  int unsigned worst_cycles;
+  string worst_access;
 
   initial begin
     reg_req = 1'b0;
@@ -37,15 +51,20 @@ module lvx_reg_host
     reg_addr = '0;
     reg_wdata = '0;
     aborted = 0;
-    core_reset_seen = 0;
     checks_on = 0;
+    timing_on = 1;
     accesses = 0;
-    core_low_run = 0;
-    reg_low_run = 0;
-    core_low_before = 1'b0;
-    reg_low_before = 1'b0;
+    worst_cycles = 0;
+    worst_access = "none";
+    reg_edges = 0;
+    reg_high_edges = 0;
+    ack_rise_edge = 0;
     ack_before = 1'b0;
-    since_core_reset = 0;
+    reset_fell = 0;
+    reset_seen = 0;
+    core_fell = 0;
+    core_fall_ns = 0.0;
+    pins_high_ns = 0.0;
   end
 
   // The host shares the register reset and drops its request at once
@@ -54,35 +73,84 @@ module lvx_reg_host
     aborted = 1;
   end
 
-  // Acknowledge rules
-  always @(posedge reg_clk) begin
-    bit core_window;
-    bit reg_window;
+  always @(negedge rst_n) begin
+    if (!core_fell) core_fall_ns = $realtime / 1.0ns;
+    core_fell = 1;
+  end
 
-    core_low_run = rst_n ? 0 : core_low_run + 1;
-    since_core_reset = rst_n ? since_core_reset + 1 : 0;
-    reg_low_run = reg_rst_n ? 0 : reg_low_run + 1;
-    if (!rst_n) core_reset_seen = 1;
-    core_window = core_low_run >= CORE_RESET_LAG || (rst_n && core_low_before);
-    reg_window = reg_low_run >= 2 || (reg_rst_n && reg_low_before);
+  always @(posedge rst_n or posedge reg_rst_n) pins_high_ns = $realtime / 1.0ns;
+
+  // reg_ack must be 0 from the fall of either pin, even when it was high then
+  always @(negedge rst_n or negedge reg_rst_n) begin
+    string pin;
+    reset_fell = 1;
+    reset_seen = 1;
+    pin = reg_rst_n ? "rst_n" : "reg_rst_n";
+    #(5ps);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack is %b just after %s fell", reg_ack, pin));
+  end
+
+  // reg_ack stays 0 while either pin is low, and while the register port
+  // leaves reset. Rising edges see the value of the cycle before, falling
+  // edges the value just set. Nothing is judged before the first reset,
+  // since a run may start every flop at a random value.
+  function automatic void check_reset_ack(bit rising);
+    bit register_reset;
+    register_reset = !reg_rst_n || reg_high_edges <= (rising ? 2 : 1);
+    if (reg_ack === 1'b0 || !reset_seen || $realtime == 0) return;
+    if (!rst_n) fail($sformatf("reg_ack is %b while rst_n is low", reg_ack));
+    else if (register_reset) fail($sformatf("reg_ack is %b while the register port is in reset", reg_ack));
+  endfunction
+
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    reg_high_edges = reg_rst_n ? reg_high_edges + 1 : 0;
+    check_reset_ack(1);
 
     if (checks_on) begin
-      if (reg_ack && !ack_before && core_window)
-        fail("reg_ack rose while the core is in reset");
-      if (reg_ack && (core_low_run > CORE_RESET_LAG || (rst_n && core_low_before)))
-        fail("reg_ack is high while the core is in reset");
-      if (reg_ack && reg_window)
-        fail("reg_ack is high while the register port is in reset");
-      if (reg_ack && !ack_before && !reg_req && reg_low_run == 0)
+      if (reg_ack === 1'b1 && !ack_before && !reg_req && reg_rst_n && !reset_fell)
         fail("reg_ack rose with no request");
-      if (!reg_ack && ack_before && reg_req && since_core_reset > 2 * CORE_RESET_LAG && reg_low_run == 0)
+      if (reg_ack === 1'b0 && ack_before && reg_req && rst_n && reg_rst_n && !reset_fell)
         fail("reg_ack fell while the request was still high");
     end
-
-    core_low_before = !rst_n;
-    reg_low_before = !reg_rst_n;
-    ack_before = reg_ack;
+    ack_before = reg_ack === 1'b1;
+    reset_fell = 0;
   end
+
+  always @(negedge reg_clk) check_reset_ack(0);
+
+  // The edge count has already moved on at this edge
+  always @(posedge reg_ack) ack_rise_edge = reg_edges;
+
+  function automatic void time_access(int unsigned cycles, bit timed, bit write, logic [7:0] address);
+    string what;
+    if (!timed) begin
+      untimed_cycles[cycles] = untimed_cycles.exists(cycles) ? untimed_cycles[cycles] + 1 : 1;
+      return;
+    end
+    timed_cycles[cycles] = timed_cycles.exists(cycles) ? timed_cycles[cycles] + 1 : 1;
+    if (write) what = $sformatf("the write of 0x%02h", address);
+    else what = $sformatf("the read of 0x%02h", address);
+    if (cycles > worst_cycles) begin
+      worst_cycles = cycles;
+      worst_access = $sformatf("%s acknowledged at %0.3f ns", what, $realtime / 1.0ns);
+    end
+    if (cycles > ACCESS_CYCLES_MAX)
+      fail($sformatf("%s took %0d reg_clk cycles from reg_req to reg_ack, at most %0d allowed", what, cycles,
+                     ACCESS_CYCLES_MAX));
+  endfunction
+
+  function automatic string histogram(const ref int unsigned counts[int unsigned]);
+    string line;
+    line = "";
+    foreach (counts[cycles]) line = {line, $sformatf(" %0d:%0d", cycles, counts[cycles])};
+    return line == "" ? " none" : line;
+  endfunction
+
+  function automatic void report_access_times();
+    note($sformatf("register access cycles (cycles:accesses), timed%s, the first of the longest %s; after a reset or at another clk period%s",
+                   histogram(timed_cycles), worst_access, histogram(untimed_cycles)));
+  endfunction
 
   // Transfers are queued to one server process, so that each call stays small
   typedef struct packed {
@@ -91,15 +159,8 @@ module lvx_reg_host
     logic [31:0] wdata;
   } lvx_request_t;
 
-  typedef struct packed {
-    logic [31:0] rdata;
-    logic done;
-    logic core_reset;
-    logic after;
-  } lvx_result_t;
-
   lvx_request_t requests[$];
-  lvx_result_t results[int unsigned];
+  lvx_access_t results[int unsigned];
   int unsigned tickets_issued;
   int unsigned tickets_done;
 
@@ -108,13 +169,13 @@ module lvx_reg_host
     tickets_done = 0;
   end
 
-  // One transfer. done is 0 when a register reset cut it short, core_reset tells
-  // that rst_n was low during it, and after that the acknowledge came once the
-  // core reset had ended.
   initial begin : server
     lvx_request_t request;
-    lvx_result_t result;
+    lvx_access_t result;
     int unsigned waited;
+    int unsigned request_edge;
+    real request_ns;
+    bit timed;
 
     forever begin
       @(negedge reg_clk);
@@ -122,7 +183,11 @@ module lvx_reg_host
       request = requests.pop_front();
       result = '0;
       aborted = 0;
-      core_reset_seen = !rst_n;
+      core_fell = 0;
+      result.raised_in_reset = !rst_n;
+      request_ns = $realtime / 1.0ns;
+      request_edge = reg_edges;
+      timed = timing_on && rst_n && reg_rst_n && request_ns - pins_high_ns >= SETTLE_NS;
       reg_we = request.write;
       reg_addr = request.address;
       reg_wdata = request.wdata;
@@ -134,7 +199,6 @@ module lvx_reg_host
         if (aborted) break;
         if (reg_ack) begin
           result.rdata = reg_rdata;
-          result.after = core_reset_seen && rst_n;
           result.done = 1;
           break;
         end
@@ -146,8 +210,18 @@ module lvx_reg_host
           break;
         end
       end
+      result.core_reset = core_fell;
+      result.unsampled = core_fell && !result.raised_in_reset && core_fall_ns - request_ns < REG_PERIOD_NS;
 
       if (result.done) begin
+        time_access(ack_rise_edge - request_edge, timed && !core_fell && !result.raised_in_reset, request.write,
+                    request.address);
+
+        // A transfer that the core reset cancelled carries read data 0
+        if (core_fell && !result.unsampled && !request.write && result.rdata !== '0)
+          fail($sformatf("the read of 0x%02h cut by a core reset gave 0x%08h, expected 0", request.address,
+                         result.rdata));
+
         @(negedge reg_clk);
         reg_req = 1'b0;
         waited = 0;
@@ -162,17 +236,15 @@ module lvx_reg_host
         end
         accesses++;
       end
-      result.core_reset = core_reset_seen;
       results[tickets_done] = result;
       tickets_done++;
     end
   end
 
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit done, output bit core_reset, output bit after);
+                        output lvx_access_t result);
     int unsigned ticket;
     lvx_request_t request;
-    lvx_result_t result;
     ticket = tickets_issued++;
     request.write = write;
     request.address = address;
@@ -181,27 +253,19 @@ module lvx_reg_host
     while (tickets_done <= ticket) @(posedge reg_clk);
     result = results[ticket];
     results.delete(ticket);
-    rdata = result.rdata;
-    done = result.done;
-    core_reset = result.core_reset;
-    after = result.after;
   endtask
 
   task automatic write(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] rdata;
-    bit done;
-    bit core_reset;
-    bit after;
-    access(1, address, data, rdata, done, core_reset, after);
-    if (!done) fail($sformatf("the write of 0x%08h to 0x%02h was cut short", data, address));
+    lvx_access_t result;
+    access(1, address, data, result);
+    if (!result.done) fail($sformatf("the write of 0x%08h to 0x%02h was cut short", data, address));
   endtask
 
   task automatic read(input logic [7:0] address, output logic [31:0] data);
-    bit done;
-    bit core_reset;
-    bit after;
-    access(0, address, '0, data, done, core_reset, after);
-    if (!done) fail($sformatf("the read of 0x%02h was cut short", address));
+    lvx_access_t result;
+    access(0, address, '0, result);
+    data = result.rdata;
+    if (!result.done) fail($sformatf("the read of 0x%02h was cut short", address));
   endtask
 
   task automatic read_expect(input logic [7:0] address, input logic [31:0] expected, input string what);

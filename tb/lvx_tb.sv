@@ -137,7 +137,7 @@ module lvx_tb;
   lvx_random random;
   bit checks_on;
 
-  // Both resets fall shortly after time 0, so that the synchronizers'
+  // Both resets fall 200 ps after time 0, so that the synchronizers'
   // asynchronous clear sees an edge whatever state the flops start in
   initial begin
     rst_n = 1'b1;
@@ -148,37 +148,54 @@ module lvx_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
     random = new(64'(seed));
-    #(0.1ns);
+    #(0.2ns);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
   end
 
-  // Outputs held low through a core reset
-  int unsigned core_low_edges;
+  // Port outputs through a core reset. They must be 0, with row_data 0 and
+  // row_null set, from just after rst_n falls until the core has left reset,
+  // which is at the earliest the second clk edge after rst_n rises.
   int unsigned core_high_edges;
+  bit core_reset_seen;
 
   initial begin
-    core_low_edges = 0;
     core_high_edges = 0;
+    core_reset_seen = 0;
   end
 
-  // The synchronizer and the reset register take up to three edges to reach the
-  // outputs, and the core leaves reset two edges after the pin rises
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      core_low_edges++;
-      core_high_edges = 0;
-    end else begin
-      core_high_edges++;
-    end
-    if (checks_on && core_low_edges >= 3 && core_high_edges <= 2) begin
-      if (off_ready !== 1'b0) fail($sformatf("off_ready is %b in core reset", off_ready));
-      if (ld_tready !== 1'b0) fail($sformatf("ld_tready is %b in core reset", ld_tready));
-      if (ld_want !== 4'b0) fail($sformatf("ld_want is %b in core reset", ld_want));
-      if (row_valid !== 1'b0) fail($sformatf("row_valid is %b in core reset", row_valid));
-    end
-    if (core_high_edges > 2) core_low_edges = 0;
+  // Nothing is judged before the first fall of rst_n, since a run may start
+  // every flop at a random value
+  function automatic void check_outputs_in_reset(string when);
+    if (!core_reset_seen || $realtime == 0) return;
+    if (off_ready !== 1'b0) fail($sformatf("off_ready is %b %s", off_ready, when));
+    if (ld_tready !== 1'b0) fail($sformatf("ld_tready is %b %s", ld_tready, when));
+    if (ld_want !== 4'b0) fail($sformatf("ld_want is %b %s", ld_want, when));
+    if (row_valid !== 1'b0) fail($sformatf("row_valid is %b %s", row_valid, when));
+    if (row_null !== '1) fail($sformatf("row_null is %h %s, expected all ones", row_null, when));
+    for (int unsigned word = 0; word < 32; word++)
+      if (row_data[64*word +: 64] !== '0) begin
+        fail($sformatf("row_data word %0d is %h %s, expected 0", word, row_data[64*word +: 64], when));
+        break;
+      end
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_reset_seen = 1;
+    #(5ps);
+    check_outputs_in_reset("just after rst_n fell");
   end
+
+  // Rising edges see the value of the cycle before, falling edges the value just set
+  always @(posedge clk) begin
+    core_high_edges = rst_n ? core_high_edges + 1 : 0;
+    if (core_high_edges <= 2)
+      check_outputs_in_reset(rst_n ? "at a clk edge while the core leaves reset" : "at a clk edge in core reset");
+  end
+
+  always @(negedge clk)
+    if (core_high_edges <= 1)
+      check_outputs_in_reset(rst_n ? "after a clk edge while the core leaves reset" : "after a clk edge in core reset");
 
   // Watchdog
   initial begin
@@ -724,6 +741,16 @@ module lvx_tb;
       summary(jobs[i]);
     end
     run_back_to_back(jobs);
+
+    // A bank clash splits a beat whose rest spans tiles 1 and 2. The rest
+    // counts its tile window from tile 1, so it goes out whole.
+    lengths = {};
+    for (int unsigned p = 0; p < 1200; p++) lengths.push_back(p inside {0, 600, 1100, 1101, 1199} ? 1 : 0);
+    job = job_from_lengths("split-rest", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_PARENT, MODE_POSITION, MODE_NONE, MODE_NONE);
+    fill_columns(job, random, 75);
+    summary(job);
+    run_job(job);
   endtask
 
   // stop: row_stop at every cycle offset of a job
@@ -997,7 +1024,6 @@ module lvx_tb;
   task automatic test_resets();
     lvx_job job;
     lvx_launch launch;
-    logic [31:0] data;
 
     // Core reset alone in mid-tile, then a new job (DR-10)
     note("resets: core reset in mid-tile");
@@ -1044,10 +1070,8 @@ module lvx_tb;
     start_job(launch);
     fork
       begin
-        bit done;
-        bit core_reset;
-        bit after;
-        u_host.access(0, ADDR_STATUS, '0, data, done, core_reset, after);
+        lvx_access_t result;
+        u_host.access(0, ADDR_STATUS, '0, result);
       end
       begin
         wait_reg_clk(2);
@@ -1107,6 +1131,16 @@ module lvx_tb;
     slow_core_register_resets();
     note("resets: core reset in each cycle of a transfer");
     core_reset_sweep();
+    note("resets: core reset while the core acknowledges a read");
+    core_reset_after_read();
+    note("resets: requests raised during a core reset");
+    requests_in_core_reset();
+    note("resets: a reset pin falls while reg_ack is high");
+    resets_at_acknowledge();
+    note("resets: core reset 300 ps after a clk edge in mid-job");
+    reset_mid_job("reset-mid-job", 0, 0.3);
+    note("resets: both resets 200 ps after a clk edge in mid-job");
+    reset_mid_job("reset-both-mid-job", 1, 0.2);
 
     job = random_shape("after-sweeps", 200, 3, 2, 0, 5, 10);
     job.modes[0] = modes(MODE_CHILD2, MODE_PARENT, MODE_CHILD1, MODE_CHILD0);
@@ -1126,18 +1160,15 @@ module lvx_tb;
     set_register(ADDR_MODE3, held);
     for (int unsigned kind = 0; kind < 2; kind++)
       for (int unsigned cycle = 0; cycle < cycles; cycle++) begin
-        logic [31:0] data;
         logic [31:0] next;
         next = 32'h0000_2000 + 32'(16 * cycle + kind);
         fork
           begin
-            bit done;
-            bit core_reset;
-            bit after;
-            if (kind == 0) u_host.access(1, ADDR_MODE3, 32'h0000_7000 + 32'(cycle), data, done, core_reset, after);
-            else u_host.access(0, ADDR_PARENTS, '0, data, done, core_reset, after);
-            if (done && kind == 1 && data !== parents)
-              fail($sformatf("register reset sweep %0d: the read of PARENTS gave 0x%08h", cycle, data));
+            lvx_access_t result;
+            if (kind == 0) u_host.access(1, ADDR_MODE3, 32'h0000_7000 + 32'(cycle), result);
+            else u_host.access(0, ADDR_PARENTS, '0, result);
+            if (result.done && kind == 1 && result.rdata !== parents)
+              fail($sformatf("register reset sweep %0d: the read of PARENTS gave 0x%08h", cycle, result.rdata));
           end
           begin
             @(posedge reg_req);
@@ -1167,6 +1198,7 @@ module lvx_tb;
 
     if (!$value$plusargs("slow_period_ns=%f", slow_ns)) slow_ns = 25.0;
     u_clocks.change_period(slow_ns);
+    u_host.timing_on = 0;
     wait_clk(4);
 
     // Length of one read, so that the sweep covers every cycle of a transfer
@@ -1186,18 +1218,20 @@ module lvx_tb;
 
     u_clocks.restore_period();
     wait_clk(4);
+    u_host.timing_on = 1;
   endtask
 
-  // rst_n in each cycle of a START write or a read: no job may run after the reset
+  // rst_n in each cycle of a START write or a read: no job may run after the
+  // reset, and a read cut by the reset returns 0. A START that the bridge has
+  // not sampled may be done after the reset and start a job of the reset
+  // registers, which this bench does not follow, so the START falls start
+  // one reg_clk cycle after the request.
   task automatic core_reset_sweep();
     for (int unsigned kind = 0; kind < 2; kind++)
       for (int unsigned cycle = 0; cycle < 12; cycle++) begin
         lvx_job job;
         lvx_launch launch;
-        logic [31:0] data;
-        bit done;
-        bit core_reset;
-        bit after;
+        lvx_access_t result;
 
         job = random_shape($sformatf("core-reset-sweep-%0d-%0d", kind, cycle), 5, 1, 1, 1, 3, 0);
         job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_NONE);
@@ -1209,25 +1243,170 @@ module lvx_tb;
         u_offsets.job_started(launch.index, 1);
         fork
           begin
-            if (kind == 0) u_host.access(1, ADDR_CTRL, 32'h1, data, done, core_reset, after);
-            else u_host.access(0, ADDR_PARENTS, '0, data, done, core_reset, after);
+            if (kind == 0) u_host.access(1, ADDR_CTRL, 32'h1, result);
+            else u_host.access(0, ADDR_PARENTS, '0, result);
           end
           begin
             @(posedge reg_req);
+            if (kind == 0) #(10ns);
             wait_reg_clk(cycle);
             random_delay(10);
             reset_core(80.0);
           end
         join
-        if (!done) fail($sformatf("core reset sweep %0d: the transfer got no acknowledge", cycle));
-        if (kind == 1 && after && data !== 32'h0)
-          fail($sformatf("core reset sweep %0d: the cancelled read gave 0x%08h, expected 0", cycle, data));
-        if (kind == 1 && !after && data !== 32'h5 && data !== 32'h0)
-          fail($sformatf("core reset sweep %0d: the read of PARENTS gave 0x%08h", cycle, data));
+        if (!result.done) fail($sformatf("core reset sweep %0d: the transfer got no acknowledge", cycle));
+
+        // PARENTS resets to 0, so a read that the bridge had not sampled gives 0
+        // whether it is cancelled or done after the reset
+        if (kind == 1 && result.unsampled && result.rdata !== 32'h0)
+          fail($sformatf("core reset sweep %0d: the read cut by the reset gave 0x%08h, expected 0", cycle, result.rdata));
+        if (kind == 1 && !result.core_reset && result.rdata !== 32'h5)
+          fail($sformatf("core reset sweep %0d: the read of PARENTS gave 0x%08h, expected 0x5", cycle, result.rdata));
         u_host.read_expect(ADDR_STATUS, 32'h0, $sformatf("first access after a core reset in cycle %0d", cycle));
         wait_clk(150);
         u_host.read_expect(ADDR_STATUS, 32'h0, $sformatf("STATUS after a core reset in cycle %0d", cycle));
       end
+  endtask
+
+  // rst_n falls 5 to 24.5 ns after a read of PARENTS is raised, so also after
+  // the core has performed it and before the bridge has seen its acknowledge
+  task automatic core_reset_after_read();
+    for (int unsigned step = 0; step < 40; step++) begin
+      lvx_access_t result;
+      real delay_ns;
+
+      set_register(ADDR_PARENTS, 32'h0000_0321);
+      delay_ns = 5.0 + 0.5 * real'(step);
+      fork
+        u_host.access(0, ADDR_PARENTS, '0, result);
+        begin
+          @(posedge reg_req);
+          /* verilator lint_off ZERODLY */
+          #(delay_ns * 1.0ns);
+          /* verilator lint_on ZERODLY */
+          reset_core(80.0);
+        end
+      join
+      if (!result.done)
+        fail($sformatf("core reset %0.1f ns into a read: no acknowledge", delay_ns));
+      else if (result.unsampled && result.rdata !== 32'h0)
+        fail($sformatf("core reset %0.1f ns into a read: it gave 0x%08h, expected 0", delay_ns, result.rdata));
+      else if (!result.core_reset && result.rdata !== 32'h0000_0321)
+        fail($sformatf("core reset %0.1f ns into a read: it gave 0x%08h before the reset, expected 0x321", delay_ns,
+                       result.rdata));
+      u_host.read_expect(ADDR_PARENTS, 32'h0, $sformatf("PARENTS after a core reset %0.1f ns into a read", delay_ns));
+    end
+  endtask
+
+  // A request raised while rst_n is low waits and is done once after the
+  // reset: 0.5 to 9.5 ns after the fall, then 25 and 74 ns after it
+  task automatic requests_in_core_reset();
+    real leads[$];
+
+    leads = {0.5, 1.5, 2.5, 3.5, 4.5, 5.5, 6.5, 7.5, 8.5, 9.5, 25.0, 74.0};
+    foreach (leads[i])
+      for (int unsigned kind = 0; kind < 2; kind++) begin
+        lvx_access_t result;
+        real lead_ns;
+        string where;
+
+        lead_ns = leads[i];
+        if (kind == 0) where = $sformatf("write of PARENTS raised %0.1f ns after rst_n fell", lead_ns);
+        else where = $sformatf("read of JOB raised %0.1f ns after rst_n fell", lead_ns);
+        set_register(ADDR_PARENTS, 32'h0000_0321);
+        set_register(ADDR_JOB, 32'h0000_0022);
+
+        // The host raises reg_req at a falling reg_clk edge, lead_ns after rst_n falls
+        @(negedge reg_clk);
+        /* verilator lint_off ZERODLY */
+        #((10.0 * $ceil(lead_ns / 10.0) - lead_ns) * 1.0ns);
+        fork
+          reset_core(80.0);
+          begin
+            #((lead_ns > 1.0 ? lead_ns - 1.0 : 0.001) * 1.0ns);
+            if (kind == 0) u_host.access(1, ADDR_PARENTS, 32'h0000_E556, result);
+            else u_host.access(0, ADDR_JOB, '0, result);
+          end
+        join
+        /* verilator lint_on ZERODLY */
+
+        if (!result.raised_in_reset) fail($sformatf("%s: the request rose after the reset", where));
+        if (!result.done) fail($sformatf("%s: no acknowledge", where));
+        if (kind == 0) begin
+          shadow[ADDR_PARENTS[7:2]] = 32'h0000_E556;
+          u_host.read_expect(ADDR_PARENTS, 32'h0000_E556, where);
+        end else if (result.rdata !== 32'h1) begin
+          fail($sformatf("%s: it gave 0x%08h, expected the reset value 0x1", where, result.rdata));
+        end
+      end
+  endtask
+
+  // reg_ack must fall with either reset pin. The pin falls 1, 4 and 7 ns
+  // after reg_ack rises, before the host has seen it, and 12 ns after, when
+  // the host has seen it but not yet lowered reg_req.
+  task automatic resets_at_acknowledge();
+    real delays[$];
+
+    delays = {1.0, 4.0, 7.0, 12.0};
+    for (int unsigned kind = 0; kind < 2; kind++)
+      foreach (delays[i]) begin
+        lvx_access_t result;
+        string where;
+
+        if (kind == 0) where = $sformatf("register reset %0.0f ns after reg_ack rose", delays[i]);
+        else where = $sformatf("core reset %0.0f ns after reg_ack rose", delays[i]);
+        set_register(ADDR_JOB, 32'h0000_0022);
+        fork
+          u_host.access(0, ADDR_JOB, '0, result);
+          begin
+            @(posedge reg_ack);
+            /* verilator lint_off ZERODLY */
+            #(delays[i] * 1.0ns);
+            /* verilator lint_on ZERODLY */
+            if (kind == 0) reset_register_port(40.0);
+            else reset_core(80.0);
+          end
+        join
+        if (result.done && !result.core_reset && result.rdata !== 32'h22)
+          fail($sformatf("%s: the read of JOB gave 0x%08h", where, result.rdata));
+        u_host.read_expect(ADDR_JOB, kind == 0 ? 32'h22 : 32'h1, where);
+      end
+  endtask
+
+  // A core reset, or both resets together, at a set time after a clk edge
+  // while offsets, tile beats and rows are all on the ports
+  task automatic reset_mid_job(string name, bit both, real after_edge_ns);
+    lvx_job job;
+    lvx_launch launch;
+    int unsigned waited;
+
+    job = random_shape(name, 200, 1, 1, 3, 8, 5);
+    job.modes[0] = modes(MODE_PARENT, MODE_CHILD0, MODE_POSITION, MODE_PARENT);
+    fill_columns(job, random, 80);
+    launch = queue_plain(job);
+    configure(job);
+    u_offsets.gap_percent = 85;
+    start_job(launch);
+    waited = 0;
+    while (!(row_valid === 1'b1 && off_valid === 1'b1 && ld_tvalid === 1'b1) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_offsets.gap_percent = 0;
+    if (waited == 2000) fail($sformatf("%s: offsets, tiles and rows were never in flight together", name));
+
+    /* verilator lint_off ZERODLY */
+    #(after_edge_ns * 1.0ns);
+    /* verilator lint_on ZERODLY */
+    if (both)
+      fork
+        reset_core(80.0);
+        reset_register_port(40.0);
+      join
+    else
+      reset_core(80.0);
+    u_host.read_expect(ADDR_JOB, 32'h1, $sformatf("first access after %s", name));
+    check_reset_values($sformatf("after %s", name));
   endtask
 
   // random: jobs within the limits, random pacing everywhere
@@ -1809,6 +1988,7 @@ module lvx_tb;
     wait (test_done);
 
     wait_clk(20);
+    u_host.report_access_times();
     note($sformatf("%0d jobs, %0d beats, %0d rows, %0d register accesses", job_count, u_checker.beats_total,
                    u_checker.rows_total, u_host.accesses));
     if (errors == 0 && u_checker.beats_total > 0) begin

@@ -10,6 +10,18 @@ package lvx_tb_pkg;
   localparam logic [7:0] ADDR_MODE3 = 8'h1C;
   localparam logic [7:0] ADDR_BEATS = 8'h20;
 
+  // One register transfer as the host saw it. core_reset: rst_n fell after
+  // reg_req rose and before the host saw reg_ack. unsampled: that fall came
+  // less than one reg_clk cycle after reg_req rose, so the transfer may be
+  // cancelled or done once after the reset.
+  typedef struct packed {
+    logic [31:0] rdata;
+    logic done;
+    logic core_reset;
+    logic raised_in_reset;
+    logic unsampled;
+  } lvx_access_t;
+
   int unsigned errors = 0;
   int unsigned error_limit = 12;
 

@@ -1,4 +1,4 @@
-// Four-state reset check of lvx_top: control outputs known after reset
+// Four-state reset check of lvx_top: outputs known after reset, idle and through jobs
 `timescale 1ns/1ps
 module lvx_xcheck_tb;
 
@@ -42,26 +42,173 @@ module lvx_xcheck_tb;
 
   int errors = 0;
   int checked = 0;
+  int stalls = 0;
+  int beats = 0;
+  bit watching = 0;
+  string phase = "idle";
 
   lvx_top dut (.*);
 
   always #0.4715 clk = !clk;
   always #5 reg_clk = !reg_clk;
 
-  // Control outputs must be 0 or 1 once both resets have acted
-  task automatic check_known(input string phase);
-    logic [15:0] control;
-    control = {off_ready, ld_tready, ld_want, row_valid, row_mask[0], row_last, row_pass, reg_ack, row_null[0], row_mask[7], row_mask[3], row_null[31]};
+  // Every output must be 0 or 1 once both resets have acted. The wide buses
+  // are folded to one bit each, and reg_rdata counts only while reg_ack is high.
+  task automatic check_known();
+    logic [52:0] outputs;
+    logic rdata_known;
+    rdata_known = reg_ack === 1'b0 ? 1'b0 : ^reg_rdata;
+    outputs = {off_ready, ld_tready, ld_want, row_valid, row_mask, row_last, row_pass, reg_ack, row_null, ^row_data,
+               rdata_known};
     checked++;
-    if ($isunknown(control)) begin
+    if ($isunknown(outputs)) begin
       errors++;
       if (errors < 10) begin
-        $display("XCHECK unknown control output %s at %0t: %b", phase, $time, control);
+        $display("XCHECK unknown control output %s at %0t: %b", phase, $time, outputs);
       end
     end
   endtask
 
+  always @(posedge clk) begin
+    if (watching) begin
+      if (row_valid === 1'b1) beats++;
+      #0.1;
+      check_known();
+    end
+  end
+
+  // Register access, with a limit so that an unknown reg_ack cannot hang the run
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] rdata);
+    int waited;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 50);
+    rdata = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      stalls++;
+      $display("XCHECK no reg_ack for address 0x%02h in %s at %0t", address, phase, $time);
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 50);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  // Offsets of list 0 and list 1, groups of eight, list 0 first in each group
+  task automatic send_offsets(input int parents, input int list0[$], input int list1[$]);
+    int groups;
+    groups = (parents + 1 + 7) / 8;
+    for (int g = 0; g < groups; g++) begin
+      for (int list = 0; list < 2; list++) begin
+        int waited;
+        @(negedge clk);
+        for (int j = 0; j < 8; j++) begin
+          int index;
+          index = 8 * g + j;
+          if (index > parents) index = parents;
+          off_data[32*j +: 32] = list == 0 ? list0[index] : list1[index];
+        end
+        off_list = 2'(list);
+        off_last = g == groups - 1;
+        off_valid = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (off_ready !== 1'b1 && waited < 500);
+        if (off_ready !== 1'b1) begin
+          stalls++;
+          $display("XCHECK offset beat of group %0d list %0d not taken in %s at %0t", g, list, phase, $time);
+        end
+      end
+    end
+    @(negedge clk);
+    off_valid = 1'b0;
+  endtask
+
+  // One tile on a lane, started only while ld_want is high
+  task automatic send_tile(input int lane, input int rows);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (ld_want[lane] !== 1'b1 && waited < 500);
+    for (int beat = 0; beat < (rows + 15) / 16; beat++) begin
+      if (beat > 0) @(negedge clk);
+      for (int r = 0; r < 16; r++) ld_tdata[64*r +: 64] = 64'(1000 * lane + 16 * beat + r);
+      ld_tuser = 16'hFFFF;
+      ld_tdest = 2'(lane);
+      ld_tlast = beat == (rows + 15) / 16 - 1;
+      ld_tvalid = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (ld_tready !== 1'b1 && waited < 500);
+      if (ld_tready !== 1'b1) begin
+        stalls++;
+        $display("XCHECK beat %0d of the tile of lane %0d not taken in %s at %0t", beat, lane, phase, $time);
+      end
+    end
+    @(negedge clk);
+    ld_tvalid = 1'b0;
+  endtask
+
+  // Lanes CHILD1, PARENT, POSITION, CHILD0 over two lists, one pass. Lane 1
+  // takes the parents' tile, lane 3 list 0's and lane 0 list 1's, where
+  // those lists have rows.
+  task automatic run_job(input string name, input int parents, input int list0[$], input int list1[$]);
+    logic [31:0] status;
+    int polls;
+
+    phase = name;
+    beats = 0;
+    register_write(8'h08, 32'(parents));
+    register_write(8'h0C, 32'h0000_0002);
+    register_write(8'h10, 32'h0000_2513);
+    register_write(8'h00, 32'h0000_0001);
+    fork
+      send_offsets(parents, list0, list1);
+      begin
+        if (parents > 0) send_tile(1, parents);
+        if (list0[parents] > list0[0]) send_tile(3, list0[parents] - list0[0]);
+        if (list1[parents] > list1[0]) send_tile(0, list1[parents] - list1[0]);
+      end
+    join
+
+    polls = 0;
+    do begin
+      register_access(1'b0, 8'h04, '0, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 40);
+    $display("XCHECK %s: %0d beats, STATUS %b", name, beats, status);
+    if (status[1] !== 1'b1) stalls++;
+  endtask
+
   initial begin
+    int list0[$];
+    int list1[$];
+    int list1_some[$];
+    int list1_rows;
+    int empty[$];
+
     // Inputs start unknown except the resets, as after power-up
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -96,14 +243,31 @@ module lvx_xcheck_tb;
 
     // Synchronizers and the reset register need a few cycles of each clock
     #40;
-    repeat (200) begin
-      @(posedge clk);
-      #0.1;
-      check_known("idle");
-    end
+    watching = 1;
+    repeat (200) @(posedge clk);
 
-    $display("XCHECK %0d samples, %0d unknown", checked, errors);
-    if (errors == 0) begin
+    // A job of no parents first, so that no tile has been loaded, then one
+    // with the same lane modes: two list-0 elements a parent and 0, 1 or 2
+    // list-1 elements
+    empty = {0};
+    list1_rows = 0;
+    for (int p = 0; p <= 12; p++) begin
+      list0.push_back(2 * p);
+      list1_some.push_back(list1_rows);
+      list1_rows += p % 3;
+      list1.push_back(0);
+    end
+    run_job("empty job", 0, empty, empty);
+    run_job("job after the empty one", 12, list0, list1_some);
+
+    // Two jobs alike: two list-0 elements a parent, no list-1 elements
+    run_job("job 1", 12, list0, list1);
+    run_job("job 2", 12, list0, list1);
+    repeat (100) @(posedge clk);
+    watching = 0;
+
+    $display("XCHECK %0d samples, %0d unknown, %0d stalled transfers", checked, errors, stalls);
+    if (errors == 0 && stalls == 0) begin
       $display("XCHECK PASS");
     end else begin
       $error("XCHECK FAIL");
