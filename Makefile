@@ -22,6 +22,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/eco.mk
 -include tools/handoff.mk
+-include tb/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*

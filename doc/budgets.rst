@@ -60,6 +60,15 @@ registers may see the clock 50 ps early. The partition therefore counts on
 the data 530 ps after its own mean arrival, and keeps 943 - 530 - 30 = 383
 ps (after the 30 ps setup uncertainty) to reach its capture register.
 
+``rst_n`` also gates the rows, which gives a path from it to ``row_data``
+and ``row_null`` through the partition. The budgets leave that path no
+time, and it needs none: ``rst_n`` rises only at an edge after which the
+output registers already hold 0 and null, so its rise changes no row, and
+it falls only with the top's reset pin, through the clear of the lane reset
+register. Both levels declare the clocked path false, and ``make proof``
+proves both facts on the RTL. The top bounds the path from its reset pin
+to the rows at 943 ps.
+
 Every minimum delay is 0, which is the pessimistic case for hold. Inputs
 are driven by ``BUFx4_ASAP7_75t_R`` like the top's, and outputs see 5 fF.
 In functional mode ``scan_en`` and ``scan_in`` are held at 0, and the

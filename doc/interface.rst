@@ -335,8 +335,9 @@ edge, except for the load bus, which comes from the top's pins.
 Signal             Dir    Meaning
 =================  =====  ================================================
 ``clk``            in     core clock
-``rst_n``          in     synchronous reset, active low, from the top's
-                          reset register
+``rst_n``          in     reset, active low, from the top's lane reset
+                          register: falls with the top's ``rst_n`` pin,
+                          rises at a ``clk`` edge
 ``ld_sel``         in     capture the load bus at this edge (set by the
                           top for at most one cycle in two)
 ``ld_wbuf``        in     buffer of the beat
@@ -362,3 +363,5 @@ its value is ``(index[9] ? slot_base : 0) + index[8:0]``. Slots sampled at
 edge r read the banks at edge r+1 and leave on ``row_data`` from edge r+2.
 A slot is null when ``slot_null`` is set, the mode is none, or the validity
 bit of its row is 0. The top never sends two rows of one bank in a beat.
+The partition's flops sample ``rst_n`` as a synchronous reset. While it is
+low, ``row_data`` is 0 and ``row_null`` all ones, from the moment it falls.

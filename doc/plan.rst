@@ -53,17 +53,26 @@ Reset and register port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` goes through a two-flop reset synchronizer in ``clk``. Its output
-drives a register that is the synchronous reset of every other ``clk`` flop
-of the top and of the partitions (``rst_n`` of ``lvx_gather``). ``reg_rst_n``
-has its own synchronizer in ``reg_clk``.
+drives reset registers, one for the top and one next to each lane, that are
+the synchronous reset of every other ``clk`` flop of the top and of the
+partitions (``rst_n`` of ``lvx_gather``). These registers also clear with
+the pin, and they gate the port outputs that a reset must clear at once
+(``off_ready``, ``ld_tready``, ``ld_want``, ``row_valid``, and in each
+partition ``row_data`` and ``row_null``), so the outputs fall with the pin
+and the flops behind them reset at the next edge. ``reg_rst_n`` has its own
+synchronizer in ``reg_clk``.
 
 The bridge holds ``reg_addr``, ``reg_we`` and ``reg_wdata`` in ``reg_clk``
 flops and raises a forwarded request. The core side synchronizes it, performs
 the access once, and raises its acknowledge with the read data held. The
 bridge withdraws the request as soon as it sees the acknowledge, raises
-``reg_ack`` and waits for ``reg_req`` and the core's acknowledge to fall. A
-synchronized copy of the core's "out of reset" flag tells the bridge about a
-core reset, which cancels the transfer as the interface document says.
+``reg_ack`` and waits for ``reg_req`` and the core's acknowledge to fall.
+The bridge takes the core as running while a second synchronizer of
+``rst_n``, in ``reg_clk``, is released and a synchronized copy of the core's
+"out of reset" flag is high. The synchronizer clears with the pin, so no
+request starts or completes from then on, and a forwarded request is
+cancelled as the interface document says. ``reg_ack`` is gated by both
+resets' ``reg_clk`` synchronizers.
 
 Offsets, rings and the length unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 rtl/lvx_pkg.sv
 rtl/lvx_sync.sv
 rtl/lvx_reset_sync.sv
+rtl/lvx_core_reset.sv
 rtl/lvx_icg.sv
 rtl/lvx_sram_256x128.sv
 rtl/lvx_rf_128x64.sv

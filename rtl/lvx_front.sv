@@ -3,6 +3,7 @@ module lvx_front (
   input  logic          clk,
   input  logic          reg_clk,
   input  logic          rst_n,
+  input  logic          core_arst_n,
   input  logic          reg_rst_n,
   input  logic          scan_en,
   input  logic          reg_req,
@@ -74,6 +75,7 @@ module lvx_front (
   lvx_reg_bridge u_bridge (
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_rst_n),
+    .core_arst_n     (core_arst_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),

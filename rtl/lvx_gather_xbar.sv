@@ -22,6 +22,8 @@ module lvx_gather_xbar (
   logic [63:0]  value [8];
   logic [7:0]   data_null;
   logic [511:0] data_next;
+  logic [511:0] row_out;
+  logic [7:0]   null_out;
 
   // Base plus one carry
   assign base_next = 24'(pick_base) + 24'd1;
@@ -50,12 +52,16 @@ module lvx_gather_xbar (
   // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_data <= '0;
-      row_null <= '1;
+      row_out <= '0;
+      null_out <= '1;
     end else begin
-      row_data <= data_next;
-      row_null <= data_null;
+      row_out <= data_next;
+      null_out <= data_null;
     end
   end
+
+  // rst_n clears with the top's reset pin, so the rows are empty from then on
+  assign row_data = row_out & {512{rst_n}};
+  assign row_null = null_out | {8{!rst_n}};
 
 endmodule

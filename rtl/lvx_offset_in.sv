@@ -34,6 +34,7 @@ module lvx_offset_in (
   output logic                    order_error
 );
 
+  logic                  ready;
   logic [2:0][3:0][31:0] stage_next;
   logic [2:0]            configured;
   logic [1:0]            expect_list;
@@ -222,13 +223,16 @@ module lvx_offset_in (
     endcase
   end
 
+  // The reset register clears with the pin, so off_ready falls with it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      off_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      off_ready <= accepting_next && wanted_free;
+      ready <= accepting_next && wanted_free;
     end
   end
+
+  assign off_ready = ready && rst_n;
 
   // Ring reader for replayed passes. A word is read only when the lists will
   // have a free half at the next edge, where the word is loaded. In a replay

@@ -1,14 +1,16 @@
 // Register port bridge, reg_clk side.
 // A host request is held in reg_clk flops and forwarded as a level to the
-// core, which performs it once and answers with an acknowledge level. We also
-// watch a synchronized copy of the core's "out of reset" flag. A core reset
-// during a transfer withdraws the request, and the host is acknowledged with
-// data 0 once the core runs again.
+// core, which performs it once and answers with an acknowledge level. We take
+// the core as running while our own copy of the core reset pin is released
+// and a synchronized copy of the core's "out of reset" flag is high. A core
+// reset during a transfer withdraws the request, and the host is acknowledged
+// with data 0 once the core runs again.
 module lvx_reg_bridge
   import lvx_pkg::*;
 (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_arst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -27,6 +29,9 @@ module lvx_reg_bridge
   localparam logic [3:0] INDEX_NONE = 4'd15;
 
   logic       rst_n;
+  logic       core_up;
+  logic       core_running;
+  logic       acknowledge;
   logic       acknowledge_sync;
   logic       active_sync;
   logic       cancelled;
@@ -40,6 +45,15 @@ module lvx_reg_bridge
     .clk   (reg_clk),
     .arst_n(reg_rst_n),
     .rst_n (rst_n)
+  );
+
+  // The core reset pin in reg_clk. It clears at once, well before the core
+  // lowers its active flag, so no request starts or completes on a stale
+  // sample of that flag.
+  lvx_reset_sync u_core_reset_sync (
+    .clk   (reg_clk),
+    .arst_n(core_arst_n),
+    .rst_n (core_up)
   );
 
   lvx_sync u_acknowledge_sync (
@@ -62,43 +76,49 @@ module lvx_reg_bridge
   // Both synchronizers restart from 0 after a register reset, so the first
   // cycle with active_sync high also holds a true sample of the acknowledge.
   // A request therefore waits until the core has closed any earlier one.
-  assign start = reg_req && !request && !reg_ack && !cancelled && active_sync && !acknowledge_sync;
-  assign complete = request && active_sync && acknowledge_sync;
-  assign resume = cancelled && active_sync;
+  assign core_running = core_up && active_sync;
+  assign start = reg_req && !request && !acknowledge && !cancelled && core_running && !acknowledge_sync;
+  assign complete = request && core_running && acknowledge_sync;
+  assign resume = cancelled && core_running;
 
   // Handshake
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
       cancelled <= 1'b0;
-      reg_ack <= 1'b0;
+      acknowledge <= 1'b0;
       reg_rdata <= '0;
     end else begin
       if (start) begin
         request <= 1'b1;
-      end else if (!active_sync || acknowledge_sync) begin
+      end else if (!core_running || acknowledge_sync) begin
         request <= 1'b0;
       end
 
-      if (request && !active_sync) begin
+      if (request && !core_running) begin
         cancelled <= 1'b1;
-      end else if (active_sync) begin
+      end else if (core_running) begin
         cancelled <= 1'b0;
       end
 
       if (complete || resume) begin
-        reg_ack <= 1'b1;
+        acknowledge <= 1'b1;
       end else if (!reg_req) begin
-        reg_ack <= 1'b0;
+        acknowledge <= 1'b0;
       end
 
+      // An acknowledge held through a core reset shows again after it with
+      // data 0, as for a transfer that the reset cancelled
       if (complete) begin
         reg_rdata <= core_read_data;
-      end else if (resume) begin
+      end else if (resume || !core_up) begin
         reg_rdata <= '0;
       end
     end
   end
+
+  // Both resets clear the acknowledge at once
+  assign reg_ack = acknowledge && rst_n && core_up;
 
   // Request fields, stable while the request is high
   always_ff @(posedge reg_clk) begin

@@ -1,10 +1,8 @@
 // Row control, delayed to leave with the partitions' output registers.
-// The last valid flop also takes core_up, the reset synchronizer's output,
-// so that row_valid falls at the first edge of a core reset.
+// row_valid is gated with the reset register, which clears with the pin.
 module lvx_rowctl (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       core_up,
   input  logic       piece_valid,
   input  logic [7:0] piece_mask,
   input  logic       piece_last,
@@ -27,14 +25,14 @@ module lvx_rowctl (
       last <= '0;
       pass <= '0;
     end else begin
-      valid <= {valid[1] && core_up, valid[0], piece_valid};
+      valid <= {valid[1:0], piece_valid};
       mask <= {mask[1:0], piece_mask};
       last <= {last[1:0], piece_last};
       pass <= {pass[1:0], piece_pass};
     end
   end
 
-  assign row_valid = valid[2];
+  assign row_valid = valid[2] && rst_n;
   assign row_mask = mask[2];
   assign row_last = last[2];
   assign row_pass = pass[2];

@@ -21,7 +21,6 @@ module lvx_tiles
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       core_up,
 
   // Load bus
   input  logic                       ld_tvalid,
@@ -107,23 +106,23 @@ module lvx_tiles
   endfunction
 
   // Load handshake
-  // ld_tready is a 4:1 mux of flops, because ld_tdest arrives late. The
-  // ready and want flops also take core_up, the reset synchronizer's output,
-  // so that they fall at the first edge of a core reset. The mux reads its
-  // own copy of the ready flops, which can be placed beside the load pins,
-  // while the lanes' copy is placed near the partitions it serves.
+  // ld_tready is a 4:1 mux of flops, because ld_tdest arrives late. The mux
+  // reads its own copy of the ready flops, which can be placed beside the
+  // load pins, while the lanes' copy is placed near the partitions it
+  // serves. Both copies and ld_want are gated with the reset register, which
+  // clears with the pin, so no beat is taken from the fall of rst_n on.
   logic [3:0] ready_port;
 
-  assign ld_tready = ready_port[ld_tdest];
+  assign ld_tready = ready_port[ld_tdest] && rst_n;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      accept[k] = ld_tvalid && ld_tdest == 2'(k) && ready[k];
+      accept[k] = ld_tvalid && ld_tdest == 2'(k) && ready[k] && rst_n;
     end
   end
 
   assign ld_sel = accept;
-  assign ld_want = want;
+  assign ld_want = want & {4{rst_n}};
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [3:0]                      load_mode;
@@ -264,9 +263,9 @@ module lvx_tiles
         ld_wbuf[k] <= 1'b0;
         held[k] <= '0;
       end else begin
-        ready[k] <= core_up && !accept[k] && (open || want_idle);
-        ready_port[k] <= core_up && !accept[k] && (open || want_idle);
-        want[k] <= core_up && want_next;
+        ready[k] <= !accept[k] && (open || want_idle);
+        ready_port[k] <= !accept[k] && (open || want_idle);
+        want[k] <= want_next;
         if (accept[k]) begin
           beat[k] <= finish ? {1'b1, BEAT_BITS'(0)} : {1'b0, beat_step};
         end else if (full) begin

@@ -48,22 +48,16 @@ module lvx_top
   localparam int MARK_BITS = TILE_NUM_BITS + BEAT_BITS + 1;
 
   // Reset
-  logic       core_up;
   logic       core_rst_n;
   logic [3:0] lane_rst_n;
   logic       row_stop_q;
 
-  lvx_reset_sync u_reset_sync (
-    .clk   (clk),
-    .arst_n(rst_n),
-    .rst_n (core_up)
+  lvx_core_reset u_core_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .core_rst_n(core_rst_n),
+    .lane_rst_n(lane_rst_n)
   );
-
-  // One reset register for the top and one next to each lane
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_up;
-    lane_rst_n <= {4{core_up}};
-  end
 
   always_ff @(posedge clk) begin
     row_stop_q <= row_stop;
@@ -105,6 +99,7 @@ module lvx_top
     .clk         (clk),
     .reg_clk     (reg_clk),
     .rst_n       (core_rst_n),
+    .core_arst_n (rst_n),
     .reg_rst_n   (reg_rst_n),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
@@ -385,7 +380,6 @@ module lvx_top
   lvx_tiles u_tiles (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .core_up     (core_up),
     .ld_tvalid   (ld_tvalid),
     .ld_tdest    (ld_tdest),
     .ld_tlast    (ld_tlast),
@@ -436,7 +430,6 @@ module lvx_top
   lvx_rowctl u_rowctl (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .core_up    (core_up),
     .piece_valid(piece_valid),
     .piece_mask (piece_mask),
     .piece_last (piece_last),

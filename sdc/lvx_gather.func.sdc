@@ -38,3 +38,10 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set rows [get_ports {row_data* row_null* scan_out*}]
 set_output_delay {*}$core -max 570 $rows
 set_output_delay {*}$core -min 0 $rows
+
+# Reset gate on the rows
+# rst_n rises only at an edge that saw it low, after which the output
+# registers hold 0 and null, so the rise never changes a row. It falls only
+# with the top's reset pin, through the clear of the top's lane reset
+# register, and the top bounds that path from the pin (make proof).
+set_false_path -from [get_ports rst_n] -to [get_ports {row_data* row_null*}]

@@ -68,7 +68,7 @@ reason = "writes to bits 31 to 16 of every register are ignored"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "core reset pin, asserted asynchronously and released through its own two-flop synchronizer in clk"
+reason = "core reset pin, asserted asynchronously and released through its own two-flop synchronizer in clk, and through a second one in reg_clk for the register bridge"
 
 [[crossing]]
 scheme = "reset"
