@@ -233,6 +233,15 @@ bank that an earlier slot of the piece reads at another word, in any gather
 lane. It issues a piece only when every row of it is written, and holds
 while ``row_stop`` (registered) is high.
 
+The rest of a split is examined again with its own first tiles. A beat
+with a far slot is cut in the expansion stage, before its first far slot
+or before an earlier bank conflict, whichever comes first, and the rest
+stays in I0 to be expanded again. A beat with no far slot is split at its
+conflicts in the issue stage, one piece a cycle, since its rest can't leave
+the first piece's two tiles. For example, slots in tile 0 (bank 0), tile 1
+(bank 0) and tile 2 give the pieces 0x01 and then the rest, whose first
+tile is 1.
+
 Tile manager
 ~~~~~~~~~~~~
 

@@ -6,7 +6,9 @@
 // is cut before its first far slot, three cycles a piece with I0 held. The
 // first cycle loads the I1a register while it stays invalid, the second
 // compares every slot with the registered first tiles to find the cut, and
-// the third loads the piece.
+// the third loads the piece. While a far slot remains, a bank conflict cuts
+// the piece here too, so that the rest is examined again with its own first
+// tiles.
 module lvx_expand
   import lvx_pkg::*;
 (
@@ -225,8 +227,8 @@ module lvx_expand
   // source. Each live row is in that tile, in the one after, or far. The
   // same test on a source's first row tells the issue stage how a new
   // beat's first tile stands to the one before, so that it need not compare
-  // full tile numbers in the cycle the beat arrives. A source without live
-  // rows keeps its old first tile.
+  // full tile numbers in the cycle the beat arrives. A source that no lane
+  // takes, or that has no live rows, keeps its old first tile.
   logic [SOURCES-1:0][TILE_WIDTH-1:0] tile0_q;
   logic [PARENT_TILE_WIDTH-1:0]       parent_tile0_q;
   logic [SOURCES-1:1][TILE_WIDTH-1:0] list_tile0_q;
@@ -234,7 +236,7 @@ module lvx_expand
   logic [SOURCES-1:0]                 source_same;
   logic [SOURCES-1:0]                 source_next;
   logic [SOURCES-1:0]                 used;
-  logic                               tile0_known;
+  logic [SOURCES-1:0]                 tile0_known;
   logic [3:0][1:0]                    lane_source;
   logic [3:0][1:0]                    source_q;
   logic [3:0]                         kept;
@@ -268,7 +270,8 @@ module lvx_expand
 
   // The flags hold only where the lane kept its source and pass, since the
   // issue stage compares with the lane's old first tile, and a new pass
-  // counts its tiles afresh.
+  // counts its tiles afresh. A source whose first tile was never loaded
+  // gives neither flag, so that no unknown tile reaches the decision.
   always_comb begin
     used = '0;
     for (int k = 0; k < 4; k++) begin
@@ -279,7 +282,7 @@ module lvx_expand
           lane_source[k] = lane_source[k] | 2'(c);
         end
       end
-      kept[k] = tile0_known && i0_pass == x_pass && lane_source[k] == source_q[k];
+      kept[k] = |(source[k] & tile0_known) && i0_pass == x_pass && lane_source[k] == source_q[k];
     end
     for (int k = 0; k < 4; k++) begin
       x_same[k] = kept[k] && |(source[k] & source_same);
@@ -305,6 +308,9 @@ module lvx_expand
   logic       tiles_held;
   logic       cut_ready;
   logic [7:0] far_q;
+  logic [6:1] clash_slot;
+  logic [6:1] clash_q;
+  logic [7:0] cut_at;
   logic [7:0] piece;
 
   assign take = !x_valid || i1_ready;
@@ -315,9 +321,26 @@ module lvx_expand
   assign i0_retire = load && final_piece;
   assign i0_free = !i0_valid || i0_retire;
 
-  // A cut piece ends before its first far slot
+  // Conflicts of the captured slots, from the I1a register
+  always_comb begin
+    for (int s = 1; s < 7; s++) begin
+      clash_slot[s] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        for (int t = 0; t < s; t++) begin
+          clash_slot[s] = clash_slot[s] | x_clash[k][s*(s-1)/2 + t];
+        end
+      end
+    end
+  end
+
+  // A cut piece ends before its first far or conflicting slot. Where no
+  // slot is far, the conflicts are left to the issue stage, which splits
+  // them a cycle apart, because the rest then needs no new first tile.
+  // Slot 7 has no conflict bit, since a far slot cuts before it anyway.
+  assign cut_at = far_q | ({1'b0, clash_q, 1'b0} & {8{|far_q}});
+
   for (genvar s = 0; s < 8; s++) begin : g_piece
-    assign piece[s] = present[s] && (final_piece || far_q[s:0] == '0);
+    assign piece[s] = present[s] && (final_piece || cut_at[s:0] == '0);
   end
 
   always_ff @(posedge clk) begin
@@ -339,6 +362,7 @@ module lvx_expand
   always_ff @(posedge clk) begin
     if (analyse) begin
       far_q <= far_slot;
+      clash_q <= clash_slot;
     end
   end
 
@@ -358,11 +382,16 @@ module lvx_expand
   assign fill = load || capture;
   assign x_fill = fill;
 
+  // First tiles loaded, one flag a source. Both the flag and the tile wait
+  // for a lane that takes the source, because the live bits of a list that
+  // the job leaves out are not defined.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile0_known <= 1'b0;
-    end else if (fill) begin
-      tile0_known <= 1'b1;
+    for (int c = 0; c < SOURCES; c++) begin
+      if (!rst_n) begin
+        tile0_known[c] <= 1'b0;
+      end else if (fill && used[c] && |live[c]) begin
+        tile0_known[c] <= 1'b1;
+      end
     end
   end
 
@@ -390,11 +419,11 @@ module lvx_expand
     x_base <= head_pos;
     change_q <= i0_change;
     source_q <= lane_source;
-    if (|live[0]) begin
+    if (used[0] && |live[0]) begin
       parent_tile0_q <= tile0[0][PARENT_TILE_WIDTH-1:0];
     end
     for (int c = 1; c < SOURCES; c++) begin
-      if (|live[c]) begin
+      if (used[c] && |live[c]) begin
         list_tile0_q[c] <= tile0[c];
       end
     end

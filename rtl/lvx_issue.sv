@@ -4,7 +4,9 @@
 // that needs a bank at another row than an earlier slot of the piece, and it
 // leaves only when all its gather rows are written and row_stop_q is low.
 // Expansion has already cut the beat before any slot two or more tiles past
-// its lane's first, so every row lies in tile x_tile0 or the next.
+// its lane's first, so every row lies in tile x_tile0 or the next. It also
+// cuts at a conflict ahead of a far slot, so a piece that is split here has
+// no far slot behind it, and the rest of the split keeps its tiles.
 module lvx_issue
   import lvx_pkg::*;
 #(

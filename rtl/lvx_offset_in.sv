@@ -196,18 +196,24 @@ module lvx_offset_in (
       end
     end
 
-    // Offset 0 of the list, taken with the first beat
+    // Offset 0 of the list, taken with the first beat. It resets to 0,
+    // because a list that the job leaves out never loads it, while the
+    // length unit still rebases that list's starts on it.
     logic base_clock;
 
     lvx_icg u_base_icg (
       .clk        (clk),
-      .enable     (in_order && expect_list == 2'(list) && expect_group == '0),
+      .enable     (!rst_n || (in_order && expect_list == 2'(list) && expect_group == '0)),
       .test_enable(scan_en),
       .gclk       (base_clock)
     );
 
     always_ff @(posedge base_clock) begin
-      base[list] <= off_data[31:0];
+      if (!rst_n) begin
+        base[list] <= '0;
+      end else begin
+        base[list] <= off_data[31:0];
+      end
     end
   end
 
