@@ -29,9 +29,9 @@ TOP_CHECK_INPUTS :=
 endif
 
 .PHONY: signoff-scripts signoff-scripts-selftest flat-timing clock-flat slvt-share ir-top ir-split \
-  floorplan-figures scan-chains xcheck xcheck-selftest runs-rate
+  floorplan-figures scan-chains xcheck xcheck-netlist xcheck-selftest runs-rate
 
-SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split floorplan-figures scan-chains xcheck runs-rate
+SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split floorplan-figures scan-chains xcheck xcheck-netlist runs-rate
 
 # Every check runs, and the target fails if any one failed
 signoff-scripts: $(TOP_CHECK_INPUTS)
@@ -94,13 +94,14 @@ slvt-share: $(TOP_CHECK_INPUTS)
 IR_TOP_ACTIVITY ?= 0.15
 ir_top_run = LVX_DEF=$(TOP_CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) LVX_BLOCK_DIR=$(GATHER_VIEWS) \
   LVX_SDC=sdc/lvx_top.func.sdc LVX_ACTIVITY=$(IR_TOP_ACTIVITY) LVX_LIMIT_PCT=0.8 LVX_OUT=$(CHECKS)/$(1) \
-  LVX_PARTITION_MW=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/ir_top
+  LVX_PARTITION_MW=$(2) LVX_MACRO_MW="$(macro_mw)" $(OPENROAD) -no_init -no_splash -exit scripts/ir_top
+macro_mw := $(shell python3 -c "import tomllib; print(' '.join(f'{k} {v}' for k, v in tomllib.load(open('signoff/lvx_top.limits.toml', 'rb'))['power']['macro_mw'].items()))")
 partition_mw = $$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/lvx_gather_full/report.json'))['figures']['power_mw'])")
 
 ir-top: $(TOP_CHECK_INPUTS)
 	@mkdir -p $(CHECKS)/ir_top
 	@$(call ir_top_run,ir_top,$(partition_mw)) > $(CHECKS)/ir_top/ir_top.log 2>&1; status=$$?; \
-	  grep -E "power|drop|pins|FAIL|ir_top:" $(CHECKS)/ir_top/ir_top.log | grep -v '^\[\|Worstcase\|Average\|Percentage'; exit $$status
+	  grep -E "power|memories|drop|pins|FAIL|ir_top:" $(CHECKS)/ir_top/ir_top.log | grep -v '^\[\|Worstcase\|Average\|Percentage'; exit $$status
 
 ir-split: ir-top
 	@python3 scripts/ir_split lvx_gather=$(SIGNOFF_OUT)/lvx_gather_full/report.json \
@@ -138,6 +139,24 @@ xcheck:
 	@$(call xcheck_sim,.) > $(CHECKS)/xcheck/xcheck.log 2>&1; status=$$?; \
 	  grep -E 'XCHECK|error|Error' $(CHECKS)/xcheck/xcheck.log | head -20; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/xcheck.log
+
+# The same bench on the synthesized top with the partition's RTL. An
+# unknown that the RTL's if statements resolve can stay unknown in gates.
+XCHECK_NETLIST ?= $(BUILD)/lvx_top/synth/lvx_top.v
+XCHECK_GATES := $(CHECKS)/xcheck_netlist
+XCHECK_GATHER_RTL := lvx_pkg lvx_icg lvx_rf_128x64 lvx_gather_load lvx_gather_valid lvx_gather_select lvx_gather_xbar lvx_gather
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_GATES)
+	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(XCHECK_GATES)/cells > /dev/null
+	@(cat $(XCHECK_GATES)/cells/cells.f; printf 'rtl/%s.sv\n' $(XCHECK_GATHER_RTL); \
+	  printf '%s\n' rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv $(XCHECK_NETLIST) tb/lvx_xcheck_tb.sv) \
+	  > $(XCHECK_GATES)/files.f
+	@echo "netlist: $(XCHECK_NETLIST)"
+	@$(POPPY) sim -f $(XCHECK_GATES)/files.f --top lvx_xcheck_tb -nospecify --seed 1 --threads 2 --build-threads 2 \
+	  > $(XCHECK_GATES)/xcheck.log 2>&1; status=$$?; \
+	  grep -E 'XCHECK|error|Error' $(XCHECK_GATES)/xcheck.log | head -20; \
+	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_GATES)/xcheck.log
 
 # The same bench on a copy of the RTL with one control flop's reset removed
 # must report an unknown output, and not merely fail to build. While the

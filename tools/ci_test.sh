@@ -51,6 +51,13 @@ for level in lvx_gather lvx_top; do
 done
 wait
 
+# Four-state reset check of the RTL, and the proof behind the partition's
+# false path from rst_n to its rows, each with its bad input
+step xcheck make xcheck CHECKS="$out/checks"
+step xcheck-selftest make xcheck-selftest CHECKS="$out/checks"
+step proof make proof PROOF="$out/proof"
+step proof-selftest make proof-selftest PROOF="$out/proof"
+
 # Partition: synthesis, placement, equivalence of the placed netlist
 step synth-gather make synth-gather THREADS="$threads"
 gather_netlist=build/lvx_gather/synth/lvx_gather.v
@@ -69,6 +76,7 @@ step eqcheck-gather make eqcheck-gather THREADS="$threads" EQ_GATHER_NETLIST="$g
 
 # Constraints of every level before routing
 step synth-top make synth-top THREADS="$threads"
+step xcheck-netlist make xcheck-netlist CHECKS="$out/checks"
 step early-lvx_gather signoff run signoff/lvx_gather.toml -j "$threads" --early "$gather_early" --out "$out/early/lvx_gather"
 step early-lvx_top signoff run signoff/lvx_top.toml -j "$threads" --early build/lvx_top/synth/lvx_top.v --out "$out/early/lvx_top"
 
