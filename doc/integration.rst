@@ -141,6 +141,10 @@ Ports                                           Dir    Outside    Clock        L
 ``scan_en``, ``scan_in``                        in     held at 0
 ==============================================  =====  =========  ===========  ====
 
+The decoder interleaves lanes beat by beat, and for the rate of 7.8 rows a
+cycle it must give the stream to the ``CHILD`` lane in every cycle in which
+that lane can take a beat (Loei-LVX interface, section The rate).
+
 ``ld_tready`` follows ``ld_tdest`` in the same cycle, so the decoder has to
 drive ``ld_tdest`` within its 330 ps and sample ``ld_tready`` 330 ps before
 the next edge. That leaves the unit about 250 ps from pin to pin, which it

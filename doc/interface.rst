@@ -44,9 +44,10 @@ Modes
 -----
 
 In functional mode ``scan_en`` is 0. In shift mode both clocks run at 10 ns
-and ``scan_en`` is 1. The top has 12 chains (``scan_in[11:0]``,
-``scan_out[11:0]``). Chain 11 holds the ``reg_clk`` flops and chains 0 to 10
-the top's ``clk`` flops. Chains 12+12k to 23+12k belong to ``u_gather<k>``.
+and ``scan_en`` is 1. The top's own flops form chains 0 to 11 and each
+partition 12 more, 60 in all (``scan_in[59:0]``, ``scan_out[59:0]``). Chain
+11 holds the ``reg_clk`` flops and chains 0 to 10 the top's ``clk`` flops.
+Chains 12+12k to 23+12k belong to ``u_gather<k>``.
 A chain holds at most 400 flops. Scan flops of ASAP7 have an inverted
 output, so a chain may invert its data. The scan test script gives the
 polarity of each chain.
@@ -70,8 +71,9 @@ address, direction and data stable, the unit raises ``reg_ack`` once the
 access is done, the host lowers ``reg_req``, and the unit lowers
 ``reg_ack``. A new request may start only after ``reg_ack`` has fallen. Each
 access is done exactly once in the ``clk`` domain, between the rise of
-``reg_req`` and the rise of ``reg_ack``. An access takes about 6 ``reg_clk``
-cycles from request to acknowledge.
+``reg_req`` and the rise of ``reg_ack``. An access takes at most 6
+``reg_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``,
+once both domains have left reset and the bridge has seen the core running.
 
 Resets during a transfer:
 
@@ -82,6 +84,11 @@ Resets during a transfer:
   or not it was done before. Once the core has left reset, the bridge
   acknowledges the cancelled request, with read data 0, and the host
   completes the handshake as usual.
+* A request raised while the core is in reset waits, and is done once after
+  the core has left reset. A request that the bridge has not sampled when
+  ``rst_n`` falls (raised less than one ``reg_clk`` cycle before, or while
+  the bridge is leaving its own reset) is either cancelled or done once
+  after the core reset.
 * A register reset during a transfer drops the request and the acknowledge.
   A write that the core had already performed stays performed. After the
   reset the bridge forwards no request until it has seen the core's
@@ -110,8 +117,9 @@ Address  Name         Kind  Fields
 0x14     ``MODE1``    RW    lane modes of pass 1
 0x18     ``MODE2``    RW    lane modes of pass 2
 0x1C     ``MODE3``    RW    lane modes of pass 3
-0x20     ``BEATS``    RO    [15:0] beats issued in pass 0 of the last job,
-                            saturating at 65,535
+0x20     ``BEATS``    RO    [15:0] beats of pass 0 of the last job,
+                            counted before splitting, each when its last
+                            piece is issued, saturating at 65,535
 =======  ===========  ====  ==============================================
 
 Lane modes: 0 ``NONE``, 1 ``PARENT``, 2 ``CHILD0``, 3 ``CHILD1``, 4
@@ -253,7 +261,10 @@ rest of that tile without waiting for ``ld_want``. ``ld_tready`` depends on
 tile started or ``ld_want`` high, and did not accept a beat in the previous
 cycle. A lane takes one beat every two cycles, so the decoder interleaves
 lanes beat by beat to use the stream fully. A decoder that sends each tile
-whole reaches at most half the load rate.
+whole reaches at most half the load rate. The rate below also needs the
+decoder to give the stream to the ``CHILD`` lane in every cycle in which
+that lane can take a beat, because that lane must load eight rows a cycle,
+its whole write rate.
 
 A tile becomes known to exist when the job has started (``PARENT``), or
 when the offsets received so far show rows in it (``CHILDi``). The next pass's
@@ -312,8 +323,9 @@ The rate
 
 The peak is one beat a cycle. With lists averaging four or more elements
 over every 64 consecutive parents (empty parents included), one ``CHILD``
-lane and three ``PARENT`` lanes, an interleaving decoder, no bank conflicts
-and ``row_stop`` low, the unit gives at least 7.8 rows a cycle over a run of
+lane and three ``PARENT`` lanes, a decoder that gives the stream to the
+``CHILD`` lane in every cycle in which that lane can take a beat, no bank
+conflicts and ``row_stop`` low, the unit gives at least 7.8 rows a cycle over a run of
 2,048 beats or more. The average is taken over a window because offsets
 arrive at eight a cycle, so a long stretch of empty parents delays the rows
 behind it whatever the design.

@@ -32,7 +32,7 @@ Release 1.0 has not been made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload | at least 7.8 | 7.892 | runs/23, sign-off's bench, both revisions |
+| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/23, sign-off's bench, both revisions |
 | Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/23, sign-off's bench, both revisions |
 | Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/23 (`make signoff`) |
 | Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/23 |
