@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c5e7026..eac8e06 100644
+index df31775..6cc891a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -3,10 +3,11 @@ Loei-LVX interface
@@ -18,7 +18,7 @@ index c5e7026..eac8e06 100644
  
  Clocks and resets
  -----------------
-@@ -98,7 +99,7 @@ addresses not listed.
+@@ -105,7 +106,7 @@ addresses not listed.
  Address  Name         Kind  Fields
  =======  ===========  ====  ==============================================
  0x00     ``CTRL``     RW    bit 0 ``START`` (write 1 to start a job, reads
@@ -27,7 +27,7 @@ index c5e7026..eac8e06 100644
  0x04     ``STATUS``   RO    bit 0 ``BUSY``, bit 1 ``DONE``, bit 2
                              ``ORDER_ERR``, bit 3 ``OFFSET_ERR``, bit 4
                              ``OVERFLOW``
-@@ -129,6 +130,13 @@ has been issued and every tile of the job has been taken in and released,
+@@ -137,6 +138,13 @@ has been issued and every tile of the job has been taken in and released,
  ``BUSY`` falls and ``DONE`` rises in the same cycle. Status bits are sticky
  until the next start.
  
@@ -41,7 +41,7 @@ index c5e7026..eac8e06 100644
  A register write and the job's own update of ``STATUS`` or ``BEATS`` never
  meet, because those registers are read-only. A read returns the value of the
  cycle in which the core performs it.
-@@ -170,9 +178,14 @@ Lengths and rows
+@@ -178,9 +186,14 @@ Lengths and rows
  ----------------
  
  For parent p, ``len_i = off_i[p+1] - off_i[p]`` for each configured list and
@@ -132,10 +132,10 @@ index edd6c36..6974200 100644
          parent_of.push_back(p);
          position_of.push_back(q);
 diff --git a/rtl/lvx_front.sv b/rtl/lvx_front.sv
-index 64db6f3..c83e353 100644
+index f1e3704..758dbbe 100644
 --- a/rtl/lvx_front.sv
 +++ b/rtl/lvx_front.sv
-@@ -67,6 +67,7 @@ module lvx_front (
+@@ -68,6 +68,7 @@ module lvx_front (
    logic [2:0][31:0]            clamp_value;
    logic                        ring_write;
    logic [7:0]                  ring_address;
@@ -143,7 +143,7 @@ index 64db6f3..c83e353 100644
  
    // Registers hold 16 bits at most
    assign reg_rdata[31:16] = '0;
-@@ -117,6 +118,7 @@ module lvx_front (
+@@ -119,6 +120,7 @@ module lvx_front (
      .job_start   (job_start),
      .job_parents (job_parents),
      .job_lists   (job_lists),
@@ -151,7 +151,7 @@ index 64db6f3..c83e353 100644
      .job_passes  (job_passes),
      .job_modes   (job_modes),
      .job_done    (job_done),
-@@ -161,6 +163,7 @@ module lvx_front (
+@@ -163,6 +165,7 @@ module lvx_front (
      .replay         (replay),
      .job_parents    (job_parents),
      .job_lists      (job_lists),
@@ -309,7 +309,7 @@ index 70e141a..ba7749f 100644
        INDEX_PARENTS: read_data = parents;
        INDEX_JOB: read_data = {10'd0, extra_passes, 2'd0, lists};
 diff --git a/tb/README.rst b/tb/README.rst
-index efd3283..a6d5647 100644
+index 0ab3009..0e8185e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -4,8 +4,8 @@ Loei-LVX testbench
@@ -323,7 +323,7 @@ index efd3283..a6d5647 100644
  conflicts and far tiles split them into, the ``STATUS`` bits and ``BEATS``.
  
  Structure
-@@ -105,7 +105,9 @@ Every run starts with the model's hand-worked cases and ends with
+@@ -170,7 +170,9 @@ Every run starts with the model's hand-worked cases and ends with
  ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen with ``+test=NAME``.
  ``+seed=N`` seeds the random source, ``+time_limit_us=T`` moves the watchdog
  (200 us by default) and ``+trace`` prints every beat with its cycle, and
@@ -334,7 +334,7 @@ index efd3283..a6d5647 100644
  
  =================  ==============================================  ============
  Run                Cases                                           Findings
-@@ -220,8 +222,21 @@ Run                Cases                                           Findings
+@@ -295,8 +297,21 @@ Run                Cases                                           Findings
                     order, gaps and whole tiles; random offset
                     gaps; random or slow ``row_stop``; run with
                     ``+seed=1`` and ``+seed=2``
@@ -357,10 +357,10 @@ index efd3283..a6d5647 100644
  purpose, because the protocol models fix the decoder pacing and the buffer
  that each case starts in. Its watermark case holds back the last beat of
 diff --git a/tb/lvx_model_check.sv b/tb/lvx_model_check.sv
-index 2ab9e01..64174b2 100644
+index beff948..34cd8f2 100644
 --- a/tb/lvx_model_check.sv
 +++ b/tb/lvx_model_check.sv
-@@ -211,6 +211,25 @@ package lvx_model_check_pkg;
+@@ -225,6 +225,25 @@ package lvx_model_check_pkg;
      expect_cell("lists-0", result, 2, 0, 0, 1);
      expect_cell("lists-0", result, 2, 1, 2002, 0);
  
@@ -387,7 +387,7 @@ index 2ab9e01..64174b2 100644
    endfunction
  
 diff --git a/tb/lvx_tb.sv b/tb/lvx_tb.sv
-index 04db160..27d54c5 100644
+index 0410d0a..81d5fd1 100644
 --- a/tb/lvx_tb.sv
 +++ b/tb/lvx_tb.sv
 @@ -134,6 +134,7 @@ module lvx_tb;
@@ -405,8 +405,8 @@ index 04db160..27d54c5 100644
 +    if (!$value$plusargs("zip=%d", zip_rule)) zip_rule = 0;
      if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
      random = new(64'(seed));
-     #(0.1ns);
-@@ -281,7 +283,8 @@ module lvx_tb;
+     #(0.2ns);
+@@ -298,7 +300,8 @@ module lvx_tb;
      u_checker.job_started(launch.index);
      u_decoder.job_started(launch.index);
      u_offsets.job_started(launch.index, !launch.expected.refused);
@@ -416,7 +416,7 @@ index 04db160..27d54c5 100644
    endtask
  
    // Poll STATUS until the job is done, then check STATUS and BEATS
-@@ -353,9 +356,12 @@ module lvx_tb;
+@@ -370,9 +373,12 @@ module lvx_tb;
  
    function automatic void summary(lvx_job job);
      int unsigned rows;
@@ -431,7 +431,7 @@ index 04db160..27d54c5 100644
    endfunction
  
    // Cycles from the first to the last beat of one pass of the last finished job
-@@ -405,7 +411,7 @@ module lvx_tb;
+@@ -422,7 +428,7 @@ module lvx_tb;
      u_host.read_expect(ADDR_JOB, 32'h0000_0033, "JOB fields");
      for (int unsigned p = 0; p < PASSES; p++)
        u_host.read_expect(ADDR_MODE0 + 8'(4 * p), 32'h0000_FFFF ^ 32'(p << 8), "MODE field");
@@ -440,7 +440,7 @@ index 04db160..27d54c5 100644
      u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS is read-only");
      u_host.read_expect(ADDR_BEATS, 32'h0, "BEATS is read-only");
      u_host.read_expect(8'h24, 32'h0, "unlisted address");
-@@ -417,6 +423,7 @@ module lvx_tb;
+@@ -434,6 +440,7 @@ module lvx_tb;
      u_host.read_expect(ADDR_JOB, 32'h0000_0022, "JOB");
      shadow[ADDR_PARENTS[7:2]] = 32'h5A5A;
      shadow[ADDR_JOB[7:2]] = 32'h22;
@@ -448,16 +448,16 @@ index 04db160..27d54c5 100644
      for (int unsigned p = 0; p < PASSES; p++) shadow[6'(ADDR_MODE0 >> 2) + 6'(p)] = 32'h0000_FFFF ^ 32'(p << 8);
      u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS before any job");
    endtask
-@@ -1209,7 +1216,7 @@ module lvx_tb;
+@@ -1243,7 +1250,7 @@ module lvx_tb;
          u_offsets.job_started(launch.index, 1);
          fork
            begin
--            if (kind == 0) u_host.access(1, ADDR_CTRL, 32'h1, data, done, core_reset, after);
-+            if (kind == 0) u_host.access(1, ADDR_CTRL, start_value(job), data, done, core_reset, after);
-             else u_host.access(0, ADDR_PARENTS, '0, data, done, core_reset, after);
+-            if (kind == 0) u_host.access(1, ADDR_CTRL, 32'h1, result);
++            if (kind == 0) u_host.access(1, ADDR_CTRL, start_value(job), result);
+             else u_host.access(0, ADDR_PARENTS, '0, result);
            end
            begin
-@@ -1688,6 +1695,177 @@ module lvx_tb;
+@@ -1867,6 +1874,177 @@ module lvx_tb;
      u_decoder.idle_percent = 0;
    endtask
  
@@ -635,7 +635,7 @@ index 04db160..27d54c5 100644
    // Each test runs in a process of its own, which keeps the generated code in small functions
    bit test_go;
    bit test_done;
-@@ -1773,6 +1951,8 @@ module lvx_tb;
+@@ -1952,6 +2130,8 @@ module lvx_tb;
      wait (test_go);
      if (test == "wide") begin
        test_wide();
@@ -644,7 +644,7 @@ index 04db160..27d54c5 100644
        test_done = 1;
      end
    end
-@@ -1785,6 +1965,14 @@ module lvx_tb;
+@@ -1964,6 +2144,14 @@ module lvx_tb;
      end
    end
  
@@ -659,7 +659,7 @@ index 04db160..27d54c5 100644
    // Main sequence
    initial begin
      shadow_reset();
-@@ -1800,8 +1988,11 @@ module lvx_tb;
+@@ -1979,8 +2167,11 @@ module lvx_tb;
      set_checks(1);
      note($sformatf("test %s, seed %0d", test, seed));
      lvx_model_check_pkg::run();
@@ -673,10 +673,10 @@ index 04db160..27d54c5 100644
        test_done = 1;
      end
 diff --git a/tb/lvx_tb_pkg.sv b/tb/lvx_tb_pkg.sv
-index fb4fef3..71a8c1e 100644
+index 37dc543..2bafcf2 100644
 --- a/tb/lvx_tb_pkg.sv
 +++ b/tb/lvx_tb_pkg.sv
-@@ -13,6 +13,9 @@ package lvx_tb_pkg;
+@@ -25,6 +25,9 @@ package lvx_tb_pkg;
    int unsigned errors = 0;
    int unsigned error_limit = 12;
  
@@ -686,7 +686,7 @@ index fb4fef3..71a8c1e 100644
    function automatic void fail(string message);
      errors++;
      if (errors > error_limit) return;
-@@ -119,9 +122,15 @@ package lvx_tb_pkg;
+@@ -131,9 +134,15 @@ package lvx_tb_pkg;
      job.parents = parents;
      job.list_field = list_field;
      job.passes = passes;
