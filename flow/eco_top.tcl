@@ -31,16 +31,77 @@ foreach inst [[block] getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Useful skew. Registers whose inputs come late and whose outputs have
-# slack to spare get their clock later, through a chain of buffers on their
-# own branch of the leaf net, as long as the latest clock arrival on the
-# branch stays within the insertion that the spine allows.
 proc worst_slack {paths} {
   if {[llength $paths] == 0} {
     return 1e9
   }
   return [get_property [lindex $paths 0] slack]
 }
+
+# Early clocks. Registers whose outputs come late and whose inputs have
+# slack to spare take their clock one buffer earlier, from the net that
+# feeds their leaf buffer. They are chosen on the extracted wires before any
+# move, and the clock nets that change are routed and extracted again at
+# once, since the estimate of a changed tree net is far off. Leaves driven
+# by anything but a buffer, such as a clock gate, stay.
+proc early_clocks {patterns need keep} {
+  set moves {}
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $pattern/CLK] {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      set output_slack [worst_slack [find_timing_paths -from $pin -path_delay max]]
+      set input_slack [worst_slack [find_timing_paths -to [get_pins $register/D] -path_delay max]]
+      if {$output_slack >= $need || $input_slack < $keep} {
+        continue
+      }
+      set leaf [get_nets -of_objects $pin]
+      set buffer [get_cells -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+      if {![string match BUF* [get_property $buffer ref_name]]} {
+        continue
+      }
+      set parent [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+      lappend moves [list [get_full_name $pin] [get_full_name $leaf] [get_full_name $parent] \
+        [get_property $pin arrival_max_rise] $output_slack $input_slack]
+    }
+  }
+  if {[llength $moves] == 0} {
+    puts "eco: no register takes an earlier clock"
+    return
+  }
+  set nets {}
+  foreach move $moves {
+    lassign $move pin leaf parent
+    set iterm [[block] findITerm $pin]
+    $iterm disconnect
+    $iterm connect [[block] findNet $parent]
+    dict set nets $leaf 1
+    dict set nets $parent 1
+  }
+  global_route -start_incremental
+  foreach name [dict keys $nets] {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/eco_clock_drc.rpt -verbose 0
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out/eco_clock.spef
+  read_spef $::out/eco_clock.spef
+  foreach move $moves {
+    lassign $move pin leaf parent arrival output_slack input_slack
+    puts [format "eco: %s one buffer earlier, %.1f to %.1f ps (outputs %.1f ps, inputs %.1f ps)" \
+      [file dirname $pin] $arrival [get_property [get_pins $pin] arrival_max_rise] $output_slack $input_slack]
+  }
+  puts "eco: [llength $moves] clock pins moved, [dict size $nets] clock nets routed again"
+}
+early_clocks $eco(early_clock) $eco(early_need) $eco(early_keep)
+
+# Late clocks. Registers whose inputs come late and whose outputs have
+# slack to spare get their clock later, through a chain of buffers on their
+# own branch of the leaf net, as long as the latest clock arrival on the
+# branch stays within the insertion that the spine allows.
 proc late_clocks {patterns need keep stages} {
   global eco
   foreach pattern $patterns {
@@ -72,6 +133,7 @@ proc late_clocks {patterns need keep stages} {
   }
 }
 late_clocks $eco(late_clock) $eco(skew_need) $eco(skew_keep) $eco(skew_stages)
+
 # The zip-rule ECO puts a gate on the paths into the queue's counts, whose
 # registers sit early on their entries' gated clocks. They get a later clock
 # where their inputs keep less than the ECO needs and their outputs can give

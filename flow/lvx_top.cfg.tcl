@@ -181,17 +181,24 @@ set eco(hold_margin) 5
 set eco(opt_config) {-area_per_period 20}
 # Late clocks for registers of these names whose input slack is below
 # skew_need ps while their outputs keep skew_keep ps: the assigner's
-# left_before, ahead and staged, the load lanes' want and the offset port's
-# ready. A branch takes another buffer of about skew_step ps only while its
+# left_before, ahead and staged, the load lanes' want and ready flops and
+# the offset port's ready. A branch takes another buffer of about skew_step ps only while its
 # latest clock arrival at SS stays within latest_clock, since two buffers
 # took left_before to 612.8 ps of flat insertion against 595 (run 19).
-set eco(late_clock) {u_assigner.left_before* u_tiles.want* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.off_ready*}
+set eco(late_clock) {u_assigner.left_before* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
 set eco(skew_keep) 60
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
 set eco(skew_step) 30
 set eco(latest_clock) 580
+# Early clocks for the length unit's state and the expansion's lane fields,
+# which launch the longest paths from the deepest leaves: a register moves
+# one buffer up the tree where its outputs miss early_need ps and its inputs
+# keep early_keep ps, about the leaf buffer's delay and a margin
+set eco(early_clock) {u_front.u_length.done* u_front.u_length.previous* u_expand.source_q* u_expand.g_lane*.null_q*}
+set eco(early_need) 10
+set eco(early_keep) 70
 # The queue's count registers and the assigner's staged codes, for the gate
 # that the zip-rule ECO adds on the paths into them: a later clock where
 # their inputs keep under zip_need ps and their outputs zip_keep ps, one
