@@ -62,12 +62,14 @@ global_connect
 # Each new cell starts at the mean place of the cells it connects to that
 # have a place: old cells first, then new cells placed in an earlier pass.
 # Static nets of the change (more than max_fanout loads) get buffer trees
-# later, so their drivers do not pull the cells on them.
+# later, so their drivers do not pull the cells on them, unless a pass
+# places nothing: a cell whose every other net is static then counts them.
 foreach inst $eco_cells {
   set new([$inst getName]) 1
 }
 set waiting $eco_cells
-for {set pass 0} {[llength $waiting] > 0 && $pass < 10} {incr pass} {
+set fanout_limit $zip(max_fanout)
+for {set pass 0} {[llength $waiting] > 0 && $pass < 12} {incr pass} {
   set still {}
   set placed {}
   foreach inst $waiting {
@@ -76,7 +78,7 @@ for {set pass 0} {[llength $waiting] > 0 && $pass < 10} {incr pass} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $zip(max_fanout) + 1} {
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $fanout_limit + 1} {
         continue
       }
       foreach other [$net getITerms] {
@@ -103,10 +105,14 @@ for {set pass 0} {[llength $waiting] > 0 && $pass < 10} {incr pass} {
     $inst setPlacementStatus PLACED
     set started([$inst getName]) 1
   }
+  if {[llength $placed] == 0} {
+    puts "eco: [llength $still] new cells reach only static nets: [lmap inst $still {$inst getName}]"
+    set fanout_limit 1000000
+  }
   set waiting $still
 }
 if {[llength $waiting] > 0} {
-  error "eco: [llength $waiting] new cells connect to no placed cell"
+  error "eco: [llength $waiting] new cells connect to no placed cell: [lmap inst $waiting {$inst getName}]"
 }
 
 # A new cell with a free spare of its own kind (any threshold voltage) within
