@@ -65,9 +65,10 @@ and ``row_null`` through the partition. The budgets leave that path no
 time, and it needs none: ``rst_n`` rises only at an edge after which the
 output registers already hold 0 and null, so its rise changes no row, and
 it falls only with the top's reset pin, through the clear of the lane reset
-register. Both levels declare the clocked path false, and ``make proof``
-proves both facts on the RTL. The top bounds the path from its reset pin
-to the rows at 943 ps.
+register. The partition declares the path false, and ``make proof``
+proves both facts on the RTL. The timer does not follow a register's clear
+to its output, so at the top the reset pin's paths end at the clear pins,
+bounded at 943 ps.
 
 Every minimum delay is 0, which is the pessimistic case for hold. Inputs
 are driven by ``BUFx4_ASAP7_75t_R`` like the top's, and outputs see 5 fF.

@@ -103,9 +103,8 @@ The logic behind each leaves reset 2 to 3 cycles of its clock after the pin
 rises. The port outputs that a reset must clear (``off_ready``,
 ``ld_tready``, ``ld_want``, ``row_valid``, ``row_data``, ``row_null`` and
 ``reg_ack``) are gated by registers that clear with the pin, so they fall at
-once. The SDC bounds the paths from each reset pin to its synchronizers at
-943 ps, and to those outputs at 943 ps plus the output's budget, and checks
-no hold on them.
+once. The SDC bounds the wire from each reset pin to the clear pins at 943
+ps and checks no hold on it.
 
 =============  =========  ============================================  ===========
 Reset          Pin        Held low for at least                         Synchronizer

@@ -52,26 +52,12 @@ set_input_delay {*}$register_port -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
 
 # Resets
-# Both resets are asserted asynchronously. They reach the clear pins of
-# their synchronizers, rst_n also those of the core's reset registers, whose
-# clear then gates the port outputs at once. These paths are bounded instead
-# of timed against a clock.
+# Both resets are asserted asynchronously and reach only clear pins: those
+# of their synchronizers, and for rst_n those of the core's reset registers,
+# which gate the port outputs. The wire to them is bounded instead of timed
+# against a clock.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# The gated outputs clear within 943 ps of the pin. A bound to an output
-# also counts the port's output delay, so each bound adds it.
-set_max_delay 4443 -ignore_clock_latency -from [get_ports rst_n] -to $decoder_out
-set_max_delay 5943 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {row_valid row_data* row_null*}]
-set_max_delay 5943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [get_ports reg_ack]
-
-# Lane resets to the rows
-# A lane reset register falls only through its clear, with the pin, and
-# its rise at a clock edge never changes a row, because the partition's
-# output registers already hold 0 and null (make proof). The clocked path
-# through each partition's rst_n to the rows is therefore false. The path
-# from the pin is bounded above.
-set_false_path -from [get_clocks clk] -through [get_pins u_gather*/rst_n] -to [get_ports {row_data* row_null*}]
 
 # Register port crossings
 # The functional crossings stay asynchronous in shift mode, with the same
