@@ -17,6 +17,8 @@ foreach block $blocks {
 link_design -hier $level
 set ::clock_tree_built 1
 read_constraints
+# The partitions' own exceptions, which their timing views carry at the top
+read_sdc $flat(partition_sdc)
 
 read_spef $out/$level.spef
 # The linked copies of a partition take the names of their own modules

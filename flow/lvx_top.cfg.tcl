@@ -171,6 +171,7 @@ set final(from) 13_eco
 set final(corners) {SS TT FF}
 set final(no_logic) {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set flat(macro_clock_pins) {fakeram_* {clk} fakeregfile_* {rclk wclk}}
+set flat(partition_sdc) sdc/lvx_gather_flat.sdc
 set picture(routed_width) 640
 set picture(routed_layers) {M4 M6}
 

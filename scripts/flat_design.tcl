@@ -24,10 +24,12 @@ set top_spef [setting LVX_TOP_SPEF [file dirname [file dirname $top_netlist]]/pa
 set gather_netlist [setting LVX_GATHER_NETLIST $signoff_out/lvx_gather_full/layout/final.v]
 set gather_spef [setting LVX_GATHER_SPEF $signoff_out/lvx_gather_full/parasitics/$corner.spef]
 set sdc [setting LVX_SDC $root/sdc/lvx_top.$mode.sdc]
+# The partition's own exceptions, which its timing view carries at the top
+set partition_sdc [setting LVX_PARTITION_SDC $root/sdc/lvx_gather_flat.sdc]
 if {$corner ni {SS FF}} {
   give_up "corner $corner: SS or FF"
 }
-foreach file [list $top_netlist $gather_netlist $sdc $gather_spef] {
+foreach file [list $top_netlist $gather_netlist $sdc $partition_sdc $gather_spef] {
   if {![file exists $file]} {
     give_up "$file is missing"
   }
@@ -39,7 +41,7 @@ puts "top netlist      $top_netlist"
 puts "top parasitics   [expr {$top_spef eq "none" ? "none, so the top's wires count as zero (stand-in)" : $top_spef}]"
 puts "partition        $gather_netlist"
 puts "partition SPEF   $gather_spef"
-puts "constraints      $sdc ($mode, $corner)"
+puts "constraints      $sdc ($mode, $corner), $partition_sdc"
 
 # Libraries
 # The kit's ICG timing arcs carry a when condition, under which OpenSTA
@@ -102,6 +104,7 @@ foreach partition $partitions {
 # Constraints, with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc
+read_sdc $partition_sdc
 set_propagated_clock [all_clocks]
 
 # Nets without parasitics
