@@ -273,7 +273,7 @@ $(eval $(call layout_stage,lvx_top,13_fill.odb,fill,fill,12_drt.odb,flow/corners
 $(eval $(call layout_stage,lvx_top,13_eco.odb,eco_top,eco,13_fill.odb,$(TOP_AFTER_TREE)))
 $(eval $(call layout_stage,lvx_top,reports/final.txt,final,final,13_eco.odb,$(TOP_AFTER_TREE)))
 $(TOP_LAYOUT)/14_final.odb $(TOP_LAYOUT)/lvx_top.def $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef: $(TOP_LAYOUT)/reports/final.txt
-TOP_FLAT_INPUTS := flow/corners.tcl $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.v
+TOP_FLAT_INPUTS := flow/corners.tcl $(TOP_LAYOUT)/lvx_top.v $(TOP_LAYOUT)/lvx_top.spef $(TOP_TIMING) $(GATHER_VIEWS)/lvx_gather.v sdc/lvx_gather_flat.sdc
 $(eval $(call layout_stage,lvx_top,reports/flat_ss.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ss.spef,LVX_CORNER=SS))
 $(eval $(call layout_stage,lvx_top,reports/flat_ff.txt,flat_top,flat,14_final.odb,$(TOP_FLAT_INPUTS) $(GATHER_VIEWS)/lvx_gather_ff.spef,LVX_CORNER=FF))
 
