@@ -284,10 +284,57 @@ review of the plan.
        on extracted wires. Run 23z masks the base's code, drop and long
        signals under the rule in place of a select: 219 cells added, 2
        resized, none moved, and sign-off's slack check reads +3.1 ps at
-       SS. Sign-off of the ECO revision is not complete (its bench has
-       one run more than sign-off allows).
+       SS. On the base of run 24 the same patch misses by 28.3 ps in the
+       flow, and the ECO revision has had no whole sign-off.
      - ``make eco-patch``, ``eco-layout``, ``eco-bench`` on a scratch copy
-       (runs 21, 22, 23z)
+       (runs 21, 22, 23z, 24z)
+   * - DR-21
+     - ``rst_n`` falls 300 ps after a ``clk`` edge in mid-job. The core's
+       flops reset synchronously from a register behind the synchronizer,
+       so ``off_ready``, ``ld_tready``, ``ld_want``, ``row_valid`` and the
+       rows kept their values for up to two edges, and a beat offered then
+       was taken. ``reg_ack`` stayed high for a ``reg_clk`` edge after a
+       reset pin fell.
+     - high
+     - The reset registers clear with the pin, and the outputs that a reset
+       must clear are gated by them, in the top and in each partition.
+       ``reg_ack`` is gated by both resets' ``reg_clk`` synchronizers.
+       ``make proof`` proves the two facts behind the clocked false path
+       through each partition's ``rst_n`` to its rows.
+     - ``resets`` (run 24)
+   * - DR-22
+     - A write of ``PARENTS`` raised at the first ``reg_clk`` edge after
+       ``rst_n`` fell was forwarded, cancelled and acknowledged with data 0,
+       and never done. A read forwarded just before the fall completed
+       during the reset with the old value. The bridge saw a core reset only
+       through the core's synchronized active flag, two to three
+       ``reg_clk`` edges late.
+     - high
+     - The bridge has its own ``reg_clk`` synchronizer of ``rst_n`` and
+       takes the core as running only while that is released and the
+       active flag is high.
+     - ``resets`` (run 24)
+   * - DR-23
+     - One beat over rows 0 (tile 0, bank 0), 600 (tile 1, bank 0) and
+       1,100 to 1,199 (tile 2) left as three pieces, 0x01, 0x02 and 0x1c.
+       Expansion cut the beat at the far slot, and the issue stage then
+       split that piece at the conflict, so the rest kept the first piece's
+       tile window.
+     - low
+     - While a far slot remains, expansion also cuts before an earlier
+       conflict, and the rest is expanded again with its own first tiles:
+       0x01, then 0x1e.
+     - ``sparse`` (``split-rest``, run 24)
+   * - DR-24
+     - A job of 0 parents after reset, then one with the same lane modes:
+       the first-tile registers had never loaded, and ``row_valid``,
+       ``row_mask`` and ``row_null`` went unknown in a four-state run of the
+       synthesized top.
+     - medium
+     - A flag for each source, reset and set when its first tile loads;
+       the first tiles load only for a source that a lane takes; the offset
+       intake's base resets to 0.
+     - ``make xcheck-netlist`` (run 24)
 
 Review of the full counts
 -------------------------

@@ -6,9 +6,9 @@ partitions and five memories inside. The chip places eight copies of it,
 one for each query pipeline. Each copy takes column loads and offsets from
 its decoder at the south edge, gives rows to its column writer at the north
 edge, and has its register port on the west edge. The outline is
-415.872 x 166.32 um, 69,168 um2. The figures below are run 18's, the last
-whole sign-off with its project checks, except the clocks and the drop,
-which are run 22's on the present base (see Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
+415.872 x 166.32 um, 69,168 um2. The figures below are run 24's, the
+present base with the reset repairs, unless another run is named (see
+Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
 the protocol at each port is given in the Loei-LVX interface.
 
 Views
@@ -59,32 +59,31 @@ Clocks
 Each clock pin feeds the unit's own tree. The insertion below is measured
 from the pin, flat over every register and macro clock pin of the unit, at
 SS with derates, by ``make clock-flat`` on the netlist and parasitics of
-sign-off's slack check of run 22's top (commit 0e585e5), whose record
-quotes the latest arrival and the skew. Skew is the spread of
+run 24's whole sign-off of the top. Skew is the spread of
 the nominal arrivals (Loei-LVX project checks, section Flat timing and
 clock).
 
 ===========  ====================  ==========  ========  ========  ========  =======
 Clock        Period                Pin         Earliest  Mean      Latest    Skew
 ===========  ====================  ==========  ========  ========  ========  =======
-``clk``      943 ps, 10 ns in      south, M5   437.5 ps  491.4 ps  587.5 ps  78.9 ps
+``clk``      943 ps, 10 ns in      south, M5   446.2 ps  505.9 ps  587.8 ps  68.8 ps
              shift
-``reg_clk``  10 ns, asynchronous   west, M4    134.2 ps  146.2 ps  157.9 ps  3.8 ps
+``reg_clk``  10 ns, asynchronous   west, M4    171.3 ps  186.2 ps  202.3 ps  6.3 ps
              to ``clk``
 ===========  ====================  ==========  ========  ========  ========  =======
 
 The limits are 595 ps of insertion and 100 ps of skew, and both clocks
-meet them. The partitions' sinks see ``clk`` at most 538.1 ps after the
-pin, and the latest sink of all is a count register of the queue, which
-the top's ECO stage clocks one buffer late to leave room for the zip-rule
-ECO. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and the
-top meets setup at SS by 11.4 ps with it (run 22), so clock jitter beyond
-that uncertainty leaves no margin.
+meet them. The partitions' sinks see ``clk`` at most 551.9 ps after the
+pin, and the latest sink of all is a staged code register of the assigner,
+which the top's ECO stage clocks one buffer late. The same stage clocks
+the length unit's state and some lane fields of the expansion one buffer
+early. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and the
+top meets setup at SS by 3.9 ps with it, so clock jitter beyond that
+uncertainty leaves no margin.
 
 Every port budget counts from the mean clock arrival at the top's own
-registers, not from the pin. That mean is 496.5 ps after the pin, and the
-whole unit's is 491.4 ps, since the partitions see the clock a little
-earlier (482.4 to 497.0 ps on average; run 22). The decoder and the writer must
+registers, not from the pin. The unit's mean is 505.9 ps after the pin,
+515.0 ps at the top's own sinks and 497.5 to 508.9 ps in the partitions. The decoder and the writer must
 therefore clock their registers about 500 ps after the copy's ``clk`` pin.
 Either the spine reaches the copy's pin that much earlier than the
 neighbouring logic, or the neighbouring logic's branch gets that much more
@@ -92,7 +91,7 @@ delay. Any difference from the mean counts against the budgets below.
 
 ``reg_clk`` meets ``clk`` only in the register bridge's synchronizers, so
 it needs no balance with ``clk``. Its budgets count from its own mean
-arrival of 120.5 ps.
+arrival, 186.2 ps after the pin.
 
 Resets
 ------
@@ -147,7 +146,7 @@ that lane can take a beat (Loei-LVX interface, section The rate).
 ``ld_tready`` follows ``ld_tdest`` in the same cycle, so the decoder has to
 drive ``ld_tdest`` within its 330 ps and sample ``ld_tready`` 330 ps before
 the next edge. That leaves the unit about 250 ps from pin to pin, which it
-meets by 81.4 ps at SS. The flops of that path stand in a small region at
+meets by 81.4 ps at SS (run 18). The flops of that path stand in a small region at
 the ``ld_tready`` pin.
 
 In shift mode ``ld_*`` and ``off_*`` keep 3.5 ns each way, which leaves the
@@ -156,8 +155,8 @@ against both clocks there, because it also shifts chain 11.
 
 Sign-off's slack check met every port budget in both modes. The partitions'
 ports lie inside the unit. Their budgets are derived in Partition port
-budgets, and the flat timing covers both levels together (setup +6.5 ps
-and hold +24.5 ps at SS, hold +8.9 ps at FF, functional mode).
+budgets, and the flat timing covers both levels together (setup +4.8 ps
+and hold +30.7 ps at SS, hold +9.6 ps at FF, functional mode).
 
 Power
 -----
@@ -173,17 +172,17 @@ Figure                                        Value
 ============================================  ==================================
 power on the workload bench, TT               375.8 mW, 349.3 mW of it in the
                                               partitions and memories (run 18)
-power of one partition                        77.4 mW (run 18)
-static drop in the partition (sign-off)       0.487%, limit 1.2% (run 19)
-static drop of the top's own cells            0.787% ``VDD``, 0.767% ``VSS``,
-                                              limit 0.8% (run 22)
-static drop across the vias into partitions   0.473%, limit 0.8% (run 22)
-static drop of both levels                    1.274%, limit 2% (run 22)
+power of one partition                        77.5 mW
+static drop in the partition (sign-off)       0.476%, limit 1.2%
+static drop of the top's own cells, 5 mW at   0.696% ``VDD``, 0.671% ``VSS``,
+each 256x128 memory                           limit 0.8%
+static drop across the vias into partitions   0.473%, limit 0.8%
+static drop of both levels                    1.171%, limit 2%
 ============================================  ==================================
 
 A copy thus draws about 0.54 A on the workload, and eight copies about
 3.0 W. Sign-off's drop analysis of the top puts each partition's current
-on one node at its centre and gives 6.51% on ``VDD`` and 7.53% on ``VSS``
+on one node at its centre and gives 6.10% on ``VDD`` and 7.22% on ``VSS``
 there. That check is open, and the project's top drop check stands in for
 it (Loei-LVX project checks, section Top IR drop). The stand-in holds every
 M7 strap at the supply every 5.4 um of its length, so the drop in the
@@ -199,9 +198,9 @@ and both clocks run at 10 ns. A copy has 60 chains (``scan_in[59:0]``,
 ``scan_out[59:0]``) of at most 400 flops.
 
 ================  ============================  ===========  ==============
-Chains            Flops                         Clock        Length (run 18)
+Chains            Flops                         Clock        Length
 ================  ============================  ===========  ==============
-0 to 10           the top's ``clk`` flops       ``clk``      398 to 399
+0 to 10           the top's ``clk`` flops       ``clk``      399 to 400
 11                the top's ``reg_clk`` flops   ``reg_clk``  44
 12+12k to 23+12k  ``u_gather<k>``               ``clk``      236 to 237
 ================  ============================  ===========  ==============
@@ -251,44 +250,45 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 23 is ``make signoff`` from a clean checkout of commit a1a5033, the
-present base (RTL of commit 2dc773d, layout scripts of commit 0e585e5).
-Its length unit keeps each list's terms as nets for the zip-rule ECO and
-passes dropped parents that may be long, and its layout keeps 80 spare
-gates and clocks the queue's counts and the assigner's staged codes late
-where the ECO needs room. Runs 18 and 19 signed off earlier bases in the
-same way. The zip-rule ECO on it (run 23z) passed sign-off's checks run in
-groups and the project's checks, but has had no whole sign-off run.
+Run 24 is the present base: the RTL with the reset, register bridge, split
+and four-state repairs, laid out with the layout scripts of commit 182ed25.
+The top's constraints lost three bounds and a false path afterwards
+(commit f2bf966), which matched no path, and the flat checks gained the
+partition's exception (commit 25fd47f); the layout has not been built
+again from those commits. The unit is not signed off.
 
 ==========================================  ==========================================
-Item                                        Result (run 23)
+Item                                        Result (run 24)
 ==========================================  ==========================================
-sign-off of ``lvx_gather``                  SIGNOFF PASS, 27 checks passed
-sign-off of ``lvx_top``                     SIGNOFF OPEN, 27 checks passed, open on
-                                            the ``tool:`` row of the ``ir`` check
+sign-off of ``lvx_gather``                  SIGNOFF FAIL, 27 checks passed, failed on
+                                            its die area goal (8,005.4 against 7,970
+                                            um2, now a pending row)
+sign-off of ``lvx_top``                     22 checks passed, DRC, LVS, equivalence,
+                                            gate-level runs and mutants among them;
+                                            ``ir`` open on its ``tool:`` row; the
+                                            constraint audit not finished
 project checks                              met, except the runs rate below
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Two of the open items are rows of the project's pending list
-(``lvx_top:ir``, ``runs_rate``), with their reasons. The flat clock missed
-in run 18, since the ECO stage clocked some flops two buffers late on
-purpose (Loei-LVX floorplan, section Clock tree and routing). That stage
-now adds a buffer only while the branch stays within 580 ps at its own
-reading, and the latest sink of runs 22 and 23 sees the clock 587.5 ps
-after the pin (587.6 ps in the ECO revision). Runs of short parents give 5.458 rows a cycle where the sustained
-workload gives 7.892 (Loei-LVX interface, section The rate).
+Three of the open items are rows of the project's pending list
+(``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``, ``runs_rate``), with
+their reasons. The top's ECO stage adds a late-clock buffer only while the
+branch stays within 580 ps at its own reading, and the latest sink sees
+the clock 587.8 ps after the pin. Runs of short parents give 5.458 rows a
+cycle where the sustained workload gives 7.892 (Loei-LVX interface,
+section The rate).
 
 Of the other limits in the README's Open items, two concern the chip. The
 router leaves two M4 spacing markers between the obstructions of
 back-to-back memories, which the kit's deck does not see in the GDS. The
 register bridge fails the bench's stale-acknowledge sweep with ``clk`` at
-32 ns and slower, which a chip meets if it accesses the registers while
+32 and 40 ns, which a chip meets if it accesses the registers while
 ``clk`` runs that slowly.
 
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.
-It adds two scan flops, one to each of chains 3 and 5, which then hold 400
-flops. Run 23z gives setup +3.1 ps and hold +10.5 ps at sign-off, flat
-clock insertion 587.6 ps with 79.0 ps of skew, and a top drop of 0.798%
-against 0.8%. It is not yet signed off as a whole.
+It adds two scan flops, one to each of chains 5 and 6, which then hold 400
+flops. On run 24's base it adds 251 cells within the 300 allowed, but
+misses setup at SS by 19.1 ps at sign-off (run 24z), and its top drop reads
+0.713% against 0.8%. It is not signed off.

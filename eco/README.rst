@@ -192,3 +192,10 @@ the patch is 194 cells, and the stage adds 219 cells, uses 17 spares and
 changes the threshold voltage of 2 base cells, with none moved. Sign-off's
 slack check reads setup +3.1 ps and hold +10.5 ps, and its frozen, size,
 equivalence and structure checks pass (run 23z).
+
+On run 24's base, with the reset repairs, the same patch adds 251 cells
+and uses 9 spares, with no base cell changed, and its frozen and size
+checks pass, but sign-off's slack check reads -19.1 ps at SS on 44
+endpoints, from the offset stage and the length unit into the queue's
+counts and the assigner's codes (run 24z). That base leaves those paths
+no margin.

@@ -39,6 +39,10 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 23z  lvx_top     ECO, sign-off  +3.1      0         +10.5      n/a       2    n/a
 18   lvx_gather  sign-off       +71.2     0         +4.4       n/a       0    2,163.1
 18   lvx_top     sign-off       +6.5      0         +10.3      n/a       0    9,778.1
+24   lvx_gather  sign-off       +82.9     0         +9.2       n/a       0    2,199.8
+24   lvx_top     ECO, final     -16.3     -0.307    +2.1       n/a       2    n/a
+24   lvx_top     sign-off       +3.9      0         +10.3      n/a       2    9,787.6
+24z  lvx_top     ECO, final     -28.3     n/a       +3.4       n/a       2    n/a
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -85,4 +89,9 @@ it as committed (sizing on extracted wires), timed by sign-off's slack check
 alone. Run 23 is ``make signoff`` from a clean checkout, whose layouts are
 run 22's; its DRC is the kit's deck. 23z is the ECO with the masked tests,
 timed by sign-off's slack check run with 13 more of its checks, and its
-DRC column the router's markers.
+DRC column the router's markers. Run 24 is the base with the reset, bridge,
+split and four-state repairs: the partition by its whole sign-off, the
+top's first try by the flow's final report (hold at FF), and the kept try
+with early clocks by sign-off's slack check, with the router's markers and
+the flow's final cell area; 24z is the zip-rule ECO on it, from the flow's
+final report.

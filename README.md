@@ -9,68 +9,79 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
 
-*The routed top of run 22 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
+*The routed top of run 24 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the base revision is signed off by `make signoff` from a clean
-checkout (run 23); the zip-rule ECO now meets timing at sign-off within its
-cell budget, but has not had a whole sign-off run.** Run 23 is `make
-signoff` of commit a1a5033, whose RTL and layout scripts are run 22's: the
-partition SIGNOFF PASS, the top SIGNOFF OPEN on its one `tool:` row (`ir`), and the project's
-checks on the base met all but the runs rate, a listed miss. Its layouts are run 22's to the byte. The ECO
-(run 23z) masks the base's signals under the rule instead of selecting
-between two values, which takes one gate off the paths through it, puts
-each new register in a scan chain with room, and fills the gaps it leaves.
-It adds 219 cells and changes the threshold voltage of 2, with none moved,
-against 300 (sign-off's frozen check). Sign-off's checks, run in groups,
-pass on it: setup +3.1 ps and hold +10.5 ps, equivalence with the patched
-RTL, DRC, LVS, gate-level runs, the patched bench and the rest. Only the
-constraint audit is missing: its run was stopped unfinished. The project's checks on the ECO pass,
-the scan shift through the chains that took its registers among them.
-Release 1.0 has not been made.
+**Status: the base revision has been laid out again with the reset,
+register bridge, split and four-state repairs (run 24), and is not signed
+off; the zip-rule ECO does not yet meet timing on it.** The partition's
+whole sign-off passed 27 checks and failed only its die area goal: the
+rows' reset gate grew the netlist, and the outline that the floorplan
+derives from it is 8,005.4 um2 against the 7,970 um2 frozen at RTL freeze
+(pending). The top met setup at SS by 3.9 ps and hold by 10.3 ps in
+sign-off's slack check after its ECO stage gave the registers that launch
+the longest paths an earlier clock. The top's whole sign-off, on the
+working build, passed 22 checks, among them DRC, LVS, equivalence,
+gate-level runs, crossings, mutants and coverage, with the `ir` tool row
+open; its constraint audit, run with constraints that were corrected while
+it ran, had not finished when this work landed. The project's checks
+on the base met all but the runs rate, a listed miss; the top's drop now
+counts 5 mW at each 256x128 memory (0.696%). The zip-rule patch was
+carried onto the new base and its bench passes, but the ECO misses setup
+by 28.3 ps in the flow on the paths that the base leaves with no margin,
+and it has had no sign-off but its size and frozen checks. `make signoff`
+has not been run from a clean checkout since the repairs. Release 1.0 has
+not been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/23, sign-off's bench, both revisions |
-| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/23, sign-off's bench, both revisions |
-| Partition setup at SS, 943 ps | 0 ps or more | +71.2 ps | runs/23 (`make signoff`) |
-| Partition hold, SS, TT, FF | 0 ps or more | +28.0, +16.6, +8.9 ps (func); +4.4 ps (shift, FF) | runs/23 |
-| Partition die area | at most 7,970 um2 | 7,969 um2 | runs/23 |
-| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/23 |
-| Partition static IR drop | at most 1.2% | 0.487% | runs/23 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean, SIGNOFF PASS | runs/23 |
-| Top clk flops (chains) | at most 4,400 | 4,391 (synthesis); the ECO adds 2 | runs/22, runs/23z |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,077 (sign-off's count), 50,483 for the patched RTL | runs/23, runs/23z |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/23 |
-| Top setup at SS, routed | 0 ps or more | func +11.4 ps; shift +240.1 ps | runs/23 (`make signoff`, SIGNOFF OPEN on the `ir` tool row alone) |
-| Top hold, SS, TT, FF | 0 ps or more | +27.8, +17.5, +10.5 ps | runs/23 |
-| Top DRC, LVS, equivalence, gate-level runs, crossings, constraint audit | clean | clean | runs/23 |
-| Zip-rule ECO, cells added or moved | at most 300 | patch 194; 219 added, 17 spares used, 2 resized (threshold voltage), 0 moved; frozen check passed | runs/23z (sign-off's checks in groups) |
-| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup +3.1 ps (func), +214.2 ps (shift); hold +30.2, +17.5, +10.5 ps | runs/23z (sign-off's slack check, with 13 more checks) |
-| Zip-rule ECO, scan chains | at most 400 | chains 3 and 5 at 400; shift clean on all 60 | runs/23z, `make scan-top-eco` |
-| Flat clock insertion and skew | 595 ps, 100 ps | base 587.5 ps, 78.9 ps; ECO 587.6 ps, 79.0 ps at SS | runs/23, runs/23z, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | base func +11.4/+27.8 ps (SS), +159.5/+8.9 ps (FF), shift +240.1/+27.8 ps (SS), +575.6/+8.9 ps (FF); ECO func +3.1/+28.0 ps (SS), +159.5/+8.9 ps (FF), shift +214.2/+28.0 ps (SS), +568.3/+8.9 ps (FF) | runs/23, runs/23z, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.95%, base 16.48%; ECO 16.64% | runs/23, runs/23z, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.51% (partition current at one node, `tool:` row, runs 18 to 23); own check base 0.787% VDD, 0.767% VSS, split 1.274%; ECO 0.798% VDD, 0.775% VSS, split 1.285% | runs/23, runs/23z, `make ir-top ir-split` |
-| Scan shift, top, all 60 chains | no wrong bit | 0 of 600 wrong on each chain, both revisions | runs/23, `make scan-top`, `make scan-top-eco` |
-| Four-state reset check | no unknown control output | base 0 unknown in 200 samples; ECO 0 unknown in 200 samples | runs/23, runs/23z, `make xcheck`, `make xcheck-eco` |
+| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/24, sign-off's bench, both revisions |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/24, sign-off's bench, both revisions |
+| Partition setup at SS, 943 ps | 0 ps or more | +82.9 ps | runs/24 (partition's whole sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +30.7, +17.2, +9.2 ps (func); +9.2 ps (shift, FF) | runs/24 |
+| Partition die area | at most 7,970 um2 | 8,005.4 um2 (63.27 x 126.53 um), 0.45% over (pending) | runs/24 |
+| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/24 (`make scan-chains`, `make scan-top`) |
+| Partition static IR drop | at most 1.2% | 0.476% | runs/24 |
+| Partition DRC, LVS, equivalence, gate-level runs | clean | clean; 27 checks passed, the die area goal failed | runs/24 |
+| Top clk flops (chains) | at most 4,400 | 4,399 (synthesis; 4,392 in chains 0 to 10, since the core's reset synchronizer and five reset registers have no scan twin); the ECO adds 2 | runs/24 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 50,902 (synthesis), 51,419 for the patched RTL (sign-off's count) | runs/24, runs/24z |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/24 |
+| Top setup at SS, routed | 0 ps or more | func +3.9 ps; shift +313.3 ps | runs/24 (whole sign-off, slack check) |
+| Top hold, SS, TT, FF | 0 ps or more | +31.5, +17.9, +10.3 ps | runs/24 |
+| Top DRC, LVS, equivalence, gate-level runs, crossings, constraint audit | clean | DRC, LVS, equivalence, gate-level runs and crossings clean; constraint audit see Open items | runs/24 |
+| Zip-rule ECO, cells added or moved | at most 300 | 251 added, 9 spares used, 0 resized, 0 moved; frozen check passed | runs/24z (sign-off's size, frozen and slack checks) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/24z (miss) |
+| Zip-rule ECO, scan chains | at most 400 | chains 5 and 6 at 400 (patch builder); shift not run on 24z | runs/24z |
+| Flat clock insertion and skew | 595 ps, 100 ps | base 587.8 ps, 68.8 ps at SS; ECO not run | runs/24, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | base func +4.8/+30.7 ps (SS), +165.1/+9.6 ps (FF), shift +313.3/+30.7 ps (SS), +615.1/+9.6 ps (FF), setup/hold; ECO not run | runs/24, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.52%, base 15.97% | runs/24, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.10% (partition current at one node, `tool:` row, runs 18 to 24); own check with 5 mW at each 256x128 memory: base 0.696% VDD, 0.671% VSS, split 1.171%; ECO 0.713% VDD, 0.684% VSS, split 1.189% | runs/24, runs/24z, `make ir-top ir-split` |
+| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 wrong on each chain; ECO not run | runs/24, `make scan-top` |
+| Four-state reset check | no unknown control output | base RTL and synthesized top 0 unknown in 1,810 samples each | runs/24, `make xcheck`, `make xcheck-netlist` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The zip-rule ECO (run 23z, `runs/23_make_signoff.rst`) has not had a
-  whole sign-off run, and `make signoff` has not run both revisions from
-  one checkout. Each top sign-off takes 3.3 to 3.7 hours here, most of it
-  in the constraint audit, which traces every port bit alone, so the two
-  run about 9 hours one after the other, longer than a working session.
-  They are not run side by side, since each can take most of the
-  machine's memory. Every check of the ECO ran in groups and passed, but the constraint
-  audit (clocks, sdc, constrained, exceptions), whose run was stopped
-  unfinished after 2 h 38 min.
-  Release 1.0 has not been made.
+- The zip-rule ECO does not meet timing on the repaired base. The patch
+  and its bench are carried over, and the ECO stage adds 251 cells (9
+  spares used) within the 300 allowed, but setup at SS misses by 28.3 ps in
+  the flow, from the offset stage and the length unit into the queue's
+  counts and the assigner's codes (runs/24). The base's worst path is one
+  of them, so the ECO's gate finds no margin there; run 23's base left
+  those paths 11 ps or more. Giving their launching registers an earlier
+  clock in the base took the base itself to -27.9 ps. The ECO revision has
+  had no whole sign-off.
+- The partition's die is 8,005.4 um2 against the 7,970 um2 frozen at RTL
+  freeze (pending `lvx_gather:goals:die_area_um2`). The rows' reset gate
+  grew its netlist, and the floorplan rounds the outline to one width step
+  more. At the frozen outline the partition closes, but the top's global
+  route missed by 114.9 ps on the length unit into the assigner.
+- `make signoff` has not run from a clean checkout since the repairs; the
+  whole sign-offs of run 24 ran on the working build (runs/24). Release 1.0
+  has not been made.
 - The drop test still changes under the rule: a parent with an empty
   configured list is dropped rather than queued with count 0, because the
   assigner cannot take count-0 entries, which the Loei-LVX architecture plan
@@ -88,35 +99,32 @@ estimates.
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
   centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
-  19, 21 and 23, with the same nodes and figures). `scripts/ir_top` stands in:
-  it spreads each partition's current over its pin straps and counts the
-  top's own cells against 0.8%, and the vias into each partition for the
-  split (`make ir-top`, `make ir-split`).
-- Five top mutants of run 21's sign-off draw survive (29 of 30 caught over
-  all modules, 16 of 20 in control logic, and sign-off's mutant check passes;
-  run `signoff run signoff/lvx_top.toml --only mutants,coverage` on commit
-  85bf8b2's RTL, and the same five on commit 2dc773d's in runs 22 and 23
-  and on the ECO's patched RTL in run 23z): 18, a clock gate's clock inverted at a queue entry's
-  gate; 95, `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 102, a product
-  term of the assigner's sum stuck at 1; 105, `u_expand.analyse` stuck at
-  1 before `far_q`; 109, a carry term of the assigner's `sum_45` stuck at
-  0. The first four are run 18's 18, 96, 103 and 106, and 109 is run 14's
-  109. None of them changes a port (bench README, Known limits), so no test
-  can catch them; on run 18's mutated netlist every run gives the same
-  beats with and without each of the first four, and the equivalence check
-  left all five undecided at `lvx_top` (`tools/logs/mutant_equiv.txt`).
-  Of run 14's draw, mutant 8 needs 2^25 rows.
-- The bridge passes the stale-acknowledge sweep with `clk` at 25 ns and
-  fails it from 32 ns, far below the interface's clock rate (bench README).
-  The `reg_ack` check that allows one more `reg_clk` cycle after a core
-  reset was seen to fail on a bridge that lowers its acknowledge one cycle
-  late (bench README).
+  19, 21, 23 and 24). `scripts/ir_top` stands in: it spreads each
+  partition's current over its pin straps, counts the top's own cells with
+  5 mW at each 256x128 memory against 0.8%, and the vias into each
+  partition for the split (`make ir-top`, `make ir-split`).
+- Top mutants of run 24's draw that survive (the mutant check passes): 3,
+  `u_bridge_core.active` stuck at 1; 5, a bit of the offset intake's base
+  reset value inverted; 19, a queue entry gate's clock inverted; 95,
+  `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 102, 107 and 108, terms of
+  the assigner's sums and prefix stuck; 109, a bank write enable of
+  `u_gather1` stuck at 1. 19, 95 and 102 make the same changes as earlier
+  survivors, which the bench README's Known limits explain; the other five
+  have not been analysed or given a test.
+- The partition's mutant check passes (93.3%, control 75%), with seven
+  survivors of its draw in the load, select, valid and bank logic (3, 27,
+  90, 98, 103, 107 and 109), which have not been analysed.
+- The bridge passes the bench's stale-acknowledge sweep with `clk` at 25 ns
+  and fails it at 32 and 40 ns (three seeds each, run 24's RTL), far below
+  the interface's clock rate.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through global placement, its equivalence check, early sign-off at both levels, the floorplan check |
+| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state checks of the RTL and the synthesized top, the reset proofs, the partition's flow through global placement, its equivalence check, early sign-off at both levels, the floorplan check |
+| `make proof`, `make proof-selftest` | the proofs (SBY) that the top's lane reset registers fall only with the pin and that a rise of a partition's `rst_n` changes no row, and each proof failing on a copy that breaks it |
+| `make xcheck`, `make xcheck-netlist` | the four-state reset bench on the RTL and on the synthesized top |
 | `make model` | the two protocol models (not in CI) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through detailed placement |
@@ -133,8 +141,8 @@ estimates.
 `build/` holds every result and can be a link to a scratch disk. The tools
 that run each step, with their versions, are listed in `tools/README.rst`.
 The project also needs the installed `signoff` command, which judges every
-result, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
-rumur for the protocol models.
+result, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, SBY
+with Yices for the reset proofs, and rumur for the protocol models.
 
 ### Hand-off views
 
