@@ -65,14 +65,11 @@ and ``row_null`` through the partition. The budgets leave that path no
 time, and it needs none: ``rst_n`` rises only at an edge after which the
 output registers already hold 0 and null, so its rise changes no row, and
 it falls only with the top's reset pin, through the clear of the lane reset
-register. The partition declares the path false, and ``make proof``
-proves both facts on the RTL. The partition's routed timing views carry the
-gate as arcs from ``rst_n`` to the rows. The layout's timer follows them
-from the top's lane reset registers, so the top's layout reads the same
-false path from ``sdc/lvx_top_layout.sdc``; sign-off's timer finds no path
-through those arcs, and the top's mode SDCs leave it out. The timer does
-not follow a register's clear to its output, so at the top the reset pin's
-paths end at the clear pins, bounded at 943 ps.
+register. Both levels declare the path false, since the partition's routed
+timing views carry the gate as arcs from ``rst_n`` to the rows, and ``make
+proof`` proves both facts on the RTL. The timer does not follow a
+register's clear to its output, so at the top the reset pin's paths end at
+the clear pins, bounded at 943 ps.
 
 Every minimum delay is 0, which is the pessimistic case for hold. Inputs
 are driven by ``BUFx4_ASAP7_75t_R`` like the top's, and outputs see 5 fF.

@@ -64,7 +64,6 @@ proc open_corners {name corners {timed 1}} {
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_sdc $::env(LVX_SDC)
-  read_layout_constraints
 }
 
 # The functional SDC holds the scan inputs at 0, which would leave the shift

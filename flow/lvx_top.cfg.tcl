@@ -7,9 +7,6 @@
 set all(vts) {R L SL}
 set all(kit_macros) {fakeram_256x128 fakeregfile_128x64}
 set all(blocks) {lvx_gather}
-# The false path through each partition's rst_n to the rows, which only the
-# layout's timer traces (see the file)
-set all(layout_sdc) sdc/lvx_top_layout.sdc
 set all(signal_layers) M2-M7
 set all(clock_layers) M2-M7
 set all(track_layers) {M1 M3 M4 M5 M6 M7}

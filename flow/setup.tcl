@@ -42,19 +42,10 @@ proc read_libraries {} {
   }
 }
 
-# Exceptions that only the layout's timer needs, beside the mode's SDC
-proc read_layout_constraints {} {
-  global all
-  if {[info exists all(layout_sdc)]} {
-    read_sdc $all(layout_sdc)
-  }
-}
-
 # Constraints with their derates and uncertainty, and wire values
 proc read_constraints {} {
   global platform all
   read_sdc $::env(LVX_SDC)
-  read_layout_constraints
   source $platform/setRC.tcl
   set_dont_use $all(dont_use)
 }

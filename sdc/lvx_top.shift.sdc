@@ -59,6 +59,16 @@ set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# Lane resets to the rows
+# A lane reset register falls only through its clear, with the pin, and its
+# rise at a clock edge changes no row, because the partition's output
+# registers already hold 0 and null then (make proof). The partition's
+# routed timing views carry its row gate as arcs from rst_n to the rows, so
+# the clocked path through each partition's rst_n to the rows is false here
+# too. An early sign-off, with ideal clocks, traces no path through those
+# arcs (signoff/pending).
+set_false_path -from [get_clocks clk] -through [get_pins u_gather*/rst_n] -to [get_ports {row_data* row_null*}]
+
 # Register port crossings
 # The functional crossings stay asynchronous in shift mode, with the same
 # bound as in functional mode.
