@@ -155,7 +155,8 @@ module lvx_tb;
 
   // Port outputs through a core reset. They must be 0, with row_data 0 and
   // row_null set, from just after rst_n falls until the core has left reset,
-  // which is at the earliest the second clk edge after rst_n rises.
+  // which is at the earliest the second clk edge after rst_n rises. reg_ack
+  // waits for the core as well.
   int unsigned core_high_edges;
   bit core_reset_seen;
 
@@ -172,6 +173,7 @@ module lvx_tb;
     if (ld_tready !== 1'b0) fail($sformatf("ld_tready is %b %s", ld_tready, when));
     if (ld_want !== 4'b0) fail($sformatf("ld_want is %b %s", ld_want, when));
     if (row_valid !== 1'b0) fail($sformatf("row_valid is %b %s", row_valid, when));
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack is %b %s", reg_ack, when));
     if (row_null !== '1) fail($sformatf("row_null is %h %s, expected all ones", row_null, when));
     for (int unsigned word = 0; word < 32; word++)
       if (row_data[64*word +: 64] !== '0) begin
@@ -751,6 +753,16 @@ module lvx_tb;
     fill_columns(job, random, 75);
     summary(job);
     run_job(job);
+
+    // Positions past 2^20 on every lane. The five rows ahead put the long
+    // parent's rows in odd slots, so that bit 20 also comes through the
+    // carry into the upper bits.
+    job = new_job("position-bit-20", 2, 1, 1);
+    lengths = {5, (1 << 20) + 8};
+    set_lengths(job, 0, 0, lengths);
+    job.modes[0] = modes(MODE_POSITION, MODE_POSITION, MODE_POSITION, MODE_POSITION);
+    summary(job);
+    run_job(job);
   endtask
 
   // stop: row_stop at every cycle offset of a job
@@ -1129,6 +1141,8 @@ module lvx_tb;
     register_reset_sweep(12);
     note("resets: register reset in each cycle of a transfer, core clock slower than reg_clk");
     slow_core_register_resets();
+    note("resets: core reset in a read, core clock slower than reg_clk");
+    slow_core_reset_cut();
     note("resets: core reset in each cycle of a transfer");
     core_reset_sweep();
     note("resets: core reset while the core acknowledges a read");
@@ -1215,6 +1229,48 @@ module lvx_tb;
     join
     note($sformatf("resets: a read takes %0d reg_clk cycles at a clk period of %0.1f ns", transfer_cycles, slow_ns));
     register_reset_sweep(transfer_cycles + 2);
+
+    u_clocks.restore_period();
+    wait_clk(4);
+    u_host.timing_on = 1;
+  endtask
+
+  // A core reset cuts a read while clk runs slower than reg_clk. The register
+  // side then leaves reset long before the core does, and the cancelled read
+  // must not be acknowledged before the core has left reset. rst_n rises 1 ns
+  // after a clk edge, so that the core leaves reset as late as it can.
+  task automatic slow_core_reset_cut();
+    real slow_ns;
+
+    if (!$value$plusargs("slow_period_ns=%f", slow_ns)) slow_ns = 25.0;
+    u_clocks.change_period(slow_ns);
+    u_host.timing_on = 0;
+    wait_clk(4);
+
+    for (int unsigned cycle = 2; cycle <= 4; cycle++) begin
+      lvx_access_t result;
+
+      set_register(ADDR_PARENTS, 32'h0000_0321);
+      fork
+        u_host.access(0, ADDR_PARENTS, '0, result);
+        begin
+          @(posedge reg_req);
+          wait_reg_clk(cycle);
+          #(2ns);
+          rst_n = 1'b0;
+          #(300ns);
+          @(posedge clk);
+          #(1ns);
+          rst_n = 1'b1;
+          shadow_reset();
+        end
+      join
+      if (!result.done)
+        fail($sformatf("slow core reset in cycle %0d of a read: no acknowledge", cycle));
+      else if (!result.core_reset)
+        fail($sformatf("slow core reset in cycle %0d of a read: the read ended before the reset", cycle));
+      u_host.read_expect(ADDR_PARENTS, 32'h0, $sformatf("PARENTS after a slow core reset in cycle %0d of a read", cycle));
+    end
 
     u_clocks.restore_period();
     wait_clk(4);
