@@ -284,10 +284,11 @@ review of the plan.
        on extracted wires. Run 23z masks the base's code, drop and long
        signals under the rule in place of a select: 219 cells added, 2
        resized, none moved, and sign-off's slack check reads +3.1 ps at
-       SS. On the base of run 24 the same patch misses by 28.3 ps in the
-       flow, and the ECO revision has had no whole sign-off.
+       SS. On the base of runs 24 and 25 the same patch misses by 19.1 ps
+       at sign-off (pending), and the ECO revision has had no whole
+       sign-off.
      - ``make eco-patch``, ``eco-layout``, ``eco-bench`` on a scratch copy
-       (runs 21, 22, 23z, 24z)
+       (runs 21, 22, 23z, 24z, 25z)
    * - DR-21
      - ``rst_n`` falls 300 ps after a ``clk`` edge in mid-job. The core's
        flops reset synchronously from a register behind the synchronizer,

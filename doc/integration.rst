@@ -6,7 +6,7 @@ partitions and five memories inside. The chip places eight copies of it,
 one for each query pipeline. Each copy takes column loads and offsets from
 its decoder at the south edge, gives rows to its column writer at the north
 edge, and has its register port on the west edge. The outline is
-415.872 x 166.32 um, 69,168 um2. The figures below are run 24's, the
+415.872 x 166.32 um, 69,168 um2. The figures below are run 25's, the
 present base with the reset repairs, unless another run is named (see
 Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
 the protocol at each port is given in the Loei-LVX interface.
@@ -59,7 +59,7 @@ Clocks
 Each clock pin feeds the unit's own tree. The insertion below is measured
 from the pin, flat over every register and macro clock pin of the unit, at
 SS with derates, by ``make clock-flat`` on the netlist and parasitics of
-run 24's whole sign-off of the top. Skew is the spread of
+run 25's whole sign-off of the top. Skew is the spread of
 the nominal arrivals (Loei-LVX project checks, section Flat timing and
 clock).
 
@@ -250,30 +250,29 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 24 is the present base: the RTL with the reset, register bridge, split
-and four-state repairs, laid out with the layout scripts of commit 182ed25.
-The top's constraints lost three bounds and a false path afterwards
-(commit f2bf966), which matched no path, and the flat checks gained the
-partition's exception (commit 25fd47f); the layout has not been built
-again from those commits. The unit is not signed off.
+Run 25 is the present base: ``make signoff`` from a clean checkout of
+commit d0fab72, which rebuilt run 24's layouts of both levels bit for bit
+(the RTL with the reset, register bridge, split and four-state repairs).
+The unit is not signed off.
 
 ==========================================  ==========================================
-Item                                        Result (run 24)
+Item                                        Result (run 25)
 ==========================================  ==========================================
-sign-off of ``lvx_gather``                  SIGNOFF FAIL, 27 checks passed, failed on
-                                            its die area goal (8,005.4 against 7,970
-                                            um2, now a pending row)
-sign-off of ``lvx_top``                     22 checks passed, DRC, LVS, equivalence,
-                                            gate-level runs and mutants among them;
-                                            ``ir`` open on its ``tool:`` row; the
-                                            constraint audit not finished
+sign-off of ``lvx_gather``                  SIGNOFF OPEN, 27 checks passed; its die
+                                            area goal (8,005.4 against 7,970 um2) is
+                                            a pending row
+sign-off of ``lvx_top``                     22 checks passed, slack, DRC, LVS,
+                                            equivalence, gate-level runs and mutants
+                                            among them; ``ir`` open on its ``tool:``
+                                            row; constraint audit not judged (the
+                                            run was stopped in it)
 project checks                              met, except the runs rate below
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Three of the open items are rows of the project's pending list
-(``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``, ``runs_rate``), with
-their reasons. The top's ECO stage adds a late-clock buffer only while the
+Four of the open items are rows of the project's pending list
+(``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``, ``runs_rate`` and, for
+the ECO, ``lvx_top_eco:slack:setup/func/SS``), with their reasons. The top's ECO stage adds a late-clock buffer only while the
 branch stays within 580 ps at its own reading, and the latest sink sees
 the clock 587.8 ps after the pin. Runs of short parents give 5.458 rows a
 cycle where the sustained workload gives 7.892 (Loei-LVX interface,
@@ -289,6 +288,7 @@ register bridge fails the bench's stale-acknowledge sweep with ``clk`` at
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.
 It adds two scan flops, one to each of chains 5 and 6, which then hold 400
-flops. On run 24's base it adds 251 cells within the 300 allowed, but
-misses setup at SS by 19.1 ps at sign-off (run 24z), and its top drop reads
-0.713% against 0.8%. It is not signed off.
+flops. On the base it adds 251 cells within the 300 allowed and passes
+its frozen, equivalence and LVS checks, but misses setup at SS by 19.1 ps
+at sign-off (run 25z), and its top drop reads 0.713% against 0.8%. It is
+not signed off.

@@ -198,4 +198,6 @@ and uses 9 spares, with no base cell changed, and its frozen and size
 checks pass, but sign-off's slack check reads -19.1 ps at SS on 44
 endpoints, from the offset stage and the length unit into the queue's
 counts and the assigner's codes (run 24z). That base leaves those paths
-no margin.
+no margin. ``make signoff`` gave the same layout again (run 25z), whose
+frozen, size, equivalence, LVS and structure checks pass and whose slack
+check reads the same -19.1 ps (pending ``lvx_top_eco:slack:setup/func/SS``).

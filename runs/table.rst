@@ -43,6 +43,10 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 24   lvx_top     ECO, final     -16.3     -0.307    +2.1       n/a       2    n/a
 24   lvx_top     sign-off       +3.9      0         +10.3      n/a       2    9,787.6
 24z  lvx_top     ECO, final     -28.3     n/a       +3.4       n/a       2    n/a
+25   lvx_gather  sign-off       +82.9     0         +9.2       n/a       0    2,199.8
+25   lvx_top     sign-off       +3.9      0         +10.3      n/a       2    9,787.6
+25z  lvx_top     ECO, sign-off  -19.1     -0.310    +10.3      n/a       2    n/a
+25b  lvx_top     sign-off       -0.7      -0.001    +10.3      0         n/a  n/a
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -95,3 +99,10 @@ top's first try by the flow's final report (hold at FF), and the kept try
 with early clocks by sign-off's slack check, with the router's markers and
 the flow's final cell area; 24z is the zip-rule ECO on it, from the flow's
 final report.
+Run 25 is ``make signoff`` from a clean checkout of commit d0fab72, whose
+layouts are run 24's bit for bit: the partition by its whole sign-off, the
+top by the slack check of its whole sign-off, with the router's markers and
+the flow's final cell area; 25z is the ECO on it by sign-off's slack check
+run in a group of its checks. 25b is the top on a partition at the frozen
+area (attempt B of run 25), by sign-off's slack check alone, its register
+paths only; its overflow is the global route's.

@@ -11,77 +11,86 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 *The routed top of run 24 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the base revision has been laid out again with the reset,
-register bridge, split and four-state repairs (run 24), and is not signed
-off; the zip-rule ECO does not yet meet timing on it.** The partition's
-whole sign-off passed 27 checks and failed only its die area goal: the
-rows' reset gate grew the netlist, and the outline that the floorplan
-derives from it is 8,005.4 um2 against the 7,970 um2 frozen at RTL freeze
-(pending). The top met setup at SS by 3.9 ps and hold by 10.3 ps in
-sign-off's slack check after its ECO stage gave the registers that launch
-the longest paths an earlier clock. The top's whole sign-off, on the
-working build, passed 22 checks, among them DRC, LVS, equivalence,
-gate-level runs, crossings, mutants and coverage, with the `ir` tool row
-open; its constraint audit, run with constraints that were corrected while
-it ran, had not finished when this work landed. The project's checks
-on the base met all but the runs rate, a listed miss; the top's drop now
-counts 5 mW at each 256x128 memory (0.696%). The zip-rule patch was
-carried onto the new base and its bench passes, but the ECO misses setup
-by 28.3 ps in the flow on the paths that the base leaves with no margin,
-and it has had no sign-off but its size and frozen checks. `make signoff`
-has not been run from a clean checkout since the repairs. Release 1.0 has
-not been made.
+**Status: `make signoff` rebuilt both levels from a clean checkout of
+commit d0fab72 (run 25), and the unit is not signed off.** The layouts are
+run 24's, bit for bit. The partition's whole sign-off ended SIGNOFF OPEN:
+27 checks passed, and only its die area goal is open (8,005.4 against the
+7,970 um2 frozen at RTL freeze, pending). The top's whole sign-off passed
+22 checks, among them slack (setup +3.9 ps at SS, hold +10.3 ps at FF),
+DRC, LVS, equivalence, gate-level runs, crossings, mutants and coverage,
+with `ir` open on its `tool:` row. That run was stopped by mistake during
+its constraint audit, which was then started alone on the same layout and had not ended when this work landed. The project's checks met all but
+the runs rate, a listed miss. The zip-rule ECO, built by the same run,
+adds 251 cells within the 300 allowed and passes its frozen, size,
+equivalence and LVS checks, but misses setup at SS by 19.1 ps at sign-off
+on the paths that the base leaves without margin (pending
+`lvx_top_eco:slack:setup/func/SS`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/24, sign-off's bench, both revisions |
-| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/24, sign-off's bench, both revisions |
-| Partition setup at SS, 943 ps | 0 ps or more | +82.9 ps | runs/24 (partition's whole sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +30.7, +17.2, +9.2 ps (func); +9.2 ps (shift, FF) | runs/24 |
-| Partition die area | at most 7,970 um2 | 8,005.4 um2 (63.27 x 126.53 um), 0.45% over (pending) | runs/24 |
-| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/24 (`make scan-chains`, `make scan-top`) |
-| Partition static IR drop | at most 1.2% | 0.476% | runs/24 |
-| Partition DRC, LVS, equivalence, gate-level runs | clean | clean; 27 checks passed, the die area goal failed | runs/24 |
-| Top clk flops (chains) | at most 4,400 | 4,399 (synthesis; 4,392 in chains 0 to 10, since the core's reset synchronizer and five reset registers have no scan twin); the ECO adds 2 | runs/24 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 50,902 (synthesis), 51,419 for the patched RTL (sign-off's count) | runs/24, runs/24z |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/24 |
-| Top setup at SS, routed | 0 ps or more | func +3.9 ps; shift +313.3 ps | runs/24 (whole sign-off, slack check) |
-| Top hold, SS, TT, FF | 0 ps or more | +31.5, +17.9, +10.3 ps | runs/24 |
-| Top DRC, LVS, equivalence, gate-level runs, crossings, constraint audit | clean | DRC, LVS, equivalence, gate-level runs and crossings clean; constraint audit see Open items | runs/24 |
-| Zip-rule ECO, cells added or moved | at most 300 | 251 added, 9 spares used, 0 resized, 0 moved; frozen check passed | runs/24z (sign-off's size, frozen and slack checks) |
-| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/24z (miss) |
-| Zip-rule ECO, scan chains | at most 400 | chains 5 and 6 at 400 (patch builder); shift not run on 24z | runs/24z |
-| Flat clock insertion and skew | 595 ps, 100 ps | base 587.8 ps, 68.8 ps at SS; ECO not run | runs/24, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | base func +4.8/+30.7 ps (SS), +165.1/+9.6 ps (FF), shift +313.3/+30.7 ps (SS), +615.1/+9.6 ps (FF), setup/hold; ECO not run | runs/24, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.52%, base 15.97% | runs/24, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.10% (partition current at one node, `tool:` row, runs 18 to 24); own check with 5 mW at each 256x128 memory: base 0.696% VDD, 0.671% VSS, split 1.171%; ECO 0.713% VDD, 0.684% VSS, split 1.189% | runs/24, runs/24z, `make ir-top ir-split` |
-| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 wrong on each chain; ECO not run | runs/24, `make scan-top` |
-| Four-state reset check | no unknown control output | base RTL and synthesized top 0 unknown in 1,810 samples each | runs/24, `make xcheck`, `make xcheck-netlist` |
+| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/25, sign-off's bench, both levels and the ECO |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/25 |
+| Partition setup at SS, 943 ps | 0 ps or more | +82.9 ps | runs/25 (partition's whole sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +30.7, +17.2, +9.2 ps (func); +9.2 ps (shift, FF) | runs/25 |
+| Partition die area | at most 7,970 um2 | 8,005.4 um2 (63.27 x 126.53 um), 0.45% over (pending) | runs/25 |
+| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/25 (`make scan-chains`) |
+| Partition static IR drop | at most 1.2% | 0.476% | runs/25 |
+| Partition DRC, LVS, equivalence, gate-level runs, constraint audit | clean | clean; 27 checks passed, the die area goal open | runs/25 |
+| Top clk flops (chains) | at most 4,400 | 4,399 (synthesis; 4,392 in chains 0 to 10, since the core's reset synchronizer and five reset registers have no scan twin); the ECO adds 2 | runs/25 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 50,902 (synthesis), 51,428 for the patched RTL | runs/25 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/25 |
+| Top setup at SS, routed | 0 ps or more | func +3.9 ps; shift +313.3 ps | runs/25 (whole sign-off, slack check) |
+| Top hold, SS, TT, FF | 0 ps or more | +31.5, +17.9, +10.3 ps | runs/25 |
+| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage | clean | clean | runs/25 (whole sign-off) |
+| Top constraint audit (clocks, sdc, constrained, exceptions) | clean | not judged in run 25: the whole run was stopped in it, and its rerun alone had not ended at landing; CI's early run passes sdc and constrained, with exceptions open on a `tool:` row | runs/25 |
+| Zip-rule ECO, cells added or moved | at most 300 | 251 added, 9 spares used, 0 resized, 0 moved; frozen check passed | runs/25z (sign-off's size and frozen checks) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/25z (miss, pending) |
+| Zip-rule ECO, scan chains | at most 400 | chains 5 and 6 at 400; shift 0 of 600 bits wrong on all 60 | runs/25z (`make scan-top-eco`) |
+| Flat clock insertion and skew | 595 ps, 100 ps | base 587.8 ps, 68.8 ps at SS; ECO 587.6 ps, 68.9 ps | runs/25, runs/25z, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | base func +4.8/+30.7 ps (SS), +165.1/+9.6 ps (FF), shift +313.3/+30.7 ps (SS), +615.1/+9.6 ps (FF), setup/hold; ECO func -19.1/+30.7 ps (SS, miss), shift +247.7/+30.7 ps (SS) | runs/25, runs/25z, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.52%, base 15.97%, ECO 16.13% | runs/25, runs/25z, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.10% on both revisions (partition current at one node, `tool:` rows, runs 18 to 25z); own check with 5 mW at each 256x128 memory: base 0.696% VDD, 0.671% VSS, split 1.171%; ECO 0.713% VDD, 0.684% VSS, split 1.189% | runs/25, runs/25z, `make ir-top ir-split` |
+| Scan shift, top, all 60 chains | no wrong bit | base and ECO 0 of 600 wrong on each chain | runs/25, runs/25z, `make scan-top`, `make scan-top-eco` |
+| Four-state reset check | no unknown control output | RTL and synthesized top 0 unknown in 1,810 samples each | runs/25, `make xcheck`, `make xcheck-netlist` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The zip-rule ECO does not meet timing on the repaired base. The patch
-  and its bench are carried over, and the ECO stage adds 251 cells (9
-  spares used) within the 300 allowed, but setup at SS misses by 28.3 ps in
-  the flow, from the offset stage and the length unit into the queue's
-  counts and the assigner's codes (runs/24). The base's worst path is one
-  of them, so the ECO's gate finds no margin there; run 23's base left
-  those paths 11 ps or more. Giving their launching registers an earlier
-  clock in the base took the base itself to -27.9 ps. The ECO revision has
-  had no whole sign-off.
+- The zip-rule ECO does not meet timing on the repaired base (pending
+  `lvx_top_eco:slack:setup/func/SS`). Its stage adds 251 cells (9 spares
+  used) within the 300 allowed, and its frozen, size, equivalence and LVS
+  checks pass, but setup at SS misses by 19.1 ps at sign-off on 44 ends,
+  from the offset stage and the length unit into the queue's counts, the
+  assigner's codes and the long counts (runs/25). Each of those paths takes
+  one gate of the rule (20 to 37 ps) where the base leaves 0 to 10 ps.
+  Three ways were tried: sizing on extracted wires (runs/24z), earlier
+  clocks for the launching registers in the base, which took the base to
+  -27.9 ps (runs/24), and base cells grown in place on the failing paths,
+  which gained 7 ps but left the router with shorts to the neighbours'
+  pins, as in run 23 (runs/25). Closing it needs margin in the base, which
+  is a new layout of the base. Its checks ran in groups, not as a whole
+  sign-off, and its constraint audit was not run.
 - The partition's die is 8,005.4 um2 against the 7,970 um2 frozen at RTL
   freeze (pending `lvx_gather:goals:die_area_um2`). The rows' reset gate
   grew its netlist, and the floorplan rounds the outline to one width step
-  more. At the frozen outline the partition closes, but the top's global
-  route missed by 114.9 ps on the length unit into the assigner.
-- `make signoff` has not run from a clean checkout since the repairs; the
-  whole sign-offs of run 24 ran on the working build (runs/24). Release 1.0
-  has not been made.
+  more. Both layouts at the frozen area closed the partition but not the
+  top: one width step less left the top's global route 114.9 ps short
+  (runs/24), and rows taken off the height left the top 0.7 ps short at
+  sign-off (runs/25).
+- The top's constraint audit (clocks, sdc, constrained, exceptions) was not
+  judged on this layout. Run 25's whole sign-off was stopped by mistake
+  in it after 2 h 10 min, and the audit started again alone had not ended
+  when this work landed. The last audit that ended is run 23's, on the
+  constraints before the reset repairs.
+- CI's early sign-off of the top leaves its exceptions item open on a
+  `tool:` row (`early/lvx_top:exceptions:paths`). With ideal clocks the
+  timer traces no path through the partition view's arcs from `rst_n` to
+  the rows, so the false path through them matches nothing there, while
+  the whole run's slack check needs it (runs/25).
 - The drop test still changes under the rule: a parent with an empty
   configured list is dropped rather than queued with count 0, because the
   assigner cannot take count-0 entries, which the Loei-LVX architecture plan
@@ -99,24 +108,20 @@ estimates.
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
   centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
-  19, 21, 23 and 24). `scripts/ir_top` stands in: it spreads each
+  19, 21, 23, 24 and 25). `scripts/ir_top` stands in: it spreads each
   partition's current over its pin straps, counts the top's own cells with
   5 mW at each 256x128 memory against 0.8%, and the vias into each
   partition for the split (`make ir-top`, `make ir-split`).
-- Top mutants of run 24's draw that survive (the mutant check passes): 3,
-  `u_bridge_core.active` stuck at 1; 5, a bit of the offset intake's base
-  reset value inverted; 19, a queue entry gate's clock inverted; 95,
-  `!load_end[k]` stuck at 1 in `lvx_tiles.sv`; 102, 107 and 108, terms of
-  the assigner's sums and prefix stuck; 109, a bank write enable of
-  `u_gather1` stuck at 1. 19, 95 and 102 make the same changes as earlier
-  survivors, which the bench README's Known limits explain; the other five
-  have not been analysed or given a test.
-- The partition's mutant check passes (93.3%, control 75%), with seven
-  survivors of its draw in the load, select, valid and bank logic (3, 27,
-  90, 98, 103, 107 and 109), which have not been analysed.
+- Mutant survivors: the mutant checks of both levels pass. Of run 24's
+  draws, two survivors are now caught by new bench cases; the other ten,
+  and three from earlier draws, change no port in any case that the
+  interface allows, by the reasoning in the bench README, which also says
+  what that leaves unshown (positions above bit 20, and the partition's own
+  load order, which only its ports show).
 - The bridge passes the bench's stale-acknowledge sweep with `clk` at 25 ns
   and fails it at 32 and 40 ns (three seeds each, run 24's RTL), far below
   the interface's clock rate.
+- Release 1.0 has not been made, since the unit is not signed off.
 
 ## Using it
 
