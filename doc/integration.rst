@@ -283,7 +283,17 @@ router leaves two M4 spacing markers between the obstructions of
 back-to-back memories, which the kit's deck does not see in the GDS. The
 register bridge fails the bench's stale-acknowledge sweep with ``clk`` at
 32 and 40 ns, which a chip meets if it accesses the registers while
-``clk`` runs that slowly.
+``clk`` runs that slowly. From a ``clk`` period of two thirds of the
+``reg_clk`` period (6.6 ns) up, a request can wait in the bridge for the
+core's acknowledge of the previous access to fall. The bridge withdraws
+its request at the ``reg_clk`` edge at which it raises ``reg_ack``, and the
+core lowers its acknowledge up to three ``clk`` cycles later (two
+synchronizer flops and the acknowledge flop). The first flop of the
+bridge's copy of that acknowledge samples it two ``reg_clk`` cycles after
+the withdrawal, and only a low sample there lets the next request of the
+fastest host, raised at the third edge, start at the fourth. A core reset
+during such a wait does not cancel the request; it is done once after the
+reset, as the interface's section Resets during a transfer allows.
 
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.

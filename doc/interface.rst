@@ -86,9 +86,10 @@ Resets during a transfer:
   completes the handshake as usual.
 * A request raised while the core is in reset waits, and is done once after
   the core has left reset. A request that the bridge has not sampled when
-  ``rst_n`` falls (raised less than one ``reg_clk`` cycle before, or while
-  the bridge is leaving its own reset) is either cancelled or done once
-  after the core reset.
+  ``rst_n`` falls (raised less than one ``reg_clk`` cycle before, while the
+  bridge is leaving its own reset, or, with a ``clk`` period over two thirds
+  of the ``reg_clk`` period, 6.6 ns, while the core is still closing the
+  previous access) is either cancelled or done once after the core reset.
 * A register reset during a transfer drops the request and the acknowledge.
   A write that the core had already performed stays performed. After the
   reset the bridge forwards no request until it has seen the core's
@@ -119,7 +120,8 @@ Address  Name         Kind  Fields
 0x1C     ``MODE3``    RW    lane modes of pass 3
 0x20     ``BEATS``    RO    [15:0] beats of pass 0 of the last job,
                             counted before splitting, each when its last
-                            piece is issued, saturating at 65,535
+                            piece is formed, which can be before it is
+                            issued, saturating at 65,535
 =======  ===========  ====  ==============================================
 
 Lane modes: 0 ``NONE``, 1 ``PARENT``, 2 ``CHILD0``, 3 ``CHILD1``, 4

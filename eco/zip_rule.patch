@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index df31775..6cc891a 100644
+index 21ade2c..7d42eac 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -3,10 +3,11 @@ Loei-LVX interface
@@ -18,7 +18,7 @@ index df31775..6cc891a 100644
  
  Clocks and resets
  -----------------
-@@ -105,7 +106,7 @@ addresses not listed.
+@@ -106,7 +107,7 @@ addresses not listed.
  Address  Name         Kind  Fields
  =======  ===========  ====  ==============================================
  0x00     ``CTRL``     RW    bit 0 ``START`` (write 1 to start a job, reads
@@ -27,7 +27,7 @@ index df31775..6cc891a 100644
  0x04     ``STATUS``   RO    bit 0 ``BUSY``, bit 1 ``DONE``, bit 2
                              ``ORDER_ERR``, bit 3 ``OFFSET_ERR``, bit 4
                              ``OVERFLOW``
-@@ -137,6 +138,13 @@ has been issued and every tile of the job has been taken in and released,
+@@ -139,6 +140,13 @@ has been issued and every tile of the job has been taken in and released,
  ``BUSY`` falls and ``DONE`` rises in the same cycle. Status bits are sticky
  until the next start.
  
@@ -41,7 +41,7 @@ index df31775..6cc891a 100644
  A register write and the job's own update of ``STATUS`` or ``BEATS`` never
  meet, because those registers are read-only. A read returns the value of the
  cycle in which the core performs it.
-@@ -178,9 +186,14 @@ Lengths and rows
+@@ -180,9 +188,14 @@ Lengths and rows
  ----------------
  
  For parent p, ``len_i = off_i[p+1] - off_i[p]`` for each configured list and
@@ -309,7 +309,7 @@ index 70e141a..ba7749f 100644
        INDEX_PARENTS: read_data = parents;
        INDEX_JOB: read_data = {10'd0, extra_passes, 2'd0, lists};
 diff --git a/tb/README.rst b/tb/README.rst
-index 0ab3009..0e8185e 100644
+index e7e3241..1804f7e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -4,8 +4,8 @@ Loei-LVX testbench
@@ -323,7 +323,7 @@ index 0ab3009..0e8185e 100644
  conflicts and far tiles split them into, the ``STATUS`` bits and ``BEATS``.
  
  Structure
-@@ -170,7 +170,9 @@ Every run starts with the model's hand-worked cases and ends with
+@@ -175,7 +175,9 @@ Every run starts with the model's hand-worked cases and ends with
  ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen with ``+test=NAME``.
  ``+seed=N`` seeds the random source, ``+time_limit_us=T`` moves the watchdog
  (200 us by default) and ``+trace`` prints every beat with its cycle, and
@@ -334,7 +334,7 @@ index 0ab3009..0e8185e 100644
  
  =================  ==============================================  ============
  Run                Cases                                           Findings
-@@ -295,8 +297,21 @@ Run                Cases                                           Findings
+@@ -305,8 +307,21 @@ Run                Cases                                           Findings
                     order, gaps and whole tiles; random offset
                     gaps; random or slow ``row_stop``; run with
                     ``+seed=1`` and ``+seed=2``
@@ -387,7 +387,7 @@ index beff948..34cd8f2 100644
    endfunction
  
 diff --git a/tb/lvx_tb.sv b/tb/lvx_tb.sv
-index 0410d0a..81d5fd1 100644
+index 73948e6..d2977df 100644
 --- a/tb/lvx_tb.sv
 +++ b/tb/lvx_tb.sv
 @@ -134,6 +134,7 @@ module lvx_tb;
@@ -406,7 +406,7 @@ index 0410d0a..81d5fd1 100644
      if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
      random = new(64'(seed));
      #(0.2ns);
-@@ -298,7 +300,8 @@ module lvx_tb;
+@@ -300,7 +302,8 @@ module lvx_tb;
      u_checker.job_started(launch.index);
      u_decoder.job_started(launch.index);
      u_offsets.job_started(launch.index, !launch.expected.refused);
@@ -416,7 +416,7 @@ index 0410d0a..81d5fd1 100644
    endtask
  
    // Poll STATUS until the job is done, then check STATUS and BEATS
-@@ -370,9 +373,12 @@ module lvx_tb;
+@@ -372,9 +375,12 @@ module lvx_tb;
  
    function automatic void summary(lvx_job job);
      int unsigned rows;
@@ -431,7 +431,7 @@ index 0410d0a..81d5fd1 100644
    endfunction
  
    // Cycles from the first to the last beat of one pass of the last finished job
-@@ -422,7 +428,7 @@ module lvx_tb;
+@@ -424,7 +430,7 @@ module lvx_tb;
      u_host.read_expect(ADDR_JOB, 32'h0000_0033, "JOB fields");
      for (int unsigned p = 0; p < PASSES; p++)
        u_host.read_expect(ADDR_MODE0 + 8'(4 * p), 32'h0000_FFFF ^ 32'(p << 8), "MODE field");
@@ -440,7 +440,7 @@ index 0410d0a..81d5fd1 100644
      u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS is read-only");
      u_host.read_expect(ADDR_BEATS, 32'h0, "BEATS is read-only");
      u_host.read_expect(8'h24, 32'h0, "unlisted address");
-@@ -434,6 +440,7 @@ module lvx_tb;
+@@ -436,6 +442,7 @@ module lvx_tb;
      u_host.read_expect(ADDR_JOB, 32'h0000_0022, "JOB");
      shadow[ADDR_PARENTS[7:2]] = 32'h5A5A;
      shadow[ADDR_JOB[7:2]] = 32'h22;
@@ -448,7 +448,7 @@ index 0410d0a..81d5fd1 100644
      for (int unsigned p = 0; p < PASSES; p++) shadow[6'(ADDR_MODE0 >> 2) + 6'(p)] = 32'h0000_FFFF ^ 32'(p << 8);
      u_host.read_expect(ADDR_STATUS, 32'h0, "STATUS before any job");
    endtask
-@@ -1243,7 +1250,7 @@ module lvx_tb;
+@@ -1299,7 +1306,7 @@ module lvx_tb;
          u_offsets.job_started(launch.index, 1);
          fork
            begin
@@ -457,7 +457,7 @@ index 0410d0a..81d5fd1 100644
              else u_host.access(0, ADDR_PARENTS, '0, result);
            end
            begin
-@@ -1867,6 +1874,177 @@ module lvx_tb;
+@@ -1923,6 +1930,177 @@ module lvx_tb;
      u_decoder.idle_percent = 0;
    endtask
  
@@ -635,7 +635,7 @@ index 0410d0a..81d5fd1 100644
    // Each test runs in a process of its own, which keeps the generated code in small functions
    bit test_go;
    bit test_done;
-@@ -1952,6 +2130,8 @@ module lvx_tb;
+@@ -2008,6 +2186,8 @@ module lvx_tb;
      wait (test_go);
      if (test == "wide") begin
        test_wide();
@@ -644,7 +644,7 @@ index 0410d0a..81d5fd1 100644
        test_done = 1;
      end
    end
-@@ -1964,6 +2144,14 @@ module lvx_tb;
+@@ -2020,6 +2200,14 @@ module lvx_tb;
      end
    end
  
@@ -659,7 +659,7 @@ index 0410d0a..81d5fd1 100644
    // Main sequence
    initial begin
      shadow_reset();
-@@ -1979,8 +2167,11 @@ module lvx_tb;
+@@ -2035,8 +2223,11 @@ module lvx_tb;
      set_checks(1);
      note($sformatf("test %s, seed %0d", test, seed));
      lvx_model_check_pkg::run();

@@ -118,9 +118,15 @@ estimates.
   interface allows, by the reasoning in the bench README, which also says
   what that leaves unshown (positions above bit 20, and the partition's own
   load order, which only its ports show).
-- The bridge passes the bench's stale-acknowledge sweep with `clk` at 25 ns
-  and fails it at 32 and 40 ns (three seeds each, run 24's RTL), far below
-  the interface's clock rate.
+- The register bridge at a slow `clk`, far below the interface's clock
+  rate:
+  - It passes the bench's stale-acknowledge sweep with `clk` at 25 ns and
+    fails it at 32 and 40 ns (three seeds each, run 24's RTL).
+  - With a `clk` period over two thirds of the `reg_clk` period (6.6 ns), a
+    request raised while the core is still closing the previous access
+    waits in the bridge, and a core reset in that wait does not cancel it:
+    it is done once after the reset. The interface's section Resets during
+    a transfer states this limit.
 - Release 1.0 has not been made, since the unit is not signed off.
 
 ## Using it
