@@ -185,11 +185,19 @@ eco-layout: $(ECO_LAYOUT)/lvx_top.gds
 	@grep -E 'setup_wns|hold_wns' $(ECO_LAYOUT)/reports/final.txt
 
 # Sign-off reads the copy's design, RTL and bench, and this checkout's
-# build folder through a link
+# build folder through a link. The partition is tested by the top's bench,
+# so it is signed off again in the copy, into the report that the ECO's
+# levels check reads, and then the ECO's top. Both run, and the target
+# fails if either fails.
 ECO_SIGNOFF_OUT ?= $(abspath $(SIGNOFF_OUT))/lvx_top_eco
+ECO_GATHER_SIGNOFF_OUT := $(abspath $(BUILD))/signoff/lvx_gather_eco
 eco-signoff: $(ECO_LAYOUT)/lvx_top.gds $(ECO_SYNTH)
 	ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/lvx_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
+	@failed=""; \
+	cd $(ECO_SRC) || exit 1; \
+	$(SIGNOFF) run signoff/lvx_gather.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_GATHER_SIGNOFF_OUT) || failed="lvx_gather"; \
+	$(SIGNOFF) run signoff/lvx_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed lvx_top_eco"; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: not passed: $$failed"; exit 1; fi
 
 # Scan shift of the ECO's routed top as the base's. The stitch report is the
 # base's, which lacks the two new registers, so the lengths are not compared
