@@ -26,13 +26,6 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The partition, with the views of its routed layout at each corner
-[[macro]]
-name = "lvx_gather"
-lef = "build/lvx_gather/views/lvx_gather.lef"
-gds = "build/lvx_gather/layout/lvx_gather.gds"
-lib = { slow = "build/lvx_gather/views/lvx_gather_ss.lib", typical = "build/lvx_gather/views/lvx_gather_tt.lib", fast = "build/lvx_gather/views/lvx_gather_ff.lib" }
-
 # Scan ports in functional mode: inputs held at 0, chain outputs timed
 # like the rows they leave beside
 [[timing.port]]

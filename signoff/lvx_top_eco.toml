@@ -21,3 +21,13 @@ reason = "the ECO's two registers are new clock sinks"
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+# The partition as in the base. It is tested by the top's bench, so its
+# sign-off for this revision runs in the patched copy, with the patched RTL
+# and bench, into a report of its own.
+[[macro]]
+name = "lvx_gather"
+lef = "build/lvx_gather/views/lvx_gather.lef"
+gds = "build/lvx_gather/layout/lvx_gather.gds"
+lib = { slow = "build/lvx_gather/views/lvx_gather_ss.lib", typical = "build/lvx_gather/views/lvx_gather_tt.lib", fast = "build/lvx_gather/views/lvx_gather_ff.lib" }
+report = "build/signoff/lvx_gather_eco/report.json"
