@@ -285,10 +285,10 @@ review of the plan.
        signals under the rule in place of a select: 219 cells added, 2
        resized, none moved, and sign-off's slack check reads +3.1 ps at
        SS. On the base of runs 24 and 25 the same patch misses by 19.1 ps
-       at sign-off (pending), and the ECO revision has had no whole
-       sign-off.
+       at sign-off (pending after five tries), and its whole sign-off
+       (run 26) passes 25 checks.
      - ``make eco-patch``, ``eco-layout``, ``eco-bench`` on a scratch copy
-       (runs 21, 22, 23z, 24z, 25z)
+       (runs 21, 22, 23z, 24z, 25z, 26)
    * - DR-21
      - ``rst_n`` falls 300 ps after a ``clk`` edge in mid-job. The core's
        flops reset synchronously from a register behind the synchronizer,

@@ -253,26 +253,37 @@ Sign-off status
 Run 25 is the present base: ``make signoff`` from a clean checkout of
 commit d0fab72, which rebuilt run 24's layouts of both levels bit for bit
 (the RTL with the reset, register bridge, split and four-state repairs).
-The unit is not signed off.
+Run 26 ran the top's constraint audit, which run 25 had not finished, and
+the zip-rule ECO's whole sign-off on the same databases. The unit is not
+signed off.
 
 ==========================================  ==========================================
-Item                                        Result (run 25)
+Item                                        Result (runs 25 and 26)
 ==========================================  ==========================================
 sign-off of ``lvx_gather``                  SIGNOFF OPEN, 27 checks passed; its die
                                             area goal (8,005.4 against 7,970 um2) is
                                             a pending row
-sign-off of ``lvx_top``                     22 checks passed, slack, DRC, LVS,
-                                            equivalence, gate-level runs and mutants
-                                            among them; ``ir`` open on its ``tool:``
-                                            row; constraint audit not judged (the
-                                            run was stopped in it)
+sign-off of ``lvx_top``                     25 checks passed, slack, DRC, LVS,
+                                            equivalence, gate-level runs, mutants
+                                            and the clock, SDC and constraint audits
+                                            among them; ``ir`` and the audit's
+                                            exceptions item open on ``tool:`` rows
+sign-off of the zip-rule ECO                25 checks passed; setup at SS misses by
+                                            19.1 ps (pending), ``ir`` and exceptions
+                                            as for the base, levels and record
+                                            failed (run 26)
 project checks                              met, except the runs rate below
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Four of the open items are rows of the project's pending list
-(``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``, ``runs_rate`` and, for
-the ECO, ``lvx_top_eco:slack:setup/func/SS``), with their reasons. The top's ECO stage adds a late-clock buffer only while the
+Five of the open items are rows of the project's pending list
+(``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``,
+``lvx_top:exceptions:paths``, ``runs_rate`` and, for the ECO,
+``lvx_top_eco:slack:setup/func/SS``), with their reasons. The rows'
+false path through each partition's ``rst_n`` is needed by sign-off's
+slack check, which times those paths at -549.5 ps without it, while its
+constraint audit finds that it matches no path. The top's ECO stage adds a
+late-clock buffer only while the
 branch stays within 580 ps at its own reading, and the latest sink sees
 the clock 587.8 ps after the pin. Runs of short parents give 5.458 rows a
 cycle where the sustained workload gives 7.892 (Loei-LVX interface,
@@ -300,5 +311,5 @@ the document Zip-rule ECO. Its patch leaves the top's ports as they are.
 It adds two scan flops, one to each of chains 5 and 6, which then hold 400
 flops. On the base it adds 251 cells within the 300 allowed and passes
 its frozen, equivalence and LVS checks, but misses setup at SS by 19.1 ps
-at sign-off (run 25z), and its top drop reads 0.713% against 0.8%. It is
-not signed off.
+at sign-off (runs 25z and 26, five tries), and its top drop reads 0.713%
+against 0.8%. It is not signed off.

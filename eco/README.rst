@@ -125,8 +125,12 @@ Command                        What it does
                                routes the changed nets (``flow/eco_zip.tcl``),
                                then the final report and GDS in
                                ``build/eco/layout``
-``make eco-signoff``           sign-off of the ECO revision in the copy, with
-                               ``signoff/lvx_top_eco.toml``
+``make eco-signoff``           sign-off of the ECO revision in the copy: the
+                               partition with ``signoff/lvx_gather.toml``
+                               into ``build/signoff/lvx_gather_eco``, since
+                               the patched bench tests it, then the top with
+                               ``signoff/lvx_top_eco.toml``, whose levels
+                               check reads that report
 =============================  ================================================
 
 The patch builder takes the base's kept nets of each list's terms by name,

@@ -47,6 +47,9 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 25   lvx_top     sign-off       +3.9      0         +10.3      n/a       2    9,787.6
 25z  lvx_top     ECO, sign-off  -19.1     -0.310    +10.3      n/a       2    n/a
 25b  lvx_top     sign-off       -0.7      -0.001    +10.3      0         n/a  n/a
+26z  lvx_top     ECO, sign-off  -19.1     -0.310    +10.3      n/a       2    n/a
+26a  lvx_top     ECO, final     -20.8     -0.251    +3.4       n/a       2    n/a
+26b  lvx_top     global route   -88.3     -17.805   +2.4       n/a       n/a  n/a
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -106,3 +109,10 @@ the flow's final cell area; 25z is the ECO on it by sign-off's slack check
 run in a group of its checks. 25b is the top on a partition at the frozen
 area (attempt B of run 25), by sign-off's slack check alone, its register
 paths only; its overflow is the global route's.
+Run 26 signs off run 25's databases again: 26z is the ECO of 25z by its
+whole sign-off. 26a and 26b are tries at the ECO's setup miss that were
+not kept: 26a is the ECO stage with a round of buffers on the paths that
+still miss, by the stage's final report, and 26b the base with 60 ps of
+setup uncertainty on the registers behind the rule's gates in its repair
+stages, by its global route's report, where the detailed-route gate
+stopped it.

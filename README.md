@@ -11,20 +11,23 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 *The routed top of run 24 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: `make signoff` rebuilt both levels from a clean checkout of
-commit d0fab72 (run 25), and the unit is not signed off.** The layouts are
-run 24's, bit for bit. The partition's whole sign-off ended SIGNOFF OPEN:
+**Status: the unit is not signed off.** `make signoff` rebuilt both
+levels from a clean checkout of commit d0fab72 (run 25), giving run 24's
+layouts bit for bit, and run 26 signed off the same databases where run
+25 had not finished. The partition's whole sign-off ended SIGNOFF OPEN:
 27 checks passed, and only its die area goal is open (8,005.4 against the
-7,970 um2 frozen at RTL freeze, pending). The top's whole sign-off passed
-22 checks, among them slack (setup +3.9 ps at SS, hold +10.3 ps at FF),
-DRC, LVS, equivalence, gate-level runs, crossings, mutants and coverage,
-with `ir` open on its `tool:` row. That run was stopped by mistake during
-its constraint audit, which was then started alone on the same layout and had not ended when this work landed. The project's checks met all but
-the runs rate, a listed miss. The zip-rule ECO, built by the same run,
-adds 251 cells within the 300 allowed and passes its frozen, size,
-equivalence and LVS checks, but misses setup at SS by 19.1 ps at sign-off
-on the paths that the base leaves without margin (pending
-`lvx_top_eco:slack:setup/func/SS`).
+7,970 um2 frozen at RTL freeze, pending). The top passed 25 of its checks,
+among them slack (setup +3.9 ps at SS, hold +10.3 ps at FF), DRC, LVS,
+equivalence, gate-level runs, crossings, mutants, coverage and the clock,
+SDC and constraint audits. Its `ir` item and the audit's exceptions item
+are open on `tool:` rows: the audit finds that the false path through the
+partitions' `rst_n` to the rows matches no path, while the slack check
+times those paths at -549.5 ps without it. The project's checks met all
+but the runs rate, a listed miss. The zip-rule ECO adds 251 cells within
+the 300 allowed, and its whole sign-off (run 26) passed 25 checks, but it
+misses setup at SS by 19.1 ps on the paths that the base leaves without
+margin (pending `lvx_top_eco:slack:setup/func/SS`, five tries), and its
+levels check fails, as the next section says.
 
 ## Targets and results
 
@@ -44,9 +47,10 @@ on the paths that the base leaves without margin (pending
 | Top setup at SS, routed | 0 ps or more | func +3.9 ps; shift +313.3 ps | runs/25 (whole sign-off, slack check) |
 | Top hold, SS, TT, FF | 0 ps or more | +31.5, +17.9, +10.3 ps | runs/25 |
 | Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage | clean | clean | runs/25 (whole sign-off) |
-| Top constraint audit (clocks, sdc, constrained, exceptions) | clean | not judged in run 25: the whole run was stopped in it, and its rerun alone had not ended at landing; CI's early run passes sdc and constrained, with exceptions open on a `tool:` row | runs/25 |
+| Zip-rule ECO, whole sign-off | SIGNOFF PASS | FAIL: 25 checks passed; slack and `ir` open (pending); exceptions failed on the base's `tool:` fault, record for want of `--record`, levels on the base's partition report (run alone on the partition's run in the patched copy: open on its die area) | runs/26 |
+| Top constraint audit (clocks, sdc, constrained, exceptions) | clean | clocks, sdc and constrained pass; exceptions open on a `tool:` row (the rows' false path through the partitions' `rst_n`, which the slack check needs) | runs/26 (audit of run 25's top) |
 | Zip-rule ECO, cells added or moved | at most 300 | 251 added, 9 spares used, 0 resized, 0 moved; frozen check passed | runs/25z (sign-off's size and frozen checks) |
-| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/25z (miss, pending) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/25z, runs/26 (miss, pending) |
 | Zip-rule ECO, scan chains | at most 400 | chains 5 and 6 at 400; shift 0 of 600 bits wrong on all 60 | runs/25z (`make scan-top-eco`) |
 | Flat clock insertion and skew | 595 ps, 100 ps | base 587.8 ps, 68.8 ps at SS; ECO 587.6 ps, 68.9 ps | runs/25, runs/25z, `make clock-flat` |
 | Flat timing across the hierarchy, both modes | 0 ps or more | base func +4.8/+30.7 ps (SS), +165.1/+9.6 ps (FF), shift +313.3/+30.7 ps (SS), +615.1/+9.6 ps (FF), setup/hold; ECO func -19.1/+30.7 ps (SS, miss), shift +247.7/+30.7 ps (SS) | runs/25, runs/25z, `make flat-timing` |
@@ -62,18 +66,31 @@ estimates.
 
 - The zip-rule ECO does not meet timing on the repaired base (pending
   `lvx_top_eco:slack:setup/func/SS`). Its stage adds 251 cells (9 spares
-  used) within the 300 allowed, and its frozen, size, equivalence and LVS
-  checks pass, but setup at SS misses by 19.1 ps at sign-off on 44 ends,
-  from the offset stage and the length unit into the queue's counts, the
-  assigner's codes and the long counts (runs/25). Each of those paths takes
-  one gate of the rule (20 to 37 ps) where the base leaves 0 to 10 ps.
-  Three ways were tried: sizing on extracted wires (runs/24z), earlier
-  clocks for the launching registers in the base, which took the base to
-  -27.9 ps (runs/24), and base cells grown in place on the failing paths,
-  which gained 7 ps but left the router with shorts to the neighbours'
-  pins, as in run 23 (runs/25). Closing it needs margin in the base, which
-  is a new layout of the base. Its checks ran in groups, not as a whole
-  sign-off, and its constraint audit was not run.
+  used) within the 300 allowed, but setup at SS misses by 19.1 ps at
+  sign-off on 44 ends, from the offset stage and the length unit into the
+  queue's counts, the assigner's codes and the long counts (runs/25). Each
+  of those paths takes one gate of the rule (20 to 37 ps) where the base
+  leaves 0 to 10 ps. Five ways were tried:
+  - sizing on extracted wires (runs/24z)
+  - earlier clocks for the launching registers in the base, which took the
+    base to -27.9 ps (runs/24)
+  - base cells grown in place on the failing paths, which gained 7 ps but
+    left the router with shorts to the neighbours' pins (runs/25)
+  - buffers on the nets of the paths that still miss, with every base cell
+    held, which gained 7.5 ps for 157 buffers and took the ECO to 408 cells
+    (runs/26)
+  - 60 ps of setup uncertainty on the registers behind the rule's gates in
+    the base's repair stages, after which the base's global route missed
+    by 88.3 ps (runs/26)
+
+  The ECO therefore goes on from run 25z's database, which is not signed
+  off. Its whole sign-off (runs/26) passed 25 checks. Besides slack, `ir`
+  and exceptions stand on the base's `tool:` faults, `record` failed
+  because that run was started without `--record`, and `levels` read the
+  base's partition report, which the patched RTL makes stale. The
+  partition is now signed off again in the patched copy for the ECO, and
+  the levels check then reads its open die area goal, as the base's does.
+  No whole run of the ECO has followed that change.
 - The partition's die is 8,005.4 um2 against the 7,970 um2 frozen at RTL
   freeze (pending `lvx_gather:goals:die_area_um2`). The rows' reset gate
   grew its netlist, and the floorplan rounds the outline to one width step
@@ -81,16 +98,20 @@ estimates.
   top: one width step less left the top's global route 114.9 ps short
   (runs/24), and rows taken off the height left the top 0.7 ps short at
   sign-off (runs/25).
-- The top's constraint audit (clocks, sdc, constrained, exceptions) was not
-  judged on this layout. Run 25's whole sign-off was stopped by mistake
-  in it after 2 h 10 min, and the audit started again alone had not ended
-  when this work landed. The last audit that ended is run 23's, on the
-  constraints before the reset repairs.
-- CI's early sign-off of the top leaves its exceptions item open on a
-  `tool:` row (`early/lvx_top:exceptions:paths`). With ideal clocks the
-  timer traces no path through the partition view's arcs from `rst_n` to
-  the rows, so the false path through them matches nothing there, while
-  the whole run's slack check needs it (runs/25).
+- The top's constraint audit fails its exceptions item on the false path
+  through each partition's `rst_n` to the rows: it matches no path there,
+  while sign-off's slack check, without it, reads -549.5 ps on those paths
+  (runs/25), and the same timer by hand finds 4,160 path ends for its
+  filter (runs/26). This is a `tool:` row for both revisions
+  (`lvx_top:exceptions:paths`, `lvx_top_eco:exceptions:paths`), and
+  `make proof` backs the path as false.
+- An early sign-off of the top in a build that holds the partition's routed
+  views leaves its exceptions item open on a `tool:` row
+  (`early/lvx_top:exceptions:paths`). With ideal clocks the timer traces no
+  path through the views' arcs from `rst_n` to the rows, so the false path
+  through them matches nothing there, while the whole run's slack check
+  needs it (runs/25). CI's early run, which builds no partition views,
+  passes the item with a note (runs/26).
 - The drop test still changes under the rule: a parent with an empty
   configured list is dropped rather than queued with count 0, because the
   assigner cannot take count-0 entries, which the Loei-LVX architecture plan
@@ -146,7 +167,7 @@ estimates.
 | `make runs-rate` | the bench's runs job against the interface's rate floor |
 | `make eco-copy eco-bench eco-synth` | the zip-rule patch applied to a copy, its bench under both rules, its synthesis |
 | `make eco-patch eco-layout eco-views` | the zip-rule ECO on the routed top: netlist patch checked by simulation, placement, repair and routing of the changed nets, GDS and views (`eco/README.rst`) |
-| `make eco-signoff` | sign-off of the ECO revision, run in the patched copy |
+| `make eco-signoff` | sign-off of the ECO revision in the patched copy: the partition, which the patched bench tests, then the top |
 | `make scan-top`, `make scan-top-eco` | scan shift through all 60 chains of the routed top of each revision, with a copy that has one chain cut, which must fail on it alone |
 
 `build/` holds every result and can be a link to a scratch disk. The tools
@@ -175,8 +196,8 @@ size of every file.
 The zip-rule ECO's top is collected in the same way with `make handoff
 HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
 `build/handoff/eco/lvx_top/`, which `make eco-layout eco-views` build.
-The ECO revision collected this way is run 23z's; its manifest lists 13
-files.
+The hand-offs collected last (run 26) are run 25's base, 12 files for
+each level, and run 25z's ECO top, 12 files.
 
 Note that the kit has one set of extraction rules, so the three SPEF files
 of a level carry the same wires.
