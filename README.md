@@ -27,7 +27,7 @@ but the runs rate, a listed miss. The zip-rule ECO adds 251 cells within
 the 300 allowed, and its whole sign-off (run 26) passed 25 checks, but it
 misses setup at SS by 19.1 ps on the paths that the base leaves without
 margin (pending `lvx_top_eco:slack:setup/func/SS`, five tries), and its
-levels check fails, as the next section says.
+levels check fails, as the open items below say.
 
 ## Targets and results
 
@@ -47,8 +47,8 @@ levels check fails, as the next section says.
 | Top setup at SS, routed | 0 ps or more | func +3.9 ps; shift +313.3 ps | runs/25 (whole sign-off, slack check) |
 | Top hold, SS, TT, FF | 0 ps or more | +31.5, +17.9, +10.3 ps | runs/25 |
 | Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage | clean | clean | runs/25 (whole sign-off) |
-| Zip-rule ECO, whole sign-off | SIGNOFF PASS | FAIL: 25 checks passed; slack and `ir` open (pending); exceptions failed on the base's `tool:` fault, record for want of `--record`, levels on the base's partition report (run alone on the partition's run in the patched copy: open on its die area) | runs/26 |
 | Top constraint audit (clocks, sdc, constrained, exceptions) | clean | clocks, sdc and constrained pass; exceptions open on a `tool:` row (the rows' false path through the partitions' `rst_n`, which the slack check needs) | runs/26 (audit of run 25's top) |
+| Zip-rule ECO, whole sign-off | SIGNOFF PASS | FAIL: 25 checks passed; slack and `ir` open (pending); exceptions failed on the base's `tool:` fault, record for want of `--record`, levels on the base's partition report (run alone on the partition's run in the patched copy: open on its die area) | runs/26 |
 | Zip-rule ECO, cells added or moved | at most 300 | 251 added, 9 spares used, 0 resized, 0 moved; frozen check passed | runs/25z (sign-off's size and frozen checks) |
 | Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/25z, runs/26 (miss, pending) |
 | Zip-rule ECO, scan chains | at most 400 | chains 5 and 6 at 400; shift 0 of 600 bits wrong on all 60 | runs/25z (`make scan-top-eco`) |
