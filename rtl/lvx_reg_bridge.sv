@@ -117,8 +117,10 @@ module lvx_reg_bridge
     end
   end
 
-  // Both resets clear the acknowledge at once
-  assign reg_ack = acknowledge && rst_n && core_up;
+  // Both resets clear the acknowledge at once. An acknowledge held through
+  // a core reset shows again only once the core runs, since with a slow clk
+  // our copy of the pin is released well before the core leaves reset.
+  assign reg_ack = acknowledge && rst_n && core_running;
 
   // Request fields, stable while the request is high
   always_ff @(posedge reg_clk) begin

@@ -1272,6 +1272,38 @@ module lvx_tb;
       u_host.read_expect(ADDR_PARENTS, 32'h0, $sformatf("PARENTS after a slow core reset in cycle %0d of a read", cycle));
     end
 
+    // The reset falls after reg_ack has risen but before the host has seen
+    // it, so the host holds reg_req through the reset. The acknowledge must
+    // not show again before the core has left reset, which the reg_ack rule
+    // at clk edges checks, and then carries data 0.
+    for (int unsigned delay_ns = 1; delay_ns <= 7; delay_ns += 3) begin
+      lvx_access_t result;
+      string where;
+
+      where = $sformatf("slow core reset %0d ns after reg_ack rose", delay_ns);
+      set_register(ADDR_PARENTS, 32'h0000_0321);
+      fork
+        u_host.access(0, ADDR_PARENTS, '0, result);
+        begin
+          @(posedge reg_ack);
+          #(delay_ns * 1ns);
+          rst_n = 1'b0;
+          #(300ns);
+          @(posedge clk);
+          #(1ns);
+          rst_n = 1'b1;
+          shadow_reset();
+        end
+      join
+      if (!result.done)
+        fail($sformatf("%s: no acknowledge", where));
+      else if (!result.core_reset)
+        fail($sformatf("%s: the host saw the acknowledge before the reset", where));
+      else if (result.rdata !== 32'h0)
+        fail($sformatf("%s: the read of PARENTS gave 0x%08h, not 0", where, result.rdata));
+      u_host.read_expect(ADDR_PARENTS, 32'h0, $sformatf("PARENTS after a %s", where));
+    end
+
     u_clocks.restore_period();
     wait_clk(4);
     u_host.timing_on = 1;
