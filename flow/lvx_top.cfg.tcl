@@ -185,14 +185,16 @@ set eco(opt_config) {-area_per_period 20}
 # left_before, ahead and staged, the load lanes' want and ready flops and
 # the offset port's ready. A branch takes another buffer of about skew_step ps only while its
 # latest clock arrival at SS stays within latest_clock, since two buffers
-# took left_before to 612.8 ps of flat insertion against 595 (run 19).
+# took left_before to 612.8 ps of flat insertion against 595 (run 19). The
+# flat check reads the stage's latest arrival within 1 ps, so 592 keeps 3 ps
+# of the limit.
 set eco(late_clock) {u_assigner.left_before* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
 set eco(skew_keep) 60
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
 set eco(skew_step) 30
-set eco(latest_clock) 580
+set eco(latest_clock) 592
 # Early clocks for the length unit's state and the expansion's lane fields,
 # which launch the longest paths from the deepest leaves: a register moves
 # one buffer up the tree where its outputs miss early_need ps and its inputs
