@@ -472,6 +472,19 @@ def main():
     for net, value in base_values.items():
         if not isinstance(net, tuple) and original(net) and canonical(value) in wanted and usable(value):
             duplicates[canonical(value)].append(net)
+    # The first net found with a signal's value may agree with it on the
+    # first draw alone while another net carries it on both
+    def confirmed_net(name):
+        found = lookup(table, signals[name])
+        if found and confirmed(found[0], name):
+            return found
+        for net in duplicates.get(canonical(signals[name]), []):
+            if confirmed(net, name):
+                return net, bool(base_values[net] & 1) != bool(signals[name] & 1)
+        if found:
+            print(f"{found[0]} carries {name} on the first draw only")
+        return None
+
     with open(os.path.join(arguments.out, "signals.txt"), "w") as listing:
         for name in sorted(signals):
             found = lookup(table, signals[name])
@@ -520,10 +533,7 @@ def main():
         for kept in kept_base_nets(name):
             if base_values.get(kept) == signals[name]:
                 return kept, False
-        found = lookup(table, signals[name])
-        if found and not confirmed(found[0], name):
-            print(f"{found[0]} carries {name} on the first draw only")
-            found = None
+        found = confirmed_net(name)
         match = re.fullmatch(r"list_long(\d)_(\d)", name)
         if not found and match and has_net(f"high_differs{match.group(1)}_{match.group(2)}") \
                 and has_net(f"low_wraps{match.group(1)}_{match.group(2)}"):
@@ -556,8 +566,7 @@ def main():
     replacements = {}
 
     def has_net(name):
-        found = lookup(table, signals[name])
-        return found is not None and confirmed(found[0], name)
+        return confirmed_net(name) is not None
 
     def move_signal(name, replacement, complement=None):
         """Hand the loads of a signal's base net to its new version, through
@@ -567,8 +576,7 @@ def main():
         the new version's complement in one gate: the loads of a base
         inverter of the signal then take it, and the inverter is left
         without loads."""
-        found = lookup(table, signals[name])
-        if not found or not confirmed(found[0], name):
+        if not confirmed_net(name):
             skipped.append(name)
             return
         replacements[name] = replacement
