@@ -202,6 +202,43 @@ proc net_loads {net} {
   }
   return $loads
 }
+
+# A net is static when only the rule bit and the job's list count set it
+proc static_net {net {depth 0}} {
+  global zip static_seen
+  set name [$net getName]
+  if {[info exists static_seen($name)]} {
+    return $static_seen($name)
+  }
+  set static 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set register 0
+    foreach pattern $zip(static_registers) {
+      if {[string match $pattern [$inst getName]]} {
+        set register 1
+      }
+    }
+    if {$register} {
+      set static 1
+    } elseif {![$master isSequential] && ![$master isBlock] && $depth < 12} {
+      set static 1
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set source [$input getNet]
+        if {$source eq "NULL" || [$source isSpecial] || ![static_net $source [expr {$depth + 1}]]} {
+          set static 0
+          break
+        }
+      }
+    }
+  }
+  set static_seen($name) $static
+  return $static
+}
+
 set tree_buffers {}
 set drivers $eco_cells
 foreach reg [get_cells -quiet u_front.u_regfile.job_zip*] { lappend drivers [sta::sta_to_db_inst $reg] }
@@ -210,17 +247,22 @@ foreach dbinst $drivers {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[llength [net_loads $net]] <= $zip(max_fanout)} continue
+    set load_count [llength [net_loads $net]]
+    if {$load_count <= $zip(max_fanout) && ($load_count <= $zip(static_fanout) || ![static_net $net])} continue
     set kind [regsub {x[0-9p]+f?_ASAP7.*} [[$dbinst getMaster] getName] {}]
-    if {[[$dbinst getMaster] isSequential]} {
+    set sequential [[$dbinst getMaster] isSequential]
+    if {!$sequential && [dict exists $zip(strong) $kind]} {
+      $dbinst swapMaster [[ord::get_db] findMaster [dict get $zip(strong) $kind]]
+    }
+    # A register, or a gate whose static net has many loads, drives the
+    # tree through a root buffer beside it
+    if {$sequential || ($load_count > $zip(max_fanout) && [static_net $net])} {
       lassign [$dbinst getLocation] x y
       set root [insert_buffer -buffer_cell $zip(root_buffer) -net [get_nets [$net getName]] \
         -location [list [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}]] -buffer_name eco_zip_root -net_name eco_zip_root]
       lappend tree_buffers $root
       set root_db [sta::sta_to_db_inst $root]
       foreach it [$root_db getITerms] { if {[$it isOutputSignal]} { set net [$it getNet] } }
-    } elseif {[dict exists $zip(strong) $kind]} {
-      $dbinst swapMaster [[ord::get_db] findMaster [dict get $zip(strong) $kind]]
     }
     set loads [net_loads $net]
     set groups [split_loads $loads $zip(max_fanout)]

@@ -219,12 +219,16 @@ set zip(hold_margin) 5
 # Spare gates that a new cell of the same kind takes within its reach in um
 set zip(spares) spare_*
 set zip(spare_reach) 20
-# Static nets of the change (the rule bit, the configured lists) with more
-# than max_fanout loads get a strong driver (root buffer after a register,
-# or the strong form of an inverter, buffer, OR2 or NAND2) and a tree of tree_buffer by
-# place. Sizing after routing may change the base's cells on the worst
+# New nets with more than max_fanout loads, and static nets of the change
+# (those that only the rule bit and the configured lists set) with more than
+# static_fanout, get a tree of tree_buffer by place and a strong driver: the
+# strong form of an inverter, buffer, OR2 or NAND2, and a root buffer after
+# a register or after the gate of a static net with more than max_fanout
+# loads. Sizing after routing may change the base's cells on the worst
 # path_count paths that miss.
 set zip(max_fanout) 10
+set zip(static_fanout) 4
+set zip(static_registers) {u_front.u_regfile.job_zip* u_front.u_regfile.job_lists*}
 set zip(tree_buffer) BUFx6f_ASAP7_75t_L
 set zip(root_buffer) BUFx12f_ASAP7_75t_L
 set zip(strong) {INV INVx6_ASAP7_75t_L BUF BUFx6f_ASAP7_75t_L OR2 OR2x6_ASAP7_75t_L NAND2 NAND2x2_ASAP7_75t_SL}
