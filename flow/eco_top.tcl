@@ -147,6 +147,9 @@ global_route -start_incremental
 # reserve as well, it resized 12 cells and gained 1.5 ps (run 21), so the
 # reserve stays with the repairs after the tree and on the global route.
 set_opt_config {*}$eco(opt_config)
+# Slew and load first, on the extracted wires, where one hold buffer drove
+# its loads at 388 ps of slew against 320 (run 28)
+repair_design
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_remap
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
