@@ -309,12 +309,16 @@ review of the plan.
        and never done. A read forwarded just before the fall completed
        during the reset with the old value. The bridge saw a core reset only
        through the core's synchronized active flag, two to three
-       ``reg_clk`` edges late.
+       ``reg_clk`` edges late. With ``clk`` at 25 ns and ``rst_n`` falling
+       just after ``reg_ack`` rose, before the host saw it, ``reg_ack``
+       rose again two ``reg_clk`` edges after the pin rose, while the core
+       was still in reset.
      - high
      - The bridge has its own ``reg_clk`` synchronizer of ``rst_n`` and
        takes the core as running only while that is released and the
-       active flag is high.
-     - ``resets`` (run 24)
+       active flag is high. It starts, completes and acknowledges a
+       request only while the core runs.
+     - ``resets`` (runs 24 and 28)
    * - DR-23
      - One beat over rows 0 (tile 0, bank 0), 600 (tile 1, bank 0) and
        1,100 to 1,199 (tile 2) left as three pieces, 0x01, 0x02 and 0x1c.

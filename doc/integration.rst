@@ -6,9 +6,8 @@ partitions and five memories inside. The chip places eight copies of it,
 one for each query pipeline. Each copy takes column loads and offsets from
 its decoder at the south edge, gives rows to its column writer at the north
 edge, and has its register port on the west edge. The outline is
-415.872 x 166.32 um, 69,168 um2. The figures below are run 25's, the
-present base with the reset repairs, unless another run is named (see
-Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
+415.872 x 166.32 um, 69,168 um2. The figures below are run 28's, the
+present base, unless another run is named (see Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
 the protocol at each port is given in the Loei-LVX interface.
 
 Views
@@ -59,39 +58,41 @@ Clocks
 Each clock pin feeds the unit's own tree. The insertion below is measured
 from the pin, flat over every register and macro clock pin of the unit, at
 SS with derates, by ``make clock-flat`` on the netlist and parasitics of
-run 25's whole sign-off of the top. Skew is the spread of
+run 28's whole sign-off of the top. Skew is the spread of
 the nominal arrivals (Loei-LVX project checks, section Flat timing and
 clock).
 
 ===========  ====================  ==========  ========  ========  ========  =======
 Clock        Period                Pin         Earliest  Mean      Latest    Skew
 ===========  ====================  ==========  ========  ========  ========  =======
-``clk``      943 ps, 10 ns in      south, M5   446.2 ps  505.9 ps  587.8 ps  68.8 ps
+``clk``      943 ps, 10 ns in      south, M5   459.6 ps  518.9 ps  601.5 ps  67.5 ps
              shift
-``reg_clk``  10 ns, asynchronous   west, M4    171.3 ps  186.2 ps  202.3 ps  6.3 ps
+``reg_clk``  10 ns, asynchronous   west, M4    130.8 ps  142.3 ps  153.2 ps  2.5 ps
              to ``clk``
 ===========  ====================  ==========  ========  ========  ========  =======
 
-The limits are 595 ps of insertion and 100 ps of skew, and both clocks
-meet them. The partitions' sinks see ``clk`` at most 551.9 ps after the
-pin, and the latest sink of all is a staged code register of the assigner,
+The limits are 595 ps of insertion and 100 ps of skew. Both clocks meet
+the skew limit, and ``clk`` misses the insertion limit by 6.5 ps (pending
+``clock_flat``). The partitions' sinks see ``clk`` at most 566.8 ps after
+the pin, and the latest sink of all is a count register of the queue,
 which the top's ECO stage clocks one buffer late. The same stage clocks
 the length unit's state and some lane fields of the expansion one buffer
 early. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and the
-top meets setup at SS by 3.9 ps with it, so clock jitter beyond that
-uncertainty leaves no margin.
+top meets setup at SS by 12.6 ps with it, so clock jitter beyond that
+uncertainty leaves little margin.
 
 Every port budget counts from the mean clock arrival at the top's own
-registers, not from the pin. The unit's mean is 505.9 ps after the pin,
-515.0 ps at the top's own sinks and 497.5 to 508.9 ps in the partitions. The decoder and the writer must
-therefore clock their registers about 500 ps after the copy's ``clk`` pin.
+registers, not from the pin. The unit's mean is 518.9 ps after the pin,
+524.5 ps at the top's own sinks and 510.7 to 522.9 ps in the partitions.
+The decoder and the writer must therefore clock their registers about
+520 ps after the copy's ``clk`` pin.
 Either the spine reaches the copy's pin that much earlier than the
 neighbouring logic, or the neighbouring logic's branch gets that much more
 delay. Any difference from the mean counts against the budgets below.
 
 ``reg_clk`` meets ``clk`` only in the register bridge's synchronizers, so
 it needs no balance with ``clk``. Its budgets count from its own mean
-arrival, 186.2 ps after the pin.
+arrival, 142.3 ps after the pin.
 
 Resets
 ------
@@ -250,44 +251,46 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 25 is the present base: ``make signoff`` from a clean checkout of
-commit d0fab72, which rebuilt run 24's layouts of both levels bit for bit
-(the RTL with the reset, register bridge, split and four-state repairs).
-Run 26 ran the top's constraint audit, which run 25 had not finished, and
-the zip-rule ECO's whole sign-off on the same databases. The unit is not
-signed off.
+Run 28 is the present base. The register bridge shows an acknowledge held
+through a core reset again only once the core runs, so the top was
+synthesized and laid out again, on run 25's partition, whose netlist did
+not change. The steps of ``make signoff`` were run one at a time, and the
+two top sign-offs partly side by side. The unit is not signed off.
 
 ==========================================  ==========================================
-Item                                        Result (runs 25 and 26)
+Item                                        Result (run 28)
 ==========================================  ==========================================
 sign-off of ``lvx_gather``                  SIGNOFF OPEN, 27 checks passed; its die
                                             area goal (8,005.4 against 7,970 um2) is
                                             a pending row
-sign-off of ``lvx_top``                     25 checks passed, slack, DRC, LVS,
-                                            equivalence, gate-level runs, mutants
-                                            and the clock, SDC and constraint audits
-                                            among them; ``ir`` and the audit's
-                                            exceptions item open on ``tool:`` rows
-sign-off of the zip-rule ECO                25 checks passed; setup at SS misses by
-                                            19.1 ps (pending), ``ir`` and exceptions
-                                            as for the base, levels and record
-                                            failed (run 26)
-project checks                              met, except the runs rate below
+sign-off of ``lvx_top``                     SIGNOFF OPEN, 26 checks passed, slack,
+                                            DRC, LVS, equivalence, gate-level runs,
+                                            mutants and the clock, SDC and
+                                            constraint audits among them; ``ir``,
+                                            the audit's exceptions item and levels
+                                            open on pending rows
+sign-off of the zip-rule ECO                in two groups, 22 checks passed; setup at
+                                            SS misses by 16.7 ps (pending), ``ir``
+                                            and levels as for the base; constraint
+                                            audit not finished at landing
+project checks                              met, except the flat clock insertion
+                                            (601.5 against 595 ps), the top's drop
+                                            (0.809% against 0.8%) and the runs rate
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Five of the open items are rows of the project's pending list
+Seven of the open items are rows of the project's pending list
 (``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``,
-``lvx_top:exceptions:paths``, ``runs_rate`` and, for the ECO,
-``lvx_top_eco:slack:setup/func/SS``), with their reasons. The rows'
-false path through each partition's ``rst_n`` is needed by sign-off's
-slack check, which times those paths at -549.5 ps without it, while its
-constraint audit finds that it matches no path. The top's ECO stage adds a
-late-clock buffer only while the
-branch stays within 580 ps at its own reading, and the latest sink sees
-the clock 587.8 ps after the pin. Runs of short parents give 5.458 rows a
-cycle where the sustained workload gives 7.892 (Loei-LVX interface,
-section The rate).
+``lvx_top:exceptions:paths``, ``clock_flat``, ``ir_top``, ``runs_rate``
+and, for the ECO, ``lvx_top_eco:slack:setup/func/SS``), with their
+reasons. The rows' false path through each partition's ``rst_n`` is needed
+by sign-off's slack check, which times those paths at -549.5 ps without it
+(run 25), while its constraint audit finds that it matches no path. The
+top's ECO stage adds a late-clock buffer while the branch reads at most
+30 ps under 592 ps before the buffer, and the latest sink then sees the
+clock 601.5 ps after the pin on sign-off's parasitics. Runs of short
+parents give 5.458 rows a cycle where the sustained workload gives 7.892
+(Loei-LVX interface, section The rate).
 
 Of the other limits in the README's Open items, two concern the chip. The
 router leaves two M4 spacing markers between the obstructions of
@@ -308,8 +311,8 @@ reset, as the interface's section Resets during a transfer allows.
 
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.
-It adds two scan flops, one to each of chains 5 and 6, which then hold 400
-flops. On the base it adds 251 cells within the 300 allowed and passes
-its frozen, equivalence and LVS checks, but misses setup at SS by 19.1 ps
-at sign-off (runs 25z and 26, five tries), and its top drop reads 0.713%
-against 0.8%. It is not signed off.
+It adds two scan flops, one to each of chains 1 and 3, which then hold 400
+flops. On run 28's base it adds 246 cells within the 300 allowed and
+passes its frozen, equivalence, LVS and DRC checks, but misses setup at SS
+by 16.7 ps at sign-off (run 28z, seven tries over runs 24 to 28), and its
+top drop reads 0.823% against 0.8%. It is not signed off.

@@ -205,3 +205,16 @@ counts and the assigner's codes (run 24z). That base leaves those paths
 no margin. ``make signoff`` gave the same layout again (run 25z), whose
 frozen, size, equivalence, LVS and structure checks pass and whose slack
 check reads the same -19.1 ps (pending ``lvx_top_eco:slack:setup/func/SS``).
+
+Run 28's base differs in one term of the register bridge, and its
+synthesis took another shape. The patch builder then had to look past the
+first base net with a signal's value for one that also carries it on the
+second draw, and the patch has 186 cells for the rule's edits. The rule's
+static selects (the rule bit and the configured lists) now reach the base
+through trees: a static net of more than four loads gets one, and its gate
+a root buffer once it has more than ten. The stage adds 246 cells, uses 10
+spares and gives 167 base cells another threshold voltage in place, with
+none moved (run 28z). Its frozen, size, equivalence, LVS and DRC checks
+pass, and sign-off's slack check reads -16.7 ps at SS on 201 endpoints,
+the worst of them from the static selects into the length unit's state
+and the queue's starts (pending ``lvx_top_eco:slack:setup/func/SS``).

@@ -186,8 +186,8 @@ set eco(opt_config) {-area_per_period 20}
 # the offset port's ready. A branch takes another buffer of about skew_step ps only while its
 # latest clock arrival at SS stays within latest_clock, since two buffers
 # took left_before to 612.8 ps of flat insertion against 595 (run 19). The
-# flat check reads the stage's latest arrival within 1 ps, so 592 keeps 3 ps
-# of the limit.
+# arrival is read before the new buffer's net is routed, and sign-off's
+# parasitics read up to 9.4 ps more at the flat check (run 28).
 set eco(late_clock) {u_assigner.left_before* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
 set eco(skew_keep) 60

@@ -17,16 +17,29 @@ lvx_gather,wire_length_um,171263
 lvx_top,bench_rows_per_cycle,7.892
 lvx_top,bench_runs_rows_per_cycle,5.458
 lvx_top,bench_whole_tile_rows_per_cycle,4.968
-lvx_top,cell_area_um2,9769.68
+lvx_top,cell_area_um2,10030.2
 lvx_top,core_area_um2,67912
 lvx_top,die_area_um2,69167.8
-lvx_top,excepted_endpoints,5259
-lvx_top,exceptions,14
-lvx_top,hold_slack_ns,0.010535
+lvx_top,excepted_endpoints,5292
+lvx_top,exceptions,16
+lvx_top,hold_slack_ns,0.010517
 lvx_top,max_delays_ns,0.943
 lvx_top,period_ns,0.943
-lvx_top,power_mw,376.026
-lvx_top,setup_slack_ns,0.011362
-lvx_top,synth_cells,51077
-lvx_top,timed_endpoints,37349
-lvx_top,wire_length_um,1.24843e+06
+lvx_top,power_mw,377.179
+lvx_top,setup_slack_ns,0.012613
+lvx_top,synth_cells,52002
+lvx_top,timed_endpoints,37400
+lvx_top,wire_length_um,1.27168e+06
+lvx_top_eco,bench_rows_per_cycle,7.892
+lvx_top_eco,bench_runs_rows_per_cycle,5.458
+lvx_top_eco,bench_whole_tile_rows_per_cycle,4.968
+lvx_top_eco,cell_area_um2,10058.6
+lvx_top_eco,core_area_um2,67912
+lvx_top_eco,die_area_um2,69167.8
+lvx_top_eco,eco_cells,246
+lvx_top_eco,hold_slack_ns,0.010517
+lvx_top_eco,period_ns,0.943
+lvx_top_eco,power_mw,377.216
+lvx_top_eco,setup_slack_ns,-0.016704
+lvx_top_eco,synth_cells,51605
+lvx_top_eco,wire_length_um,1.2756e+06

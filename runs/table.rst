@@ -50,6 +50,11 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 26z  lvx_top     ECO, sign-off  -19.1     -0.310    +10.3      n/a       2    n/a
 26a  lvx_top     ECO, final     -20.8     -0.251    +3.4       n/a       2    n/a
 26b  lvx_top     global route   -88.3     -17.805   +2.4       n/a       n/a  n/a
+28a  lvx_top     sign-off       -2.0      -0.004    +10.5      n/a       2    10,030.8
+28b  lvx_top     sign-off       +12.2     0         +10.5      n/a       2    n/a
+28   lvx_gather  sign-off       +82.9     0         +9.2       n/a       0    2,199.8
+28   lvx_top     sign-off       +12.6     0         +10.5      n/a       2    10,030.2
+28z  lvx_top     ECO, sign-off  -16.7     -0.755    +10.5      n/a       2    n/a
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -116,3 +121,10 @@ still miss, by the stage's final report, and 26b the base with 60 ps of
 setup uncertainty on the registers behind the rule's gates in its repair
 stages, by its global route's report, where the detailed-route gate
 stopped it.
+Run 28 is the base with the register bridge's held acknowledge repaired:
+28a and 28b are the top's first two layouts, by sign-off's slack check
+(28a's with the router's markers and the flow's final cell area; 28b's
+whole sign-off was stopped after it failed the electrical check on one
+slew). Run 28's partition is run 25's layout signed off again, and its top
+and 28z, the zip-rule ECO on it, were signed off in the patched copy.
+

@@ -9,68 +9,88 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
 
-*The routed top of run 24 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
+*The routed top of run 28 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the unit is not signed off.** `make signoff` rebuilt both
-levels from a clean checkout of commit d0fab72 (run 25), giving run 24's
-layouts bit for bit, and run 26 signed off the same databases where run
-25 had not finished. The partition's whole sign-off ended SIGNOFF OPEN:
-27 checks passed, and only its die area goal is open (8,005.4 against the
-7,970 um2 frozen at RTL freeze, pending). The top passed 25 of its checks,
-among them slack (setup +3.9 ps at SS, hold +10.3 ps at FF), DRC, LVS,
-equivalence, gate-level runs, crossings, mutants, coverage and the clock,
-SDC and constraint audits. Its `ir` item and the audit's exceptions item
-are open on `tool:` rows: the audit finds that the false path through the
-partitions' `rst_n` to the rows matches no path, while the slack check
-times those paths at -549.5 ps without it. The project's checks met all
-but the runs rate, a listed miss. The zip-rule ECO adds 251 cells within
-the 300 allowed, and its whole sign-off (run 26) passed 25 checks, but it
-misses setup at SS by 19.1 ps on the paths that the base leaves without
-margin (pending `lvx_top_eco:slack:setup/func/SS`, five tries), and its
-levels check fails, as the open items below say.
+**Status: the unit is not signed off.** Run 28 laid the top out again
+after one more repair of the register bridge (an acknowledge held through
+a core reset now shows again only once the core runs), on run 25's
+partition, whose netlist did not change. The partition's sign-off ended
+SIGNOFF OPEN: 27 checks passed, and only its die area goal is open
+(8,005.4 against the 7,970 um2 frozen at RTL freeze, pending). The top's
+whole sign-off ended SIGNOFF OPEN for the first time since run 23: 26
+checks passed, among them slack (setup +12.6 ps at SS, hold +10.5 ps at
+FF), DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage
+and the clock, SDC and constraint audits, and `ir`, the audit's exceptions
+item and levels are open on pending rows. The project's own checks miss
+the flat clock insertion (601.5 against 595 ps) and the top's drop (0.809%
+against 0.8%), both pending, besides the listed runs rate.
+The zip-rule ECO on the new base adds 246 cells within the 300 allowed and
+passes its frozen, equivalence, LVS and DRC checks, but misses setup at SS
+by 16.7 ps (pending `lvx_top_eco:slack:setup/func/SS`), as the open items
+below say.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/25, sign-off's bench, both levels and the ECO |
-| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/25 |
-| Partition setup at SS, 943 ps | 0 ps or more | +82.9 ps | runs/25 (partition's whole sign-off) |
-| Partition hold, SS, TT, FF | 0 ps or more | +30.7, +17.2, +9.2 ps (func); +9.2 ps (shift, FF) | runs/25 |
-| Partition die area | at most 7,970 um2 | 8,005.4 um2 (63.27 x 126.53 um), 0.45% over (pending) | runs/25 |
-| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/25 (`make scan-chains`) |
-| Partition static IR drop | at most 1.2% | 0.476% | runs/25 |
-| Partition DRC, LVS, equivalence, gate-level runs, constraint audit | clean | clean; 27 checks passed, the die area goal open | runs/25 |
-| Top clk flops (chains) | at most 4,400 | 4,399 (synthesis; 4,392 in chains 0 to 10, since the core's reset synchronizer and five reset registers have no scan twin); the ECO adds 2 | runs/25 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 50,902 (synthesis), 51,428 for the patched RTL | runs/25 |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/25 |
-| Top setup at SS, routed | 0 ps or more | func +3.9 ps; shift +313.3 ps | runs/25 (whole sign-off, slack check) |
-| Top hold, SS, TT, FF | 0 ps or more | +31.5, +17.9, +10.3 ps | runs/25 |
-| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage | clean | clean | runs/25 (whole sign-off) |
-| Top constraint audit (clocks, sdc, constrained, exceptions) | clean | clocks, sdc and constrained pass; exceptions open on a `tool:` row (the rows' false path through the partitions' `rst_n`, which the slack check needs) | runs/26 (audit of run 25's top) |
-| Zip-rule ECO, whole sign-off | SIGNOFF PASS | FAIL: 25 checks passed; slack and `ir` open (pending); exceptions failed on the base's `tool:` fault, record for want of `--record`, levels on the base's partition report (run alone on the partition's run in the patched copy: open on its die area) | runs/26 |
-| Zip-rule ECO, cells added or moved | at most 300 | 251 added, 9 spares used, 0 resized, 0 moved; frozen check passed | runs/25z (sign-off's size and frozen checks) |
-| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -19.1 ps (func, 44 ends), +247.7 ps (shift); hold +31.8, +17.9, +10.3 ps | runs/25z, runs/26 (miss, pending) |
-| Zip-rule ECO, scan chains | at most 400 | chains 5 and 6 at 400; shift 0 of 600 bits wrong on all 60 | runs/25z (`make scan-top-eco`) |
-| Flat clock insertion and skew | 595 ps, 100 ps | base 587.8 ps, 68.8 ps at SS; ECO 587.6 ps, 68.9 ps | runs/25, runs/25z, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | base func +4.8/+30.7 ps (SS), +165.1/+9.6 ps (FF), shift +313.3/+30.7 ps (SS), +615.1/+9.6 ps (FF), setup/hold; ECO func -19.1/+30.7 ps (SS, miss), shift +247.7/+30.7 ps (SS) | runs/25, runs/25z, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.52%, base 15.97%, ECO 16.13% | runs/25, runs/25z, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.10% on both revisions (partition current at one node, `tool:` rows, runs 18 to 25z); own check with 5 mW at each 256x128 memory: base 0.696% VDD, 0.671% VSS, split 1.171%; ECO 0.713% VDD, 0.684% VSS, split 1.189% | runs/25, runs/25z, `make ir-top ir-split` |
-| Scan shift, top, all 60 chains | no wrong bit | base and ECO 0 of 600 wrong on each chain | runs/25, runs/25z, `make scan-top`, `make scan-top-eco` |
-| Four-state reset check | no unknown control output | RTL and synthesized top 0 unknown in 1,810 samples each | runs/25, `make xcheck`, `make xcheck-netlist` |
+| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/28, sign-off's bench, both levels and the ECO |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/28 |
+| Partition setup at SS, 943 ps | 0 ps or more | +82.9 ps | runs/28 (partition's whole sign-off, run 25's layout) |
+| Partition hold, SS, TT, FF | 0 ps or more | +30.7, +17.2, +9.2 ps (func); +9.2 ps (shift, FF) | runs/28 |
+| Partition die area | at most 7,970 um2 | 8,005.4 um2 (63.27 x 126.53 um), 0.45% over (pending) | runs/28 |
+| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/28 (`make scan-chains`) |
+| Partition static IR drop | at most 1.2% | 0.476% | runs/28 |
+| Partition DRC, LVS, equivalence, gate-level runs, constraint audit | clean | clean; 27 checks passed, the die area goal open | runs/28 |
+| Top clk flops (chains) | at most 4,400 | 4,401 (synthesis; 4,394 in chains 0 to 10, since the core's reset synchronizer and five reset registers have no scan twin); the ECO adds 2 | runs/28 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 52,011 (synthesis), 51,614 for the patched RTL | runs/28 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/28 |
+| Top setup at SS, routed | 0 ps or more | func +12.6 ps; shift +170.2 ps | runs/28 (whole sign-off, slack check) |
+| Top hold, SS, TT, FF | 0 ps or more | +32.0, +17.6, +10.5 ps | runs/28 |
+| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage | clean | clean | runs/28 (whole sign-off) |
+| Top constraint audit (clocks, sdc, constrained, exceptions) | clean | clocks, sdc and constrained pass; exceptions open on a `tool:` row (the rows' false path through the partitions' `rst_n`, which the slack check needs) | runs/28 (whole sign-off) |
+| Zip-rule ECO, sign-off | SIGNOFF PASS | not signed off: in two groups, 22 checks passed and slack open (pending), `ir` and `levels` open on the base's rows; constraint audit not finished at landing | runs/28z |
+| Zip-rule ECO, cells added or moved | at most 300 | 246 added, 10 spares used, 167 base cells given another threshold voltage in place, 0 moved; frozen check passed | runs/28z (sign-off's size and frozen checks) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -16.7 ps (func, 201 ends), +140.5 ps (shift); hold +32.0, +17.6, +10.5 ps | runs/28z (miss, pending) |
+| Zip-rule ECO, scan chains | at most 400 | chains 1 and 3 at 400; shift 0 of 600 bits wrong on all 60 | runs/28z (`make scan-top-eco`) |
+| Flat clock insertion and skew | 595 ps, 100 ps | base 601.5 ps (miss, pending `clock_flat`), 67.5 ps at SS; ECO 601.5 ps (miss), 67.2 ps | runs/28, runs/28z, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | base func +12.6/+30.7 ps (SS), +164.9/+9.6 ps (FF), shift +170.2/+30.7 ps (SS), +539.6/+9.6 ps (FF), setup/hold; ECO func -16.7/+30.7 ps (SS, miss), shift +140.5/+30.7 ps (SS) | runs/28, runs/28z, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 1.52%, base 17.14%, ECO 17.49% | runs/28, runs/28z, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.10% on both revisions (partition current at one node, `tool:` rows, runs 18 to 28z); own check with 5 mW at each 256x128 memory: base 0.809% VDD (miss, pending `ir_top`), 0.778% VSS, split not computed; ECO 0.823% VDD (miss), 0.792% VSS | runs/28, runs/28z, `make ir-top ir-split` |
+| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 wrong on each chain; ECO 0 of 600 wrong on each chain | runs/28, runs/28z, `make scan-top`, `make scan-top-eco` |
+| Four-state reset check | no unknown control output | RTL and synthesized top 0 unknown in 1,810 samples each | runs/28, `make xcheck`, `make xcheck-netlist` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The zip-rule ECO does not meet timing on the repaired base (pending
-  `lvx_top_eco:slack:setup/func/SS`). Its stage adds 251 cells (9 spares
-  used) within the 300 allowed, but setup at SS misses by 19.1 ps at
-  sign-off on 44 ends, from the offset stage and the length unit into the
-  queue's counts, the assigner's codes and the long counts (runs/25). Each
-  of those paths takes one gate of the rule (20 to 37 ps) where the base
-  leaves 0 to 10 ps. Five ways were tried:
+- Run 28's base misses two of the project's own checks, both listed in
+  `signoff/pending` with their causes:
+  - The flat clock check reads 601.5 ps of insertion against 595 ps
+    (`clock_flat`), at a queue count register that the top's ECO stage
+    clocks one buffer late for the zip-rule ECO. The stage bounds the
+    branch by the arrival that it reads before the new buffer's net is
+    routed, and sign-off's parasitics read 9.4 ps more.
+  - The top's drop with 5 mW at each 256x128 memory reads 0.809% on VDD
+    against 0.8% (`ir_top`). Run 28's synthesis gave the top 10,217 SLVT
+    cells against run 25's 7,574, and its cells draw 87.1 against 84.0 mW. The
+    split check runs the same analysis first and was not computed.
+
+  Run 28 laid the top out again for one term of the register bridge, and
+  synthesis took another shape (52,011 cells against 50,902), so these
+  figures moved with it (runs/28).
+- The zip-rule ECO does not meet timing (pending
+  `lvx_top_eco:slack:setup/func/SS`). On run 28's base its stage adds 246 cells (10 spares
+  used) within the 300 allowed, and setup at SS misses by 16.7 ps at
+  sign-off on 201 ends (runs/28). The worst paths start at the rule's
+  static selects, the `job_lists` and `job_zip` registers, whose trees and
+  gates reach the base's logic about 420 ps after their clock. The paths
+  from the offset stage and the length unit through one gate of the rule
+  into the queue's counts and the assigner's codes miss as on run 25's
+  base, which left them 0 to 10 ps. Trees for the static nets took the
+  stage's own reading from -47.7 to -40.5 ps on run 28's second try, and
+  placing the static gates by their drivers made it worse (runs/28).
+  Earlier tries, on the base of runs 24 and 25:
   - sizing on extracted wires (runs/24z)
   - earlier clocks for the launching registers in the base, which took the
     base to -27.9 ps (runs/24)
@@ -83,14 +103,8 @@ estimates.
     the base's repair stages, after which the base's global route missed
     by 88.3 ps (runs/26)
 
-  The ECO therefore goes on from run 25z's database, which is not signed
-  off. Its whole sign-off (runs/26) passed 25 checks. Besides slack, `ir`
-  and exceptions stand on the base's `tool:` faults, `record` failed
-  because that run was started without `--record`, and `levels` read the
-  base's partition report, which the patched RTL makes stale. The
-  partition is now signed off again in the patched copy for the ECO, and
-  the levels check then reads its open die area goal, as the base's does.
-  No whole run of the ECO has followed that change.
+  The ECO therefore goes on from run 28z's database, which is not signed
+  off.
 - The partition's die is 8,005.4 um2 against the 7,970 um2 frozen at RTL
   freeze (pending `lvx_gather:goals:die_area_um2`). The rows' reset gate
   grew its netlist, and the floorplan rounds the outline to one width step
@@ -129,7 +143,7 @@ estimates.
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
   centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
-  19, 21, 23, 24 and 25). `scripts/ir_top` stands in: it spreads each
+  19, 21, 23, 24, 25 and 28). `scripts/ir_top` stands in: it spreads each
   partition's current over its pin straps, counts the top's own cells with
   5 mW at each 256x128 memory against 0.8%, and the vias into each
   partition for the split (`make ir-top`, `make ir-split`).
@@ -142,7 +156,7 @@ estimates.
 - The register bridge at a slow `clk`, far below the interface's clock
   rate:
   - It passes the bench's stale-acknowledge sweep with `clk` at 25 ns and
-    fails it at 32 and 40 ns (three seeds each, run 24's RTL).
+    fails it at 32 and 40 ns (three seeds each, run 28's RTL).
   - With a `clk` period over two thirds of the `reg_clk` period (6.6 ns), a
     request raised while the core is still closing the previous access
     waits in the bridge, and a core reset in that wait does not cancel it:
@@ -196,8 +210,8 @@ size of every file.
 The zip-rule ECO's top is collected in the same way with `make handoff
 HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
 `build/handoff/eco/lvx_top/`, which `make eco-layout eco-views` build.
-The hand-offs collected last (run 26) are run 25's base, 12 files for
-each level, and run 25z's ECO top, 12 files.
+The hand-offs collected last (run 28) are run 28's base, 12 files for
+each level, and run 28z's ECO top, 12 files.
 
 Note that the kit has one set of extraction rules, so the three SPEF files
 of a level carry the same wires.
