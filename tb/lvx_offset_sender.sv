@@ -21,6 +21,9 @@ module lvx_offset_sender
   bit ready_allowed;
   int unsigned accepted;
   bit finished[int unsigned];
+  int unsigned cycle;
+  int unsigned first_taken[int unsigned];
+  int unsigned last_taken[int unsigned];
 
   initial begin
     off_valid = 1'b0;
@@ -34,6 +37,7 @@ module lvx_offset_sender
     trace = $test$plusargs("trace");
     ready_allowed = 0;
     accepted = 0;
+    cycle = 0;
   end
 
   function automatic void seed(bit [63:0] value);
@@ -80,6 +84,7 @@ module lvx_offset_sender
   end
 
   always @(posedge clk) begin
+    cycle++;
     if (rst_n) begin
       if (checks_on && off_ready === 1'b1 && !ready_allowed)
         fail("off_ready is high while no started job takes offsets");
@@ -92,6 +97,8 @@ module lvx_offset_sender
                    off_last, beat.fault, off_data[31:0], off_data[63:32], off_data[95:64], off_data[127:96],
                    off_data[159:128], off_data[191:160], off_data[223:192], off_data[255:224]);
         accepted++;
+        if (!first_taken.exists(beat.job_index)) first_taken[beat.job_index] = cycle;
+        last_taken[beat.job_index] = cycle;
         if (beat.final_beat) begin
           ready_allowed = 0;
           finished[beat.job_index] = 1;

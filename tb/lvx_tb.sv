@@ -626,6 +626,7 @@ module lvx_tb;
     $display("FIGURE whole_tile_rows_per_cycle %0.3f", rate);
 
     test_rate_floor();
+    test_offset_pace();
   endtask
 
   // The floor of 7.8 rows a cycle in section The rate of the Loei-LVX
@@ -661,6 +662,34 @@ module lvx_tb;
     note($sformatf("rate-floor: %0d rows in %0d beats over %0d cycles, %0.3f rows a cycle", u_checker.last_rows,
                    u_checker.last_beats, u_checker.last_cycles, rate));
     if (rate < 7.8) fail($sformatf("rate-floor: %0.3f rows a cycle, the interface guarantees 7.8", rate));
+  endtask
+
+  // Offset intake of a job of one list against the length unit's pace
+  task automatic test_offset_pace();
+    lvx_job job;
+    lvx_launch launch;
+    int unsigned lengths[$];
+    int unsigned beats;
+    int unsigned limit;
+    int unsigned cycles;
+
+    // Eight rows in every 64th parent, so that the queue never holds the
+    // length unit back, and a lane that loads no tiles
+    for (int unsigned p = 0; p < 4095; p++) lengths.push_back(p % 64 == 0 ? 8 : 0);
+    job = job_from_lengths("offset-pace", 1, 1, lengths, 0);
+    job.modes[0] = modes(MODE_POSITION, MODE_NONE, MODE_NONE, MODE_NONE);
+    summary(job);
+    u_writer.set_off();
+    launch = queue_plain(job);
+    configure(job);
+    start_job(launch);
+    wait_job(launch);
+
+    beats = (job.parents + 8) / 8;
+    cycles = u_offsets.last_taken[launch.index] - u_offsets.first_taken[launch.index] + 1;
+    limit = 2 * beats;
+    note($sformatf("offset-pace: %0d offset beats taken in %0d cycles, limit %0d", beats, cycles, limit));
+    if (cycles > limit) fail($sformatf("offset-pace: %0d offset beats took %0d cycles, limit %0d", beats, cycles, limit));
   endtask
 
   // sparse: empty parents, split beats, skipped tiles, DR-04
