@@ -349,6 +349,11 @@ module lvx_tb;
 
   task automatic run_job(lvx_job job);
     lvx_launch launch;
+    run_kept(job, launch);
+  endtask
+
+  // The same, giving back the launch for checks on the job's figures
+  task automatic run_kept(lvx_job job, output lvx_launch launch);
     launch = queue_plain(job);
     configure(job);
     start_job(launch);
@@ -647,10 +652,7 @@ module lvx_tb;
     summary(job);
     u_decoder.set_priority(1, 0, 2, 3);
     u_writer.set_off();
-    launch = queue_plain(job);
-    configure(job);
-    start_job(launch);
-    wait_job(launch);
+    run_kept(job, launch);
 
     // Conditions of the rate section
     if (launch.expected.pieces != launch.expected.decisions)
@@ -666,12 +668,10 @@ module lvx_tb;
 
   // Offset intake of a job of one list against the length unit's pace
   task automatic test_offset_pace();
+    int unsigned lengths[$];
+    int unsigned beats, cycles, limit;
     lvx_job job;
     lvx_launch launch;
-    int unsigned lengths[$];
-    int unsigned beats;
-    int unsigned limit;
-    int unsigned cycles;
 
     // Eight rows in every 64th parent, so that the queue never holds the
     // length unit back, and a lane that loads no tiles
@@ -680,10 +680,7 @@ module lvx_tb;
     job.modes[0] = modes(MODE_POSITION, MODE_NONE, MODE_NONE, MODE_NONE);
     summary(job);
     u_writer.set_off();
-    launch = queue_plain(job);
-    configure(job);
-    start_job(launch);
-    wait_job(launch);
+    run_kept(job, launch);
 
     beats = (job.parents + 8) / 8;
     cycles = u_offsets.last_taken[launch.index] - u_offsets.first_taken[launch.index] + 1;
@@ -932,10 +929,7 @@ module lvx_tb;
     fill_columns(job, random, 80);
     summary(job);
     u_writer.set_off();
-    launch = queue_plain(job);
-    configure(job);
-    start_job(launch);
-    wait_job(launch);
+    run_kept(job, launch);
 
     // Pass 1 needs no split, row_stop stays low and lane 0 loads both of its
     // tiles during pass 0. It may take one cycle a beat, the peak in section
