@@ -666,7 +666,8 @@ module lvx_tb;
     if (rate < 7.8) fail($sformatf("rate-floor: %0.3f rows a cycle, the interface guarantees 7.8", rate));
   endtask
 
-  // Offset intake of a job of one list against the length unit's pace
+  // Offset intake against the pace of two cycles a beat, in jobs of one,
+  // two and three lists
   task automatic test_offset_pace();
     int unsigned lengths[$];
     int unsigned beats, cycles, limit;
@@ -676,17 +677,20 @@ module lvx_tb;
     // Eight rows in every 64th parent, so that the queue never holds the
     // length unit back, and a lane that loads no tiles
     for (int unsigned p = 0; p < 4095; p++) lengths.push_back(p % 64 == 0 ? 8 : 0);
-    job = job_from_lengths("offset-pace", 1, 1, lengths, 0);
-    job.modes[0] = modes(MODE_POSITION, MODE_NONE, MODE_NONE, MODE_NONE);
-    summary(job);
     u_writer.set_off();
-    run_kept(job, launch);
+    for (int unsigned list_field = 1; list_field <= 3; list_field++) begin
+      job = job_from_lengths($sformatf("offset-pace-%0d", list_field), list_field, 1, lengths, 0);
+      job.modes[0] = modes(MODE_POSITION, MODE_NONE, MODE_NONE, MODE_NONE);
+      summary(job);
+      run_kept(job, launch);
 
-    beats = (job.parents + 8) / 8;
-    cycles = u_offsets.last_taken[launch.index] - u_offsets.first_taken[launch.index] + 1;
-    limit = 2 * beats;
-    note($sformatf("offset-pace: %0d offset beats taken in %0d cycles, limit %0d", beats, cycles, limit));
-    if (cycles > limit) fail($sformatf("offset-pace: %0d offset beats took %0d cycles, limit %0d", beats, cycles, limit));
+      beats = job.lists() * ((job.parents + 8) / 8);
+      cycles = u_offsets.last_taken[launch.index] - u_offsets.first_taken[launch.index] + 1;
+      limit = 2 * beats;
+      note($sformatf("%s: %0d offset beats taken in %0d cycles, limit %0d", job.name, beats, cycles, limit));
+      if (cycles > limit)
+        fail($sformatf("%s: %0d offset beats took %0d cycles, limit %0d", job.name, beats, cycles, limit));
+    end
   endtask
 
   // sparse: empty parents, split beats, skipped tiles, DR-04
