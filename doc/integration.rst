@@ -156,7 +156,7 @@ against both clocks there, because it also shifts chain 11.
 
 Sign-off's slack check met every port budget in both modes. The partitions'
 ports lie inside the unit. Their budgets are derived in Partition port
-budgets, and the flat timing covers both levels together (setup +4.8 ps
+budgets, and the flat timing covers both levels together (setup +12.6 ps
 and hold +30.7 ps at SS, hold +9.6 ps at FF, functional mode).
 
 Power
@@ -175,10 +175,12 @@ power on the workload bench, TT               375.8 mW, 349.3 mW of it in the
                                               partitions and memories (run 18)
 power of one partition                        77.5 mW
 static drop in the partition (sign-off)       0.476%, limit 1.2%
-static drop of the top's own cells, 5 mW at   0.696% ``VDD``, 0.671% ``VSS``,
-each 256x128 memory                           limit 0.8%
+static drop of the top's own cells, 5 mW at   0.809% ``VDD`` (a miss), 0.778%
+each 256x128 memory                           ``VSS``, limit 0.8%
 static drop across the vias into partitions   0.473%, limit 0.8%
-static drop of both levels                    1.171%, limit 2%
+static drop of both levels                    not computed (a miss): the check
+                                              stops on the top's miss first;
+                                              limit 2%
 ============================================  ==================================
 
 A copy thus draws about 0.54 A on the workload, and eight copies about

@@ -89,9 +89,10 @@ one offset a cycle, and sets ``OFFSET_ERR``. In the normal case the lengths
 are plain differences, parents of count 0 are dropped, and up to four entries
 are pushed into the queue in that cycle.
 
-A beat holds eight parents, so the length unit uses one beat of each
-configured list every two cycles. The port takes at least one beat every two
-cycles. That keeps up with a job of one list, because list 1's register
+A beat holds eight parents. While the length unit does not wait for queue
+space, a long-count register or a clamped half, it uses one beat of each
+configured list every two cycles, and the port takes at least one beat every
+two cycles. That keeps up with a job of one list, because list 1's register
 stages a second beat, which moves into list 0 as list 0 empties. With two
 or three lists the length unit waits for the port.
 

@@ -153,7 +153,9 @@ estimates.
   interface allows, by the reasoning in the bench README, which also says
   what that leaves unshown (positions above bit 20, and the partition's own
   load order, which only its ports show).
-- The offset port's pace, one beat every two cycles, is judged by the
+- The offset port's pace, one beat every two cycles while the length unit
+  does not wait for queue space, a long-count register or a clamped half,
+  is judged by the
   bench's `offset-pace` jobs of one, two and three lists. Two index faults
   in the port's choice of a free register pass every bench run. They change
   no port, by the reasoning in the bench README.
