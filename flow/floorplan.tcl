@@ -51,6 +51,14 @@ if {$level eq "lvx_gather"} {
   set steps [expr {round(($width - $floorplan(width_rest)) / $floorplan(width_step))}]
   set width [expr {$floorplan(width_rest) + $steps * $floorplan(width_step)}]
   set height [expr {round($aspect * $width / $floorplan(height_step)) * $floorplan(height_step)}]
+
+  # Rows come off the height while the die passes the outline frozen at RTL
+  # freeze; the width, and with it the pins' tracks, stays
+  if {[info exists floorplan(max_area)]} {
+    while {$width * $height > $floorplan(max_area) + 1e-6} {
+      set height [expr {$height - $floorplan(height_step)}]
+    }
+  }
 } else {
   # Height from the partitions and the band, width from the outline's ratio
   set block_master [$db findMaster $floorplan(block)]

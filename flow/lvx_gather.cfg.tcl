@@ -26,6 +26,8 @@ set floorplan(width_step) 0.144
 set floorplan(width_rest) 0.054
 set floorplan(height_step) 0.048
 set floorplan(site) asap7sc7p5t
+# Die area frozen at RTL freeze (the partition's limits file, goal die_area_um2)
+set floorplan(max_area) 7970.0
 
 # Banks in two mirrored pairs of columns, two banks high, centred in height
 set macros(bank) fakeregfile_128x64
