@@ -75,3 +75,17 @@ set_max_delay 943 -ignore_clock_latency -from [all_registers -clock reg_clk] -to
 set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Static selects
+# The job's list count, and the zip-rule revision's rule bit, are copied at
+# START and hold until the next START. In the cycle in which they change,
+# job_start is high and no part of the unit reads them: the offset port takes
+# no beat and the length unit and the assigner do no work. Their paths into
+# the rest of the unit therefore have two periods, and hold stays at the
+# same edge. The paths back into their own enable muxes keep one period.
+# make static-check shows the claim on the RTL: unknown or inverted values
+# in that cycle change no output, and in the next cycle they do.
+set static_selects [get_cells -quiet {u_front.u_regfile.job_lists* u_front.u_regfile.job_zip*}]
+set static_loads [delete_from_list [all_registers] $static_selects]
+set_multicycle_path 2 -setup -from $static_selects -to $static_loads
+set_multicycle_path 1 -hold -from $static_selects -to $static_loads

@@ -1,0 +1,308 @@
+// Static selects across a START, in four states. The job's list count (and,
+// with LVX_ZIP defined, the zip-rule revision's rule bit) is copied at START
+// and holds until the next START, and the constraints time the paths from
+// those registers over two clock periods. This bench runs a fixed series of
+// jobs and, with +inject, replaces the values that the logic sees for one
+// cycle after each START: unknown (+inject=x) or inverted (+inject=flip),
+// starting +late cycles after the cycle in which job_start is high. Every
+// output must stay known, no transfer may stall, and the trace of rows and
+// register reads is folded into a hash, which tools/checks.mk compares with
+// the run without injection.
+`timescale 1ns/1ps
+module lvx_static_tb;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
+
+  logic off_valid;
+  logic off_ready;
+  logic [255:0] off_data;
+  logic [1:0] off_list;
+  logic off_last;
+
+  logic ld_tvalid;
+  logic ld_tready;
+  logic [1023:0] ld_tdata;
+  logic [15:0] ld_tuser;
+  logic [1:0] ld_tdest;
+  logic ld_tlast;
+  logic [3:0] ld_want;
+
+  logic row_valid;
+  logic [7:0] row_mask;
+  logic [2047:0] row_data;
+  logic [31:0] row_null;
+  logic row_last;
+  logic [1:0] row_pass;
+  logic row_stop;
+
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic scan_en;
+  logic [59:0] scan_in;
+  logic [59:0] scan_out;
+
+  string inject = "none";
+  int late = 0;
+  int jobs = 24;
+  int unknown = 0;
+  int stalls = 0;
+  int injected = 0;
+  int row_beats = 0;
+  longint unsigned hash = 64'hcbf29ce484222325;
+  bit watching = 0;
+  string phase = "reset";
+
+  lvx_top dut (.*);
+
+  always #0.4715 clk = !clk;
+  always #5 reg_clk = !reg_clk;
+
+  function automatic void fold(input logic [63:0] word);
+    hash = (hash ^ word) * 64'h100000001b3;
+  endfunction
+
+  // Outputs known at every clock once both resets have acted; each row beat
+  // goes into the hash whole
+  always @(posedge clk) begin
+    if (watching) begin
+      logic [52:0] outputs;
+      #0.1;
+      outputs = {off_ready, ld_tready, ld_want, row_valid, row_mask, row_last, row_pass, reg_ack, row_null, ^row_data,
+                 reg_ack === 1'b0 ? 1'b0 : ^reg_rdata};
+      if ($isunknown(outputs)) begin
+        unknown++;
+        if (unknown < 10) begin
+          $display("STATIC unknown output in %s at %0t: %b", phase, $time, outputs);
+        end
+      end else if (row_valid) begin
+        row_beats++;
+        fold({row_mask, row_last, row_pass, row_null, 21'd0});
+        for (int word = 0; word < 32; word++) begin
+          fold(row_data[64*word +: 64]);
+        end
+      end
+    end
+  end
+
+  // The injection, one cycle long, after each START
+  logic [1:0] lists_seen;
+`ifdef LVX_ZIP
+  logic zip_seen;
+`endif
+  always @(posedge clk) begin
+    #0.1;
+    if (inject != "none" && dut.u_front.u_regfile.job_start === 1'b1) begin
+      repeat (late) begin
+        @(posedge clk);
+        #0.1;
+      end
+      lists_seen = dut.u_front.job_lists;
+`ifdef LVX_ZIP
+      zip_seen = dut.u_front.job_zip;
+`endif
+      if (inject == "x") begin
+        force dut.u_front.job_lists = 2'bxx;
+`ifdef LVX_ZIP
+        force dut.u_front.job_zip = 1'bx;
+`endif
+      end else begin
+        force dut.u_front.job_lists = ~lists_seen;
+`ifdef LVX_ZIP
+        force dut.u_front.job_zip = ~zip_seen;
+`endif
+      end
+      injected++;
+      @(posedge clk);
+      #0.1;
+      release dut.u_front.job_lists;
+`ifdef LVX_ZIP
+      release dut.u_front.job_zip;
+`endif
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] rdata);
+    int waited;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 50);
+    rdata = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      stalls++;
+      $display("STATIC no reg_ack for address 0x%02h in %s at %0t", address, phase, $time);
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 50);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  // Offsets of every configured list, groups of eight, in list order
+  task automatic send_offsets(input int parents, input int lists, input int offsets[3][$]);
+    int groups;
+    groups = (parents + 1 + 7) / 8;
+    for (int g = 0; g < groups; g++) begin
+      for (int list = 0; list < lists; list++) begin
+        int waited;
+        @(negedge clk);
+        for (int j = 0; j < 8; j++) begin
+          int index;
+          index = 8 * g + j;
+          if (index > parents) index = parents;
+          off_data[32*j +: 32] = offsets[list][index];
+        end
+        off_list = 2'(list);
+        off_last = g == groups - 1;
+        off_valid = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (off_ready !== 1'b1 && waited < 2000);
+        if (off_ready !== 1'b1) begin
+          stalls++;
+          $display("STATIC offset beat of group %0d list %0d not taken in %s at %0t", g, list, phase, $time);
+        end
+      end
+    end
+    @(negedge clk);
+    off_valid = 1'b0;
+  endtask
+
+  // One job: lane 0 in POSITION mode in every pass and the other lanes
+  // NONE, so that no tile is loaded, and the rule bit in CTRL bit 1, which
+  // the base ignores
+  task automatic run_job(input int number, input int parents, input int lists, input int passes, input bit zip,
+                         input int offsets[3][$]);
+    logic [31:0] status;
+    logic [31:0] beats;
+    int polls;
+
+    phase = $sformatf("job %0d", number);
+    register_write(8'h08, 32'(parents));
+    register_write(8'h0C, 32'(lists) | 32'(passes - 1) << 4);
+    for (int pass = 0; pass < 4; pass++) begin
+      register_write(8'h10 + 8'(4 * pass), 32'h0000_0005);
+    end
+    // The first offset beat waits at the port before START, so that the
+    // port takes it as soon as the job is under way
+    fork
+      send_offsets(parents, lists, offsets);
+      register_write(8'h00, {30'd0, zip, 1'b1});
+    join
+    polls = 0;
+    do begin
+      register_access(1'b0, 8'h04, '0, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 400);
+    register_access(1'b0, 8'h20, '0, beats);
+    if (status[1] !== 1'b1) begin
+      stalls++;
+    end
+    if ($isunknown({status, beats})) begin
+      unknown++;
+    end
+    fold({status, beats});
+    $display("STATIC %s: %0d parents, %0d lists, %0d passes, rule bit %0d, STATUS %b, BEATS %0d", phase, parents,
+             lists, passes, zip, status[5:0], beats);
+  endtask
+
+  initial begin
+    int seed;
+    void'($value$plusargs("inject=%s", inject));
+    void'($value$plusargs("late=%d", late));
+    void'($value$plusargs("jobs=%d", jobs));
+    if (inject != "none" && inject != "x" && inject != "flip") begin
+      $fatal(1, "STATIC +inject=%s: none, x or flip", inject);
+    end
+    seed = 7;
+    void'($urandom(seed));
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    off_valid = 1'b0;
+    off_data = '0;
+    off_list = '0;
+    off_last = 1'b0;
+    ld_tvalid = 1'b0;
+    ld_tdata = '0;
+    ld_tuser = '0;
+    ld_tdest = '0;
+    ld_tlast = 1'b0;
+    row_stop = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    #80;
+    reg_rst_n = 1'b1;
+    #0.2;
+    rst_n = 1'b1;
+    #40;
+    watching = 1;
+    repeat (200) @(posedge clk);
+
+    // The list count and the rule bit change from job to job; each list
+    // gives every parent 0 to 9 elements, so that the longest and the
+    // shortest list differ
+    for (int job = 0; job < jobs; job++) begin
+      int offsets[3][$];
+      int parents;
+      int lists;
+      int passes;
+      bit zip;
+      lists = 1 + job % 3;
+      zip = job % 4 >= 2;
+      passes = job % 5 == 4 ? 2 : 1;
+      parents = 1 + $urandom_range(0, 40);
+      for (int list = 0; list < 3; list++) begin
+        int total;
+        total = 16 * list;
+        for (int p = 0; p <= parents; p++) begin
+          offsets[list].push_back(total);
+          total += $urandom_range(0, 9);
+        end
+      end
+      run_job(job, parents, lists, passes, zip, offsets);
+    end
+    repeat (100) @(posedge clk);
+    watching = 0;
+
+    $display("STATIC inject %s late %0d: %0d jobs, %0d injections, %0d row beats, %0d unknown samples, %0d stalls, hash %016h",
+             inject, late, jobs, injected, row_beats, unknown, stalls, hash);
+    if (unknown == 0 && stalls == 0 && (inject == "none" || injected == jobs)) begin
+      $display("STATIC RUN CLEAN");
+    end else begin
+      $error("STATIC RUN FAILED");
+    end
+    $finish;
+  end
+
+endmodule
