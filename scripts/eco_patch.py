@@ -659,18 +659,18 @@ def main():
             zip_lists[list_index] = cell(CELLS["and2"], A=zip_high, B=configured[list_index])
         return cell(CELLS["xnor" if inverted else "xor"], A=compare, B=zip_lists[list_index])
     # The new registers: a clock leaf, scan enable and chain place of a
-    # register of the same unit
-    def scan_followers(name):
-        net = base.instances[name][1]["QN"][0]
-        return [(instance, pin) for instance, pin in base_simulator.sinks.get(net, []) if pin == "SI"]
-    # Each new register goes after the first such register whose chain
-    # still has room, so that no chain grows past its limit
+    # register of the same unit. Each goes into the chain just ahead of the
+    # first such register whose chain still has room: it takes that
+    # register's scan input and drives it. The net from the chain's previous
+    # flop may run through buffers and inverters that repair shared with
+    # logic, so the place ahead of a scan input is the one that every chain
+    # has.
     chain_of, chain_length = read_chains(arguments.chains)
     taken = set()
     for name in new_registers:
         neighbour_name = next((candidate for candidate in sorted(base_simulator.registers)
                                if candidate.lstrip("\\").startswith(arguments.neighbour)
-                               and candidate not in taken and len(scan_followers(candidate)) == 1
+                               and candidate not in taken and "SI" in base.instances[candidate][1]
                                and chain_length.get(chain_of.get(plain_name(candidate)), arguments.max_chain)
                                < arguments.max_chain), None)
         if neighbour_name is None:
@@ -679,12 +679,12 @@ def main():
         chain = chain_of[plain_name(neighbour_name)]
         chain_length[chain] += 1
         neighbour_master, neighbour_pins = base.instances[neighbour_name]
-        followers = scan_followers(neighbour_name)
-        print(f"{name} after {neighbour_name} on its clock leaf, in chain {chain}, now {chain_length[chain]} flops")
+        scan_input = neighbour_pins["SI"][0]
+        print(f"{name} ahead of {neighbour_name} on its clock leaf, in chain {chain}, now {chain_length[chain]} flops")
         data = realize(patched_simulator.endpoints[f"reg:{name}/D"])
         patch.new_cell(SCAN_FLOP, {"CLK": neighbour_pins["CLK"][0], "SE": neighbour_pins["SE"][0],
-                                   "SI": neighbour_pins["QN"][0], "D": data, "QN": register_outputs[name]}, name=name)
-        patch.moves.append((neighbour_pins["QN"][0], register_outputs[name], followers))
+                                   "SI": scan_input, "D": data, "QN": register_outputs[name]}, name=name)
+        patch.moves.append((scan_input, register_outputs[name], [(neighbour_name, "SI")]))
 
     sections = {"registers": len(patch.cells)}
     def clamped_net(position, list_index, bit, check=False):
