@@ -29,7 +29,7 @@ TOP_CHECK_INPUTS :=
 endif
 
 .PHONY: signoff-scripts signoff-scripts-selftest flat-timing clock-flat slvt-share ir-top ir-split \
-  floorplan-figures scan-chains xcheck xcheck-netlist xcheck-selftest runs-rate
+  floorplan-figures scan-chains xcheck xcheck-netlist xcheck-selftest static-check runs-rate
 
 SIGNOFF_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split floorplan-figures scan-chains xcheck xcheck-netlist runs-rate
 
@@ -139,6 +139,35 @@ xcheck:
 	@$(call xcheck_sim,.) > $(CHECKS)/xcheck/xcheck.log 2>&1; status=$$?; \
 	  grep -E 'XCHECK|error|Error' $(CHECKS)/xcheck/xcheck.log | head -20; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/xcheck.log
+
+# Static selects across a START (sdc/lvx_top.func.sdc, section Static
+# selects): the run without injection, then unknown and inverted values in
+# the cycle of each START, each of which must end clean with the same trace
+# hash. The same injection one cycle later is the check's bad input and must
+# fail. $(1) the tree to run, $(2) its defines, $(3) the log folder
+static_sim = $(POPPY) sim -f $(1)/rtl/files.f -f $(1)/rtl/models.f -v $(XCHECK_CELLS) $(2) $(1)/tb/lvx_static_tb.sv \
+  --top lvx_static_tb --seed 1 --threads 2 --build-threads 2
+define static_runs
+	@mkdir -p $(3)
+	@failed=0; \
+	for run in none:0 x:0 flip:0 x:1; do \
+	  inject=$${run%:*}; late=$${run#*:}; log=$(3)/$${inject}_$${late}.log; \
+	  $(call static_sim,$(1),$(2)) +inject=$$inject +late=$$late > $$log 2>&1; status=$$?; \
+	  line=$$(grep -m1 '^STATIC inject' $$log); hash=$$(printf '%s' "$$line" | grep -o 'hash [0-9a-f]*'); \
+	  clean=$$([ $$status -eq 0 ] && grep -q '^STATIC RUN CLEAN' $$log && echo 1 || echo 0); \
+	  if [ $$late = 0 ] && [ -z "$$hash" ]; then echo "FAIL $$inject at START: no trace in $$log"; failed=1; \
+	  elif [ $$late = 0 ] && [ $$inject = none ]; then reference=$$hash; \
+	    if [ $$clean = 1 ]; then echo "pass no injection: $$line"; else echo "FAIL no injection: $$line"; failed=1; fi; \
+	  elif [ $$late = 0 ]; then \
+	    if [ $$clean = 1 ] && [ "$$hash" = "$$reference" ]; then echo "pass $$inject at START: the same trace"; \
+	    else echo "FAIL $$inject at START: $$line"; grep -m3 'unknown output\|not taken\|no reg_ack' $$log; failed=1; fi; \
+	  elif [ $$clean = 0 ] || [ "$$hash" != "$$reference" ]; then echo "pass $$inject one cycle after START fails, as it must"; \
+	  else echo "FAIL $$inject one cycle after START passed: the bench shows no use of the selects"; failed=1; fi; \
+	done; exit $$failed
+endef
+
+static-check:
+	$(call static_runs,.,,$(CHECKS)/static)
 
 # The same bench on the synthesized top with the partition's RTL. An
 # unknown that the RTL's if statements resolve can stay unknown in gates.

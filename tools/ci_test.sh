@@ -57,6 +57,9 @@ step xcheck make xcheck CHECKS="$out/checks"
 step xcheck-selftest make xcheck-selftest CHECKS="$out/checks"
 step proof make proof PROOF="$out/proof"
 step proof-selftest make proof-selftest PROOF="$out/proof"
+# The claim behind the multicycle paths from the static selects, with its
+# bad input (one cycle late) in the same step
+step static-check make static-check CHECKS="$out/checks"
 
 # Partition: synthesis, placement, equivalence of the placed netlist
 step synth-gather make synth-gather THREADS="$threads"

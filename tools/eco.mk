@@ -223,6 +223,12 @@ eco-patch-selftest: $(ECO_SYNTH)
 	  || { echo "FAIL eco_patch.py stopped for another reason:"; tail -3 $(ECO)/patch_selftest/log; exit 1; }
 	@echo "eco-patch-selftest: $$(grep -m1 'differs from the patched netlist' $(ECO)/patch_selftest/log)"
 
+# The static-select check on the patched copy, whose rule bit is a static
+# select too
+.PHONY: static-check-eco
+static-check-eco: $(ECO_STAMP)
+	$(call static_runs,$(ECO_SRC),+define+LVX_ZIP,$(CHECKS)/static_eco)
+
 # The four-state check on the zip-rule ECO's patched copy of the RTL
 .PHONY: xcheck-eco
 xcheck-eco: $(ECO_STAMP)

@@ -355,7 +355,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 ECO_CHECKS_ARGS = CHECKS=$(BUILD)/checks_eco TOP_CHECK_NETLIST=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.v \
   TOP_CHECK_DEF=$(SIGNOFF_OUT)/lvx_top_eco/layout/final.def
-ECO_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split scan-chains xcheck-eco scan-top-eco
+ECO_SCRIPTS := flat-timing clock-flat slvt-share ir-top ir-split scan-chains xcheck-eco static-check-eco scan-top-eco
 signoff:
 	$(MAKE) synth THREADS=$(THREADS)
 	$(MAKE) layout-gather scan-gather
