@@ -411,7 +411,9 @@ proc zip_sizing {free args} {
   }
   repair_timing -setup -setup_margin $zip(setup_margin) -skip_buffering -skip_gate_cloning \
     -skip_remap -skip_cell_moves -skip_buffer_removal -few_cells {*}$args
-  # Hold is padded with the base's cells all held
+  # Hold is padded with the base's cells all held, only at ends that miss
+  # the margin: the repair otherwise pads ends that meet it narrowly, which
+  # took 197 buffers and the ECO to 408 cells with no hold miss (run 29)
   foreach name [dict keys $free] {
     set inst [[block] findInst $name]
     if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
@@ -419,7 +421,8 @@ proc zip_sizing {free args} {
       lappend held $inst
     }
   }
-  repair_timing -hold -hold_margin $zip(hold_margin) -setup_margin $zip(setup_margin) -skip_cell_moves
+  repair_timing -hold -hold_margin $zip(hold_margin) -setup_margin $zip(setup_margin) -skip_cell_moves \
+    -hold_missed_only
   foreach inst $held {
     $inst setDoNotTouch 0
   }
