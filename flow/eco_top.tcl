@@ -38,6 +38,27 @@ proc worst_slack {paths} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# The named nets' wires are taken up and laid again, and the wires are
+# extracted, so that the arrivals read next are those of routed nets
+proc route_again {names tag} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/${tag}_drc.rpt -verbose 0
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out/$tag.spef
+  read_spef $::out/$tag.spef
+}
+
 # Early clocks. Registers whose outputs come late and whose inputs have
 # slack to spare take their clock one buffer earlier, from the net that
 # feeds their leaf buffer. They are chosen on the extracted wires before any
@@ -77,18 +98,7 @@ proc early_clocks {patterns need keep} {
     dict set nets $leaf 1
     dict set nets $parent 1
   }
-  global_route -start_incremental
-  foreach name [dict keys $nets] {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::reports/eco_clock_drc.rpt -verbose 0
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/eco_clock.spef
-  read_spef $::out/eco_clock.spef
+  route_again [dict keys $nets] eco_clock
   foreach move $moves {
     lassign $move pin leaf parent arrival output_slack input_slack
     puts [format "eco: %s one buffer earlier, %.1f to %.1f ps (outputs %.1f ps, inputs %.1f ps)" \
@@ -97,6 +107,11 @@ proc early_clocks {patterns need keep} {
   puts "eco: [llength $moves] clock pins moved, [dict size $nets] clock nets routed again"
 }
 early_clocks $eco(early_clock) $eco(early_need) $eco(early_keep)
+# A second buffer up for the registers that still launch the worst paths,
+# where their inputs keep early_again_keep ps after the first move
+early_clocks $eco(early_again) $eco(early_need) $eco(early_again_keep)
+
+set late_branches {}
 
 # Late clocks. Registers whose inputs come late and whose outputs have
 # slack to spare get their clock later, through a chain of buffers on their
@@ -116,8 +131,8 @@ proc late_clocks {patterns need keep stages} {
     }
     dict for {net clock_pins} $branches {
       set loads $clock_pins
-      set added 0
-      while {$added < $stages} {
+      set buffers {}
+      while {[llength $buffers] < $stages} {
         set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
         if {$latest + $eco(skew_step) > $eco(latest_clock)} {
           break
@@ -125,10 +140,13 @@ proc late_clocks {patterns need keep stages} {
         set buffer [insert_buffer -buffer_cell $eco(skew_buffer) -load_pins $loads -buffer_name eco_skew \
           -net_name eco_skew]
         set loads [get_pins [get_full_name $buffer]/A]
-        incr added
+        lappend buffers [get_full_name $buffer]
       }
       set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
-      puts "eco: [llength $clock_pins] clock pins of $pattern on $net $added buffers later, latest clock [format %.1f $latest] ps"
+      puts "eco: [llength $clock_pins] clock pins of $pattern on $net [llength $buffers] buffers later, latest clock [format %.1f $latest] ps before routing"
+      if {[llength $buffers]} {
+        lappend ::late_branches [list $net $buffers [lmap pin $clock_pins {get_full_name $pin}]]
+      }
     }
   }
 }
@@ -139,6 +157,109 @@ late_clocks $eco(late_clock) $eco(skew_need) $eco(skew_keep) $eco(skew_stages)
 # where their inputs keep less than the ECO needs and their outputs can give
 # it, so that the ECO closes on the clock tree as it stands.
 late_clocks $eco(zip_late_clock) $eco(zip_need) $eco(zip_keep) $eco(zip_stages)
+
+# The estimate of a new buffer's net reads short: the new buffers are
+# legalized alone and their nets routed and extracted before a branch is
+# judged. A branch whose latest clock then lies past latest_clock gives back
+# its last buffer, whose loads go to the net that fed it, and is judged
+# again on routed wires.
+proc buffer_nets {names} {
+  set nets {}
+  foreach name $names {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+proc take_out_buffer {name} {
+  set inst [[block] findInst $name]
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input $net
+    } elseif {[$iterm isOutputSignal]} {
+      set output $net
+    }
+  }
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+proc settle_late_clocks {} {
+  global eco
+  if {![llength $::late_branches]} {
+    return
+  }
+  set new {}
+  foreach branch $::late_branches {
+    foreach name [lindex $branch 1] {
+      dict set new $name 1
+    }
+  }
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach branch $::late_branches {
+    lassign $branch leaf buffers
+    set nets [concat $nets [list $leaf] [buffer_nets $buffers]]
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    route_again [lsort -unique $nets] eco_late_clock
+    set nets {}
+    set kept {}
+    foreach branch $::late_branches {
+      lassign $branch leaf buffers pins
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+      if {$latest > $eco(latest_clock) && [llength $buffers]} {
+        set feed [take_out_buffer [lindex $buffers end]]
+        set buffers [lrange $buffers 0 end-1]
+        lappend nets $feed
+        puts [format "eco: %d clock pins on %s, latest clock %.1f ps routed, past %s: one buffer taken out" \
+          [llength $pins] $leaf $latest $eco(latest_clock)]
+      } else {
+        puts [format "eco: %d clock pins on %s with %d buffers, latest clock %.1f ps routed" \
+          [llength $pins] $leaf [llength $buffers] $latest]
+      }
+      lappend kept [list $leaf $buffers $pins]
+    }
+    set ::late_branches $kept
+    if {![llength $nets]} {
+      break
+    }
+  }
+  if {[llength $nets]} {
+    error "eco: late clock branches still past $eco(latest_clock) ps after three rounds"
+  }
+}
+settle_late_clocks
 
 # Repair with moves that keep every net's pins where a changed cell can name
 # them: no pin swaps, removed buffers, copied gates or rebuilt logic
@@ -152,6 +273,35 @@ set_opt_config {*}$eco(opt_config)
 repair_design
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_remap
+
+# Port buffers are kept from repair and stand in RVT. Where a path through
+# ports still misses setup, its port buffers take the LVT cell of the same
+# footprint in place: ld_tdest to ld_tready missed by 28 ps through two of
+# them (run 29)
+proc faster_port_buffers {} {
+  global eco
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 0 || ![string match $eco(port_buffers) [get_full_name $cell]]} {
+        continue
+      }
+      set inst [[block] findInst [get_full_name $cell]]
+      set faster [regsub {_R$} [[$inst getMaster] getName] {_L}]
+      set master [[ord::get_db] findMaster $faster]
+      if {$faster eq [[$inst getMaster] getName] || $master eq "NULL" || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      $inst setDoNotTouch 1
+      dict set swapped [$inst getName] $faster
+    }
+  }
+  puts "eco: [dict size $swapped] port buffers on paths that miss setup take LVT: [dict keys $swapped]"
+}
+faster_port_buffers
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
 detailed_placement
 

@@ -59,10 +59,17 @@ set pins(vertical_layers) {M3 M5}
 set pins(horizontal_layers) {M4}
 set pins(corner_keepout) 2.0
 
-# Rails, M5 over the cells, M6 and M7 over all; partitions join at M5-M6
+# Rails, M5 over the cells, M6 and M7 over all; partitions join at M5-M6.
+# The M5 straps and their vias to the rails carry most of the top's own
+# drop. With pairs every 2.7 um the drop with 5 mW at each memory read
+# 0.795% against 0.8% (run 29); the same placement with pairs every 2.16 um
+# read 0.707%, every 1.8 um 0.628%, and with M6 straps of 0.416 um 0.750%.
+# Pairs of 0.216 um every 2.7 um read 0.627% but took the global route's
+# setup from -58 to -95 ps. At an offset of 0.3 um every pair stands at
+# least 0.3 um off the seams of the memories that abut.
 set pdn(pin_layers) {M7}
 set pdn(rails) {M1 M2}
-set pdn(straps) {{M5 0.12 0.072 2.7 0.3} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.32 10.8 1.0}}
+set pdn(straps) {{M5 0.12 0.072 2.16 0.3} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.32 10.8 1.0}}
 set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 0.078}}
 set pdn(macro_grids) {{memories fakeram_256x128 {{M4 M5 {}} {M5 M6 {}}}} {partitions lvx_gather {{M5 M6 {}}}}}
 set pdn(macro_halo) 1.0
@@ -153,7 +160,9 @@ set cts(signal_wire_rc) {0.032 0.22}
 # Global route, with a smaller reserve on the load bus's layers and the upper ones
 set grt(adjustment) 0.25
 set grt(layer_adjustments) {M4 0.15 M6 0.15 M7 0.15}
-set grt(setup_margin) 10
+# The repair on the global route aims 25 ps past the clock, for what the
+# detailed route takes; run 29's kept layout was built so
+set grt(setup_margin) 25
 set grt(port_buffer_check) 1
 set grt(antenna_check) 0
 
@@ -180,28 +189,40 @@ set eco(corners) {SS FF}
 set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(opt_config) {-area_per_period 20}
+# Port buffers that may take LVT where a path through them misses setup
+set eco(port_buffers) port_buffer*
 # Late clocks for registers of these names whose input slack is below
 # skew_need ps while their outputs keep skew_keep ps: the assigner's
-# left_before, ahead and staged, the load lanes' want and ready flops and
-# the offset port's ready. A branch takes another buffer of about skew_step ps only while its
-# latest clock arrival at SS stays within latest_clock, since two buffers
-# took left_before to 612.8 ps of flat insertion against 595 (run 19). The
-# arrival is read before the new buffer's net is routed, and sign-off's
-# parasitics read up to 9.4 ps more at the flat check (run 28).
-set eco(late_clock) {u_assigner.left_before* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
+# left_before, i0_head_row, ahead and staged, the load lanes' want and
+# ready flops and the offset port's ready. A branch takes another buffer of
+# about skew_step ps while its latest clock arrival at SS stays within
+# latest_clock, and gives the buffer back where the arrival passes it once
+# the new nets are routed and extracted. Two buffers took left_before to
+# 612.8 ps of flat insertion against 595 (run 19), and sign-off's
+# parasitics read up to 9.4 ps more than the stage at the flat check (run
+# 28), so the bound stands 10 ps inside the limit.
+set eco(late_clock) {u_assigner.left_before* u_assigner.i0_head_row* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
 set eco(skew_keep) 60
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
 set eco(skew_step) 30
-set eco(latest_clock) 592
-# Early clocks for the length unit's state and the expansion's lane fields,
-# which launch the longest paths from the deepest leaves: a register moves
-# one buffer up the tree where its outputs miss early_need ps and its inputs
-# keep early_keep ps, about the leaf buffer's delay and a margin
-set eco(early_clock) {u_front.u_length.done* u_front.u_length.previous* u_expand.source_q* u_expand.g_lane*.null_q*}
+set eco(latest_clock) 585
+# Early clocks for the length unit's state, the job's start pulse and the
+# expansion's lane fields, which launch the longest paths from the deepest
+# leaves: a register moves one buffer up the tree where its outputs miss
+# early_need ps and its inputs keep early_keep ps, about the leaf buffer's
+# delay and a margin. The offset stage's registers, moved so as well, took
+# 29 clock pins up and the latest clock of other leaves to 596.2 ps (run 29).
+set eco(early_clock) {u_front.u_length.done* u_front.u_length.previous* u_front.u_regfile.job_start* u_expand.source_q* u_expand.g_lane*.null_q*}
 set eco(early_need) 10
 set eco(early_keep) 70
+# The length unit's done flags and the job's start pulse, which launch the
+# paths into the assigner's left_before, may go a second buffer up while
+# their inputs keep early_again_keep ps: one buffer left the done flags 22
+# ps short (run 29)
+set eco(early_again) {u_front.u_length.done* u_front.u_regfile.job_start*}
+set eco(early_again_keep) 40
 # The queue's count registers and the assigner's staged codes, for the gate
 # that the zip-rule ECO adds on the paths into them: a later clock where
 # their inputs keep under zip_need ps and their outputs zip_keep ps, one
