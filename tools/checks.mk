@@ -129,10 +129,12 @@ scan-chains: $(TOP_CHECK_INPUTS)
 	python3 scripts/scan_chains.py $(TOP_CHECK_NETLIST) --clock clk --clock reg_clk=11 || failed=$$((failed + 1)); \
 	exit $$failed
 
-# Four-state reset check of the RTL, with the kit's model of the clock gate
-XCHECK_CELLS := $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-xcheck_sim = $(POPPY) sim -f $(1)/rtl/files.f -f $(1)/rtl/models.f -v $(XCHECK_CELLS) $(1)/tb/lvx_xcheck_tb.sv \
-  --top lvx_xcheck_tb --seed 1 --threads 2 --build-threads 2
+# Four-state reset check of the RTL, with the kit's model of the clock gate.
+# The simulator reads the paths in a file list from its working folder, so
+# it runs in the folder of the tree it checks.
+XCHECK_CELLS := $(abspath $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+xcheck_sim = (cd $(1) && $(POPPY) sim -f rtl/files.f -f rtl/models.f -v $(XCHECK_CELLS) tb/lvx_xcheck_tb.sv \
+  --top lvx_xcheck_tb --seed 1 --threads 2 --build-threads 2)
 
 xcheck:
 	@mkdir -p $(CHECKS)/xcheck
@@ -145,14 +147,14 @@ xcheck:
 # the cycle of each START, each of which must end clean with the same trace
 # hash. The same injection one cycle later is the check's bad input and must
 # fail. $(1) the tree to run, $(2) its defines, $(3) the log folder
-static_sim = $(POPPY) sim -f $(1)/rtl/files.f -f $(1)/rtl/models.f -v $(XCHECK_CELLS) $(2) $(1)/tb/lvx_static_tb.sv \
-  --top lvx_static_tb --seed 1 --threads 2 --build-threads 2
+static_sim = (cd $(1) && $(POPPY) sim -f rtl/files.f -f rtl/models.f -v $(XCHECK_CELLS) $(2) tb/lvx_static_tb.sv \
+  --top lvx_static_tb --seed 1 --threads 2 --build-threads 2 $(3))
 define static_runs
 	@mkdir -p $(3)
 	@failed=0; \
 	for run in none:0 x:0 flip:0 x:1; do \
 	  inject=$${run%:*}; late=$${run#*:}; log=$(3)/$${inject}_$${late}.log; \
-	  $(call static_sim,$(1),$(2)) +inject=$$inject +late=$$late > $$log 2>&1; status=$$?; \
+	  $(call static_sim,$(1),$(2),+inject=$$inject +late=$$late) > $$log 2>&1; status=$$?; \
 	  line=$$(grep -m1 '^STATIC inject' $$log); hash=$$(printf '%s' "$$line" | grep -o 'hash [0-9a-f]*'); \
 	  clean=$$([ $$status -eq 0 ] && grep -q '^STATIC RUN CLEAN' $$log && echo 1 || echo 0); \
 	  if [ $$late = 0 ] && [ -z "$$hash" ]; then echo "FAIL $$inject at START: no trace in $$log"; failed=1; \
