@@ -2,18 +2,18 @@ name,figure,value
 lvx_gather,bench_rows_per_cycle,7.892
 lvx_gather,bench_runs_rows_per_cycle,5.458
 lvx_gather,bench_whole_tile_rows_per_cycle,4.968
-lvx_gather,cell_area_um2,2199.83
-lvx_gather,core_area_um2,7585.39
-lvx_gather,die_area_um2,8005.43
+lvx_gather,cell_area_um2,2181.07
+lvx_gather,core_area_um2,7552.41
+lvx_gather,die_area_um2,7968.98
 lvx_gather,excepted_endpoints,1040
 lvx_gather,exceptions,4
-lvx_gather,hold_slack_ns,0.009162
+lvx_gather,hold_slack_ns,0.001295
 lvx_gather,period_ns,0.943
-lvx_gather,power_mw,77.4639
-lvx_gather,setup_slack_ns,0.082925
+lvx_gather,power_mw,77.4736
+lvx_gather,setup_slack_ns,0.050531
 lvx_gather,synth_cells,10929
 lvx_gather,timed_endpoints,16545
-lvx_gather,wire_length_um,171263
+lvx_gather,wire_length_um,170990
 lvx_top,bench_rows_per_cycle,7.892
 lvx_top,bench_runs_rows_per_cycle,5.458
 lvx_top,bench_whole_tile_rows_per_cycle,4.968
