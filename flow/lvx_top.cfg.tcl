@@ -193,35 +193,36 @@ set eco(opt_config) {-area_per_period 20}
 set eco(port_buffers) port_buffer*
 # Late clocks for registers of these names whose input slack is below
 # skew_need ps while their outputs keep skew_keep ps: the assigner's
-# left_before, i0_head_row, ahead and staged, the load lanes' want and
-# ready flops and the offset port's ready. A branch takes another buffer of
+# left_before, i0_head_row, ahead and staged, the queue entries' lengths
+# and starts, the load lanes' want and ready flops and the offset port's
+# ready. A branch takes another buffer of
 # about skew_step ps while its latest clock arrival at SS stays within
 # latest_clock, and gives the buffer back where the arrival passes it once
 # the new nets are routed and extracted. Two buffers took left_before to
 # 612.8 ps of flat insertion against 595 (run 19), and sign-off's
 # parasitics read up to 9.4 ps more than the stage at the flat check (run
 # 28), so the bound stands 10 ps inside the limit.
-set eco(late_clock) {u_assigner.left_before* u_assigner.i0_head_row* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
+set eco(late_clock) {u_assigner.left_before* u_assigner.i0_head_row* u_queue.g_entry*.length_q* u_queue.g_entry*.start_q* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
 set eco(skew_keep) 60
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
 set eco(skew_step) 30
 set eco(latest_clock) 585
-# Early clocks for the length unit's state, the job's start pulse and the
-# expansion's lane fields, which launch the longest paths from the deepest
+# Early clocks for the length unit's state and started flag, the job's
+# start pulse and the expansion's lane fields, which launch the longest paths from the deepest
 # leaves: a register moves one buffer up the tree where its outputs miss
 # early_need ps and its inputs keep early_keep ps, about the leaf buffer's
 # delay and a margin. The offset stage's registers, moved so as well, took
 # 29 clock pins up and the latest clock of other leaves to 596.2 ps (run 29).
-set eco(early_clock) {u_front.u_length.done* u_front.u_length.previous* u_front.u_regfile.job_start* u_expand.source_q* u_expand.g_lane*.null_q*}
+set eco(early_clock) {u_front.u_length.done* u_front.u_length.started* u_front.u_length.previous* u_front.u_regfile.job_start* u_expand.source_q* u_expand.g_lane*.null_q*}
 set eco(early_need) 10
 set eco(early_keep) 70
-# The length unit's done flags and the job's start pulse, which launch the
-# paths into the assigner's left_before, may go a second buffer up while
+# The length unit's done and started flags and the job's start pulse,
+# which launch the paths into the assigner's left_before, may go a second buffer up while
 # their inputs keep early_again_keep ps: one buffer left the done flags 22
 # ps short (run 29)
-set eco(early_again) {u_front.u_length.done* u_front.u_regfile.job_start*}
+set eco(early_again) {u_front.u_length.done* u_front.u_length.started* u_front.u_regfile.job_start*}
 set eco(early_again_keep) 40
 # The queue's count registers and the assigner's staged codes, for the gate
 # that the zip-rule ECO adds on the paths into them: a later clock where
