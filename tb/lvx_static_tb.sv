@@ -11,43 +11,7 @@
 `timescale 1ns/1ps
 module lvx_static_tb;
 
-  logic clk = 1'b0;
-  logic reg_clk = 1'b0;
-  logic rst_n;
-  logic reg_rst_n;
-
-  logic off_valid;
-  logic off_ready;
-  logic [255:0] off_data;
-  logic [1:0] off_list;
-  logic off_last;
-
-  logic ld_tvalid;
-  logic ld_tready;
-  logic [1023:0] ld_tdata;
-  logic [15:0] ld_tuser;
-  logic [1:0] ld_tdest;
-  logic ld_tlast;
-  logic [3:0] ld_want;
-
-  logic row_valid;
-  logic [7:0] row_mask;
-  logic [2047:0] row_data;
-  logic [31:0] row_null;
-  logic row_last;
-  logic [1:0] row_pass;
-  logic row_stop;
-
-  logic reg_req;
-  logic reg_we;
-  logic [7:0] reg_addr;
-  logic [31:0] reg_wdata;
-  logic reg_ack;
-  logic [31:0] reg_rdata;
-
-  logic scan_en;
-  logic [59:0] scan_in;
-  logic [59:0] scan_out;
+  string tag = "STATIC";
 
   string inject = "none";
   int late = 0;
@@ -60,10 +24,7 @@ module lvx_static_tb;
   bit watching = 0;
   string phase = "reset";
 
-  lvx_top dut (.*);
-
-  always #0.4715 clk = !clk;
-  always #5 reg_clk = !reg_clk;
+  `include "lvx_top_harness.svh"
 
   function automatic void fold(input logic [63:0] word);
     hash = (hash ^ word) * 64'h100000001b3;
@@ -128,38 +89,6 @@ module lvx_static_tb;
 `endif
     end
   end
-
-  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                                 output logic [31:0] rdata);
-    int waited;
-    @(negedge reg_clk);
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < 50);
-    rdata = reg_rdata;
-    if (reg_ack !== 1'b1) begin
-      stalls++;
-      $display("STATIC no reg_ack for address 0x%02h in %s at %0t", address, phase, $time);
-    end
-    @(negedge reg_clk);
-    reg_req = 1'b0;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      waited++;
-    end while (reg_ack !== 1'b0 && waited < 50);
-  endtask
-
-  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    register_access(1'b1, address, data, unused);
-  endtask
 
   // Offsets of every configured list, groups of eight, in list order
   task automatic send_offsets(input int parents, input int lists, input int offsets[3][$]);
