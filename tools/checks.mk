@@ -133,7 +133,7 @@ scan-chains: $(TOP_CHECK_INPUTS)
 # The simulator reads the paths in a file list from its working folder, so
 # it runs in the folder of the tree it checks.
 XCHECK_CELLS := $(abspath $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v)
-xcheck_sim = (cd $(1) && $(POPPY) sim -f rtl/files.f -f rtl/models.f -v $(XCHECK_CELLS) tb/lvx_xcheck_tb.sv \
+xcheck_sim = (cd $(1) && $(POPPY) sim -f rtl/files.f -f rtl/models.f -v $(XCHECK_CELLS) +incdir+tb tb/lvx_xcheck_tb.sv \
   --top lvx_xcheck_tb --seed 1 --threads 2 --build-threads 2)
 
 xcheck:
@@ -147,7 +147,7 @@ xcheck:
 # the cycle of each START, each of which must end clean with the same trace
 # hash. The same injection one cycle later is the check's bad input and must
 # fail. $(1) the tree to run, $(2) its defines, $(3) the log folder
-static_sim = (cd $(1) && $(POPPY) sim -f rtl/files.f -f rtl/models.f -v $(XCHECK_CELLS) $(2) tb/lvx_static_tb.sv \
+static_sim = (cd $(1) && $(POPPY) sim -f rtl/files.f -f rtl/models.f -v $(XCHECK_CELLS) $(2) +incdir+tb tb/lvx_static_tb.sv \
   --top lvx_static_tb --seed 1 --threads 2 --build-threads 2 $(3))
 define static_runs
 	@mkdir -p $(3)
@@ -184,7 +184,7 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	  printf '%s\n' rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv $(XCHECK_NETLIST) tb/lvx_xcheck_tb.sv) \
 	  > $(XCHECK_GATES)/files.f
 	@echo "netlist: $(XCHECK_NETLIST)"
-	@$(POPPY) sim -f $(XCHECK_GATES)/files.f --top lvx_xcheck_tb -nospecify --seed 1 --threads 2 --build-threads 2 \
+	@$(POPPY) sim -f $(XCHECK_GATES)/files.f +incdir+tb --top lvx_xcheck_tb -nospecify --seed 1 --threads 2 --build-threads 2 \
 	  > $(XCHECK_GATES)/xcheck.log 2>&1; status=$$?; \
 	  grep -E 'XCHECK|error|Error' $(XCHECK_GATES)/xcheck.log | head -20; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_GATES)/xcheck.log
