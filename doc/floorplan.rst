@@ -42,6 +42,11 @@ core at 54%                           7,556
 The die comes out at 63.126 x 126.240 um, with a core of 60.966 x 123.930
 um, which is 54.0% full.
 
+The die area frozen at RTL freeze, 7,970 um2, bounds the outline: rows come
+off the height while the die passes it, and the width stays. The netlist of
+run 29, whose rows' reset gate grew it, rounds to one width step more, and
+the die comes out at 63.270 x 125.952 um, 7,969.0 um2, 54.36% full.
+
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
 
@@ -277,12 +282,14 @@ Power
 ~~~~~
 
 The grid uses M1 to M7. The rails are on M1 and M2, with M5 straps of
-0.12 um every 2.7 um over the cells, M6 straps of 0.288 um every 5.4 um and
+0.12 um every 2.16 um over the cells, M6 straps of 0.288 um every 5.4 um and
 M7 straps of 0.544 um every 10.8 um over everything. The M5 straps stood
 5.4 um apart in run 09, whose worst static drop lay in the band's top rows
 (0.849% on VDD at 236.5, 35.4 um), next to the load bus repeaters of that
-run. A cell between two straps draws its current along at most 1.35 um of
-the 18 nm rails instead of 2.7 um. The M6 to M7 vias are made at a cut pitch of
+run, and 2.7 um apart up to run 28. At 2.7 um the top's own drop in run 29
+read 0.795%, in the column's logic beside the memories, and the same
+placement with straps every 2.16 um read 0.707%. A cell between two straps
+draws its current along at most 1.08 um of the 18 nm rails. The M6 to M7 vias are made at a cut pitch of
 0.078 um, because the kit's default arrays break the V6 spacing. The
 memories are joined from M4 to M5 and M6, and the partitions from their M5
 pins to M6.
@@ -358,14 +365,14 @@ DEF, with M2 to M5 and the cells, and without fill and supply wires. M5,
 drawn in pink, carries the bank buses along the channels and over the banks.
 
 .. image:: lvx_gather_routed.png
-   :alt: routed partition, run 08
+   :alt: routed partition, run 29
 
 The routed top is drawn by ``flow/picture_routed_top.tcl`` with M4 and M6
 alone. The band carries the load bus along the whole south edge, and M6 over
 P1 and P2 carries the slot buses of P0 and P3 to their channels.
 
 .. image:: lvx_top_routed.png
-   :alt: routed top, run 22
+   :alt: routed top, run 29
 
 Figures
 -------
@@ -374,6 +381,7 @@ Figures
 Figure                                 Value                Run
 =====================================  ===================  =======
 partition die                          63.126 x 126.240 um  05
+partition die at the frozen area       63.270 x 125.952 um  29
 partition utilization at floorplan     54.0%                05
 partition utilization after placement  56.5%                07
 bank channels                          13.78, 13.75 um      05

@@ -6,7 +6,7 @@ partitions and five memories inside. The chip places eight copies of it,
 one for each query pipeline. Each copy takes column loads and offsets from
 its decoder at the south edge, gives rows to its column writer at the north
 edge, and has its register port on the west edge. The outline is
-415.872 x 166.32 um, 69,168 um2. The figures below are run 28's, the
+415.872 x 166.32 um, 69,168 um2. The figures below are run 29's, the
 present base, unless another run is named (see Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
 the protocol at each port is given in the Loei-LVX interface.
 
@@ -58,41 +58,42 @@ Clocks
 Each clock pin feeds the unit's own tree. The insertion below is measured
 from the pin, flat over every register and macro clock pin of the unit, at
 SS with derates, by ``make clock-flat`` on the netlist and parasitics of
-run 28's whole sign-off of the top. Skew is the spread of
-the nominal arrivals (Loei-LVX project checks, section Flat timing and
-clock).
+run 29's sign-off of the top, run in a group of its checks. Skew is the
+spread of the nominal arrivals (Loei-LVX project checks, section Flat
+timing and clock).
 
 ===========  ====================  ==========  ========  ========  ========  =======
 Clock        Period                Pin         Earliest  Mean      Latest    Skew
 ===========  ====================  ==========  ========  ========  ========  =======
-``clk``      943 ps, 10 ns in      south, M5   459.6 ps  518.9 ps  601.5 ps  67.5 ps
+``clk``      943 ps, 10 ns in      south, M5   437.7 ps  499.8 ps  588.6 ps  80.2 ps
              shift
-``reg_clk``  10 ns, asynchronous   west, M4    130.8 ps  142.3 ps  153.2 ps  2.5 ps
+``reg_clk``  10 ns, asynchronous   west, M4    147.7 ps  160.8 ps  175.2 ps  5.6 ps
              to ``clk``
 ===========  ====================  ==========  ========  ========  ========  =======
 
-The limits are 595 ps of insertion and 100 ps of skew. Both clocks meet
-the skew limit, and ``clk`` misses the insertion limit by 6.5 ps (pending
-``clock_flat``). The partitions' sinks see ``clk`` at most 566.8 ps after
-the pin, and the latest sink of all is a count register of the queue,
-which the top's ECO stage clocks one buffer late. The same stage clocks
-the length unit's state and some lane fields of the expansion one buffer
-early. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and the
-top meets setup at SS by 12.6 ps with it, so clock jitter beyond that
-uncertainty leaves little margin.
+The limits are 595 ps of insertion and 100 ps of skew, and both clocks
+meet them. The partitions' sinks see ``clk`` at most 541.2 ps after the
+pin, and the latest sink of all is a staged code of the assigner, which
+the top's ECO stage clocks one buffer late; that stage gives a branch its
+late buffer only while the branch's latest clock stays within 585 ps on
+routed wires. The same stage clocks the length unit's state, the job's
+start pulse and some lane fields of the expansion one or two buffers
+early. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and
+the top misses setup at SS by 12.3 ps with it on 3 ends (README, Open
+items).
 
 Every port budget counts from the mean clock arrival at the top's own
-registers, not from the pin. The unit's mean is 518.9 ps after the pin,
-524.5 ps at the top's own sinks and 510.7 to 522.9 ps in the partitions.
+registers, not from the pin. The unit's mean is 499.8 ps after the pin,
+506.8 ps at the top's own sinks and 492.3 to 501.9 ps in the partitions.
 The decoder and the writer must therefore clock their registers about
-520 ps after the copy's ``clk`` pin.
+505 ps after the copy's ``clk`` pin.
 Either the spine reaches the copy's pin that much earlier than the
 neighbouring logic, or the neighbouring logic's branch gets that much more
 delay. Any difference from the mean counts against the budgets below.
 
 ``reg_clk`` meets ``clk`` only in the register bridge's synchronizers, so
 it needs no balance with ``clk``. Its budgets count from its own mean
-arrival, 142.3 ps after the pin.
+arrival, 160.8 ps after the pin.
 
 Resets
 ------
@@ -156,8 +157,9 @@ against both clocks there, because it also shifts chain 11.
 
 Sign-off's slack check met every port budget in both modes. The partitions'
 ports lie inside the unit. Their budgets are derived in Partition port
-budgets, and the flat timing covers both levels together (setup +12.6 ps
-and hold +30.7 ps at SS, hold +9.6 ps at FF, functional mode).
+budgets, and the flat timing covers both levels together (setup -12.3 ps,
+a miss on 3 ends inside the top, and hold +29.5 ps at SS, hold +8.7 ps
+at FF, functional mode).
 
 Power
 -----
@@ -175,17 +177,15 @@ power on the workload bench, TT               375.8 mW, 349.3 mW of it in the
                                               partitions and memories (run 18)
 power of one partition                        77.5 mW
 static drop in the partition (sign-off)       0.476%, limit 1.2%
-static drop of the top's own cells, 5 mW at   0.809% ``VDD`` (a miss), 0.778%
-each 256x128 memory                           ``VSS``, limit 0.8%
+static drop of the top's own cells, 5 mW at   0.690% ``VDD``, 0.599% ``VSS``,
+each 256x128 memory                           limit 0.8%
 static drop across the vias into partitions   0.473%, limit 0.8%
-static drop of both levels                    not computed (a miss): the check
-                                              stops on the top's miss first;
-                                              limit 2%
+static drop of both levels                    1.166%, limit 2%
 ============================================  ==================================
 
 A copy thus draws about 0.54 A on the workload, and eight copies about
 3.0 W. Sign-off's drop analysis of the top puts each partition's current
-on one node at its centre and gives 6.10% on ``VDD`` and 7.22% on ``VSS``
+on one node at its centre and gives 6.96% on ``VDD`` and 7.92% on ``VSS``
 there. That check is open, and the project's top drop check stands in for
 it (Loei-LVX project checks, section Top IR drop). The stand-in holds every
 M7 strap at the supply every 5.4 um of its length, so the drop in the
@@ -253,46 +253,45 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 28 is the present base. The register bridge shows an acknowledge held
-through a core reset again only once the core runs, so the top was
-synthesized and laid out again, on run 25's partition, whose netlist did
-not change. The steps of ``make signoff`` were run one at a time, and the
-two top sign-offs partly side by side. The unit is not signed off.
+Run 29 is the present base: run 28's RTL laid out again, the partition at
+its frozen area, the top with a denser M5 grid and the static selects'
+multicycle paths. The partition had a whole sign-off; the top and the
+zip-rule ECO were signed off in groups of their checks, and ``make
+signoff`` was not run as one command. The unit is not signed off.
 
 ==========================================  ==========================================
-Item                                        Result (run 28)
+Item                                        Result (run 29)
 ==========================================  ==========================================
-sign-off of ``lvx_gather``                  SIGNOFF OPEN, 27 checks passed; its die
-                                            area goal (8,005.4 against 7,970 um2) is
-                                            a pending row
-sign-off of ``lvx_top``                     SIGNOFF OPEN, 26 checks passed, slack,
-                                            DRC, LVS, equivalence, gate-level runs,
-                                            mutants and the clock, SDC and
-                                            constraint audits among them; ``ir``,
-                                            the audit's exceptions item and levels
-                                            open on pending rows
-sign-off of the zip-rule ECO                in two groups, 22 checks passed; setup at
-                                            SS misses by 16.7 ps (pending), ``ir``
-                                            and levels as for the base; constraint
-                                            audit not finished at landing
-project checks                              met, except the flat clock insertion
-                                            (601.5 against 595 ps), the top's drop
-                                            (0.809% against 0.8%) and the runs rate
+sign-off of ``lvx_gather``                  SIGNOFF PASS, 28 checks passed
+sign-off of ``lvx_top``                     in a group of checks: placement,
+                                            routing, electrical, parasitics and
+                                            corners pass; slack fails, setup at SS
+                                            by 12.3 ps on 3 ends; ``ir``, run on a
+                                            try that differs in the last stage
+                                            alone, open on its pending row; the
+                                            rest not run on this layout
+sign-off of the zip-rule ECO                in a group of checks: size, frozen,
+                                            placement, routing, electrical and
+                                            parasitics pass; setup at SS misses by
+                                            17.8 ps on 19 ends (pending)
+project checks                              met on both revisions: flat clock
+                                            insertion, the top's drop and the
+                                            split, SLVT share, scan chains, the
+                                            four-state checks and the static-select
+                                            check; flat setup misses as sign-off's;
+                                            the runs rate misses
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Seven of the open items are rows of the project's pending list
-(``lvx_gather:goals:die_area_um2``, ``lvx_top:ir``,
-``lvx_top:exceptions:paths``, ``clock_flat``, ``ir_top``, ``runs_rate``
-and, for the ECO, ``lvx_top_eco:slack:setup/func/SS``), with their
-reasons. The rows' false path through each partition's ``rst_n`` is needed
-by sign-off's slack check, which times those paths at -549.5 ps without it
-(run 25), while its constraint audit finds that it matches no path. The
-top's ECO stage adds a late-clock buffer while the branch reads at most
-30 ps under 592 ps before the buffer, and the latest sink then sees the
-clock 601.5 ps after the pin on sign-off's parasitics. Runs of short
-parents give 5.458 rows a cycle where the sustained workload gives 7.892
-(Loei-LVX interface, section The rate).
+Five of the open items are rows of the project's pending list
+(``lvx_top:ir``, ``lvx_top:exceptions:paths``, ``runs_rate`` and, for the
+ECO, ``lvx_top_eco:slack:setup/func/SS`` with the ECO's ``tool:`` rows),
+with their reasons; the base's setup miss has no row. The rows' false path
+through each partition's ``rst_n`` is needed by sign-off's slack check,
+which times those paths at -549.5 ps without it (run 25), while its
+constraint audit finds that it matches no path. Runs of short parents give
+5.458 rows a cycle where the sustained workload gives 7.892 (Loei-LVX
+interface, section The rate).
 
 Of the other limits in the README's Open items, two concern the chip. The
 router leaves two M4 spacing markers between the obstructions of
@@ -313,8 +312,9 @@ reset, as the interface's section Resets during a transfer allows.
 
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.
-It adds two scan flops, one to each of chains 1 and 3, which then hold 400
-flops. On run 28's base it adds 246 cells within the 300 allowed and
-passes its frozen, equivalence, LVS and DRC checks, but misses setup at SS
-by 16.7 ps at sign-off (run 28z, seven tries over runs 24 to 28), and its
-top drop reads 0.823% against 0.8%. It is not signed off.
+It adds two scan flops, each ahead of a register file flop in a chain
+with room (chains 5 and 4 on run 29's base), which then hold 400 flops. On
+run 29's base it adds 211 cells within the 300 allowed and passes its size,
+frozen, placement and routing checks, and its top drop reads 0.700%; setup
+at SS misses by 17.8 ps on 19 ends at sign-off (run 29z). It is not signed
+off.

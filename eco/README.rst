@@ -137,10 +137,10 @@ The patch builder takes the base's kept nets of each list's terms by name,
 and finds every other signal of the count rule by its value, since layout
 keeps few names inside the length unit. A net found by value must carry its
 signal on a third draw too. It builds the new logic from those nets, hands the loads of the old nets to the new ones
-and adds each of the two registers after a register of the register file,
-on its clock leaf and in its scan chain, taking a chain that still has
-room under the limit of 400 flops (the base's chains list comes from the
-scan stitch). Cells of the base that lose all their loads stay
+and puts each of the two registers into the scan chain just ahead of a
+register of the register file, taking that register's scan input and
+clock leaf, in a chain that still has room under the limit of 400 flops
+(the base's chains list comes from the scan stitch). Cells of the base that lose all their loads stay
 where they are. The ECO's sign-off configuration holds the ports, pins,
 outline, clock tree and placement of every old cell to the base's routed
 DEF, and bounds the cells added and moved by 300.
@@ -177,9 +177,9 @@ The ECO stage (``flow/eco_zip.tcl``):
 #. sizes, on the extracted wires, the new cells (swapping like pins too),
    then in two rounds also
    swaps the threshold voltage of the base's cells on the 300 worst paths
-   that miss, puts back any base cell that the repair moved, and routes
-   the nets of every changed cell again after each round, with the base's
-   cells locked;
+   that miss, puts back any base cell that the repair moved, pads hold
+   only at the ends that miss its margin, and routes the nets of every
+   changed cell again after each round, with the base's cells locked;
 #. puts the fill back where no new or changed cell sits.
 
 The clock tree is not touched. The base leaves room for the ECO instead:
@@ -218,3 +218,12 @@ none moved (run 28z). Its frozen, size, equivalence, LVS and DRC checks
 pass, and sign-off's slack check reads -16.7 ps at SS on 201 endpoints,
 the worst of them from the static selects into the length unit's state
 and the queue's starts (pending ``lvx_top_eco:slack:setup/func/SS``).
+
+On run 29's base the static selects' paths have two periods
+(``sdc/lvx_top.func.sdc``, section Static selects, backed by ``make
+static-check-eco``), and none of them misses. The stage adds 211 cells,
+uses 7 spares and resizes 1 base cell in place, with none moved, and its
+size, frozen, placement and routing checks pass. Sign-off's slack check
+reads -17.8 ps at SS on 19 endpoints, from the offset stage through one
+gate of the rule into the queue's counts (run 29z, pending
+``lvx_top_eco:slack:setup/func/SS``).

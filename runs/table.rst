@@ -55,6 +55,13 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 28   lvx_gather  sign-off       +82.9     0         +9.2       n/a       0    2,199.8
 28   lvx_top     sign-off       +12.6     0         +10.5      n/a       2    10,030.2
 28z  lvx_top     ECO, sign-off  -16.7     -0.755    +10.5      n/a       2    n/a
+29a  lvx_top     ECO, final     -2.7      -0.005    +10.1      n/a       2    9,903.6
+29b  lvx_top     ECO, final     -19.8     n/a       n/a        n/a       111  n/a
+29d  lvx_top     ECO, final     -18.4     n/a       n/a        n/a       2    n/a
+29g  lvx_top     ECO, final     -25.6     n/a       n/a        n/a       2    n/a
+29   lvx_gather  sign-off       +50.5     0         +1.3       n/a       0    2,181.1
+29   lvx_top     sign-off       -12.3     -0.020    +10.1      n/a       2    9,764.8
+29z  lvx_top     ECO, sign-off  -17.8     -0.122    +10.1      n/a       2    9,789.8
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -127,4 +134,12 @@ Run 28 is the base with the register bridge's held acknowledge repaired:
 whole sign-off was stopped after it failed the electrical check on one
 slew). Run 28's partition is run 25's layout signed off again, and its top
 and 28z, the zip-rule ECO on it, were signed off in the patched copy.
+Run 29 lays both levels out again for the misses of runs 24 to 28. Its
+tries are read from the flow's final report (29a, the first layout, on run
+28's synthesis and grid; 29b, M5 straps of 0.216 um, with the router's
+markers; 29d, the synthesis with the static selects' multicycle paths on
+the old grid; 29g, that synthesis with M5 pairs every 2.16 um). Run 29's
+partition is signed off whole, its top and 29z by sign-off's slack check
+in a group of their checks, with the router's markers and sign-off's cell
+area.
 

@@ -9,109 +9,74 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
 
-*The routed top of run 28 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
+*The routed top of run 29 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the unit is not signed off.** Run 28 laid the top out again
-after one more repair of the register bridge (an acknowledge held through
-a core reset now shows again only once the core runs), on run 25's
-partition, whose netlist did not change. The partition's sign-off ended
-SIGNOFF OPEN: 27 checks passed, and only its die area goal is open
-(8,005.4 against the 7,970 um2 frozen at RTL freeze, pending). The top's
-whole sign-off ended SIGNOFF OPEN for the first time since run 23: 26
-checks passed, among them slack (setup +12.6 ps at SS, hold +10.5 ps at
-FF), DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage
-and the clock, SDC and constraint audits, and `ir`, the audit's exceptions
-item and levels are open on pending rows. The project's own checks miss
-the flat clock insertion (601.5 against 595 ps) and the top's drop (0.809%
-against 0.8%), both pending, besides the listed runs rate.
-The zip-rule ECO on the new base adds 246 cells within the 300 allowed and
-passes its frozen, equivalence, LVS and DRC checks, but misses setup at SS
-by 16.7 ps (pending `lvx_top_eco:slack:setup/func/SS`), as the open items
-below say.
+**Status: the unit is not signed off.** Run 29 laid both levels and the
+zip-rule ECO out again for the misses of runs 24 to 28, on the same RTL.
+The partition now fits the 7,970 um2 frozen at RTL freeze (7,969.0 um2),
+and its whole sign-off ended **SIGNOFF PASS lvx_gather** (28 checks). The
+top's sign-off was run in a group of its checks only, not whole: placement,
+routing, electrical, parasitics and corners pass, and slack fails by 12.3
+ps at SS on 3 of 14,268 ends, from the length unit into the assigner's
+`left_before`, where run 28 met it by 12.6 ps. The project's checks that
+run 28 missed are now met on both revisions: flat clock insertion 588.6
+ps, the top's drop 0.690% and both levels' drop 1.166% on the base. The
+zip-rule ECO now adds 211 cells, and setup at SS misses by 17.8 ps on 19
+ends (pending), against 16.7 ps on 201. `make signoff` was not run as one
+command, and neither top had a whole sign-off in this run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/28, sign-off's bench, both levels and the ECO |
-| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/28 |
-| Partition setup at SS, 943 ps | 0 ps or more | +82.9 ps | runs/28 (partition's whole sign-off, run 25's layout) |
-| Partition hold, SS, TT, FF | 0 ps or more | +30.7, +17.2, +9.2 ps (func); +9.2 ps (shift, FF) | runs/28 |
-| Partition die area | at most 7,970 um2 | 8,005.4 um2 (63.27 x 126.53 um), 0.45% over (pending) | runs/28 |
-| Partition scan chains | 12, at most 400 | 12 of 236 to 237 | runs/28 (`make scan-chains`) |
-| Partition static IR drop | at most 1.2% | 0.476% | runs/28 |
-| Partition DRC, LVS, equivalence, gate-level runs, constraint audit | clean | clean; 27 checks passed, the die area goal open | runs/28 |
-| Top clk flops (chains) | at most 4,400 | 4,401 (synthesis; 4,394 in chains 0 to 10, since the core's reset synchronizer and five reset registers have no scan twin); the ECO adds 2 | runs/28 |
-| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 52,011 (synthesis), 51,614 for the patched RTL | runs/28 |
-| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/28 |
-| Top setup at SS, routed | 0 ps or more | func +12.6 ps; shift +170.2 ps | runs/28 (whole sign-off, slack check) |
-| Top hold, SS, TT, FF | 0 ps or more | +32.0, +17.6, +10.5 ps | runs/28 |
-| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage | clean | clean | runs/28 (whole sign-off) |
-| Top constraint audit (clocks, sdc, constrained, exceptions) | clean | clocks, sdc and constrained pass; exceptions open on a `tool:` row (the rows' false path through the partitions' `rst_n`, which the slack check needs) | runs/28 (whole sign-off) |
-| Zip-rule ECO, sign-off | SIGNOFF PASS | not signed off: in two groups, 22 checks passed and slack open (pending), `ir` and `levels` open on the base's rows; constraint audit not finished at landing | runs/28z |
-| Zip-rule ECO, cells added or moved | at most 300 | 246 added, 10 spares used, 167 base cells given another threshold voltage in place, 0 moved; frozen check passed | runs/28z (sign-off's size and frozen checks) |
-| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -16.7 ps (func, 201 ends), +140.5 ps (shift); hold +32.0, +17.6, +10.5 ps | runs/28z (miss, pending) |
-| Zip-rule ECO, scan chains | at most 400 | chains 1 and 3 at 400; shift 0 of 600 bits wrong on all 60 | runs/28z (`make scan-top-eco`) |
-| Flat clock insertion and skew | 595 ps, 100 ps | base 601.5 ps (miss, pending `clock_flat`), 67.5 ps at SS; ECO 601.5 ps (miss), 67.2 ps | runs/28, runs/28z, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | base func +12.6/+30.7 ps (SS), +164.9/+9.6 ps (FF), shift +170.2/+30.7 ps (SS), +539.6/+9.6 ps (FF), setup/hold; ECO func -16.7/+30.7 ps (SS, miss), shift +140.5/+30.7 ps (SS) | runs/28, runs/28z, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 1.52%, base 17.14%, ECO 17.49% | runs/28, runs/28z, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | sign-off 6.10% on both revisions (partition current at one node, `tool:` rows, runs 18 to 28z); own check with 5 mW at each 256x128 memory: base 0.809% VDD (miss, pending `ir_top`), 0.778% VSS, split not computed; ECO 0.823% VDD (miss), 0.792% VSS | runs/28, runs/28z, `make ir-top ir-split` |
-| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 wrong on each chain; ECO 0 of 600 wrong on each chain | runs/28, runs/28z, `make scan-top`, `make scan-top-eco` |
-| Four-state reset check | no unknown control output | RTL and synthesized top 0 unknown in 1,810 samples each | runs/28, `make xcheck`, `make xcheck-netlist` |
+| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/29 (partition's whole sign-off, its bench) |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/29 |
+| Partition setup at SS, 943 ps | 0 ps or more | +50.5 ps | runs/29 (partition's whole sign-off) |
+| Partition hold, SS, TT, FF | 0 ps or more | +29.5, +16.8, +8.7 ps (func); +1.3 ps (shift, FF) | runs/29 |
+| Partition die area | at most 7,970 um2 | 7,969.0 um2 (63.270 x 125.952 um) | runs/29 |
+| Partition scan chains | 12, at most 400 | 12, 2,842 flops, longest 237 | runs/29 (`make scan-chains`) |
+| Partition static IR drop | at most 1.2% | 0.476% | runs/29 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (DRC, LVS, equivalence, gate-level runs, constraint audit among them) | runs/29 |
+| Top clk flops (chains) | at most 4,400 | 4,399 (synthesis); 4,436 in the 12 top chains with reg_clk's; the ECO adds 2 | runs/29 |
+| Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,665 (synthesis) | runs/29 |
+| Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/29 |
+| Top setup at SS, routed | 0 ps or more | func -12.3 ps on 3 of 14,268 ends (miss); shift +235.3 ps | runs/29 (sign-off's slack check, in a group of its checks) |
+| Top hold, SS, TT, FF | 0 ps or more | +31.9, +17.3, +10.1 ps | runs/29 |
+| Top placement, routing, electrical, parasitics, corners | clean | clean | runs/29 (group of checks) |
+| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage, constraint audit | clean | not run on run 29's top; clean on run 28's (audit's exceptions item on a `tool:` row) | runs/28 |
+| Zip-rule ECO, sign-off | SIGNOFF PASS | not signed off: in a group of checks, size, frozen, placement, routing, electrical and parasitics pass and slack is open (pending) | runs/29z |
+| Zip-rule ECO, cells added or moved | at most 300 | 211 added, 7 spares used, 1 base cell resized in place, 0 moved; frozen check passed | runs/29z (sign-off's size and frozen checks) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -17.8 ps (func, 19 ends, pending), +128.5 ps (shift); hold +31.9, +17.3, +10.1 ps | runs/29z |
+| Static selects across a START | no output changes | the same trace with unknown or inverted selects in the START cycle, on the RTL and the patched copy; one cycle later it fails | runs/29, `make static-check`, `make static-check-eco` |
+| Flat clock insertion and skew | 595 ps, 100 ps | base 588.6 ps, 80.2 ps at SS; ECO 588.5 ps, 80.0 ps | runs/29, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | base func -12.3/+29.5 ps (SS, miss as sign-off's), +149.1/+8.7 ps (FF), shift +235.3/+29.5 ps (SS), +571.9/+8.7 ps (FF), setup/hold; ECO func -17.8/+29.5 ps (SS, miss), +149.1/+8.7 ps (FF), shift +128.5/+29.5 ps (SS), +517.9/+8.7 ps (FF) | runs/29, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 2.49%, base 16.19%, ECO 16.37% | runs/29, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | own check with 5 mW at each 256x128 memory: base 0.690% VDD, 0.599% VSS, split 1.166%; ECO 0.700% VDD, 0.612% VSS, split 1.176%; sign-off's analysis 6.96% (partition current at one node, `tool:` row) | runs/29, `make ir-top ir-split` |
+| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 bits wrong on each of 60 chains (15,804 flops), the copy cut in chain 11 failing on it alone; ECO 0 of 600 on each (15,806 flops), the copy cut at `job_zip` failing on chain 5 alone | runs/29, `make scan-top`, `make scan-top-eco` |
+| Four-state reset check | no unknown control output | RTL, synthesized top and the patched copy's RTL 0 unknown in 1,810 samples each | runs/29, `make xcheck`, `make xcheck-netlist`, `make xcheck-eco` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- Run 28's base misses two of the project's own checks, both listed in
-  `signoff/pending` with their causes:
-  - The flat clock check reads 601.5 ps of insertion against 595 ps
-    (`clock_flat`), at a queue count register that the top's ECO stage
-    clocks one buffer late for the zip-rule ECO. The stage bounds the
-    branch by the arrival that it reads before the new buffer's net is
-    routed, and sign-off's parasitics read 9.4 ps more.
-  - The top's drop with 5 mW at each 256x128 memory reads 0.809% on VDD
-    against 0.8% (`ir_top`). Run 28's synthesis gave the top 10,217 SLVT
-    cells against run 25's 7,574, and its cells draw 87.1 against 84.0 mW. The
-    split check runs the same analysis first and was not computed.
-
-  Run 28 laid the top out again for one term of the register bridge, and
-  synthesis took another shape (52,011 cells against 50,902), so these
-  figures moved with it (runs/28).
+- The base misses setup at SS by 12.3 ps on 3 of 14,268 ends (sign-off's
+  slack check in a group of its checks, and the flat timing alike), from
+  the length unit's `done[3]` into the assigner's `left_before[1]`; run 28
+  met it by 12.6 ps. Run 29's synthesis, with the static selects'
+  multicycle paths, gave the top 8,730 SLVT cells against 10,217. The
+  top's layouts of this run ended the flow between -18 and -44 ps at its
+  own reading, the kept one at -20.1 ps, where the last stage's early and
+  late clocks and its sizing stop (runs/29). This miss has no pending row.
 - The zip-rule ECO does not meet timing (pending
-  `lvx_top_eco:slack:setup/func/SS`). On run 28's base its stage adds 246 cells (10 spares
-  used) within the 300 allowed, and setup at SS misses by 16.7 ps at
-  sign-off on 201 ends (runs/28). The worst paths start at the rule's
-  static selects, the `job_lists` and `job_zip` registers, whose trees and
-  gates reach the base's logic about 420 ps after their clock. The paths
-  from the offset stage and the length unit through one gate of the rule
-  into the queue's counts and the assigner's codes miss as on run 25's
-  base, which left them 0 to 10 ps. Trees for the static nets took the
-  stage's own reading from -47.7 to -40.5 ps on run 28's second try, and
-  placing the static gates by their drivers made it worse (runs/28).
-  Earlier tries, on the base of runs 24 and 25:
-  - sizing on extracted wires (runs/24z)
-  - earlier clocks for the launching registers in the base, which took the
-    base to -27.9 ps (runs/24)
-  - base cells grown in place on the failing paths, which gained 7 ps but
-    left the router with shorts to the neighbours' pins (runs/25)
-  - buffers on the nets of the paths that still miss, with every base cell
-    held, which gained 7.5 ps for 157 buffers and took the ECO to 408 cells
-    (runs/26)
-  - 60 ps of setup uncertainty on the registers behind the rule's gates in
-    the base's repair stages, after which the base's global route missed
-    by 88.3 ps (runs/26)
-
-  The ECO therefore goes on from run 28z's database, which is not signed
-  off.
-- The partition's die is 8,005.4 um2 against the 7,970 um2 frozen at RTL
-  freeze (pending `lvx_gather:goals:die_area_um2`). The rows' reset gate
-  grew its netlist, and the floorplan rounds the outline to one width step
-  more. Both layouts at the frozen area closed the partition but not the
-  top: one width step less left the top's global route 114.9 ps short
-  (runs/24), and rows taken off the height left the top 0.7 ps short at
-  sign-off (runs/25).
+  `lvx_top_eco:slack:setup/func/SS`). On run 29's base its stage adds 211
+  cells (7 spares used) within the 300 allowed, and setup at SS misses by
+  17.8 ps at sign-off on 19 ends. The static selects no longer miss: their
+  paths have two periods, which `make static-check` backs. The ends that
+  miss take the paths from the offset stage through one gate of the rule
+  into the queue's counts, which the base's late clocks for those
+  registers close only up to the 585 ps bound that the flat clock
+  insertion leaves (runs/29).
 - The top's constraint audit fails its exceptions item on the false path
   through each partition's `rst_n` to the rows: it matches no path there,
   while sign-off's slack check, without it, reads -549.5 ps on those paths
@@ -143,7 +108,7 @@ estimates.
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
   centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
-  19, 21, 23, 24, 25 and 28). `scripts/ir_top` stands in: it spreads each
+  19, 21, 23, 24, 25, 28 and 29). `scripts/ir_top` stands in: it spreads each
   partition's current over its pin straps, counts the top's own cells with
   5 mW at each 256x128 memory against 0.8%, and the vias into each
   partition for the split (`make ir-top`, `make ir-split`).
@@ -168,15 +133,22 @@ estimates.
     waits in the bridge, and a core reset in that wait does not cancel it:
     it is done once after the reset. The interface's section Resets during
     a transfer states this limit.
+- `make signoff` has not been run as one command since the repairs, and
+  neither top had a whole sign-off in run 29: each takes about 3.5 hours
+  here, most of it in the constraint audit, so run 29 ran the top's and
+  the ECO's sign-off in groups of their checks. DRC, LVS, equivalence,
+  gate-level runs, mutants, coverage and the audit are therefore not judged
+  on run 29's tops.
 - Release 1.0 has not been made, since the unit is not signed off.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state checks of the RTL and the synthesized top, the reset proofs, the partition's flow through global placement, its equivalence check, early sign-off at both levels, the floorplan check |
+| `make test` | what CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the four-state checks of the RTL and the synthesized top, the reset proofs, the static-select check, the partition's flow through global placement, its equivalence check, early sign-off at both levels, the floorplan check |
 | `make proof`, `make proof-selftest` | the proofs (SBY) that the top's lane reset registers fall only with the pin and that a rise of a partition's `rst_n` changes no row, and each proof failing on a copy that breaks it |
 | `make xcheck`, `make xcheck-netlist` | the four-state reset bench on the RTL and on the synthesized top |
+| `make static-check`, `make static-check-eco` | the static selects across a START on the RTL and on the patched copy: unknown and inverted values in the START cycle change no output, and one cycle later they do (the multicycle paths in `sdc/lvx_top.func.sdc`) |
 | `make model` | the two protocol models (not in CI) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through detailed placement |
@@ -216,8 +188,9 @@ size of every file.
 The zip-rule ECO's top is collected in the same way with `make handoff
 HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
 `build/handoff/eco/lvx_top/`, which `make eco-layout eco-views` build.
-The hand-offs collected last (run 28) are run 28's base, 12 files for
-each level, and run 28z's ECO top, 12 files.
+The hand-offs were last collected in run 28 (its base, 12 files for each
+level, and run 28z's ECO top, 12 files); run 29's layouts have not been
+collected.
 
 Note that the kit has one set of extraction rules, so the three SPEF files
 of a level carry the same wires.
