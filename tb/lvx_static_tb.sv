@@ -90,38 +90,6 @@ module lvx_static_tb;
     end
   end
 
-  // Offsets of every configured list, groups of eight, in list order
-  task automatic send_offsets(input int parents, input int lists, input int offsets[3][$]);
-    int groups;
-    groups = (parents + 1 + 7) / 8;
-    for (int g = 0; g < groups; g++) begin
-      for (int list = 0; list < lists; list++) begin
-        int waited;
-        @(negedge clk);
-        for (int j = 0; j < 8; j++) begin
-          int index;
-          index = 8 * g + j;
-          if (index > parents) index = parents;
-          off_data[32*j +: 32] = offsets[list][index];
-        end
-        off_list = 2'(list);
-        off_last = g == groups - 1;
-        off_valid = 1'b1;
-        waited = 0;
-        do begin
-          @(posedge clk);
-          waited++;
-        end while (off_ready !== 1'b1 && waited < 2000);
-        if (off_ready !== 1'b1) begin
-          stalls++;
-          $display("STATIC offset beat of group %0d list %0d not taken in %s at %0t", g, list, phase, $time);
-        end
-      end
-    end
-    @(negedge clk);
-    off_valid = 1'b0;
-  endtask
-
   // One job: lane 0 in POSITION mode in every pass and the other lanes
   // NONE, so that no tile is loaded, and the rule bit in CTRL bit 1, which
   // the base ignores

@@ -1,5 +1,5 @@
-// The ports of lvx_top, its clocks at 943 ps and 10 ns, and a register host
-// with a limit, shared by the four-state benches. The including module
+// The ports of lvx_top, its clocks at 943 ps and 10 ns, a register host and
+// an offset sender, each with a limit, shared by the four-state benches. The including module
 // declares tag (the prefix of its messages), phase and stalls before it
 // includes this file.
 
@@ -77,4 +77,36 @@
   task automatic register_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     register_access(1'b1, address, data, unused);
+  endtask
+
+  // Offsets of every configured list, groups of eight, in list order
+  task automatic send_offsets(input int parents, input int lists, input int offsets[3][$]);
+    int groups;
+    groups = (parents + 1 + 7) / 8;
+    for (int g = 0; g < groups; g++) begin
+      for (int list = 0; list < lists; list++) begin
+        int waited;
+        @(negedge clk);
+        for (int j = 0; j < 8; j++) begin
+          int index;
+          index = 8 * g + j;
+          if (index > parents) index = parents;
+          off_data[32*j +: 32] = offsets[list][index];
+        end
+        off_list = 2'(list);
+        off_last = g == groups - 1;
+        off_valid = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (off_ready !== 1'b1 && waited < 2000);
+        if (off_ready !== 1'b1) begin
+          stalls++;
+          $display("%s offset beat of group %0d list %0d not taken in %s at %0t", tag, g, list, phase, $time);
+        end
+      end
+    end
+    @(negedge clk);
+    off_valid = 1'b0;
   endtask

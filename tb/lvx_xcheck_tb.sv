@@ -38,38 +38,6 @@ module lvx_xcheck_tb;
     end
   end
 
-  // Offsets of list 0 and list 1, groups of eight, list 0 first in each group
-  task automatic send_offsets(input int parents, input int list0[$], input int list1[$]);
-    int groups;
-    groups = (parents + 1 + 7) / 8;
-    for (int g = 0; g < groups; g++) begin
-      for (int list = 0; list < 2; list++) begin
-        int waited;
-        @(negedge clk);
-        for (int j = 0; j < 8; j++) begin
-          int index;
-          index = 8 * g + j;
-          if (index > parents) index = parents;
-          off_data[32*j +: 32] = list == 0 ? list0[index] : list1[index];
-        end
-        off_list = 2'(list);
-        off_last = g == groups - 1;
-        off_valid = 1'b1;
-        waited = 0;
-        do begin
-          @(posedge clk);
-          waited++;
-        end while (off_ready !== 1'b1 && waited < 500);
-        if (off_ready !== 1'b1) begin
-          stalls++;
-          $display("XCHECK offset beat of group %0d list %0d not taken in %s at %0t", g, list, phase, $time);
-        end
-      end
-    end
-    @(negedge clk);
-    off_valid = 1'b0;
-  endtask
-
   // One tile on a lane, started only while ld_want is high
   task automatic send_tile(input int lane, input int rows);
     int waited;
@@ -113,7 +81,7 @@ module lvx_xcheck_tb;
     register_write(8'h10, 32'h0000_2513);
     register_write(8'h00, 32'h0000_0001);
     fork
-      send_offsets(parents, list0, list1);
+      send_offsets(parents, 2, '{list0, list1, {}});
       begin
         if (parents > 0) send_tile(1, parents);
         if (list0[parents] > list0[0]) send_tile(3, list0[parents] - list0[0]);
