@@ -221,5 +221,5 @@ Neither top had a whole sign-off: DRC, LVS, equivalence, gate-level runs,
 mutants, coverage, the crossings and the constraint audit were not run on
 run 29's tops, and ``make signoff`` was not run as one command. The
 hand-off views of run 29 were not collected. CI's checks (``.ci/run`` in a
-clean clone of commit d3678c1 with an empty ``HOME``) passed 16 of 16
-steps in 17 min 25 s.
+clean clone of commit ad3f243 with an empty ``HOME``) passed 16 of 16
+steps in 18 min 9 s; the commits after it change documents only.
