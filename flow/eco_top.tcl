@@ -302,6 +302,35 @@ proc faster_port_buffers {} {
   puts "eco: [dict size $swapped] port buffers on paths that miss setup take LVT: [dict keys $swapped]"
 }
 faster_port_buffers
+
+# A clock gate whose enable still misses setup takes the SLVT cell of the
+# same footprint in place, whose enable setup is about 7 ps shorter at SS:
+# the offset stage's head and next gates missed by 3.9 ps at sign-off's
+# parasitics (run 30)
+proc faster_clock_gates {} {
+  global eco
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 0 || ![string match $eco(clock_gates) [get_property $cell ref_name]]} {
+      continue
+    }
+    set inst [[block] findInst [get_full_name $cell]]
+    set faster [regsub {_(L|R)$} [[$inst getMaster] getName] {_SL}]
+    set master [[ord::get_db] findMaster $faster]
+    if {$faster eq [[$inst getMaster] getName] || $master eq "NULL" || [dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $touch
+    dict set swapped [$inst getName] $faster
+  }
+  puts "eco: [dict size $swapped] clock gates whose enables miss setup take SLVT: [dict keys $swapped]"
+}
+faster_clock_gates
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(setup_margin)
 detailed_placement
 

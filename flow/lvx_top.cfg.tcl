@@ -191,6 +191,8 @@ set eco(hold_margin) 5
 set eco(opt_config) {-area_per_period 20}
 # Port buffers that may take LVT where a path through them misses setup
 set eco(port_buffers) port_buffer*
+# Clock gates that may take SLVT where their enables miss setup
+set eco(clock_gates) ICG*
 # Late clocks for registers of these names whose input slack is below
 # skew_need ps while their outputs keep skew_keep ps: the assigner's
 # left_before, i0_head_row, ahead and staged, the queue entries' lengths
@@ -204,7 +206,7 @@ set eco(port_buffers) port_buffer*
 # 28), so the bound stands 10 ps inside the limit.
 set eco(late_clock) {u_assigner.left_before* u_assigner.i0_head_row* u_queue.g_entry*.length_q* u_queue.g_entry*.start_q* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
-set eco(skew_keep) 60
+set eco(skew_keep) 50
 set eco(skew_buffer) BUFx2_ASAP7_75t_L
 set eco(skew_stages) 2
 set eco(skew_step) 30
@@ -223,7 +225,7 @@ set eco(early_keep) 70
 # their inputs keep early_again_keep ps: one buffer left the done flags 22
 # ps short (run 29)
 set eco(early_again) {u_front.u_length.done* u_front.u_length.started* u_front.u_regfile.job_start*}
-set eco(early_again_keep) 40
+set eco(early_again_keep) 30
 # The queue's count registers and the assigner's staged codes, for the gate
 # that the zip-rule ECO adds on the paths into them: a later clock where
 # their inputs keep under zip_need ps and their outputs zip_keep ps, one
