@@ -203,7 +203,9 @@ set eco(clock_gates) ICG*
 # the new nets are routed and extracted. Two buffers took left_before to
 # 612.8 ps of flat insertion against 595 (run 19), and sign-off's
 # parasitics read up to 9.4 ps more than the stage at the flat check (run
-# 28), so the bound stands 10 ps inside the limit.
+# 28), so the bound stands 10 ps inside the limit. With skew_keep at 60,
+# left_before[1], alone on an early leaf with 58 ps at its outputs, kept
+# its clock and missed setup by 12.3 ps at sign-off (run 29).
 set eco(late_clock) {u_assigner.left_before* u_assigner.i0_head_row* u_queue.g_entry*.length_q* u_queue.g_entry*.start_q* u_tiles.want* u_tiles.ready* u_assigner.ahead* u_assigner.staged* u_front.u_offset_in.ready*}
 set eco(skew_need) 10
 set eco(skew_keep) 50
@@ -223,7 +225,7 @@ set eco(early_keep) 70
 # The length unit's done and started flags and the job's start pulse,
 # which launch the paths into the assigner's left_before, may go a second buffer up while
 # their inputs keep early_again_keep ps: one buffer left the done flags 22
-# ps short (run 29)
+# ps short, and done[3], with 32 ps at its inputs, stayed at 40 (run 29)
 set eco(early_again) {u_front.u_length.done* u_front.u_length.started* u_front.u_regfile.job_start*}
 set eco(early_again_keep) 30
 # The queue's count registers and the assigner's staged codes, for the gate
