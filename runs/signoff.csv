@@ -17,19 +17,20 @@ lvx_gather,wire_length_um,170990
 lvx_top,bench_rows_per_cycle,7.892
 lvx_top,bench_runs_rows_per_cycle,5.458
 lvx_top,bench_whole_tile_rows_per_cycle,4.968
-lvx_top,cell_area_um2,10030.2
+lvx_top,cell_area_um2,9765.93
 lvx_top,core_area_um2,67912
 lvx_top,die_area_um2,69167.8
-lvx_top,excepted_endpoints,5292
-lvx_top,exceptions,16
-lvx_top,hold_slack_ns,0.010517
+lvx_top,excepted_endpoints,9784
+lvx_top,exceptions,18
+lvx_top,hold_slack_ns,0.010139
 lvx_top,max_delays_ns,0.943
+lvx_top,multicycles,3
 lvx_top,period_ns,0.943
-lvx_top,power_mw,377.179
-lvx_top,setup_slack_ns,0.012613
-lvx_top,synth_cells,52002
-lvx_top,timed_endpoints,37400
-lvx_top,wire_length_um,1.27168e+06
+lvx_top,power_mw,377.32
+lvx_top,setup_slack_ns,0.004424
+lvx_top,synth_cells,51656
+lvx_top,timed_endpoints,37390
+lvx_top,wire_length_um,1.27912e+06
 lvx_top_eco,bench_rows_per_cycle,7.892
 lvx_top_eco,bench_runs_rows_per_cycle,5.458
 lvx_top_eco,bench_whole_tile_rows_per_cycle,4.968
