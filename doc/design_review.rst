@@ -287,9 +287,9 @@ review of the plan.
        SS. On the base of runs 24 and 25 the same patch misses by 19.1 ps
        at sign-off (pending after five tries), and its whole sign-off
        (run 26) passes 25 checks. From run 29 the static selects' paths
-       have two periods (``make static-check-eco``); the patch adds 211
-       cells and misses by 17.8 ps at SS on 19 ends into the queue's
-       counts (pending).
+       have two periods (``make static-check-eco``); on run 30's base the
+       patch adds 211 cells and misses by 18.1 ps at SS on 13 ends into
+       the queue's counts (pending).
      - ``make eco-patch``, ``eco-layout``, ``eco-bench`` on a scratch copy
        (runs 21, 22, 23z, 24z, 25z, 26)
    * - DR-21

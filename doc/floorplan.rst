@@ -372,7 +372,7 @@ alone. The band carries the load bus along the whole south edge, and M6 over
 P1 and P2 carries the slot buses of P0 and P3 to their channels.
 
 .. image:: lvx_top_routed.png
-   :alt: routed top, run 29
+   :alt: routed top, run 30
 
 Figures
 -------

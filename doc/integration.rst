@@ -6,7 +6,7 @@ partitions and five memories inside. The chip places eight copies of it,
 one for each query pipeline. Each copy takes column loads and offsets from
 its decoder at the south edge, gives rows to its column writer at the north
 edge, and has its register port on the west edge. The outline is
-415.872 x 166.32 um, 69,168 um2. The figures below are run 29's, the
+415.872 x 166.32 um, 69,168 um2. The figures below are run 30's, the
 present base, unless another run is named (see Sign-off status). The floorplan is derived in the Loei-LVX floorplan, and
 the protocol at each port is given in the Loei-LVX interface.
 
@@ -58,7 +58,7 @@ Clocks
 Each clock pin feeds the unit's own tree. The insertion below is measured
 from the pin, flat over every register and macro clock pin of the unit, at
 SS with derates, by ``make clock-flat`` on the netlist and parasitics of
-run 29's sign-off of the top, run in a group of its checks. Skew is the
+run 30's whole sign-off of the top. Skew is the
 spread of the nominal arrivals (Loei-LVX project checks, section Flat
 timing and clock).
 
@@ -79,12 +79,11 @@ late buffer only while the branch's latest clock stays within 585 ps on
 routed wires. The same stage clocks the length unit's state, the job's
 start pulse and some lane fields of the expansion one or two buffers
 early. The SDC carries 30 ps of setup and 8 ps of hold uncertainty, and
-the top misses setup at SS by 12.3 ps with it on 3 ends (README, Open
-items).
+the top meets setup at SS with it by 4.4 ps.
 
 Every port budget counts from the mean clock arrival at the top's own
 registers, not from the pin. The unit's mean is 499.8 ps after the pin,
-506.8 ps at the top's own sinks and 492.3 to 501.9 ps in the partitions.
+506.5 ps at the top's own sinks and 492.3 to 501.9 ps in the partitions.
 The decoder and the writer must therefore clock their registers about
 505 ps after the copy's ``clk`` pin.
 Either the spine reaches the copy's pin that much earlier than the
@@ -157,9 +156,8 @@ against both clocks there, because it also shifts chain 11.
 
 Sign-off's slack check met every port budget in both modes. The partitions'
 ports lie inside the unit. Their budgets are derived in Partition port
-budgets, and the flat timing covers both levels together (setup -12.3 ps,
-a miss on 3 ends inside the top, and hold +29.5 ps at SS, hold +8.7 ps
-at FF, functional mode).
+budgets, and the flat timing covers both levels together (setup +4.4 ps
+and hold +29.5 ps at SS, hold +8.7 ps at FF, functional mode).
 
 Power
 -----
@@ -253,40 +251,39 @@ writer with the offset of section Clocks.
 Sign-off status
 ---------------
 
-Run 29 is the present base: run 28's RTL laid out again, the partition at
-its frozen area, the top with a denser M5 grid and the static selects'
-multicycle paths. The partition had a whole sign-off; the top and the
-zip-rule ECO were signed off in groups of their checks, and ``make
-signoff`` was not run as one command. The unit is not signed off.
+Run 30 is the present base: run 29's RTL, synthesis and partition, with
+the top's last layout stage changed so that setup at SS closes. The
+partition's whole sign-off is run 29's, and the top had a whole sign-off
+in run 30. The zip-rule ECO was signed off in groups of its checks, and
+``make signoff`` was not run as one command. The unit is not signed off.
 
 ==========================================  ==========================================
-Item                                        Result (run 29)
+Item                                        Result (run 30)
 ==========================================  ==========================================
-sign-off of ``lvx_gather``                  SIGNOFF PASS, 28 checks passed
-sign-off of ``lvx_top``                     in a group of checks: placement,
-                                            routing, electrical, parasitics and
-                                            corners pass; slack fails, setup at SS
-                                            by 12.3 ps on 3 ends; ``ir``, run on a
-                                            try that differs in the last stage
-                                            alone, open on its pending row; the
-                                            rest not run on this layout
-sign-off of the zip-rule ECO                in a group of checks: size, frozen,
-                                            placement, routing, electrical and
-                                            parasitics pass; setup at SS misses by
-                                            17.8 ps on 19 ends (pending)
+sign-off of ``lvx_gather``                  SIGNOFF PASS, 28 checks passed (run 29)
+sign-off of ``lvx_top``                     SIGNOFF OPEN, 27 checks passed; ``ir``
+                                            and ``exceptions`` open on their
+                                            ``tool:`` rows, whose stand-ins are met
+sign-off of the zip-rule ECO                in groups of every check but the
+                                            constraint audit and the goals: all
+                                            pass but slack, whose setup at SS
+                                            misses by 18.1 ps on 13 ends
+                                            (pending), and ``ir``, open on its
+                                            ``tool:`` row
 project checks                              met on both revisions: flat clock
-                                            insertion, the top's drop and the
-                                            split, SLVT share, scan chains, the
+                                            insertion, flat timing of the base,
+                                            the top's drop and the split, SLVT
+                                            share, scan chains and shift, the
                                             four-state checks and the static-select
-                                            check; flat setup misses as sign-off's;
-                                            the runs rate misses
+                                            check; the ECO's flat setup misses as
+                                            sign-off's; the runs rate misses
 rows a cycle, runs of short parents         5.458 against 7.8, missed
 ==========================================  ==========================================
 
-Five of the open items are rows of the project's pending list
+The open items are rows of the project's pending list
 (``lvx_top:ir``, ``lvx_top:exceptions:paths``, ``runs_rate`` and, for the
 ECO, ``lvx_top_eco:slack:setup/func/SS`` with the ECO's ``tool:`` rows),
-with their reasons; the base's setup miss has no row. The rows' false path
+with their reasons. The rows' false path
 through each partition's ``rst_n`` is needed by sign-off's slack check,
 which times those paths at -549.5 ps without it (run 25), while its
 constraint audit finds that it matches no path. Runs of short parents give
@@ -313,8 +310,8 @@ reset, as the interface's section Resets during a transfer allows.
 The zip-rule ECO (``CTRL`` bit 1, the shortest-list rule) is described in
 the document Zip-rule ECO. Its patch leaves the top's ports as they are.
 It adds two scan flops, each ahead of a register file flop in a chain
-with room (chains 5 and 4 on run 29's base), which then hold 400 flops. On
-run 29's base it adds 211 cells within the 300 allowed and passes its size,
+with room (chains 5 and 4 on run 30's base), which then hold 400 flops. On
+run 30's base it adds 211 cells within the 300 allowed and passes its size,
 frozen, placement and routing checks, and its top drop reads 0.700%; setup
-at SS misses by 17.8 ps on 19 ends at sign-off (run 29z). It is not signed
+at SS misses by 18.1 ps on 13 ends at sign-off (run 30z). It is not signed
 off.

@@ -219,11 +219,11 @@ pass, and sign-off's slack check reads -16.7 ps at SS on 201 endpoints,
 the worst of them from the static selects into the length unit's state
 and the queue's starts (pending ``lvx_top_eco:slack:setup/func/SS``).
 
-On run 29's base the static selects' paths have two periods
+On run 30's base the static selects' paths have two periods
 (``sdc/lvx_top.func.sdc``, section Static selects, backed by ``make
-static-check-eco``), and none of them misses. The stage adds 211 cells,
-uses 7 spares and resizes 1 base cell in place, with none moved, and its
-size, frozen, placement and routing checks pass. Sign-off's slack check
-reads -17.8 ps at SS on 19 endpoints, from the offset stage through one
-gate of the rule into the queue's counts (run 29z, pending
+static-check-eco``), and none of them misses. The stage adds 211 cells and
+uses 7 spares, with no base cell resized or moved, and its size, frozen,
+placement and routing checks pass. Sign-off's slack check reads -18.1 ps
+at SS on 13 endpoints, from the offset stage through the rule's inversion
+of the length compares into bit 4 of the queue's counts (run 30z, pending
 ``lvx_top_eco:slack:setup/func/SS``).

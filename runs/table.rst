@@ -62,6 +62,12 @@ Run  Level       Stage reached  WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Ar
 29   lvx_gather  sign-off       +50.5     0         +1.3       n/a       0    2,181.1
 29   lvx_top     sign-off       -12.3     -0.020    +10.1      n/a       2    9,764.8
 29z  lvx_top     ECO, sign-off  -17.8     -0.122    +10.1      n/a       2    9,789.8
+30a  lvx_top     ECO, final     -18.5     -0.128    n/a        n/a       n/a  n/a
+30b  lvx_top     ECO, final     -18.5     -0.117    n/a        n/a       n/a  n/a
+30c  lvx_top     ECO, final     -21.4     -0.620    n/a        n/a       n/a  n/a
+30d  lvx_top     ECO, final     -10.1     -0.046    +10.5      n/a       2    n/a
+30   lvx_top     sign-off       +4.4      0         +10.1      n/a       2    9,765.9
+30z  lvx_top     ECO, sign-off  -18.1     -0.085    +10.1      n/a       2    9,790.9
 ===  ==========  =============  ========  ========  =========  ========  ===  ==========
 
 From run 06 on the clock tree stands. Hold is then the worst at SS and FF,
@@ -142,4 +148,10 @@ the old grid; 29g, that synthesis with M5 pairs every 2.16 um). Run 29's
 partition is signed off whole, its top and 29z by sign-off's slack check
 in a group of their checks, with the router's markers and sign-off's cell
 area.
+Run 30 changes only the top's ECO stage on run 29's routed top: 30a to 30d
+are its tries, read from the flow's final report (the router's markers
+were read for 30d alone), and 30, try 30d, is read from the top's
+whole sign-off with the router's markers of the flow's ECO stage. 30z, the
+ECO on it, is read from sign-off's slack check run in a group of its
+checks.
 

@@ -9,28 +9,26 @@ gather partition, `lvx_gather`, with 37 SRAMs.
 
 <img src="doc/lvx_top_overview.png" width="480" alt="lvx_top after routing, blocks and cells by kind">
 
-*The routed top of run 29 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
+*The routed top of run 30 (`make picture-top-overview`): partitions blue, memories orange, cells of the band green, of the column red, elsewhere grey.*
 
-**Status: the unit is not signed off.** Run 29 laid both levels and the
-zip-rule ECO out again for the misses of runs 24 to 28, on the same RTL.
-The partition now fits the 7,970 um2 frozen at RTL freeze (7,969.0 um2),
-and its whole sign-off ended **SIGNOFF PASS lvx_gather** (28 checks). The
-top's sign-off was run in a group of its checks only, not whole: placement,
-routing, electrical, parasitics and corners pass, and slack fails by 12.3
-ps at SS on 3 of 14,268 ends, from the length unit into the assigner's
-`left_before`, where run 28 met it by 12.6 ps. The project's checks that
-run 28 missed are now met on both revisions: flat clock insertion 588.6
-ps, the top's drop 0.690% and both levels' drop 1.166% on the base. The
-zip-rule ECO now adds 211 cells, and setup at SS misses by 17.8 ps on 19
-ends (pending), against 16.7 ps on 201. `make signoff` was not run as one
-command, and neither top had a whole sign-off in this run.
+**Status: the unit is not signed off.** Run 30 closed the base top's
+setup at SS in the last stage of its layout, on run 29's RTL, synthesis and
+partition. The base top's whole sign-off ends **SIGNOFF OPEN lvx_top**: 27
+checks pass, setup at SS by +4.4 ps, and the two items open are the
+`tool:` rows of before (sign-off's drop analysis and the audit's false
+path through the partitions' `rst_n`), whose stand-ins are met. The
+partition's whole sign-off of run 29 stands (**SIGNOFF PASS
+lvx_gather**, 28 checks). The zip-rule ECO on the new base adds 211 cells,
+and setup at SS misses by 18.1 ps on 13 ends (pending); it was signed off
+in groups of every check but its constraint audit and goals. `make
+signoff` was not run as one command.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/29 (partition's whole sign-off, its bench) |
-| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/29 |
+| Rows a cycle, sustained workload, decoder serving the `CHILD` lane whenever it can take a beat | at least 7.8 | 7.892 | runs/30 (top's whole sign-off, its bench) |
+| Rows a cycle, runs of 32 one-row and 32 seven-row parents | at least 7.8 | 5.458 (miss, `make runs-rate`) | runs/30 |
 | Partition setup at SS, 943 ps | 0 ps or more | +50.5 ps | runs/29 (partition's whole sign-off) |
 | Partition hold, SS, TT, FF | 0 ps or more | +29.5, +16.8, +8.7 ps (func); +1.3 ps (shift, FF) | runs/29 |
 | Partition die area | at most 7,970 um2 | 7,969.0 um2 (63.270 x 125.952 um) | runs/29 |
@@ -40,43 +38,38 @@ command, and neither top had a whole sign-off in this run.
 | Top clk flops (chains) | at most 4,400 | 4,399 (synthesis); 4,436 in the 12 top chains with reg_clk's; the ECO adds 2 | runs/29 |
 | Top cells after synthesis | 57,000 (1.5 times the planned 38,000) | 51,665 (synthesis) | runs/29 |
 | Top die area | at most 69,200 um2 | 69,168 um2 (415.87 x 166.32 um) | runs/29 |
-| Top setup at SS, routed | 0 ps or more | func -12.3 ps on 3 of 14,268 ends (miss); shift +235.3 ps | runs/29 (sign-off's slack check, in a group of its checks) |
-| Top hold, SS, TT, FF | 0 ps or more | +31.9, +17.3, +10.1 ps | runs/29 |
-| Top placement, routing, electrical, parasitics, corners | clean | clean | runs/29 (group of checks) |
-| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage, constraint audit | clean | not run on run 29's top; clean on run 28's (audit's exceptions item on a `tool:` row) | runs/28 |
-| Zip-rule ECO, sign-off | SIGNOFF PASS | not signed off: in a group of checks, size, frozen, placement, routing, electrical and parasitics pass and slack is open (pending) | runs/29z |
-| Zip-rule ECO, cells added or moved | at most 300 | 211 added, 7 spares used, 1 base cell resized in place, 0 moved; frozen check passed | runs/29z (sign-off's size and frozen checks) |
-| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -17.8 ps (func, 19 ends, pending), +128.5 ps (shift); hold +31.9, +17.3, +10.1 ps | runs/29z |
-| Static selects across a START | no output changes | the same trace with unknown or inverted selects in the START cycle, on the RTL and the patched copy; one cycle later it fails | runs/29, `make static-check`, `make static-check-eco` |
-| Flat clock insertion and skew | 595 ps, 100 ps | base 588.6 ps, 80.2 ps at SS; ECO 588.5 ps, 80.0 ps | runs/29, `make clock-flat` |
-| Flat timing across the hierarchy, both modes | 0 ps or more | base func -12.3/+29.5 ps (SS, miss as sign-off's), +149.1/+8.7 ps (FF), shift +235.3/+29.5 ps (SS), +571.9/+8.7 ps (FF), setup/hold; ECO func -17.8/+29.5 ps (SS, miss), +149.1/+8.7 ps (FF), shift +128.5/+29.5 ps (SS), +517.9/+8.7 ps (FF) | runs/29, `make flat-timing` |
-| SLVT share, partition and top | at most 28% | 2.49%, base 16.19%, ECO 16.37% | runs/29, `make slvt-share` |
-| Static IR drop, top and split | 0.8%, and 2% with the partition | own check with 5 mW at each 256x128 memory: base 0.690% VDD, 0.599% VSS, split 1.166%; ECO 0.700% VDD, 0.612% VSS, split 1.176%; sign-off's analysis 6.96% (partition current at one node, `tool:` row) | runs/29, `make ir-top ir-split` |
-| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 bits wrong on each of 60 chains (15,804 flops), the copy cut in chain 11 failing on it alone; ECO 0 of 600 on each (15,806 flops), the copy cut at `job_zip` failing on chain 5 alone | runs/29, `make scan-top`, `make scan-top-eco` |
-| Four-state reset check | no unknown control output | RTL, synthesized top and the patched copy's RTL 0 unknown in 1,810 samples each | runs/29, `make xcheck`, `make xcheck-netlist`, `make xcheck-eco` |
+| Top setup at SS, routed | 0 ps or more | func +4.4 ps; shift +235.4 ps | runs/30 (top's whole sign-off) |
+| Top hold, SS, TT, FF | 0 ps or more | +31.9, +17.3, +10.1 ps | runs/30 |
+| Top placement, routing, electrical, parasitics, corners | clean | clean | runs/30 (top's whole sign-off) |
+| Top DRC, LVS, equivalence, gate-level runs, crossings, mutants, coverage, constraint audit | clean | clean; the audit's exceptions item open on its `tool:` row | runs/30 (top's whole sign-off) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; `ir` and `exceptions` open on their `tool:` rows, whose stand-ins are met | runs/30 |
+| Zip-rule ECO, sign-off | SIGNOFF PASS | not signed off: in groups of checks, size, frozen, placement, routing, electrical, parasitics and corners pass and slack is open (pending); also DRC, LVS, equivalence, gate-level runs, mutants, coverage and power pass, with its partition signed off again in the patched copy (SIGNOFF PASS); `ir` open on its `tool:` row; the constraint audit not run | runs/30z |
+| Zip-rule ECO, cells added or moved | at most 300 | 211 added, 7 spares used, 0 base cells resized or moved; frozen check passed | runs/30z (sign-off's size and frozen checks) |
+| Zip-rule ECO, setup and hold at SS | 0 ps or more | setup -18.1 ps (func, 13 ends, pending), +130.9 ps (shift); hold +31.9, +17.3, +10.1 ps | runs/30z |
+| Static selects across a START | no output changes | the same trace with unknown or inverted selects in the START cycle, on the RTL and the patched copy; one cycle later it fails | runs/29 and 30, `make static-check`, `make static-check-eco` |
+| Flat clock insertion and skew | 595 ps, 100 ps | base 588.6 ps, 80.2 ps at SS; ECO 588.9 ps, 80.4 ps | runs/30, `make clock-flat` |
+| Flat timing across the hierarchy, both modes | 0 ps or more | base func +4.4/+29.5 ps (SS), +148.7/+8.7 ps (FF), shift +235.4/+29.5 ps (SS), +572.0/+8.7 ps (FF), setup/hold; ECO func -18.1/+29.5 ps (SS, miss), +148.7/+8.7 ps (FF), shift +130.9/+29.5 ps (SS), +523.1/+8.7 ps (FF) | runs/30, `make flat-timing` |
+| SLVT share, partition and top | at most 28% | 2.49%, base 16.20%, ECO 16.37% | runs/30, `make slvt-share` |
+| Static IR drop, top and split | 0.8%, and 2% with the partition | own check with 5 mW at each 256x128 memory: base 0.690% VDD, 0.599% VSS, split 1.166%; ECO 0.700% VDD, 0.613% VSS, split 1.176%; sign-off's analysis 6.96% (partition current at one node, `tool:` row) | runs/30, `make ir-top ir-split` |
+| Scan shift, top, all 60 chains | no wrong bit | base 0 of 600 bits wrong on each of 60 chains (15,804 flops), the copy cut in chain 11 failing on it alone; ECO 0 of 600 on each (15,806 flops), the copy cut at `job_zip` failing on chain 5 alone | runs/30, `make scan-top`, `make scan-top-eco` |
+| Four-state reset check | no unknown control output | RTL, synthesized top and the patched copy's RTL 0 unknown in 1,810 samples each | runs/30, `make xcheck`, `make xcheck-netlist`, `make xcheck-eco` |
 
 Figures that rest on the fakeram timing views, which are typical-only, are
 estimates.
 
 ## Open items
 
-- The base misses setup at SS by 12.3 ps on 3 of 14,268 ends (sign-off's
-  slack check in a group of its checks, and the flat timing alike), from
-  the length unit's `done[3]` into the assigner's `left_before[1]`; run 28
-  met it by 12.6 ps. Run 29's synthesis, with the static selects'
-  multicycle paths, gave the top 8,730 SLVT cells against 10,217. The
-  top's layouts of this run ended the flow between -18 and -44 ps at its
-  own reading, the kept one at -20.1 ps, where the last stage's early and
-  late clocks and its sizing stop (runs/29). This miss has no pending row.
 - The zip-rule ECO does not meet timing (pending
-  `lvx_top_eco:slack:setup/func/SS`). On run 29's base its stage adds 211
+  `lvx_top_eco:slack:setup/func/SS`). On run 30's base its stage adds 211
   cells (7 spares used) within the 300 allowed, and setup at SS misses by
-  17.8 ps at sign-off on 19 ends. The static selects no longer miss: their
+  18.1 ps at sign-off on 13 ends. The static selects no longer miss: their
   paths have two periods, which `make static-check` backs. The ends that
-  miss take the paths from the offset stage through one gate of the rule
-  into the queue's counts, which the base's late clocks for those
-  registers close only up to the 585 ps bound that the flat clock
-  insertion leaves (runs/29).
+  miss take the paths from the offset stage through the rule's inversion
+  of the length compares into the queue's count registers, whose outputs
+  reach the assigner's window with 20 to 28 ps to spare, so the base's
+  later clock for them stops at one buffer. Four more tries in run 30 (the
+  ECO's repair, and earlier or later clocks in the base) did not close it
+  (runs/30).
 - The top's constraint audit fails its exceptions item on the false path
   through each partition's `rst_n` to the rows: it matches no path there,
   while sign-off's slack check, without it, reads -549.5 ps on those paths
@@ -108,7 +101,7 @@ estimates.
   section states the miss.
 - Sign-off's drop analysis puts each partition's current on one node at its
   centre (pending `lvx_top:ir`, a `tool:` row; tried again in runs 18,
-  19, 21, 23, 24, 25, 28 and 29). `scripts/ir_top` stands in: it spreads each
+  19, 21, 23, 24, 25, 28, 29 and 30). `scripts/ir_top` stands in: it spreads each
   partition's current over its pin straps, counts the top's own cells with
   5 mW at each 256x128 memory against 0.8%, and the vias into each
   partition for the split (`make ir-top`, `make ir-split`).
@@ -133,12 +126,12 @@ estimates.
     waits in the bridge, and a core reset in that wait does not cancel it:
     it is done once after the reset. The interface's section Resets during
     a transfer states this limit.
-- `make signoff` has not been run as one command since the repairs, and
-  neither top had a whole sign-off in run 29: each takes about 3.5 hours
-  here, most of it in the constraint audit, so run 29 ran the top's and
-  the ECO's sign-off in groups of their checks. DRC, LVS, equivalence,
-  gate-level runs, mutants, coverage and the audit are therefore not judged
-  on run 29's tops.
+- `make signoff` has not been run as one command since the repairs. Its
+  two top sign-offs take five to seven hours here one after the other,
+  most of it in the constraint audits. Run 30 signed off the base's top
+  whole; the ECO's top was signed off in groups of every check but its
+  constraint audit and its goals, after its partition's whole sign-off in
+  the patched copy (SIGNOFF PASS).
 - Release 1.0 has not been made, since the unit is not signed off.
 
 ## Using it
@@ -188,9 +181,8 @@ size of every file.
 The zip-rule ECO's top is collected in the same way with `make handoff
 HANDOFF_REVISION=eco`, from `build/eco/layout` and `build/eco/views` into
 `build/handoff/eco/lvx_top/`, which `make eco-layout eco-views` build.
-The hand-offs were last collected in run 28 (its base, 12 files for each
-level, and run 28z's ECO top, 12 files); run 29's layouts have not been
-collected.
+The hand-offs were last collected in run 30 (its base, 12 files for each
+level, and run 30z's ECO top, 12 files).
 
 Note that the kit has one set of extraction rules, so the three SPEF files
 of a level carry the same wires.
