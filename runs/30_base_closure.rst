@@ -215,5 +215,6 @@ five to seven hours here one after the other (2 h 28 min for this run's
 base at eight cores, 3 h 27 min to 3 h 52 min in runs 26 and 28). The ECO had no whole sign-off;
 its constraint audit (clocks, sdc, constrained, exceptions) and its goals
 were not run on 30z. CI's checks
-(``.ci/run`` in a clean clone of commit 7410eda with an empty ``HOME``)
-passed 16 of 16 steps in 13 min 49 s.
+(``.ci/run`` in a clean clone with an empty ``HOME``) passed 16 of 16
+steps on commit 7410eda in 13 min 49 s, and on commit 3254cfe, whose
+record this is, in 12 min 38 s.
